@@ -1,0 +1,460 @@
+Weser-VR interface
+==================
+
+This document specifies what is seen at the ports and registers of
+``weser_vr``, fully enough to verify the block from. The arithmetic that
+turns voxels into pixels is in the specification (:doc:`specification`,
+section Arithmetic).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 80 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ``clk`` domain reset, active low
+   * - ``axil_clk``
+     - in
+     - 1
+     -
+     - north
+     - AXI4-Lite clock, ``clk`` divided by 2, rising edges aligned
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ``axil_clk`` domain reset, active low
+   * - ``s_axis_voxel_tdata``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - one 2x2x2 cell of voxels
+   * - ``s_axis_voxel_tuser``
+     - in
+     - 16
+     - ``clk``
+     - west
+     - brick header, read on the first beat of a brick
+   * - ``s_axis_voxel_tlast``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - last beat of a brick
+   * - ``s_axis_voxel_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     -
+   * - ``s_axis_voxel_tready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     -
+   * - ``m_axis_pixel_tdata``
+     - out
+     - 64
+     - ``clk``
+     - east
+     - one pixel
+   * - ``m_axis_pixel_tlast``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - last pixel of a tile
+   * - ``m_axis_pixel_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     -
+   * - ``m_axis_pixel_tready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     -
+   * - ``s_axil_awaddr``
+     - in
+     - 8
+     - ``axil_clk``
+     - north
+     - byte address
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+     - ``axil_clk``
+     - north
+     -
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``axil_clk``
+     - north
+     -
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``axil_clk``
+     - north
+     - byte enables
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+     - ``axil_clk``
+     - north
+     -
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``axil_clk``
+     - north
+     - 00 OKAY, 10 SLVERR
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+     - ``axil_clk``
+     - north
+     -
+   * - ``s_axil_araddr``
+     - in
+     - 8
+     - ``axil_clk``
+     - north
+     - byte address
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+     - ``axil_clk``
+     - north
+     -
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``axil_clk``
+     - north
+     -
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``axil_clk``
+     - north
+     - 00 OKAY, 10 SLVERR
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+     - ``axil_clk``
+     - north
+     -
+   * - ``irq``
+     - out
+     - 1
+     - ``axil_clk``
+     - north
+     - level interrupt, active high
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - south
+     - test mode, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - south
+     - chain outputs
+
+Both streams follow AXI4-Stream: a beat moves in a cycle in which
+``tvalid`` and ``tready`` are both high, and ``tvalid`` of an output never
+falls before its beat has moved. Every stream input is registered at the
+port and every stream output is driven from a register.
+
+Voxel stream
+------------
+
+A brick is exactly 512 beats. Beat ``n`` carries cell
+``(cx, cy, cz) = (n[2:0], n[5:3], n[8:6])``, and byte ``i`` of
+``tdata`` (bits ``8i+7`` to ``8i``) is voxel
+``(2cx + i[0], 2cy + i[1], 2cz + i[2])`` of the brick.
+
+.. list-table:: Brick header (``tuser`` of beat 0)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[3:0]``
+     - ``brick_x``
+     - brick index on x; the brick covers voxels ``15*brick_x`` to
+       ``15*brick_x + 15``
+   * - ``[7:4]``
+     - ``brick_y``
+     - brick index on y
+   * - ``[11:8]``
+     - ``brick_z``
+     - brick index on z
+   * - ``[12]``
+     - ``tile_first``
+     - first brick of a tile: the tile's parameters are taken when it is
+       rendered
+   * - ``[13]``
+     - ``tile_last``
+     - last brick of a tile: its pixels follow it
+   * - ``[15:14]``
+     -
+     - reserved, write 0
+
+``tuser`` of beats 1 to 511 is ignored. ``tlast`` must be high on beat 511
+and low on the others. A brick with ``tlast`` elsewhere still counts as
+512 beats, and sets ``STATUS.stream_error``.
+
+The block holds two bricks. While both are held, ``s_axis_voxel_tready``
+stays low until the older one has been rendered. A tile is the bricks from
+one with ``tile_first`` to the next with ``tile_last``; a brick with both
+flags is a tile of one brick. The firmware sends a tile's bricks in an
+order in which every ray meets them front to back.
+
+Pixel stream
+------------
+
+Each tile gives 256 pixels, for rays 0 to 255 in order (ray
+``r = 16*py + px``), with ``tlast`` on ray 255.
+
+.. list-table:: Pixel (``tdata``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[7:0]``
+     - ``maximum``
+     - maximum sample value, 0 with no sample
+   * - ``[15:8]``
+     - ``minimum``
+     - minimum sample value, 255 with no sample
+   * - ``[23:16]``
+     - ``average``
+     - ``floor(sum / count)``, 0 with no sample
+   * - ``[31:24]``
+     - ``composite``
+     - composited inverted intensity, ``C[15:8]``
+   * - ``[41:32]``
+     - ``maximum_depth``
+     - depth index of the first sample that reached the maximum
+   * - ``[51:42]``
+     - ``minimum_depth``
+     - depth index of the first sample that reached the minimum
+   * - ``[60:52]``
+     - ``opacity``
+     - final opacity ``A``, 0 to 256
+   * - ``[61]``
+     - ``terminated``
+     - opacity reached the threshold
+   * - ``[62]``
+     - ``hit``
+     - at least one sample was counted
+   * - ``[63]``
+     -
+     - 0
+
+Registers
+---------
+
+32-bit registers at byte addresses on the AXI4-Lite port. Every access
+gets ``OKAY``. Unmapped addresses read 0 and ignore writes, and so do the
+unused bits of a register. Writes honour ``wstrb``. Parameter registers
+are the working set: reads return what was written, and rendering uses the
+shadow copy taken when the first brick of a tile starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``CAPABILITY``
+     - RO
+     - lanes
+     - ``[3:0]`` number of sample lanes
+   * - 0x04
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - ``[0] busy`` (RO), ``[1] tile_done`` (W1C), ``[2] stream_error``
+       (W1C), ``[4]`` reserved for revision B0, reads 0
+   * - 0x08
+     - ``INT_ENABLE``
+     - RW
+     - 0
+     - ``[1] tile_done``, ``[2] stream_error``
+   * - 0x0C
+     - ``PERF_CLEAR``
+     - WO
+     -
+     - writing 1 to ``[0]`` clears both performance counters; reads 0
+   * - 0x10
+     - ``PERF_SAMPLES``
+     - RO
+     - 0
+     - samples issued since the last clear
+   * - 0x14
+     - ``PERF_CYCLES``
+     - RO
+     - 0
+     - cycles from the first issue after the last clear to the latest
+       issue, inclusive
+   * - 0x20, 0x24, 0x28
+     - ``ORIGIN_X``, ``_Y``, ``_Z``
+     - RW
+     - 0
+     - ``[19:0]`` tile origin, signed Q12.8
+   * - 0x30, 0x34, 0x38
+     - ``PIXEL_U_X``, ``_Y``, ``_Z``
+     - RW
+     - 0x100, 0, 0
+     - ``[15:0]`` step between pixel columns, signed Q8.8
+   * - 0x40, 0x44, 0x48
+     - ``PIXEL_V_X``, ``_Y``, ``_Z``
+     - RW
+     - 0, 0x100, 0
+     - ``[15:0]`` step between pixel rows, signed Q8.8
+   * - 0x50, 0x54, 0x58
+     - ``STEP_X``, ``_Y``, ``_Z``
+     - RW
+     - 0, 0, 0x100
+     - ``[15:0]`` step between samples, signed Q8.8
+   * - 0x60
+     - ``RAY_LENGTH``
+     - RW
+     - 0
+     - ``[10:0]`` samples per ray, 1 to 1024; 0 means 1024
+   * - 0x64
+     - ``OPACITY_RAMP``
+     - RW
+     - 0
+     - ``[7:0] low``, ``[15:8] slope``
+   * - 0x68
+     - ``OPACITY_THRESHOLD``
+     - RW
+     - 0x100
+     - ``[8:0]`` termination threshold, 0 to 511
+   * - 0x6C
+     - ``DEPTH_DECAY``
+     - RW
+     - 0
+     - ``[7:0]`` depth weight slope
+
+``STATUS.busy`` is high while the block holds or loads a brick, renders,
+initialises ray-state memory after reset, or has pixels left to send. ``tile_done`` is set when the last pixel of a
+tile moves, ``stream_error`` when a brick's ``tlast`` is misplaced.
+``irq`` is high while ``STATUS[2:1] & INT_ENABLE[2:1]`` is not 0, one
+``axil_clk`` cycle after the status changes.
+
+Order and outcome where requests meet
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A voxel fill and a lane B read on the same bank port
+     - The fill wins; lane B issues no sample whose read would meet it.
+       Rendering results do not depend on the timing of fills.
+   * - Both lanes on ray state
+     - A ray is on one lane at a time. Write-backs of the two lanes are
+       taken one at a time, lane A first when both wait. Results do not
+       depend on which lane renders which ray.
+   * - Set-up of a ray and its previous write-back
+     - Set-up waits until the write-back is written, so it reads the
+       updated state.
+   * - AXI-Lite write and read presented in the same ``axil_clk`` cycle
+     - The write is performed first; the read returns the written value.
+   * - AXI-Lite write and read of one register in successive requests
+     - Requests are performed one at a time in the order accepted.
+   * - A hardware set of a ``STATUS`` bit and a write-one-to-clear of it in
+       the same ``clk`` cycle
+     - The set wins; the bit stays 1.
+   * - A parameter written while a tile renders
+     - The tile in progress keeps the shadow copy. The value applies from
+       the next tile whose first brick starts after the write has been
+       acknowledged.
+   * - ``PERF_CLEAR`` in the cycle of an issue
+     - The clear wins; that cycle's samples are not counted.
+   * - Pixel stream held off (``tready`` low)
+     - Rendering of the next tile stops at the first ray slot whose pixel
+       has not been read out. No pixel is lost or changed.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_axis_voxel_tready`` and ``m_axis_pixel_tvalid`` are low while the
+``clk`` domain is in reset, and ``s_axil_awready``, ``s_axil_wready`` and
+``s_axil_arready`` are low while either domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` alone
+     - 8 ``clk`` cycles
+     - Every ``clk`` register returns to its reset value: parameters,
+       status, counters, the tile in progress, buffered bricks and queued
+       pixels are lost. A brick in transfer must be sent again from its
+       first beat. After release, ray-state memory is initialised in 512
+       cycles, during which a brick can already be loaded. An AXI-Lite
+       request that the ``clk`` domain had not acknowledged completes with
+       ``SLVERR`` (read data 0). ``irq`` falls.
+   * - ``axil_rst_n`` alone
+     - 4 ``axil_clk`` cycles
+     - The AXI-Lite channels return to idle and drop any response not yet
+       taken. A request in flight has either been performed or not.
+       Rendering, parameters and status are kept.
+   * - Both
+     - the longer of the two
+     - As ``rst_n``, with the channels idle.
+
+A transfer is accepted in the first cycle after a reset ends: the
+synchronizers release the domain two cycles after the port rises, and the
+ready signals rise with it.
