@@ -34,7 +34,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stream +seed=1",
+      "+test=stream +seed=2",
+      "+test=terminate",
+      "+test=tiles",
+      "+test=registers",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2",
+      "+test=mix +seed=3",
+      "+test=mix +seed=4"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/weser_vr_model.py",

@@ -455,6 +455,10 @@ No port accepts a transfer while the logic behind it is in reset:
      - the longer of the two
      - As ``rst_n``, with the channels idle.
 
-A transfer is accepted in the first cycle after a reset ends: the
-synchronizers release the domain two cycles after the port rises, and the
-ready signals rise with it.
+The synchronizers release a domain at the second edge of its clock after
+its reset port rises. Each ready is a register, so it rises one edge later:
+``s_axis_voxel_tready`` at the third ``clk`` edge after ``rst_n`` rises,
+and the AXI-Lite readies at the first ``axil_clk`` edge at which both
+domains have been released for at least one edge of their own clock. A
+transfer offered at the release is accepted at the next edge after its
+ready rises.

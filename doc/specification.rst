@@ -105,8 +105,11 @@ brick. The segment runs while the next sample stays inside the brick and
 ``k < RAY_LENGTH``. A ray whose next sample lies outside the brick is
 passed over, and so is a ray that has terminated or reached
 ``RAY_LENGTH``. A ray whose sample 0 lies outside every brick of the tile
-is never sampled, so the firmware places each tile's origin so that the
-rays start inside the volume or on its near face.
+is never sampled, and neither is a ray whose next sample lies in no brick
+still to come. The firmware therefore places each tile's origin so that
+the rays start inside the volume. Note that with a negative step component
+the volume's high face belongs to no brick, because bricks are half-open
+at their far faces.
 
 A ray closes when its opacity reaches the threshold or when ``k_next``
 reaches ``RAY_LENGTH``. Closed rays are skipped by the stepper's ray search
@@ -158,7 +161,8 @@ is an arithmetic shift (floor).
      - sample number along the ray, 0 to 1023
    * - ``k_next``, ``RAY_LENGTH``
      - 11 bits
-     - ``RAY_LENGTH`` from 1 to 1024; 0 behaves as 1024
+     - ``RAY_LENGTH`` from 1 to 1024; 0 and values above 1024 behave
+       as 1024
    * - Sample value ``v``
      - 8 bits
      - trilinear interpolation
@@ -181,8 +185,8 @@ is an arithmetic shift (floor).
 Positions
 ~~~~~~~~~
 
-``P(r, k) = O + px*U + py*V + k*D``, each product sign-extended to 20 bits
-and the sum taken modulo 2^20. ``L = P - ((15*B) << 8)`` on each axis. The
+``P(r, k) = O + px*U + py*V + k*D``, with the whole sum taken modulo
+2^20 as signed Q12.8. ``L = P - ((15*B) << 8)`` on each axis. The
 stepper computes ``P(r, k_next)`` once at segment set-up and then adds
 ``D`` for each further sample, which gives the same bits because the
 arithmetic wraps alike.
@@ -217,7 +221,8 @@ Shading and compositing
 - ``C' = C + w * wi``
 
 ``w`` never exceeds 255, and ``A'`` never exceeds 256, with or without the
-B0 rounding. The composite pixel field is ``C[15:8]``.
+B0 rounding. With truncation ``A`` never passes 255, so in A0 the reset
+threshold of 256 never terminates a ray, while B0 can reach 256. The composite pixel field is ``C[15:8]``.
 
 Accumulators
 ~~~~~~~~~~~~

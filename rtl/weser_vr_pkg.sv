@@ -14,18 +14,9 @@ package weser_vr_pkg;
     logic [10:0] k_next;
   } ray_state_t;
 
-  localparam ray_state_t RAY_STATE_INITIAL = '{
-    color: 16'd0,
-    count: 11'd0,
-    sum: 18'd0,
-    minimum: 8'd255,
-    minimum_depth: 10'd0,
-    maximum_depth: 10'd0,
-    maximum: 8'd0,
-    opacity: 9'd0,
-    terminated: 1'b0,
-    k_next: 11'd0
-  };
+  // fields in declaration order: color, count, sum, minimum, minimum_depth,
+  // maximum_depth, maximum, opacity, terminated, k_next
+  localparam ray_state_t RAY_STATE_INITIAL = {16'd0, 11'd0, 18'd0, 8'd255, 10'd0, 10'd0, 8'd0, 9'd0, 1'b0, 11'd0};
 
   // local position {z0, y0, x0, fz, fy, fx}
   typedef struct packed {

@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements, the plan and the locked limits. Each fault below was shown
+with a concrete failing case. The table gives the fix now in the
+specification and the test or run that covers it. A status of "open"
+means the test or run does not exist yet or has not passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 36 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - 1
+     - high
+     - A lane finishes ray 1 of brick 1 late, because lane B is stalled by
+       a fill, while the other lane takes ray 1's segment of brick 2. The
+       prefetch returns the state from before brick 1's samples, and a
+       termination in them is lost. A single open ray handed to the idle
+       lane before its write-back fails alike.
+     - A 256-bit in-flight scoreboard in ``ray_state`` marks a ray from
+       the start of its set-up read until its write-back is written, and
+       set-up passes over marked rays.
+     - Testbench cases ``late_rays`` (one and two open rays late in a
+       tile) and ``random``, ``oblique`` (random segment lengths), against
+       the model.
+   * - 2
+     - high
+     - Sample n saturates opacity in cycle 9 while sample n+1 writes max,
+       min, sum and count in stage 8 at the same edge. The pixel shows the
+       brighter later sample, and every average of a terminated ray counts
+       one sample too many.
+     - Max, min, sum and count are written in cycle 9, enabled by the
+       ray's registered terminated bit, and colour in cycle 10. The
+       terminating sample is the last one counted.
+     - Testbench case ``terminate`` (a brighter sample right behind the
+       terminating one, mid-segment and at a segment's last sample).
+   * - 3
+     - high
+     - The colour term puts two 8-bit multiplies in series in one stage,
+       about 13.7 ns at ss against 12.5 ns.
+     - Alpha and the weighted intensity are formed in parallel in cycle
+       8, ``w`` is registered in cycle 9, and colour accumulates ``w``
+       times the weighted intensity in cycle 10.
+     - Placed timing at ss_100C_1v60 with the recurrence and colour paths
+       reported in the runs record.
+   * - 4
+     - high
+     - B0's rounding built as an incrementer after the A0 adder takes 8
+       ripple stages or about 16 gates a lane, so B0 misses setup or the
+       30-gate limit.
+     - ``opacity_product`` keeps ``(256 - A) * alpha`` with its full
+       product as nets, and the opacity adder takes its carry-in from a
+       kept ``tie_low`` cell. B0 moves the carry-in to ``p[7]``. A0 keeps
+       1.0 ns of setup slack on the recurrence.
+     - Model self-test of both rounding modes; placed recurrence slack in
+       the runs record; the B0 ECO run (open).
+   * - 5
+     - high
+     - At a tile change the next tile overwrites slot r while pixel r is
+       held by ``m_axis_pixel_tready`` low. A parameter written during a
+       tile lands in one tile or the other depending on timing.
+     - A pixel-pending bit for each slot holds the next tile off slot r
+       until ray r has been drained. Parameters are copied into a shadow
+       set when a tile's first brick starts.
+     - Testbench: ``tready`` low for 3,000 cycles across a tile change
+       (case ``tiles``), and a parameter written mid-tile (case
+       ``oblique``).
+   * - 6
+     - high
+     - With both stages of a reset synchronizer in a chain, a 0011 flush
+       shifts a 0 into the second stage, which resets its whole domain
+       mid-shift.
+     - With ``scan_mode`` at 1 the synchronizer passes the port's reset
+       straight through. Reset crossings of the sign-off configuration
+       apply to ``func``, and ``shift`` has its own entry.
+     - Scan shift simulation of a 0011 flush through all 8 chains on the
+       final netlist (open until the chains are stitched).
+   * - 7
+     - medium
+     - An AXI-Lite write held for two ``clk`` cycles is applied twice by a
+       level-sampled hand-off, and a write-one-to-clear that meets a set
+       clears it, so ``irq`` never rises.
+     - Each request carries a toggle that the ``clk`` domain acts on
+       once. A set wins over a clear in the same cycle.
+     - Testbench register run: back-to-back writes, and a
+       write-one-to-clear at each ``clk`` phase against a hardware set.
+   * - 8
+     - medium
+     - With the size rule and the throughput goal as first written, one
+       lane could be kept and never meet 1.7, and with the rate counted to
+       the last update one lane reaches only 0.9994.
+     - The lane count nearest 38,000 cells is kept, and the goal follows
+       the lane count. The rate is counted from first issue to last
+       issue.
+     - First synthesis records both lane counts; the workload run prints
+       both figures.
+   * - 9
+     - medium
+     - Four banks with three 40 um gaps and the ray-state macro leave
+       36 um for three faces with pins in a 2,660 um core, and a
+       2,744 x 1,372 um core is only 31 to 34% full.
+     - Width from the macro row with 40 um spaces (2,744.3 um), height
+       from 46% utilization of the first synthesis, aspect 2.1 to 2.2.
+     - The floorplan script prints utilization and aspect, and the
+       floorplan check in CI holds them.
+   * - 10
+     - medium
+     - A capture register 200 um from its ``dout`` pin loads the pin
+       with 29 to 45 fF, over the macro's 27.56 fF limit.
+     - The flow places every read capture register within 100 um of its
+       pin, with nothing between.
+     - Sign-off electrical check on the ``dout`` nets; the floorplan
+       check.
+   * - 11
+     - medium
+     - The SRAM model drives ``dout`` unknown 1 ns after the rising edge,
+       which its Liberty does not show, so an SRAM clock leading its
+       capture registers by more than about 1 ns captures unknown data
+       while timing and zero-delay simulation pass.
+     - SRAM clocks are not advanced, and the skew from each SRAM clock
+       pin to its capture registers stays under 0.5 ns.
+     - A script of the project's own measures that skew after the clock
+       tree (open until the tree is built).
+   * - 12
+     - low
+     - The scan ports were given 40% of the shift period in ``func``,
+       20 ns on a 12.5 ns clock.
+     - 5 ns on ``clk`` and 10 ns on ``axil_clk`` in ``func``, 20 ns in
+       ``shift``.
+     - Sign-off ``sdc`` check in both modes.
+   * - 13
+     - low
+     - ``addr1[3:9]`` lie on the east face of each bank near the channel,
+       so address registers in the strip would route 7 bits back down
+       each gap.
+     - Lane A's port-1 address registers are placed in the gap beside
+       those pins.
+     - Layout picture and the floorplan check.
+
+Changes to the plan in the specification
+----------------------------------------
+
+Three points of the specification differ from the plan as reviewed. Each
+was worked through against the cases above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason and case worked
+     - Test or run
+   * - Set-up reads the whole ray state ahead of issue and queues it with
+       the segment, in place of a separate prefetch.
+     - The state is needed in cycle 9 of the segment's first sample, and
+       segments can be one sample long, so a prefetch timed to the
+       pipeline would need a port slot in every cycle. Read at set-up,
+       it arrives long before, and the scoreboard keeps it current.
+     - Cases ``random`` and ``oblique``; the workload's throughput.
+   * - A lane that continues the ray it has just finished does not keep
+       its accumulators. The ray's next segment waits for its write-back.
+     - Correctness rests on the scoreboard alone. The cost is about 15
+       cycles a brick while a single ray is open, which only matters when
+       nearly every ray has terminated.
+     - Case ``late_rays``.
+   * - The final states of the last brick are written back like every
+       other, and a drain reads all 256 slots in ray order for the pixel
+       stream.
+     - Pixels then leave in ray order, including rays that got no segment
+       in the last brick, and the drain re-initialises each slot, which
+       the pixel-pending bit protects.
+     - Case ``tiles`` with the pixel stream held off.

@@ -1,0 +1,211 @@
+module axil_interface (
+  input  logic        axil_clk,
+  input  logic        axil_rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  s_axil_awaddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  output logic [1:0]  s_axil_bresp,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [7:0]  s_axil_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  output logic        irq,
+  output logic        request_toggle,
+  output logic        request_write,
+  output logic [5:0]  request_address,
+  output logic [31:0] request_data,
+  output logic [3:0]  request_strobe,
+  output logic        axil_active,
+  input  logic        acknowledge_toggle,
+  input  logic [31:0] acknowledge_data,
+  input  logic        core_active,
+  input  logic        interrupt
+);
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  logic       write_address_held;
+  logic       write_data_held;
+  logic       read_address_held;
+  logic [5:0] write_address;
+  logic [5:0] read_address;
+  logic       read_first;
+  logic       pending;
+  logic       write_address_open;
+  logic       write_data_open;
+  logic       read_address_open;
+
+  logic       write_address_accept;
+  logic       write_data_accept;
+  logic       read_address_accept;
+  logic       write_complete;
+  logic       select_read;
+  logic       select_write;
+  logic       start;
+  logic       issue;
+  logic       abandon;
+  logic       acknowledged;
+  logic       finish;
+  logic       finish_write;
+  logic       finish_read;
+  logic       finish_error;
+
+  logic       write_address_held_next;
+  logic       write_data_held_next;
+  logic       read_address_held_next;
+  logic       write_complete_next;
+
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      axil_active <= 1'b0;
+      irq <= 1'b0;
+    end else begin
+      axil_active <= 1'b1;
+      irq <= interrupt;
+    end
+  end
+
+  // channel acceptance
+  // core_active falls as soon as rst_n is asserted, so the readies drop in that
+  // cycle instead of at the next axil_clk edge
+  assign s_axil_awready = write_address_open & core_active;
+  assign s_axil_wready = write_data_open & core_active;
+  assign s_axil_arready = read_address_open & core_active;
+
+  assign write_address_accept = s_axil_awvalid & s_axil_awready;
+  assign write_data_accept = s_axil_wvalid & s_axil_wready;
+  assign read_address_accept = s_axil_arvalid & s_axil_arready;
+
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      write_address <= 6'd0;
+      read_address <= 6'd0;
+      request_data <= 32'h0000_0000;
+      request_strobe <= 4'h0;
+    end else begin
+      if (write_address_accept) begin
+        write_address <= s_axil_awaddr[7:2];
+      end
+      if (read_address_accept) begin
+        read_address <= s_axil_araddr[7:2];
+      end
+      // the held write data are the request data, and wready stays low until the
+      // request is answered, so they cannot change under an outstanding write
+      if (write_data_accept) begin
+        request_data <= s_axil_wdata;
+        request_strobe <= s_axil_wstrb;
+      end
+    end
+  end
+
+  // request order
+  // a write and a read completed in the same cycle go write first, otherwise the
+  // older complete request goes first
+  assign write_complete = write_address_held & write_data_held;
+  assign select_read = read_address_held & (read_first | ~write_complete);
+  assign select_write = write_complete & ~select_read;
+  assign start = ~pending & ((select_read & ~s_axil_rvalid) | (select_write & ~s_axil_bvalid));
+  assign issue = start & core_active;
+
+  // a request is answered with SLVERR when the core domain is in reset, whether
+  // or not it had been handed over
+  assign abandon = ~core_active & (pending | start);
+  assign acknowledged = pending & core_active & (acknowledge_toggle == request_toggle);
+  assign finish = abandon | acknowledged;
+  assign finish_write = finish & (pending ? request_write : select_write);
+  assign finish_read = finish & ~(pending ? request_write : select_write);
+  assign finish_error = ~core_active;
+
+  assign write_address_held_next = (write_address_held & ~finish_write) | write_address_accept;
+  assign write_data_held_next = (write_data_held & ~finish_write) | write_data_accept;
+  assign read_address_held_next = (read_address_held & ~finish_read) | read_address_accept;
+  assign write_complete_next = write_address_held_next & write_data_held_next;
+
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      write_address_held <= 1'b0;
+      write_data_held <= 1'b0;
+      read_address_held <= 1'b0;
+      read_first <= 1'b0;
+      write_address_open <= 1'b0;
+      write_data_open <= 1'b0;
+      read_address_open <= 1'b0;
+    end else begin
+      write_address_held <= write_address_held_next;
+      write_data_held <= write_data_held_next;
+      read_address_held <= read_address_held_next;
+      if (read_address_held) begin
+        read_first <= read_address_held_next & (read_first | ~write_complete);
+      end else begin
+        read_first <= read_address_held_next & ~write_complete_next;
+      end
+      write_address_open <= core_active & ~write_address_held_next;
+      write_data_open <= core_active & ~write_data_held_next;
+      read_address_open <= core_active & ~read_address_held_next;
+    end
+  end
+
+  // hand-off to the core domain
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      request_toggle <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= 6'd0;
+      pending <= 1'b0;
+    end else begin
+      if (issue) begin
+        request_toggle <= ~request_toggle;
+        request_write <= select_write;
+        request_address <= select_write ? write_address : read_address;
+      end else if (!core_active) begin
+        // the core domain reset its acknowledge toggle, so follow it
+        request_toggle <= acknowledge_toggle;
+      end
+      if (issue) begin
+        pending <= 1'b1;
+      end else if (finish) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  // responses
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
+      s_axil_bvalid <= 1'b0;
+      s_axil_bresp <= OKAY;
+      s_axil_rvalid <= 1'b0;
+      s_axil_rresp <= OKAY;
+      s_axil_rdata <= 32'h0000_0000;
+    end else begin
+      if (finish_write) begin
+        s_axil_bvalid <= 1'b1;
+        s_axil_bresp <= finish_error ? SLVERR : OKAY;
+      end else if (s_axil_bready) begin
+        s_axil_bvalid <= 1'b0;
+      end
+      if (finish_read) begin
+        s_axil_rvalid <= 1'b1;
+        s_axil_rresp <= finish_error ? SLVERR : OKAY;
+        s_axil_rdata <= finish_error ? 32'h0000_0000 : acknowledge_data;
+      end else if (s_axil_rready) begin
+        s_axil_rvalid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
