@@ -48,6 +48,7 @@ module axil_interface (
   logic       write_address_open;
   logic       write_data_open;
   logic       read_address_open;
+  logic       ready_reset_n;
 
   logic       write_address_accept;
   logic       write_data_accept;
@@ -80,11 +81,26 @@ module axil_interface (
   end
 
   // channel acceptance
-  // core_active falls as soon as rst_n is asserted, so the readies drop in that
-  // cycle instead of at the next axil_clk edge
-  assign s_axil_awready = write_address_open & core_active;
-  assign s_axil_wready = write_data_open & core_active;
-  assign s_axil_arready = read_address_open & core_active;
+  // The readies are also reset by core_active, which falls as soon as rst_n is
+  // asserted, so no request is taken while the clk domain is in reset. A clk
+  // register cannot drive them through logic, because the 11 ns outside leave
+  // only 1.5 ns after a clk edge.
+  assign ready_reset_n = axil_rst_n & core_active;
+  assign s_axil_awready = write_address_open;
+  assign s_axil_wready = write_data_open;
+  assign s_axil_arready = read_address_open;
+
+  always_ff @(posedge axil_clk or negedge ready_reset_n) begin
+    if (!ready_reset_n) begin
+      write_address_open <= 1'b0;
+      write_data_open <= 1'b0;
+      read_address_open <= 1'b0;
+    end else begin
+      write_address_open <= ~write_address_held_next;
+      write_data_open <= ~write_data_held_next;
+      read_address_open <= ~read_address_held_next;
+    end
+  end
 
   assign write_address_accept = s_axil_awvalid & s_axil_awready;
   assign write_data_accept = s_axil_wvalid & s_axil_wready;
@@ -141,9 +157,6 @@ module axil_interface (
       write_data_held <= 1'b0;
       read_address_held <= 1'b0;
       read_first <= 1'b0;
-      write_address_open <= 1'b0;
-      write_data_open <= 1'b0;
-      read_address_open <= 1'b0;
     end else begin
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
@@ -153,9 +166,6 @@ module axil_interface (
       end else begin
         read_first <= read_address_held_next & ~write_complete_next;
       end
-      write_address_open <= core_active & ~write_address_held_next;
-      write_data_open <= core_active & ~write_data_held_next;
-      read_address_open <= core_active & ~read_address_held_next;
     end
   end
 

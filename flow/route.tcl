@@ -1,0 +1,49 @@
+source flow/setup.tcl
+
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+parasitics_setup
+routing_layers
+set_dont_use $dont_use_cells
+
+# Lower met1 and met2 capacity around dense logic keeps detailed routing
+# short, and macro channels are left to the router's own estimate.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.10
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.08
+global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+
+# antennas on the global routes
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# detailed routing
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
+    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+check_antennas -report_file $build/route_antenna.rpt
+
+# fill and supplies
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+
+save_stage route
+write_def $build/route.def
+write_verilog $build/route.v
