@@ -740,6 +740,20 @@ The SoC divides ``axil_clk`` from ``clk``, and every rising edge of
 created at their ports with the first rising edge at 0 and timed together.
 No synchronizer lies between them.
 
+Clock trees
+~~~~~~~~~~~
+
+The ``clk`` tree serves about 8,200 registers over the whole core, and its
+mean insertion delay is about 3.6 ns at the slow corner. The SRAM clock
+pins are left off that tree while it is built and are then joined to the
+leaf net of the registers that capture their read data (for a ray-state
+write port, of the registers that drive it). An SRAM therefore never leads
+its capture registers by the 2.5 ns that a tree of its own gave, which the
+kit's model would turn into unknown read data. The ``axil_clk`` tree serves
+about 100 registers, and a chain of ``clkbuf_8`` cells at its root brings
+its mean insertion delay to within 0.15 ns of the ``clk`` tree's, because
+the two clocks are timed together.
+
 In ``shift`` both clock ports carry the 20 MHz tester clock and
 ``scan_en`` and ``scan_mode`` are held at 1; in ``func`` both are 0.
 
@@ -817,7 +831,9 @@ Bank read
 
 Recurrence
   One cycle per sample per lane: a 2:1 select of the incoming state, the
-  9x8 product, the 9-bit adder with carry-in and the threshold compare.
+  9x8 product, and the 9-bit adder with carry-in. The termination compare
+  is taken as ``w >= OPACITY_THRESHOLD - A - c``, whose right side is formed
+  beside the product, so the compare does not follow the adder.
   A0 must keep at least 1.0 ns of setup slack on it at ss, so that B0's
   extra path from ``p[7]`` to the carry-in still closes.
 
@@ -852,7 +868,9 @@ Spares and revision B0
 
 Spare cells take about 3% of the cell area, in clusters on a grid of at
 most 140 um over the standard-cell area, so that every point lies within
-100 um of one. Each cluster holds scan flops with reset, on ``clk`` leaves
+100 um of one. Grid points that fall on a macro are dropped, and further
+clusters fill the strips and gaps beside the macros wherever a point of a
+10 um lattice is more than 98 um from every cluster. Each cluster holds scan flops with reset, on ``clk`` leaves
 and in chains, and a mix of gates (full adder, xor, xnor, mux, nand, nor,
 and, or, a21oi, o21ai, inverters and buffers) with inputs tied. The flow
 writes a spare-cell map.

@@ -2,6 +2,10 @@ source flow/setup.tcl
 
 read_db $build/place.odb
 read_sdc $sdc_file
+
+# scan_en and scan_mode stay free while repair buffers their nets; the
+# sign-off modes hold them by case analysis
+unset_case_analysis [get_ports {scan_en scan_mode}]
 parasitics_setup
 routing_layers
 set_dont_use $dont_use_cells
@@ -267,3 +271,4 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 save_stage dft
+write_verilog $build/dft.v

@@ -3,6 +3,7 @@ source flow/setup.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+unset_case_analysis [get_ports {scan_en scan_mode}]
 parasitics_setup
 routing_layers
 set_dont_use $dont_use_cells

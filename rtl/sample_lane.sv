@@ -135,6 +135,9 @@ module sample_lane
   logic [7:0]   increment;
   logic [8:0]   opacity_next;
   logic         reached;
+  logic [9:0]   margin;
+  logic [9:0]   margin_less_one;
+  logic [9:0]   margin_needed;
 
   // only bits 15:8 are read, and revision B0 wires bit 7 to the carry-in in metal
   /* verilator lint_off UNUSEDSIGNAL */
@@ -154,7 +157,14 @@ module sample_lane
 
   assign increment = product[15:8];
   assign opacity_next = current.opacity + {1'b0, increment} + {8'd0, carry_in};
-  assign reached = opacity_next >= opacity_threshold;
+
+  // The threshold compare is taken against threshold - A - c, which is formed
+  // beside the product, so the loop through the product ends in a compare and
+  // not in an adder followed by a compare.
+  assign margin = {1'b0, opacity_threshold} - {1'b0, current.opacity};
+  assign margin_less_one = margin - 10'd1;
+  assign margin_needed = carry_in ? margin_less_one : margin;
+  assign reached = margin_needed[9] | ({2'b00, increment} >= margin_needed);
 
   always_comb begin
     updated = current;

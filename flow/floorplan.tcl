@@ -1,0 +1,193 @@
+source flow/setup.tcl
+
+# netlist
+read_verilog $build/synth.v
+link_design weser_vr
+read_sdc $sdc_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Every register becomes a scan flop now, so that the outline is sized with
+# them. The chains are stitched after placement.
+set_dft_config -max_chains 8 -clock_mixing no_mix
+scan_replace
+
+# macros by master, ordered by their generate index
+proc macro_index {inst} {
+    if {![regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
+        error "no index in macro name [$inst getName]"
+    }
+    return $index
+}
+set banks {}
+set ray_memories {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    switch [$master getName] {
+        sky130_sram_1kbyte_1rw1r_8x1024_8 { lappend banks [list [macro_index $inst] $inst] }
+        sky130_sram_2kbyte_1rw1r_32x512_8 { lappend ray_memories [list [macro_index $inst] $inst] }
+        default {
+            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+}
+set banks [lmap entry [lsort -integer -index 0 $banks] {lindex $entry 1}]
+set ray_memories [lmap entry [lsort -integer -index 0 $ray_memories] {lindex $entry 1}]
+if {[llength $banks] != 8 || [llength $ray_memories] != 2} {
+    error "expected 8 voxel banks and 2 ray-state macros, found [llength $banks] and [llength $ray_memories]"
+}
+proc width_um {inst} { expr {double([[$inst getMaster] getWidth]) / $::dbu} }
+proc height_um {inst} { expr {double([[$inst getMaster] getHeight]) / $::dbu} }
+set bank_width [width_um [lindex $banks 0]]
+set bank_height [height_um [lindex $banks 0]]
+set ray_width [width_um [lindex $ray_memories 0]]
+set ray_height [height_um [lindex $ray_memories 0]]
+
+# outline
+set spacing 40.0
+set halo 10.0
+set margin 10.0
+set utilization 0.46
+set site_width 0.46
+set row_height 2.72
+
+set core_width [expr {$spacing + 4 * $bank_width + 3 * $spacing + $spacing + $ray_width + $spacing}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
+set keepout_area 0.0
+foreach inst [concat $banks $ray_memories] {
+    set keepout_area [expr {$keepout_area + ([width_um $inst] + 2 * $halo) * ([height_um $inst] + 2 * $halo)}]
+}
+set core_height [expr {($cell_area / $utilization + $keepout_area) / $core_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set channel [expr {$core_height - 2 * ($spacing + $bank_height)}]
+if {$channel < 100.0} {
+    error [format "central channel of %.1f um is too narrow" $channel]
+}
+
+# the core starts on the site and row grid, about 10 um inside the die
+set core_x [expr {ceil($margin / $site_width) * $site_width}]
+set core_y [expr {ceil($margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
+initialize_floorplan -site unithd \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+source $platform/make_tracks.tcl
+
+# Macro rows stand 40 um inside the north and south core edges. Each macro
+# moves by up to one row so that its top edge lies about 0.8 um above a
+# multiple of 6.9 um, which routed best beside these SRAMs.
+proc row_y {target height} {
+    set best {}
+    foreach step {-1 0 1} {
+        set y [expr {$::core_y + (round(($target - $::core_y) / $::row_height) + $step) * $::row_height}]
+        set offset [expr {fmod($y + $height - 0.8, 6.9)}]
+        set error [expr {min($offset, 6.9 - $offset)}]
+        if {$best eq "" || $error < [lindex $best 0] - 1e-6} {
+            set best [list $error $y]
+        }
+    }
+    return [lindex $best 1]
+}
+set core_top [expr {$core_y + $core_height}]
+set north_y [row_y [expr {$core_top - $spacing - $bank_height}] $bank_height]
+set south_y [row_y [expr {$core_y + $spacing}] $bank_height]
+set ray_x [expr {$core_x + $core_width - $spacing - $ray_width}]
+set ray_x [expr {$core_x + floor(($ray_x - $core_x) / $site_width + 1e-6) * $site_width}]
+
+foreach inst $banks {
+    set index [macro_index $inst]
+    set column [expr {$index % 4}]
+    set x [expr {$core_x + $spacing + $column * ($bank_width + $spacing)}]
+    set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
+    if {$index < 4} {
+        place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX -exact
+    }
+}
+place_macro -macro_name [[lindex $ray_memories 0] getName] \
+    -location [list $ray_x [row_y [expr {$core_top - $spacing - $ray_height}] $ray_height]] -orientation R0 -exact
+place_macro -macro_name [[lindex $ray_memories 1] getName] \
+    -location [list $ray_x [row_y [expr {$core_y + $spacing}] $ray_height]] -orientation MX -exact
+
+# keep-outs
+foreach inst [concat $banks $ray_memories] {
+    set box [$inst getBBox]
+    set x1 [expr {double([$box xMin]) / $dbu - $halo}]
+    set y1 [expr {double([$box yMin]) / $dbu - $halo}]
+    set x2 [expr {double([$box xMax]) / $dbu + $halo}]
+    set y2 [expr {double([$box yMax]) / $dbu + $halo}]
+    create_blockage -region [list $x1 $y1 $x2 $y2]
+    puts [format "%-40s %-2s %9.2f %9.2f" [$inst getName] [$inst getOrient] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+}
+
+# The placer packs the gaps between macros, and global routing then
+# overflows where they open into the central channel and the strips. Soft
+# blockages keep ordinary logic out and leave room for buffers.
+foreach row [list [lrange $banks 0 3] [lrange $banks 4 7]] memory $ray_memories {
+    set row [concat $row [list $memory]]
+    foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+        set x1 [expr {double([[$left getBBox] xMax]) / $dbu + $halo}]
+        set x2 [expr {double([[$right getBBox] xMin]) / $dbu - $halo}]
+        set y1 [expr {double(max([[$left getBBox] yMin], [[$right getBBox] yMin])) / $dbu}]
+        set y2 [expr {double(min([[$left getBBox] yMax], [[$right getBBox] yMax])) / $dbu}]
+        create_blockage -region [list $x1 $y1 $x2 $y2] -soft
+    }
+}
+
+# rows and taps
+cut_rows -halo_width_x $halo -halo_width_y $halo
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# pins by edge
+proc port_names {pattern} {
+    lmap port [get_ports $pattern] {get_full_name $port}
+}
+set channel_bottom [expr {$south_y + $bank_height + $halo}]
+set channel_top [expr {$north_y - $halo}]
+set middle [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [port_names s_axis_voxel_*] -region left:$channel_bottom-$channel_top
+set_io_pin_constraint -pin_names [port_names m_axis_pixel_*] -region right:$channel_bottom-$channel_top
+set_io_pin_constraint -pin_names [port_names {clk rst_n axil_clk axil_rst_n}] \
+    -region top:[expr {$middle - 20}]-[expr {$middle + 20}]
+set_io_pin_constraint -pin_names [concat [port_names s_axil_*] [port_names irq]] \
+    -region top:[expr {$middle - 600}]-[expr {$middle - 30}]
+set_io_pin_constraint -pin_names [port_names scan_*] -region bottom:[expr {$middle - 100}]-[expr {$middle + 100}]
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 1
+
+# power grid
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+add_pdn_connect -grid core -layers {met1 met4}
+add_pdn_connect -grid core -layers {met4 met5}
+
+# the SRAM rings join the met5 straps that cross them
+define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2 2 2 2} -grid_over_boundary
+add_pdn_connect -grid sram -layers {met4 met5}
+pdngen
+
+# outline report
+set placeable_area [expr {$core_width * $core_height - $keepout_area}]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "standard cells %.0f um2, scan flops included" $cell_area]
+puts [format "starting utilization %.2f%%" [expr {100 * $cell_area / $placeable_area}]]
+puts [format "aspect ratio %.3f" [expr {$core_width / $core_height}]]
+puts [format "central channel %.1f um" [expr {$channel_top - $channel_bottom + 2 * $halo}]]
+if {$core_width / $core_height < 2.1 || $core_width / $core_height > 2.2} {
+    error "aspect ratio outside 2.1 to 2.2"
+}
+
+save_stage floorplan

@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of its day, from ``make synth``
+to ``make place``. Setup figures are at ss_100C_1v60 with 5% OCV (10% on the
+SRAMs) and 0.375 ns of uncertainty, hold at ff_n40C_1v95 with 0.05 ns, all
+with ideal clocks and placement parasitics. SRAM timing rests on the kit's
+typical view and is an estimate. No run has reached global routing, so
+overflow and DRC are not measured yet. Area is the standard-cell area after
+placement, taps and repair buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`synthesis_lane_count`
+     - synthesis, both lane counts
+     -
+     -
+     -
+     -
+     -
+     - 452,270 (2 lanes, before scan)
+   * - :doc:`placement_legalisation`, first
+     - detailed placement failed (DPL-0036)
+     - -1.164 (global)
+     -
+     -
+     - not run
+     - not run
+     -
+   * - :doc:`placement_legalisation`, second
+     - placement
+     - -0.378
+     - -1.485
+     - 0.070
+     - not run
+     - not run
+     - 565,340
+   * - :doc:`placement_timing`
+     - placement
+     - -0.376
+     - -1.215
+     - 0.064
+     - not run
+     - not run
+     - 565,329
+
+The picture shows the last placement: the eight voxel banks in two rows, the
+ray-state macros at the east end and the standard cells in the central
+channel, the strips and the gaps.
+
+.. image:: place.png
+   :width: 700

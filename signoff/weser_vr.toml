@@ -1,0 +1,49 @@
+include = "signoff/weser_vr.limits.toml"
+design = "design.json"
+
+# clk and axil_clk are divided in the SoC with their rising edges aligned
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/weser_vr/synth.v"
+odb = "build/weser_vr/final.odb"
+gds = "build/weser_vr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# run-time LEF copies with antenna gate area on every input pin
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the kit's SRAM Liberty limits address and mask pins to 0.04 ns, which no cell meets; the SDC's transition limit holds them instead"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted asynchronously and released through a two-stage reset synchronizer of their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift"]
+reason = "with scan_mode at 1 the synchronizers pass the port resets straight to their registers, and the tester holds them inactive while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the registers at the floorplan and the chains are stitched after placement"
