@@ -3,7 +3,6 @@ source flow/setup.tcl
 read_db $build/dft.odb
 set ::clock_tree_built 0
 read_sdc $sdc_file
-unset_case_analysis [get_ports {scan_en scan_mode}]
 parasitics_setup
 routing_layers
 set_dont_use $dont_use_cells
@@ -74,7 +73,6 @@ proc mean_latency {clock} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file
-unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 set core_latency [mean_latency clk]
 set axil_latency [mean_latency axil_clk]
@@ -113,15 +111,17 @@ detailed_placement
 # propagated clocks before timing repair.
 set ::clock_tree_built 1
 read_sdc $sdc_file
-unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# setup and hold at both corners
+# Setup is repaired in functional mode. Hold is repaired with scan_en and
+# scan_mode free, so that the shift paths from Q to SCD are repaired too.
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -verbose
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.12 -verbose
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
