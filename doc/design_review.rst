@@ -143,6 +143,40 @@ means the test or run does not exist yet or has not passed.
        those pins.
      - Layout picture and the floorplan check.
 
+Status of the tests and runs
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - No.
+     - Status
+   * - 1, 2, 5, 7
+     - The testbench runs pass on the RTL (12 of 12 runs).
+   * - 3
+     - The colour path has no failing endpoint at placement or after the
+       clock tree (first routed run).
+   * - 4
+     - The model checks both rounding modes. The recurrence has 0.556 ns
+       (lane A) and 0.943 ns (lane B) of setup slack at placement, short of
+       1.0 ns, so this row is open. The B0 ECO run does not exist yet.
+   * - 6
+     - The 0011 flush passes through all 8 chains of the stitched netlist.
+       It has not run on the routed netlist yet.
+   * - 8
+     - Both lane counts are recorded; the workload prints 1.8079 samples
+       per cycle and 2 lanes.
+   * - 9, 13
+     - The floorplan script prints 45.86% and 2.138, and the floorplan
+       check passes in CI.
+   * - 10
+     - The floorplan check holds the capture registers; the sign-off
+       electrical check has not run on a routed database yet.
+   * - 11
+     - The skew script gives a worst lead of 0.098 ns after the clock tree.
+   * - 12
+     - The sign-off ``sdc`` check passes in the early run of CI.
+
 Changes to the plan in the specification
 ----------------------------------------
 

@@ -29,8 +29,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
 
-# antennas on the global routes
-repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 
 estimate_parasitics -global_routing
@@ -39,8 +37,14 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 # detailed routing
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
-    -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
+# Diodes inserted on the global routes stalled the incremental global route
+# in congestion, so antennas are repaired on the detailed routes instead and
+# only the nets that changed are routed again.
+if {[check_antennas -report_file $build/route_antenna_first.rpt] > 0} {
+    repair_antennas -iterations 3 -ratio_margin 10
+    detailed_route -output_drc $build/route_drc.rpt -verbose 1
+}
 check_antennas -report_file $build/route_antenna.rpt
 
 # fill and supplies

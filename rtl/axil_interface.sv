@@ -32,7 +32,8 @@ module axil_interface (
   input  logic        acknowledge_toggle,
   input  logic [31:0] acknowledge_data,
   input  logic        core_active,
-  input  logic        interrupt
+  input  logic        interrupt,
+  input  logic        scan_mode
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -85,7 +86,9 @@ module axil_interface (
   // asserted, so no request is taken while the clk domain is in reset. A clk
   // register cannot drive them through logic, because the 11 ns outside leave
   // only 1.5 ns after a clk edge.
-  assign ready_reset_n = axil_rst_n & core_active;
+  // core_active is a clk register in a chain, so in test mode it must not
+  // reach these resets, or shifting through it would clear chain 7
+  assign ready_reset_n = axil_rst_n & (core_active | scan_mode);
   assign s_axil_awready = write_address_open;
   assign s_axil_wready = write_data_open;
   assign s_axil_arready = read_address_open;

@@ -197,7 +197,8 @@ module weser_vr
     .acknowledge_toggle(acknowledge_toggle),
     .acknowledge_data(acknowledge_data),
     .core_active(core_active),
-    .interrupt(interrupt)
+    .interrupt(interrupt),
+    .scan_mode(scan_mode)
   );
 
   assign status_busy = loader_busy | stepper_busy | drain_busy | pixel_busy;

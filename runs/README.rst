@@ -53,6 +53,64 @@ placement, taps and repair buffers included.
      - not run
      - 565,329
 
+The first routed run takes the RTL with the reworked threshold compare and
+AXI-Lite readies through every stage (``make route``; global and detailed
+routing in a scratch build from the same clock-tree database, see
+:doc:`global_route`). Placement figures use placement parasitics, clock-tree
+figures propagated clocks on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First routed run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - place
+     - placement
+     - +0.556
+     - 0
+     - 0.059
+     - not run
+     - not run
+     -
+   * - dft (164 spare clusters, 8 chains)
+     - scan and spares
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+   * - :doc:`clock_tree`
+     - clock tree
+     - +0.119
+     - 0
+     - +0.121
+     - not run
+     - not run
+     - 606,857
+   * - :doc:`global_route`, first adjustments
+     - global route, stopped
+     -
+     -
+     -
+     - not resolved after 25 min
+     - not run
+     -
+   * - :doc:`global_route`
+     - global route
+     -
+     -
+     -
+     - 0
+     - not run
+     -
+
 The picture shows the last placement: the eight voxel banks in two rows, the
 ray-state macros at the east end and the standard cells in the central
 channel, the strips and the gaps.

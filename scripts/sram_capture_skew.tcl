@@ -25,9 +25,12 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach port {0 1} {
         set clock_pin [get_pins [$inst getName]/clk$port]
-        set sram_arrival [get_property $clock_pin arrival_min_rise]
+        # late arrivals come from the slow corner and early ones from the
+        # fast corner, so each lead compares like with like
+        set sram_late [get_property $clock_pin arrival_max_rise]
+        set sram_early [get_property $clock_pin arrival_min_rise]
         set latest {}
-        set latest_arrival -1e9
+        set lead -1e9
         foreach iterm [$inst getITerms] {
             if {![string match dout$port* [[$iterm getMTerm] getName]]} continue
             set net [$iterm getNet]
@@ -35,24 +38,25 @@ foreach inst [$block getInsts] {
             foreach load [$net getITerms] {
                 set register [$load getInst]
                 if {$register eq $inst || ![[$register getMaster] isSequential]} continue
-                set capture [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
-                if {$capture > $latest_arrival} {
-                    set latest_arrival $capture
+                set capture_pin [get_pins [$register getName]/CLK]
+                set register_lead [expr {max([get_property $capture_pin arrival_max_rise] - $sram_late,
+                                             [get_property $capture_pin arrival_min_rise] - $sram_early)}]
+                if {$register_lead > $lead} {
+                    set lead $register_lead
                     set latest [$register getName]
                 }
             }
         }
         if {$latest eq {}} continue
         incr checked
-        set lead [expr {$latest_arrival - $sram_arrival}]
         if {$lead > $worst} { set worst $lead }
         set verdict ok
         if {$lead > $limit} {
             set verdict FAIL
             incr failures
         }
-        puts [format "%-40s clk%d %6.3f ns  latest capture %6.3f ns (%s)  lead %6.3f  %s" \
-            [$inst getName] $port $sram_arrival $latest_arrival $latest $lead $verdict]
+        puts [format "%-40s clk%d %6.3f ns (slow) %6.3f ns (fast)  lead %6.3f ns over %s  %s" \
+            [$inst getName] $port $sram_late $sram_early $lead $latest $verdict]
     }
 }
 

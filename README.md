@@ -15,18 +15,19 @@ kit's typical-only SRAM views and are estimates.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | every bench run passes | 12 of 12 runs pass | `signoff --only lock,design,bench,coverage,mutants`, commit of this README |
+| Function | every bench run passes | 12 of 12 runs pass | `make ci`, commit e58051f |
 | Throughput | samples per cycle >= 0.7 x lanes + 0.3 (1.7 with 2 lanes) | 1.8079 with 2 lanes | bench `+test=workload` |
-| Coverage | 90% lines and branches | passes | same sign-off run |
-| Mutants | 26 of 30, 14 of 20 control | passes | same sign-off run |
-| Cells | nearest 38,000 decides the lane count | see runs/synthesis_lane_count.rst | synthesis |
-| Outline | about twice as wide as tall, 46% starting utilization | 2,744.36 x 1,283.84 um core, 45.84%, aspect 2.138 | runs/placement_timing.rst |
-| Setup at placement | WNS no worse than -0.63 ns at ss_100C_1v60 | -0.376 ns | runs/placement_timing.rst |
-| Recurrence slack | at least 1.0 ns in A0 | -0.38 ns (lane A) before the compare rework | runs/placement_timing.rst |
-| Setup and hold at sign-off | no negative slack, every mode and corner | not yet measured | |
-| Static IR drop | 3% per rail | not yet measured | |
-| DRC and LVS | clean | not yet measured | |
-| Spares | about 3% of cell area, 100 um coverage | see runs/ | dft stage |
+| Coverage | 90% of lines and branches | passes | `make ci` |
+| Mutants | 26 of 30, 14 of 20 in control | passes | `make ci` |
+| Lane count | the count nearest 38,000 cells | 2 lanes: 39,422 cells (1 lane 28,912), area mapping | runs/synthesis_lane_count.rst |
+| Outline | about twice as wide as tall, 46% starting utilization | core 2,744.36 x 1,283.84 um, 45.86%, aspect 2.138 | first routed run, floorplan |
+| Setup at placement | WNS no worse than -0.63 ns at ss_100C_1v60 | +0.556 ns | first routed run, place |
+| Recurrence slack | at least 1.0 ns in A0 | 0.556 ns (lane A), 0.943 ns (lane B) at placement | first routed run, place |
+| Setup and hold after the tree | no negative slack | +0.119 ns setup (ss), +0.121 ns hold (ff), estimated parasitics | runs/clock_tree.rst |
+| SRAM clock lead | at most 0.5 ns over the capture registers | 0.098 ns | runs/clock_tree.rst |
+| Global route | no overflow | 0 overflow | runs/global_route.rst |
+| Spares | about 3% of cell area, a cluster within 100 um | 4.60%, farthest point 90.4 um | first routed run, `scripts/targets.tcl` on cts.odb |
+| Sign-off timing, IR drop, DRC, LVS | SIGNOFF PASS | not yet measured | |
 
 Open items stand in `signoff/pending` with their figures.
 
