@@ -103,12 +103,20 @@ figures propagated clocks on placement parasitics.
      - not run
      -
    * - :doc:`global_route`
-     - global route
+     - global route and repair
+     - -0.163
+     - -0.542
+     - -0.071
+     - 0
+     - not run
+     -
+   * - :doc:`global_route`, detailed routing
+     - detailed route, optimization passes (not finished)
      -
      -
      -
      - 0
-     - not run
+     - 44,327 after the first pass
      -
 
 The picture shows the last placement: the eight voxel banks in two rows, the

@@ -20,3 +20,29 @@ The same clock-tree database routed globally with adjustments of 0.25, 0.20,
 Antenna repair on the global routes found 950 violations, inserted 279
 jumpers and 2,898 diodes, and left nets that already had diodes unrepaired
 (GRT-0243). What remains is counted by the sign-off antenna check.
+
+Repair and antennas
+-------------------
+
+After global routing, repair on global-route parasitics left::
+
+    worst slack max -0.163
+    tns max -0.542
+    worst slack min -0.071
+
+Antenna repair on the global routes stalled the incremental global route
+that follows it: it was still in congestion iterations after 20 minutes,
+with non-default rules being dropped from clock nets, and was stopped. The
+route stage now routes in detail first, checks antennas, and only then
+repairs them and routes the changed nets again.
+
+The first attempt of that stage stopped at ``detailed_route``, whose layer
+options are no longer accepted::
+
+    [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+    stage route3_trial failed: DRT-0509
+
+The stage left its failed database with the global routes, and detailed
+routing was continued from it with the options removed. The first
+detailed-routing pass ended with 62,993 violations, as expected before the
+optimization passes.

@@ -54,6 +54,10 @@ The AXI-Lite ready registers, which form part of chain 7, were reset by
 it cleared them in the middle of the shift. This is the fault of the plan
 review's finding 6 in a new place. The RTL now bypasses ``core_active`` in
 those resets while ``scan_mode`` is 1, the testbench passes 12 of 12 runs
-on it, and the flush on a netlist from the corrected RTL is in
-:doc:`README` once run. The routed database of the first routed run
-predates the correction.
+on it, and the flush passes on the stitched netlist of the corrected RTL
+(commit 6e84d85, synthesis to scan stage in a scratch build, placement WNS
++0.515 ns)::
+
+    SCAN FLUSH PASS: 8 chains, longest 1160
+
+The routed database of the first routed run predates the correction.

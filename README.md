@@ -27,8 +27,15 @@ kit's typical-only SRAM views and are estimates.
 | SRAM clock lead | at most 0.5 ns over the capture registers | 0.098 ns | runs/clock_tree.rst |
 | Global route | no overflow | 0 overflow | runs/global_route.rst |
 | Spares | about 3% of cell area, a cluster within 100 um | 4.60%, farthest point 90.4 um | first routed run, `scripts/targets.tcl` on cts.odb |
-| Sign-off timing, IR drop, DRC, LVS | SIGNOFF PASS | not yet measured | |
+| Scan | 8 chains, chain 7 the `axil_clk` registers alone | 7 x 1,159 to 1,160 and 1 x 104 flops; 0011 flush passes | runs/own_checks.rst, commit 6e84d85 |
+| Detailed routing | no violation | first routed run stopped in its optimization passes (44,327 violations after the first) | runs/global_route.rst |
+| Sign-off timing, IR drop, DRC, LVS | SIGNOFF PASS | not yet run | |
 
+What is closed: function, throughput, coverage and mutants on the RTL, the
+outline, placement timing, the clock tree and SRAM clocking, global routing
+without overflow, and scan stitching. What is open: the recurrence margin,
+the spare share, detailed routing, and the whole sign-off run with timing on
+extracted parasitics, IR drop, DRC, LVS and the metal-only revision B0.
 Open items stand in `signoff/pending` with their figures.
 
 ## Using the repository
