@@ -36,7 +36,8 @@ with non-default rules being dropped from clock nets, and was stopped. The
 route stage now routes in detail first, checks antennas, and only then
 repairs them and routes the changed nets again.
 
-The first attempt of that stage stopped at ``detailed_route``, whose layer
+The first attempt of that stage (a trial copy, now flow/route.tcl) stopped
+at ``detailed_route``, whose layer
 options are no longer accepted::
 
     [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
