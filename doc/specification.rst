@@ -870,9 +870,9 @@ Spare cells take about 3% of the cell area, in clusters on a grid of at
 most 140 um over the standard-cell area, so that every point lies within
 100 um of one. Grid points that fall on a macro are dropped, and further
 clusters fill the strips and gaps beside the macros wherever a point of a
-10 um lattice is more than 98 um from every cluster. Each cluster holds scan flops with reset, on ``clk`` leaves
-and in chains, and a mix of gates (full adder, xor, xnor, mux, nand, nor,
-and, or, a21oi, o21ai, inverters and buffers) with inputs tied. The flow
+10 um lattice is more than 98 um from every cluster. Each cluster holds one scan flop with reset (``sdfrtp_1``), on a ``clk``
+leaf and in a chain, and one each of full adder, xor, xnor, mux, nand, nor,
+and, or, a21oi, o21ai, inverter and buffer, with inputs tied. The flow
 writes a spare-cell map.
 
 B0 keeps every cell and every layer below mcon. Its rounding moves each

@@ -91,13 +91,14 @@ while {[set gap [uncovered]] ne {}} {
 }
 puts "[llength $centres] spare clusters"
 
+# one of each kind keeps the spares near 3% of the cell area over about
+# 160 clusters
 set spare_masters {
-    sky130_fd_sc_hd__conb_1
-    sky130_fd_sc_hd__sdfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__sdfrtp_1
     sky130_fd_sc_hd__fa_1 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__xnor2_1 sky130_fd_sc_hd__mux2_1
-    sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__nor2_1
+    sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1
     sky130_fd_sc_hd__and2_1 sky130_fd_sc_hd__or2_1 sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_1
-    sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_2
+    sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_2
 }
 set clock_net [[$block findBTerm clk] getNet]
 set spare_flops {}

@@ -61,3 +61,18 @@ on it, and the flush passes on the stitched netlist of the corrected RTL
     SCAN FLUSH PASS: 8 chains, longest 1160
 
 The routed database of the first routed run predates the correction.
+
+Spare clusters of one cell of each kind
+---------------------------------------
+
+With two flops and doubled nand, nor, inverter and buffer cells, the 164
+clusters took 4.60% of the cell area. With one cell of each kind, the scan
+stage of the corrected RTL (scratch build) gives::
+
+    164 spare clusters
+    spare cells 20109 um2, 3.48% of the cell area
+    farthest standard-cell point from a spare cell 92.6 um
+    SCAN FLUSH PASS: 8 chains, longest 1137
+
+The share is taken before the clock tree and hold repair add cells, so it
+will fall somewhat. It has not been measured after a clock tree yet.

@@ -26,7 +26,7 @@ kit's typical-only SRAM views and are estimates.
 | Setup and hold after the tree | no negative slack | +0.119 ns setup (ss), +0.121 ns hold (ff), estimated parasitics | runs/clock_tree.rst |
 | SRAM clock lead | at most 0.5 ns over the capture registers | 0.098 ns | runs/clock_tree.rst |
 | Global route | no overflow | 0 overflow | runs/global_route.rst |
-| Spares | about 3% of cell area, a cluster within 100 um | 4.60%, farthest point 90.4 um | first routed run, `scripts/targets.tcl` on cts.odb |
+| Spares | about 3% of cell area, a cluster within 100 um | 3.48% at the scan stage, farthest point 92.6 um (4.60% in the first routed run) | runs/own_checks.rst |
 | Scan | 8 chains, chain 7 the `axil_clk` registers alone | 7 x 1,159 to 1,160 and 1 x 104 flops; 0011 flush passes | runs/own_checks.rst, commit 6e84d85 |
 | Detailed routing | no violation | first routed run stopped in its optimization passes (44,327 violations after the first) | runs/global_route.rst |
 | Sign-off timing, IR drop, DRC, LVS | SIGNOFF PASS | not yet run | |
