@@ -145,7 +145,6 @@ module sample_lane
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign head = incoming[0];
-  assign load_start = valid[8] & tag[8].first;
   assign current = load_start ? head.accumulator : accumulator;
   assign counted = valid[8] & ~current.terminated;
 
@@ -204,11 +203,14 @@ module sample_lane
       valid <= '0;
       final_push <= 1'b0;
       terminate_valid <= 1'b0;
+      load_start <= 1'b0;
     end else begin
       valid[5] <= corner_valid;
       valid[6] <= valid[5];
       valid[7] <= valid[6];
       valid[8] <= valid[7];
+      // a register of its own, so the select of the opacity loop starts at a flop
+      load_start <= valid[7] & tag[7].first;
       final_push <= valid[8] & tag[8].last;
       terminate_valid <= counted & reached;
     end
