@@ -75,42 +75,46 @@ initialize_floorplan -site unithd \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $platform/make_tracks.tcl
 
-# Macro rows stand 40 um inside the north and south core edges. Each macro
-# moves by up to one row so that its top edge lies about 0.8 um above a
-# multiple of 6.9 um, which routed best beside these SRAMs.
-proc row_y {target height} {
-    set best {}
-    foreach step {-1 0 1} {
-        set y [expr {$::core_y + (round(($target - $::core_y) / $::row_height) + $step) * $::row_height}]
-        set offset [expr {fmod($y + $height - 0.8, 6.9)}]
-        set error [expr {min($offset, 6.9 - $offset)}]
-        if {$best eq "" || $error < [lindex $best 0] - 1e-6} {
-            set best [list $error $y]
-        }
+# Macro rows stand 40 um inside the north and south core edges. Global
+# routing takes a gcell that a macro edge crosses as blocked for the tracks
+# that cross that edge, and overflowed at the SRAM pins. Each macro therefore
+# moves by at most half a gcell (6.9 um, 15 met2 tracks from the die origin)
+# so that its channel-side edge and its east edge lie 0.3 um past a gcell
+# boundary, which left the fewest overflowing gcells at the pins.
+set gcell 6.9
+set pin_offset 0.3
+proc on_gcell {position offset} {
+    set position [expr {round(($position - $offset) / $::gcell) * $::gcell + $offset}]
+    return [expr {round($position / 0.005) * 0.005}]
+}
+proc place_memory {inst x y orientation} {
+    set width [width_um $inst]
+    set height [height_um $inst]
+    set x [expr {[on_gcell [expr {$x + $width}] $::pin_offset] - $width}]
+    if {$orientation eq "MX"} {
+        set y [expr {[on_gcell [expr {$y + $height}] $::pin_offset] - $height}]
+    } else {
+        set y [on_gcell $y [expr {-$::pin_offset}]]
     }
-    return [lindex $best 1]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 set core_top [expr {$core_y + $core_height}]
-set north_y [row_y [expr {$core_top - $spacing - $bank_height}] $bank_height]
-set south_y [row_y [expr {$core_y + $spacing}] $bank_height]
+set north_y [expr {$core_top - $spacing - $bank_height}]
+set south_y [expr {$core_y + $spacing}]
 set ray_x [expr {$core_x + $core_width - $spacing - $ray_width}]
-set ray_x [expr {$core_x + floor(($ray_x - $core_x) / $site_width + 1e-6) * $site_width}]
 
 foreach inst $banks {
     set index [macro_index $inst]
     set column [expr {$index % 4}]
     set x [expr {$core_x + $spacing + $column * ($bank_width + $spacing)}]
-    set x [expr {$core_x + round(($x - $core_x) / $site_width) * $site_width}]
     if {$index < 4} {
-        place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
+        place_memory $inst $x $north_y R0
     } else {
-        place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX -exact
+        place_memory $inst $x $south_y MX
     }
 }
-place_macro -macro_name [[lindex $ray_memories 0] getName] \
-    -location [list $ray_x [row_y [expr {$core_top - $spacing - $ray_height}] $ray_height]] -orientation R0 -exact
-place_macro -macro_name [[lindex $ray_memories 1] getName] \
-    -location [list $ray_x [row_y [expr {$core_y + $spacing}] $ray_height]] -orientation MX -exact
+place_memory [lindex $ray_memories 0] $ray_x [expr {$core_top - $spacing - $ray_height}] R0
+place_memory [lindex $ray_memories 1] $ray_x [expr {$core_y + $spacing}] MX
 
 # keep-outs
 foreach inst [concat $banks $ray_memories] {

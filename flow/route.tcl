@@ -7,15 +7,18 @@ parasitics_setup
 routing_layers
 set_dont_use $dont_use_cells
 
-# With adjustments of 0.45 and 0.35 on met1 and met2 the global router still
-# had overflow after 50 extra iterations, so met1 and met2 keep most of
-# their capacity.
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
+# met1 and met2 keep a little over half their tracks for global routes, so
+# that fewer wires are planned among the cell pins. Detailed routing of the
+# first routed run, planned with 0.25 and 0.20, still had 39,000 violations
+# after its second pass. The macros' pin edges lie on the gcell grid (see the
+# floorplan), which removed the overflow that these values had left at the
+# SRAM pins.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.10
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $build/route_congestion.rpt -verbose
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
@@ -35,6 +38,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+set report $build/route_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $report
+report_clock_skew -digits 3 >> $report
 
 # detailed routing
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1

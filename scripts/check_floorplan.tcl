@@ -90,7 +90,8 @@ proc macro_index {inst} {
 if {[llength $banks] != 8 || [llength $ray_memories] != 2} {
     fail "expected 8 voxel banks and 2 ray-state macros, found [llength $banks] and [llength $ray_memories]"
 }
-set row_tolerance [expr {1.5 * 2.72}]
+# each macro may move by half a gcell to line its pins up with the gcell grid
+set tolerance [expr {6.9 / 2 + 0.01}]
 set expected {}
 foreach inst $banks {
     set index [macro_index $inst]
@@ -110,7 +111,6 @@ foreach inst $ray_memories {
         lappend expected $inst MX $x [expr {$core_y + $spacing}] {}
     }
 }
-set site_width 0.46
 foreach {inst orient x bottom top} $expected {
     set box [$inst getBBox]
     set name [$inst getName]
@@ -118,17 +118,17 @@ foreach {inst orient x bottom top} $expected {
     if {[$inst getOrient] ne $orient} {
         lappend problems "orientation [$inst getOrient], not $orient"
     }
-    if {abs([um [$box xMin]] - $x) > $site_width} {
+    if {abs([um [$box xMin]] - $x) > $tolerance} {
         lappend problems [format "x %.2f, not %.2f" [um [$box xMin]] $x]
     }
-    if {$bottom ne "" && abs([um [$box yMin]] - $bottom) > $row_tolerance} {
+    if {$bottom ne "" && abs([um [$box yMin]] - $bottom) > $tolerance} {
         lappend problems [format "bottom %.2f, not %.2f" [um [$box yMin]] $bottom]
     }
-    if {$top ne "" && abs([um [$box yMax]] - $top) > $row_tolerance} {
+    if {$top ne "" && abs([um [$box yMax]] - $top) > $tolerance} {
         lappend problems [format "top %.2f, not %.2f" [um [$box yMax]] $top]
     }
-    if {fmod([$box xMin] - [$core xMin], round($site_width * $dbu)) != 0} {
-        lappend problems "not on the site grid"
+    if {[$box xMin] % 5 != 0 || [$box yMin] % 5 != 0} {
+        lappend problems "not on the manufacturing grid"
     }
     if {![$inst isFixed]} {
         lappend problems "not fixed"
