@@ -99,7 +99,7 @@ include flow/backend.mk
 
 # the project's own checks
 CASES := $(notdir $(wildcard tests/cases/*/))
-.PHONY: ci ci-model ci-function ci-four-state four-state scan-flush sram-skew signoff
+.PHONY: ci ci-model ci-function ci-four-state four-state scan-flush sram-skew targets internal-checks signoff
 ci-model:
 	python3 model/test_model.py
 	for case in $(CASES); do python3 model/weser_vr_model.py --case tests/cases/$$case || exit 1; done
@@ -119,7 +119,7 @@ sram-skew: $(BUILD)/route.odb
 	DATABASE=$(BUILD)/route.odb BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/sram_capture_skew.tcl
 
 # continuous integration: function, model, flow through placement, own checks
-CI_TARGETS := ci-model ci-function ci-flow ci-four-state
+CI_TARGETS := ci-model ci-function ci-flow ci-four-state internal-checks
 ci:
 	@mkdir -p build; passed=0; failed=0; \
 	for target in $(CI_TARGETS); do \
@@ -128,7 +128,19 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# the whole sign-off: every stage to GDS, the command, and the own scripts
+internal-checks:
+	scripts/internal_checks.sh build/internal_checks
+
+targets: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/targets.tcl
+
+# The whole sign-off: every stage to GDS, the command, and the own scripts.
+# Every own script runs even when the command or another script fails.
+OWN_CHECKS := four-state scan-flush sram-skew targets internal-checks
 signoff: $(BUILD)/final.gds
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) 2>&1 | tee build/signoff.log
-	$(MAKE) --no-print-directory four-state scan-flush sram-skew
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) 2>&1 | tee build/signoff.log || failed=1; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { failed=1; echo "FAILED: $$target"; }; \
+	done; \
+	test $$failed -eq 0

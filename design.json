@@ -43,10 +43,8 @@
       "+test=registers",
       "+test=resets +seed=1",
       "+test=resets +seed=2 +verilator+rand+reset+2",
-      "+test=mix +seed=1",
-      "+test=mix +seed=2",
-      "+test=mix +seed=3",
-      "+test=mix +seed=4"
+      "+test=mix +seed=1 +seeds=2",
+      "+test=mix +seed=3 +seeds=2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -152,7 +152,8 @@ Status of the tests and runs
    * - No.
      - Status
    * - 1, 2, 5, 7
-     - The testbench runs pass on the RTL (12 of 12 runs).
+     - The testbench runs pass on the RTL (10 of 10 runs), and so do the
+       probe runs of ``scripts/internal_checks.sh`` (11 of 11).
    * - 3
      - The colour path has no failing endpoint at placement or after the
        clock tree (first routed run).
@@ -164,8 +165,9 @@ Status of the tests and runs
      - The 0011 flush passes through all 8 chains of the stitched netlist.
        It has not run on the routed netlist yet.
    * - 8
-     - Both lane counts are recorded; the workload prints 1.8079 samples
-       per cycle and 2 lanes.
+     - Both lane counts are recorded. The workload prints 1.7646 samples
+       per cycle over three brick periods and 2 lanes. The counters read
+       1.7956 over all seven bricks.
    * - 9, 13
      - The floorplan script prints 45.86% and 2.138, and the floorplan
        check passes in CI.
@@ -176,6 +178,108 @@ Status of the tests and runs
      - The skew script gives a worst lead of 0.098 ns after the clock tree.
    * - 12
      - The sign-off ``sdc`` check passes in the early run of CI.
+
+Cases from a second review of the plan
+--------------------------------------
+
+A second reading of the plan and the requirements gave six further cases,
+none of them run at the time. Each now has a directed test in a sign-off
+testbench run, or a probe of ``tb/weser_vr_probes.sv``. The sign-off runs
+see the design only at its ports, because they also run on the gate
+netlists. The probes are bound inside the design and run in the own check
+``scripts/internal_checks.sh``, which repeats every sign-off run with them
+and adds the B0 run. The results are from the RTL as it stands. Every probe
+and the throughput figure were also seen to fail on a deliberately broken
+input in a scratch copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 40 20
+
+   * - No.
+     - Case
+     - Test, probe or measurement
+     - Result
+   * - 1
+     - A ray that terminates before the tile's last brick, or leaves the
+       volume early in an oblique view, gets no segment in the last brick.
+       If only last-brick segments sent pixels, the tile would have fewer
+       than 256, in no defined order.
+     - Case ``early_exit``: four bricks, ray 5 and 35 others terminate in
+       the second brick, rays drift out of the volume before the last one,
+       16 rays are never sampled. Run ``terminate`` checks 256 pixels in
+       ray order, ``tlast`` on the 256th, against the model, with and
+       without back-pressure.
+     - Passes. The drain sends every slot.
+   * - 2
+     - With B0 rounding ``A = 200`` and ``alpha = 255`` give
+       ``A' = 256``, which an 8-bit accumulator would store as 0, so the
+       ray would turn transparent again.
+     - Case ``rounding`` with expected pixels of both roundings. Run
+       ``terminate`` checks the A0 pixels. The probe run ``b0_rounding``
+       forces each lane's carry-in to bit 7 of its own product, checks the
+       carry-in at every sample, and compares ``rounding`` and
+       ``terminate`` with the B0 pixels. Threshold 256 terminates ray 0 at
+       256, and threshold 511 holds rays at 256. Every other probe run
+       checks a carry-in of 0.
+     - Passes. ``A`` is 9 bits through the lane, ray-state word and
+       pixel. The B0 run is not a sign-off run, because it forces a net
+       inside the design.
+   * - 3
+     - New view and opacity ramp written between tiles T and T+1 while T's
+       last brick renders and T+1's first brick is loaded. One shadow set
+       cannot serve the stepper's set-up ahead and the lanes' last samples
+       of T at once.
+     - Case ``view_change`` in run ``tiles``. Both tiles stream without a
+       pause. Every write of tile 1 is performed once its first brick has
+       been accepted, and each must be answered before the third beat of
+       tile 1's second brick is accepted, which waits for tile 0's last
+       brick to release its buffer. Both tiles are checked against the
+       model. A probe measures the gap at the tile change.
+     - Passes. The shadow set loads at ``tile_start``, once the lanes are
+       empty, which leaves 31 cycles without an issue at the tile change.
+   * - 4
+     - Rays 10, 11 and 12 are open in brick n, only ray 12 crosses into
+       brick n+1, and both lanes are busy. If a ray were marked only at
+       issue, both lanes could start from the same old state of ray 12.
+     - Case ``crossing`` in run ``terminate``, checked against the model.
+       A probe checks in every run that no ray is set up again before the
+       previous segment's write-back reaches memory, and that a segment
+       stays on one lane from its first sample to its write-back. It also
+       requires set-up to wait for ray 12's own write-back in ``crossing``.
+     - Passes in all 11 probe runs. Set-up waits 386 cycles for ray 12's
+       own write-back in ``crossing``.
+   * - 5
+     - Resetting one domain alone with the request toggle at 1 repeats the
+       held request, loses an accepted one without a response, or makes a
+       false request.
+     - Run ``registers``, at the ports: ``rst_n`` alone after a write (the
+       register reads its reset value), ``rst_n`` two cycles after a write
+       is accepted, between the toggle change and the ``clk`` edge that
+       would act on it (``SLVERR``), and ``axil_rst_n`` alone (the register
+       keeps its value and the next accesses are answered in step). The
+       toggle's level follows from the responses since the last reset, and
+       the monitor fails any response without a request. A probe checks in
+       every run that the ``clk`` domain performs only requests that were
+       issued.
+     - Passes. The ``resets`` runs covered the first two by sweep, but
+       not with the toggle known to be 1. A false read after
+       ``axil_rst_n`` changes nothing at the ports, so only the probe can
+       see it.
+   * - 6
+     - A rate taken from the first issue of the first brick counts a brick
+       whose fill came before the window, so a design that loses 146
+       cycles a brick still reports 1.70.
+     - The workload has seven bricks. ``PERF_SAMPLES`` and ``PERF_CYCLES``
+       are read as the first beat of each brick is accepted, and the figure
+       is taken between the reads at bricks 4 and 7, three brick periods
+       with their fills. A probe checks both counters in every cycle
+       against the issues.
+     - Passes with 1.7646 (2,175 cycles a brick), where the counters give
+       1.7956. The probe figure from the first issue of brick 2 to that of
+       brick 7 is 1.7648. With lane B held off 292 more cycles after each
+       fill, 145 cycles a brick, the figure is 1.6536 and fails, while the
+       counters give 1.6958.
 
 Changes to the plan in the specification
 ----------------------------------------

@@ -320,6 +320,22 @@ The counters ``PERF_SAMPLES`` and ``PERF_CYCLES`` measure the rate: issued
 samples, and the cycles from the first issue after they were cleared to
 the latest issue, both counted inclusive.
 
+The requirement applies to the steady state, in which every brick has its
+own fill. The testbench reads ``PERF_SAMPLES`` and then ``PERF_CYCLES``
+each time the first beat of a brick is accepted on ``s_axis_voxel``. From
+the third brick on, that beat waits for the buffer of the brick two before
+it, so the reads fall at the same phase of every brick period. The rate is
+the difference of the samples divided by the difference of the cycles
+between the reads at the workload's fourth and seventh bricks, three whole
+periods with their fills. The counters read once after a clear include the
+first brick, whose fill precedes the first issue, and read higher than any
+steady state can reach.
+
+Set-up does not run ahead across a tile change, because the shadow set
+loads only when the lanes and queues are empty (``tile_start``). A tile
+change therefore costs about 30 cycles without an issue, once a tile, and
+falls outside the requirement.
+
 Memories
 --------
 
@@ -711,7 +727,13 @@ synchronous paths between the two clocks, 12.5 ns long at least.
 
 While ``axil_active`` is low, the ``clk`` domain copies the request toggle
 into its last-acted value, so the toggle's return to 0 in a reset is never
-taken for a request.
+taken for a request. While ``core_active`` is low, ``axil_interface`` answers
+a held request with ``SLVERR`` and copies the acknowledge toggle into the
+request toggle. A request held across an ``rst_n`` alone is therefore
+neither performed again after the release nor left without a response.
+After a reset of either domain the request toggle is 0, and every request
+answered with ``OKAY`` has changed it once, so its level follows from the
+responses at the port.
 
 Clocks, modes and resets
 ------------------------

@@ -169,11 +169,11 @@ def value_behind(case, tile, ray, depth):
 
 def workload():
     case = Case("workload", "Sustained rendering for the throughput figure and the power activity. "
-                "One tile of five bricks stacked along z is viewed along z with a unit step. "
+                "One tile of seven bricks stacked along z is viewed along z with a unit step. "
                 "Every ray has 15 samples in each brick and none terminates "
                 "(``OPACITY_THRESHOLD`` 511).")
     rng = random.Random(1001)
-    volume = Volume((1, 1, 5))
+    volume = Volume((1, 1, 7))
     base = smooth_noise(rng, volume.size, 5, 20, 235)
     volume.fill(lambda x, y, z: base(x, y, z) + rng.randint(-8, 8))
     case.bricks = tile_bricks(volume, volume.indices())
@@ -310,6 +310,108 @@ def short():
     return case
 
 
+def early_exit():
+    case = Case("early_exit", "A tile of four bricks stacked along z, viewed obliquely so that the rays drift "
+                "towards the high x face. A dense blob in the second brick terminates ray 5 and its "
+                "neighbours there, and the rays that start at high x leave the volume before the last "
+                "brick, so many rays get no segment in it. Rays with ``py`` 15 start outside the volume "
+                "and are never sampled. Each tile must still give 256 pixels in ray order.")
+    rng = random.Random(8008)
+    volume = Volume((1, 1, 4))
+    base = smooth_noise(rng, volume.size, 5, 0, 70)
+
+    def value(x, y, z):
+        blob = (x - 6) ** 2 + (y - 2) ** 2 * 4 + (z - 21) ** 2
+        return base(x, y, z) + (200 if blob < 40 else 0)
+
+    volume.fill(value)
+    case.bricks = tile_bricks(volume, volume.indices())
+    case.writes = (view_writes(0, (q8(0.5), q8(0.5), q8(0.25)), (q8(0.875), 0, 0), (0, q8(0.98), 0),
+                               (q8(0.15), q8(0.05), q8(0.9)))
+                   + shading_writes(0, 0, 60, 24, 240, 50))
+    return case
+
+
+def rounding():
+    case = Case("rounding", "Opacity that reaches exactly 1.0 (256) with revision B0 rounding. The view is "
+                "axis-aligned with unit vectors and a unit step from the origin, so every sample lies on a "
+                "voxel and ``OPACITY_RAMP`` 0x1000 makes alpha equal to the voxel value. Column (0, 0) starts "
+                "with 200 and 255, which gives 200 + 55 + 1 = 256 in B0 and 255 in A0. The other columns start "
+                "with random pairs of high values. Tile 0 keeps the reset threshold of 256, which only B0 "
+                "reaches, and tile 1 renders the same brick with threshold 511, so a ray at 256 stays there "
+                "while its samples are still counted. Expected pixels of both roundings are given.")
+    rng = random.Random(9009)
+    volume = Volume((1, 1, 1))
+
+    def value(x, y, z):
+        if (x, y) == (0, 0):
+            return (200, 255)[z] if z < 2 else 100 + 5 * z
+        if z == 0:
+            return rng.randint(120, 254)
+        if z < 4:
+            return rng.randint(200, 255)
+        return rng.randint(0, 255)
+
+    volume.fill(value)
+    brick = volume.brick((0, 0, 0), True, True)
+    case.bricks = [brick, brick]
+    case.writes = (parameter_writes(0, OPACITY_RAMP=0x1000, DEPTH_DECAY=20)
+                   + parameter_writes(1, OPACITY_THRESHOLD=511))
+    return case
+
+
+def view_change():
+    case = Case("view_change", "Two tiles of two bricks over the same volume of 1x1x2 bricks, with a new "
+                "view, opacity ramp and depth decay for the second tile. Tile 0 looks along +z with a unit "
+                "step and tile 1 along -z with a step of 0.75 and sheared pixel vectors. Every parameter "
+                "of tile 1 is written with when 1 during tile 0. The ``tiles`` run performs these "
+                "writes while tile 0's last brick renders and tile 1's first brick is already loaded.")
+    rng = random.Random(10010)
+    volume = Volume((1, 1, 2))
+    base = smooth_noise(rng, volume.size, 4, 0, 255)
+    volume.fill(lambda x, y, z: base(x, y, z) + rng.randint(-10, 10))
+    forward = (0, 0, q8(1.0))
+    backward = (q8(0.05), q8(-0.04), q8(-0.75))
+    case.writes = (view_writes(0, (q8(0.25), q8(0.25), 0), (q8(0.9375), 0, 0), (0, q8(0.9375), 0), forward)
+                   + shading_writes(0, 0, 40, 6, 250, 64))
+    case.writes += view_writes(0, (q8(0.5), q8(0.75), q8(29.5)), (q8(0.875), q8(0.05), 0),
+                               (q8(-0.05), q8(0.875), 0), backward, when=1)
+    case.writes += parameter_writes(0, 1, OPACITY_RAMP=90 | (14 << 8), DEPTH_DECAY=180)
+    case.bricks = tile_bricks(volume, volume.indices())
+    case.bricks += tile_bricks(volume, front_to_back(volume.indices(), backward))
+    return case
+
+
+def crossing():
+    case = Case("crossing", "Rays 10, 11 and 12 are the only rays open in the second of three bricks, and "
+                "only ray 12 crosses into the third. The view is along z with a step of 1/32 voxel, so a "
+                "ray has 480 samples in a brick, and it starts at z = 14.875, so the first brick holds only "
+                "4 samples of each ray, and every other ray terminates there. Ray 11 terminates early in "
+                "the second brick and ray 10 late, so lane B is free while lane A still runs ray 12 in "
+                "the second brick. Ray 12 leaves the volume at its far face.")
+    rng = random.Random(11011)
+    volume = Volume((1, 1, 3))
+
+    def value(x, y, z):
+        if y == 0 and x in (10, 11, 12):
+            if x == 10 and 28 <= z:
+                return 250
+            if x == 11 and 18 <= z:
+                return 250
+            return rng.randint(0, 30)
+        return 255 if z < 16 else rng.randint(0, 255)
+
+    volume.fill(value)
+    case.bricks = tile_bricks(volume, volume.indices())
+    case.writes = (view_writes(0, (0, 0, q8(14.875)), (q8(1.0), 0, 0), (0, q8(1.0), 0), (0, 0, 8))
+                   + shading_writes(0, 0, 40, 16, 200, 2))
+    return case
+
+
+def case_length(case):
+    return tile_parameters(case.writes, 1)[0].ray_length
+
+
 def assess(case, rendering, summary):
     tile_count = len(rendering.states)
     terminations = terminating_samples(rendering)
@@ -323,7 +425,7 @@ def assess(case, rendering, summary):
 
     pixels = rendering.pixels
     if case.name == "workload":
-        case.require(summary["samples"] == 19200, "19,200 samples")
+        case.require(summary["samples"] == 26880, "26,880 samples")
         case.require(summary["terminated"] == 0, "no termination")
         case.require(all(segment.count == 15 for segment in rendering.segments), "15 samples in every segment")
     elif case.name == "terminate":
@@ -362,6 +464,48 @@ def assess(case, rendering, summary):
         case.require(summary["segments"] == 225, "225 rays sampled")
         case.require(summary["no_hit"] == 31, "31 rays on the far faces")
         case.require(summary["terminated"] > 0, "some terminations")
+    elif case.name == "early_exit":
+        final = rendering.states[0]
+        last_brick = len(case.bricks) - 1
+        in_last = {segment.ray for segment in rendering.segments if segment.brick == last_brick}
+        ends = terminating_samples(rendering)
+        case.require(len(case.bricks) == 4, "four bricks")
+        case.require((0, 5) in ends and ends[(0, 5)].brick == 1, "ray 5 terminates in the second brick")
+        case.require(sum(segment.brick == 1 for segment in ends.values()) >= 10, "terminations in the second brick")
+        left = [ray for ray, state in enumerate(final)
+                if state.count and not state.terminated and state.k_next < case_length(case) and ray not in in_last]
+        case.require(len(left) >= 20, "open rays leave the volume before the last brick")
+        case.require(len(in_last) >= 20, "rays reach the last brick")
+        case.require(summary["no_hit"] >= 16, "rays that are never sampled")
+    elif case.name == "rounding":
+        b0 = render(case.bricks, case.writes, "B0").states
+        case.require(b0[0][0].opacity == 256 and b0[0][0].terminated and b0[0][0].count == 2,
+                     "ray 0 reaches 256 at its second sample in B0")
+        case.require(not any(state.terminated for state in rendering.states[0]), "no termination in A0 at 256")
+        case.require(sum(state.opacity == 256 for state in b0[0]) >= 100, "many rays reach 256 in B0")
+        case.require(sum(state.opacity == 256 and state.count == 15 for state in b0[1]) >= 100,
+                     "rays stay at 256 under threshold 511")
+        case.require(max(state.opacity for state in rendering.states[1]) == 255, "A0 stays below 256")
+    elif case.name == "view_change":
+        early = [RegisterWrite(0, 0, write.address, write.data) if write.when == 1 else write
+                 for write in case.writes]
+        case.require(render(case.bricks, early).pixels[:TILE_RAYS] != pixels[:TILE_RAYS],
+                     "the when 1 writes would change tile 0")
+        late = [write for write in case.writes if write.when == 0]
+        case.require(render(case.bricks, late).pixels[TILE_RAYS:] != pixels[TILE_RAYS:],
+                     "the when 1 writes change tile 1")
+        case.require(all(any(state.terminated for state in states) for states in rendering.states),
+                     "terminations in both tiles")
+    elif case.name == "crossing":
+        second = sorted(segment.ray for segment in rendering.segments if segment.brick == 1)
+        third = sorted(segment.ray for segment in rendering.segments if segment.brick == 2)
+        case.require(second == [10, 11, 12], "only rays 10, 11 and 12 in the second brick")
+        case.require(third == [12], "only ray 12 in the third brick")
+        lengths = {segment.ray: segment.count for segment in rendering.segments if segment.brick == 1}
+        case.require(lengths[11] < lengths[10] // 2 and lengths[12] == 480, "ray 11 ends early, ray 12 runs through")
+        final = rendering.states[0]
+        case.require(final[10].terminated and final[11].terminated and not final[12].terminated,
+                     "rays 10 and 11 terminate, ray 12 leaves the volume")
 
     beats = len(case.bricks) * 512
     case.require(beats <= MAXIMUM_BEATS, "beat limit")
@@ -394,7 +538,8 @@ run from the top of the repository::
 The generator uses fixed seeds, so the files come out the same on every
 run. It prints the sample, termination and segment counts of every case and
 stops with an error if a case no longer exercises what it is meant to.
-Expected pixels use revision A0 rounding (carry-in 0).
+Expected pixels are given for revision A0 rounding (carry-in 0) and for
+revision B0 rounding (carry-in from bit 7 of the opacity product).
 
 To check one case against the model independently of the generator::
 
@@ -426,7 +571,7 @@ terminated is the number of rays whose opacity reached the threshold.
 Files
 -----
 
-Each case is a folder ``NAME`` holding four files of hexadecimal words,
+Each case is a folder ``NAME`` holding five files of hexadecimal words,
 one word a line, as read by ``$readmemh``.
 
 .. list-table::
@@ -448,6 +593,9 @@ one word a line, as read by ``$readmemh``.
    * - ``pixels.hex``
      - 16
      - one expected pixel ``tdata``, 256 a tile in ray order, tiles in order
+   * - ``pixels_b0.hex``
+     - 16
+     - as ``pixels.hex``, with revision B0 rounding
    * - ``writes.hex``
      - 14
      - one AXI4-Lite write ``{{tile[7:0], when[7:0], address[7:0], data[31:0]}}``
@@ -491,7 +639,8 @@ def main():
 
     rows = []
     failed = False
-    for build in (workload, terminate, oblique, late_rays, random_views, tiles, short):
+    for build in (workload, terminate, oblique, late_rays, random_views, tiles, short, early_exit, rounding,
+                  view_change, crossing):
         case = build()
         rendering = render(case.bricks, case.writes)
         summary = summarize(rendering)
@@ -505,6 +654,7 @@ def main():
         write_hex(folder / "meta.hex", [len(beats), len(rendering.pixels), len(writes), tile_count], 8)
         write_hex(folder / "voxels.hex", beats, 21)
         write_hex(folder / "pixels.hex", rendering.pixels, 16)
+        write_hex(folder / "pixels_b0.hex", render(case.bricks, case.writes, "B0").pixels, 16)
         write_hex(folder / "writes.hex", [write.encode() for write in writes], 14)
 
         rows.append({"name": case.name, "purpose": case.purpose, "beats": len(beats), "tiles": tile_count,

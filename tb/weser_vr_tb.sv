@@ -268,6 +268,19 @@ module weser_vr_tb;
   int          irq_settle = 0;
   int          irq_checks = 0;
 
+  // expected pixels, pixels_b0.hex for revision B0 rounding
+  string       pixel_file = "pixels.hex";
+
+  // requests answered OKAY since the last reset of either domain, modulo 2, which is
+  // the level of the request toggle between the two domains
+  bit          request_parity = 1'b0;
+
+  // workload: counters read at the first beat of every brick
+  bit          perf_snapshots = 1'b0;
+  int          brick_accept_cycle [64];
+  int          perf_samples_id [64];
+  int          perf_cycles_id [64];
+
   // random numbers
   function automatic int unsigned draw(int stream);
     int unsigned x;
@@ -277,6 +290,16 @@ module weser_vr_tb;
     x ^= x << 5;
     random_state[stream] = x;
     return x;
+  endfunction
+
+  function automatic void seed_streams(int unsigned value);
+    random_state[RANDOM_VOXEL] = value * 32'h9E37_79B9 + 32'h1234_5678;
+    random_state[RANDOM_PIXEL] = value * 32'h85EB_CA6B + 32'h2345_6789;
+    random_state[RANDOM_AXIL] = value * 32'hC2B2_AE35 + 32'h3456_789A;
+    random_state[RANDOM_TEST] = value * 32'h27D4_EB2F + 32'h4567_89AB;
+    for (int stream = 0; stream < 4; stream++)
+      if (random_state[stream] == 0)
+        random_state[stream] = 32'h1;
   endfunction
 
   function automatic bit chance(int stream, int percent);
@@ -431,11 +454,11 @@ module weser_vr_tb;
       write_words[i] = '1;
     open_or_fail({folder, "meta.hex"});
     open_or_fail({folder, "voxels.hex"});
-    open_or_fail({folder, "pixels.hex"});
+    open_or_fail({folder, pixel_file});
     open_or_fail({folder, "writes.hex"});
     $readmemh({folder, "meta.hex"}, meta_words);
     $readmemh({folder, "voxels.hex"}, voxel_words);
-    $readmemh({folder, "pixels.hex"}, pixel_words);
+    $readmemh({folder, pixel_file}, pixel_words);
     $readmemh({folder, "writes.hex"}, write_words);
     beat_total = int'(meta_words[0]);
     pixel_total = int'(meta_words[1]);
@@ -465,7 +488,8 @@ module weser_vr_tb;
     case_name = name;
     voxel_next = 0;
     voxel_limit = 0;
-    $display("case %s: %0d beats, %0d tiles, %0d pixels, %0d writes", name, beat_total, tile_total, pixel_total, write_total);
+    $display("case %s: %0d beats, %0d tiles, %0d pixels, %0d writes, expected pixels from %s", name, beat_total,
+             tile_total, pixel_total, write_total, pixel_file);
   endtask
 
   // pixel check
@@ -621,6 +645,8 @@ module weser_vr_tb;
     axil_transfers++;
     result_state[request.id] = DONE;
     result_response[request.id] = response;
+    if (response == OKAY)
+      request_parity = !request_parity;
     if (response == SLVERR && request.slverr_allowed) begin
       if (request.accepted_after_reset && modelled(request.address))
         model_value[index] = request.alternative;
@@ -699,6 +725,8 @@ module weser_vr_tb;
     result_state[request.id] = DONE;
     result_response[request.id] = response;
     result_data[request.id] = data;
+    if (response == OKAY)
+      request_parity = !request_parity;
     if (response == SLVERR && request.slverr_allowed) begin
       if (data !== 32'h0)
         fail($sformatf("read of %s: SLVERR with data %08x, expected 0", name, data));
@@ -915,6 +943,13 @@ module weser_vr_tb;
         stream_error_model = 1;
         status_event();
       end
+      if (voxel_next % BRICK_BEATS == 0 && voxel_next / BRICK_BEATS < 64) begin
+        brick_accept_cycle[voxel_next / BRICK_BEATS] = cycle;
+        if (perf_snapshots) begin
+          perf_samples_id[voxel_next / BRICK_BEATS] = queue_read(PERF_SAMPLES);
+          perf_cycles_id[voxel_next / BRICK_BEATS] = queue_read(PERF_CYCLES);
+        end
+      end
       voxel_next++;
       s_axis_voxel_tvalid = 1'b0;
     end
@@ -1001,6 +1036,8 @@ module weser_vr_tb;
       stream_error_model = 0;
       irq_settle = 0;
     end
+    if (!snap_rst_n || !snap_axil_rst_n)
+      request_parity = 1'b0;
     last_rst_n = snap_rst_n;
 
     if (core_in_reset && snap_voxel_ready)
@@ -1317,29 +1354,64 @@ module weser_vr_tb;
   endtask
 
   // workload: throughput and power activity
+  // PERF_SAMPLES and then PERF_CYCLES are read as the first beat of each brick is accepted.
+  // From brick 3 on that beat waits for the buffer of the brick two ahead of it, so the reads
+  // fall at one phase of the brick period, and the window between two of them holds whole
+  // periods, each with its own fill. The counters over the case also count brick 1, whose fill
+  // precedes the first issue, and read high.
   task automatic test_workload();
     logic [31:0] capability, samples, cycles;
-    real rate;
-    int expected_samples;
+    real rate, counter_rate;
+    int expected_samples, bricks, first, last;
+    longint window_samples, window_cycles;
     read_register(CAPABILITY, capability);
+    perf_snapshots = 1'b1;
     run_case("workload", 1'b0, 1'b1);
+    perf_snapshots = 1'b0;
+    wait_idle_master();
     read_register(PERF_SAMPLES, samples);
     read_register(PERF_CYCLES, cycles);
+
     // an axis-aligned unit step gives every ray 15 samples in each brick
-    expected_samples = beat_total / BRICK_BEATS * TILE_PIXELS * 15;
+    bricks = beat_total / BRICK_BEATS;
+    expected_samples = bricks * TILE_PIXELS * 15;
     if (samples != expected_samples)
       fail($sformatf("PERF_SAMPLES %0d, expected %0d", samples, expected_samples));
     if (cycles == 0)
       fatal("PERF_CYCLES reads 0 after the workload");
-    rate = real'(samples) / real'(cycles);
+    counter_rate = real'(samples) / real'(cycles);
+
+    // window from the first beat of brick 4, when the phase has settled, to that of the last
+    if (bricks < 7)
+      fatal($sformatf("the workload has %0d bricks, the window needs 7", bricks));
+    first = 3;
+    last = bricks - 1;
+    for (int brick = first; brick <= last; brick++)
+      if (result_state[perf_samples_id[brick]] != DONE || result_state[perf_cycles_id[brick]] != DONE
+          || result_response[perf_samples_id[brick]] != OKAY || result_response[perf_cycles_id[brick]] != OKAY)
+        fatal($sformatf("counter reads at the first beat of brick %0d not answered OKAY", brick + 1));
+    window_samples = longint'(result_data[perf_samples_id[last]]) - longint'(result_data[perf_samples_id[first]]);
+    window_cycles = longint'(result_data[perf_cycles_id[last]]) - longint'(result_data[perf_cycles_id[first]]);
+    if (window_samples <= 0 || window_cycles <= 0)
+      fatal($sformatf("counters from brick %0d to brick %0d: %0d samples in %0d cycles", first + 1, last + 1,
+                      window_samples, window_cycles));
+    rate = real'(window_samples) / real'(window_cycles);
+
     $display("FIGURE lanes %0d", capability[3:0]);
     $display("FIGURE samples_per_cycle %.4f", rate);
     $display("FIGURE cycles %0d", pixel_last_cycle - voxel_first_accept_cycle);
     // the rendering window for power, from the first voxel beat to the last pixel
     $display("FIGURE render_start_ns %.1f", (real'(voxel_first_accept_cycle) - 0.5) * period_ns);
     $display("FIGURE render_end_ns %.1f", (real'(pixel_last_cycle) - 0.5) * period_ns);
-    $display("workload: %0d samples in %0d cycles, %0d cycles from the first beat to the last pixel",
-             samples, cycles, pixel_last_cycle - voxel_first_accept_cycle);
+    $display("workload: %0d samples in %0d cycles from the first beat of brick %0d to that of brick %0d",
+             window_samples, window_cycles, first + 1, last + 1);
+    for (int brick = first; brick < last; brick++)
+      $display("workload: brick period %0d to %0d, %0d samples in %0d cycles, first beats %0d cycles apart", brick + 1,
+               brick + 2, result_data[perf_samples_id[brick + 1]] - result_data[perf_samples_id[brick]],
+               result_data[perf_cycles_id[brick + 1]] - result_data[perf_cycles_id[brick]],
+               brick_accept_cycle[brick + 1] - brick_accept_cycle[brick]);
+    $display("workload: counters %0d samples in %0d cycles (%.4f a cycle), %0d cycles from the first beat to the last pixel",
+             samples, cycles, counter_rate, pixel_last_cycle - voxel_first_accept_cycle);
     if (rate < 0.7 * real'(capability[3:0]) + 0.3)
       fail($sformatf("throughput %.4f samples per cycle is below %.2f for %0d lanes",
                      rate, 0.7 * real'(capability[3:0]) + 0.3, capability[3:0]));
@@ -1363,9 +1435,17 @@ module weser_vr_tb;
     end
   endtask
 
-  // termination
+  // termination, rays that end early or miss the last brick, a ray crossing into the next
+  // brick with both lanes busy, and opacities that B0 rounding would carry to 256
   task automatic test_terminate();
     run_case("terminate");
+    run_case("crossing");
+    run_case("late_rays");
+    run_case("early_exit");
+    run_case("rounding");
+    pixel_ready_percent = 40;
+    voxel_gap_percent = 20;
+    run_case("early_exit");
     pixel_ready_percent = 70;
     voxel_gap_percent = 5;
     run_case("late_rays");
@@ -1396,6 +1476,7 @@ module weser_vr_tb;
       end
     join
     run_case("oblique");
+    run_view_change();
   endtask
 
   // registers
@@ -1680,6 +1761,9 @@ module weser_vr_tb;
     wait_not_busy("after rst_n");
     expect_status(32'h0, "after rst_n");
     check_every_register("after rst_n");
+
+    // the reset of one domain with the request toggle at 1
+    test_domain_resets();
   endtask
 
   // resets
@@ -1845,6 +1929,111 @@ module weser_vr_tb;
     end
   endtask
 
+  // revision B0 rounding: the carry-in force is in tb/weser_vr_probes.sv, so this test runs
+  // only with the probes and is not one of the sign-off runs
+  task automatic test_b0_rounding();
+    pixel_file = "pixels_b0.hex";
+    run_case("rounding");
+    run_case("terminate");
+    pixel_file = "pixels.hex";
+  endtask
+
+  // tile 1's view and ramp, written with when 1 once its first brick is loaded and answered
+  // before tile 0's last brick frees its buffer. The third beat of tile 1's second brick
+  // waits for that buffer, because the skid buffer holds two.
+  task automatic run_view_change();
+    int loaded, held_beat;
+    load_case("view_change");
+    restore_parameters();
+    if (tile_total != 2 || tile_end_beat[0] != tile_first_beat[1] || tile_end_beat[1] - tile_first_beat[1] < 2 * BRICK_BEATS
+        || has_writes(1, 0) || has_writes(1, 1))
+      fatal("case view_change: two tiles back to back, the second of two bricks, every write in tile 0");
+    perform_writes(0, 0);
+    case_abort = 1'b0;
+    arm_pixels();
+    case_running = 1'b1;
+    voxel_limit = beat_total;
+    held_beat = tile_first_beat[1] + BRICK_BEATS + 2;
+    wait_beats(tile_first_beat[1] + BRICK_BEATS);
+    wait_cycles(8);
+    loaded = cycle;
+    perform_writes(0, 1);
+    $display("view_change: tile 1's first brick loaded at cycle %0d, its writes answered at cycle %0d, %0d pixels out",
+             loaded, cycle, pixel_received);
+    if (voxel_next > held_beat || pixel_received != 0)
+      fail($sformatf("view_change: writes answered after tile 0's last brick was released (%0d beats, %0d pixels)",
+                     voxel_next, pixel_received));
+    wait_pixels(pixel_total);
+    case_running = 1'b0;
+  endtask
+
+  // a write that leaves the request toggle at 1, where the reset of either domain puts it to 0
+  task automatic leave_toggle_at_one(logic [7:0] address, logic [31:0] value);
+    logic [31:0] data;
+    wait_idle_master();
+    wait_cycles(4);
+    if (request_parity)
+      read_register(CAPABILITY, data);
+    write_register(address, value);
+    wait_cycles(4);
+  endtask
+
+  task automatic test_domain_resets();
+    logic [31:0] value;
+    int id;
+    value = 32'hA5A5A;
+
+    // rst_n alone after a write: the held write is not performed again
+    leave_toggle_at_one(ORIGIN_Y, value);
+    pulse_reset(1'b1, 1'b0, cycle + 2, 8);
+    wait_cycles(16);
+    expect_read(ORIGIN_Y, reset_value(ORIGIN_Y), "written before an rst_n alone");
+    wait_not_busy("after rst_n");
+
+    // rst_n after the toggle returns to 0 and before the clk edge that would perform the write
+    leave_toggle_at_one(ORIGIN_Y, reset_value(ORIGIN_Y));
+    id = queue_write(ORIGIN_Y, value);
+    while (accept_cycle[id] < 0 && result_state[id] == PENDING)
+      @(posedge clk);
+    if (accept_cycle[id] < 0)
+      fatal("domain resets: the write was not accepted");
+    core_assert_at = accept_cycle[id] + 2;
+    core_release_at = accept_cycle[id] + 10;
+    while (result_state[id] == PENDING && cycle < core_release_at + 100)
+      @(posedge clk);
+    if (result_state[id] != DONE)
+      fail("write abandoned by rst_n got no response");
+    else if (result_response[id] != SLVERR)
+      fail($sformatf("write abandoned by rst_n got %b, expected SLVERR", result_response[id]));
+    $display("domain resets: write accepted at cycle %0d, rst_n from cycle %0d, response %b", accept_cycle[id],
+             accept_cycle[id] + 2, result_response[id]);
+    wait_cycles(16);
+    expect_read(ORIGIN_Y, reset_value(ORIGIN_Y), "write abandoned by rst_n");
+    wait_not_busy("after rst_n");
+
+    // axil_rst_n alone: nothing is performed, and the next requests are answered in step
+    leave_toggle_at_one(ORIGIN_Y, value);
+    pulse_reset(1'b0, 1'b1, cycle + 2, 8);
+    wait_cycles(40);
+    expect_read(ORIGIN_Y, value, "after an axil_rst_n alone");
+    write_register(ORIGIN_Y, ~value & 32'hF_FFFF);
+    expect_read(ORIGIN_Y, ~value & 32'hF_FFFF, "written after an axil_rst_n alone");
+    expect_read(CAPABILITY, 32'(lanes_seen), "after an axil_rst_n alone");
+    run_case("short");
+
+    // rst_n while the skid buffer holds two beats that neither brick buffer can take
+    fork
+      run_case("workload");
+      begin
+        wait_case_running();
+        wait_beats(2 * BRICK_BEATS + 2);
+        wait_cycles(20);
+        reset_in_traffic(1'b1, 1'b0, "rst_n with the voxel stream stalled");
+      end
+    join
+    resume_short();
+  endtask
+
   // random mix
   task automatic test_mix();
     string names [6];
@@ -1905,17 +2094,29 @@ module weser_vr_tb;
     end
   endtask
 
+  // the work of the runs with seeds seed to seed + seeds - 1, one after the other
+  task automatic test_mix_seeds();
+    int seeds;
+    seeds = 1;
+    void'($value$plusargs("seeds=%d", seeds));
+    for (int offset = 0; offset < seeds; offset++) begin
+      if (offset > 0) begin
+        wait_idle_master();
+        wait_cycles(20);
+        if (pixel_armed && pixel_received != pixel_expected)
+          fail($sformatf("case %s: %0d pixels received, %0d expected", case_name, pixel_received, pixel_expected));
+        seed_streams(seed + offset);
+      end
+      $display("mix: seed %0d", seed + offset);
+      test_mix();
+    end
+  endtask
+
   // sequence
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    random_state[RANDOM_VOXEL] = seed * 32'h9E37_79B9 + 32'h1234_5678;
-    random_state[RANDOM_PIXEL] = seed * 32'h85EB_CA6B + 32'h2345_6789;
-    random_state[RANDOM_AXIL] = seed * 32'hC2B2_AE35 + 32'h3456_789A;
-    random_state[RANDOM_TEST] = seed * 32'h27D4_EB2F + 32'h4567_89AB;
-    for (int stream = 0; stream < 4; stream++)
-      if (random_state[stream] == 0)
-        random_state[stream] = 32'h1;
+    seed_streams(seed);
     for (int i = 0; i < 65536; i++)
       result_state[i] = DONE;
     reset_model();
@@ -1948,7 +2149,8 @@ module weser_vr_tb;
       "tiles": test_tiles();
       "registers": test_registers();
       "resets": test_resets();
-      "mix": test_mix();
+      "mix": test_mix_seeds();
+      "b0_rounding": test_b0_rounding();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
