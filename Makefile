@@ -112,11 +112,11 @@ ci-function:
 ci-four-state four-state: $(BUILD)/synth.v
 	scripts/four_state.sh $(BUILD)/synth.v
 
-scan-flush: $(BUILD)/route.odb
-	scripts/scan_flush.sh $(BUILD)/route.v $(BUILD)/scan_chains.txt
+scan-flush: $(BUILD)/final.odb
+	scripts/scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
-sram-skew: $(BUILD)/route.odb
-	DATABASE=$(BUILD)/route.odb BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/sram_capture_skew.tcl
+sram-skew: $(BUILD)/final.odb $(BUILD)/eco.spef
+	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/eco.spef BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/sram_capture_skew.tcl
 
 # continuous integration: function, model, flow through placement, own checks
 CI_TARGETS := ci-model ci-function ci-flow ci-four-state internal-checks

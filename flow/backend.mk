@@ -1,6 +1,6 @@
 # scan chains and spares, clock trees, routing and the streamed layout
 
-.PHONY: dft cts route final gds
+.PHONY: dft cts route eco final gds
 dft: $(BUILD)/dft.odb
 $(BUILD)/dft.hash: $(BUILD)/place.odb flow/dft.tcl flow/setup.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
@@ -19,10 +19,24 @@ $(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/setup.tcl flow/run_sta
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call STAGE,route)
 
+# parasitics of the detailed routes, in a session of their own
+$(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
+	cd $(CURDIR) && BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) EXTRACT=$* \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl 2>&1 | tee $(BUILD)/extract_$*.log
+
+# last repairs on the extracted routes
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.hash: $(BUILD)/route.odb $(BUILD)/route.spef flow/eco.tcl flow/setup.tcl flow/run_stage.tcl \
+		constraints/func.sdc FORCE
+	$(call stamp,)
+$(BUILD)/eco.odb: $(BUILD)/eco.hash
+	$(call STAGE,eco)
+
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/route.odb
-	cp $(BUILD)/route.odb $@.partial
+$(BUILD)/final.odb: $(BUILD)/eco.odb
+	cp $(BUILD)/eco.odb $@.partial
 	mv $@.partial $@
+	cp $(BUILD)/eco.v $(BUILD)/final.v
 
 # The layer file finds its LEFs relative to the DEF's folder, so both lie in
 # the build folder.
@@ -37,7 +51,7 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(BUILD)/klayout.lyt \
 	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(BUILD))
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(BUILD))/route.def \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(BUILD))/eco.def \
 	  -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$(abspath $@).partial \
 	  -rd tech_file=$(abspath $(BUILD))/klayout.lyt \
 	  -rd layer_map= \

@@ -44,19 +44,9 @@ report_clock_skew -digits 3 >> $report
 
 # detailed routing
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
-# Diodes inserted on the global routes stalled the incremental global route
-# in congestion, so antennas are repaired on the detailed routes instead and
-# only the nets that changed are routed again.
-if {[check_antennas -report_file $build/route_antenna_first.rpt] > 0} {
-    repair_antennas -iterations 3 -ratio_margin 10
-    detailed_route -output_drc $build/route_drc.rpt -verbose 1
-}
-check_antennas -report_file $build/route_antenna.rpt
 
-# fill and supplies
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-
+# Antennas and fill follow in the eco stage, so that a failure there keeps
+# these routes.
 save_stage route
 write_def $build/route.def
 write_verilog $build/route.v
