@@ -30,6 +30,34 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Rows of under 14 um between bank 3 and the ray-state macros got no tap
+# cell, and the placer put cells in some of them. Each row without a tap
+# gets one at its west end, and legalisation below moves what it covers.
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set tapped [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap_master} continue
+    lassign [$inst getLocation] x y
+    dict lappend tapped $y $x
+}
+set added 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set covered 0
+    if {[dict exists $tapped [$box yMin]]} {
+        foreach x [dict get $tapped [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} { set covered 1; break }
+        }
+    }
+    if {$covered} continue
+    set tap [odb::dbInst_create $block $tap_master short_row_tap_$added]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus FIRM
+    incr added
+}
+puts "$added taps added to rows without one"
+
 # repairs on the extracted routes
 repair_design
 repair_timing -setup -setup_margin 0.05
@@ -82,7 +110,21 @@ check_antennas -report_file $build/eco_antenna.rpt
 
 # fill and supplies
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# global_connect passes over dont_touch cells, which left the spares'
+# supply pins on no net, so they are released for it
+set spares [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+foreach inst $spares { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $spares { $inst setDoNotTouch 1 }
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+puts "[llength $spares] dont_touch cells connected to the supplies, $unconnected supply pins left on no net"
+if {$unconnected > 0} { error "$unconnected supply pins on no net" }
 
 save_stage eco
 write_def $build/eco.def
