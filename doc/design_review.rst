@@ -190,7 +190,7 @@ netlists. The probes are bound inside the design and run in the own check
 ``scripts/internal_checks.sh``, which repeats every sign-off run with them
 and adds the B0 run. The results are from the RTL as it stands. Every probe
 and the throughput figure were also seen to fail on a deliberately broken
-input in a scratch copy.
+input in a scratch copy, and so were the port checks of cases 1, 3 and 5.
 
 .. list-table::
    :header-rows: 1
@@ -243,21 +243,28 @@ input in a scratch copy.
        brick n+1, and both lanes are busy. If a ray were marked only at
        issue, both lanes could start from the same old state of ray 12.
      - Case ``crossing`` in run ``terminate``, checked against the model.
-       A probe checks in every run that no ray is set up again before the
-       previous segment's write-back reaches memory, and that a segment
-       stays on one lane from its first sample to its write-back. It also
-       requires set-up to wait for ray 12's own write-back in ``crossing``.
+       The scoreboard keeps one mark a ray, so case ``crossing_groups`` in
+       the same run repeats the hazard in four tiles for five rays each
+       (rows 3, 7, 12 and 14), all still in flight when the next brick is
+       taken. A probe checks in every run that no ray is set up again
+       before the previous segment's write-back reaches memory, and that a
+       segment stays on one lane from its first sample to its write-back.
+       It also requires set-up to wait for ray 12's own write-back in
+       ``crossing`` and for each of the 20 rays in ``crossing_groups``.
      - Passes in all 11 probe runs. Set-up waits 386 cycles for ray 12's
-       own write-back in ``crossing``.
+       own write-back in ``crossing`` and waits for all 20 rays in
+       ``crossing_groups``. Without the mark of ray 197 the run fails on
+       that ray's pixel in tile 2.
    * - 5
      - Resetting one domain alone with the request toggle at 1 repeats the
        held request, loses an accepted one without a response, or makes a
        false request.
-     - Run ``registers``, at the ports: ``rst_n`` alone after a write (the
-       register reads its reset value), ``rst_n`` two cycles after a write
-       is accepted, between the toggle change and the ``clk`` edge that
-       would act on it (``SLVERR``), and ``axil_rst_n`` alone (the register
-       keeps its value and the next accesses are answered in step). The
+     - Run ``registers``, at the ports: ``rst_n`` alone after a write, made
+       with the toggle at each level in turn (the register reads its reset
+       value), ``rst_n`` two cycles after a write is accepted, between the
+       toggle change and the ``clk`` edge that would act on it
+       (``SLVERR``), and ``axil_rst_n`` alone (the register keeps its value
+       and the next accesses are answered in step). The
        toggle's level follows from the responses since the last reset, and
        the monitor fails any response without a request. A probe checks in
        every run that the ``clk`` domain performs only requests that were

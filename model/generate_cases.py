@@ -408,6 +408,37 @@ def crossing():
     return case
 
 
+# eight rays of one row in each tile, the two lowest ending late in the second brick
+CROSSING_GROUPS = ((3, 7), (7, 0), (12, 0), (14, 7))
+
+
+def crossing_groups():
+    case = Case("crossing_groups", "Four tiles shaped like ``crossing``, each with eight open rays in one row "
+                "of the second brick (rays 55 to 62, 112 to 119, 192 to 199 and 231 to 238). The two lowest "
+                "rays of each group terminate late in the second brick, and the six others cross into the "
+                "third, which ``RAY_LENGTH`` 560 ends. The upper five of them are still on the lanes or "
+                "queued when the third brick is taken, so the scoreboard mark of each of those 20 rays must "
+                "keep set-up off the ray until its write-back.")
+    rng = random.Random(12012)
+    for row, column in CROSSING_GROUPS:
+        volume = Volume((1, 1, 3))
+        late = {column: 25, column + 1: 24}
+        group = range(column, column + 8)
+
+        def value(x, y, z):
+            if y == row and x in group:
+                if x in late and z >= late[x]:
+                    return 250
+                return rng.randint(0, 30)
+            return 255 if z < 16 else rng.randint(0, 255)
+
+        volume.fill(value)
+        case.bricks += tile_bricks(volume, volume.indices())
+    case.writes = (view_writes(0, (0, 0, q8(14.875)), (q8(1.0), 0, 0), (0, q8(1.0), 0), (0, 0, 8))
+                   + shading_writes(0, 560, 40, 16, 200, 2))
+    return case
+
+
 def case_length(case):
     return tile_parameters(case.writes, 1)[0].ray_length
 
@@ -506,6 +537,23 @@ def assess(case, rendering, summary):
         final = rendering.states[0]
         case.require(final[10].terminated and final[11].terminated and not final[12].terminated,
                      "rays 10 and 11 terminate, ray 12 leaves the volume")
+    elif case.name == "crossing_groups":
+        for tile, (row, column) in enumerate(CROSSING_GROUPS):
+            rays = [16 * row + column + offset for offset in range(8)]
+            second = sorted(segment.ray for segment in rendering.segments
+                            if segment.tile == tile and segment.brick == 1)
+            third = sorted(segment.ray for segment in rendering.segments
+                           if segment.tile == tile and segment.brick == 2)
+            case.require(second == rays, f"only rays {rays[0]} to {rays[-1]} in the second brick of tile {tile}")
+            case.require(third == rays[2:], f"the six upper rays of tile {tile} cross into the third brick")
+            lengths = {segment.ray: segment.count for segment in rendering.segments
+                       if segment.tile == tile and segment.brick == 1}
+            case.require(min(lengths[rays[0]], lengths[rays[1]]) > 250,
+                         f"the two lowest rays of tile {tile} end late in the second brick")
+            final = rendering.states[tile]
+            case.require(final[rays[0]].terminated and final[rays[1]].terminated
+                         and not any(final[ray].terminated for ray in rays[2:]),
+                         f"only the two lowest rays of tile {tile} terminate")
 
     beats = len(case.bricks) * 512
     case.require(beats <= MAXIMUM_BEATS, "beat limit")
@@ -640,7 +688,7 @@ def main():
     rows = []
     failed = False
     for build in (workload, terminate, oblique, late_rays, random_views, tiles, short, early_exit, rounding,
-                  view_change, crossing):
+                  view_change, crossing, crossing_groups):
         case = build()
         rendering = render(case.bricks, case.writes)
         summary = summarize(rendering)

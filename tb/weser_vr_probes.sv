@@ -31,8 +31,11 @@ module ray_ownership_probe (
   int           errors = 0;
   int           own_waits = 0;
   int           crossing_waits = 0;
+  int           group_start [4] = '{55, 112, 192, 231};
   bit           crossing_seen = 1'b0;
+  bit           groups_seen = 1'b0;
   logic [255:0] waiting;
+  logic [255:0] groups_waited = '0;
 
   function automatic void clear();
     for (int ray = 0; ray < 256; ray++) begin
@@ -109,6 +112,10 @@ module ray_ownership_probe (
           if (waiting[12])
             crossing_waits++;
         end
+        if (weser_vr_tb.case_name == "crossing_groups") begin
+          groups_seen = 1'b1;
+          groups_waited |= waiting;
+        end
       end
     end
   end
@@ -119,6 +126,19 @@ module ray_ownership_probe (
              setups, own_waits, crossing_waits);
     if (crossing_seen && crossing_waits == 0)
       $error("probe: set-up never waited for ray 12 of crossing while its own segment was in flight");
+
+    // the five upper rays of each group in crossing_groups, in flight when the third brick is taken
+    if (groups_seen) begin
+      int missed;
+      missed = 0;
+      foreach (group_start[tile])
+        for (int ray = group_start[tile] + 3; ray < group_start[tile] + 8; ray++)
+          if (!groups_waited[ray]) begin
+            missed++;
+            $error("probe: set-up never waited for ray %0d of crossing_groups while its own segment was in flight", ray);
+          end
+      $display("probe: set-up waited for %0d of the 20 crossing rays of crossing_groups", 20 - missed);
+    end
   end
 
 endmodule

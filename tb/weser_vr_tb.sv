@@ -1435,11 +1435,12 @@ module weser_vr_tb;
     end
   endtask
 
-  // termination, rays that end early or miss the last brick, a ray crossing into the next
+  // termination, rays that end early or miss the last brick, rays crossing into the next
   // brick with both lanes busy, and opacities that B0 rounding would carry to 256
   task automatic test_terminate();
     run_case("terminate");
     run_case("crossing");
+    run_case("crossing_groups");
     run_case("late_rays");
     run_case("early_exit");
     run_case("rounding");
@@ -1967,12 +1968,13 @@ module weser_vr_tb;
     case_running = 1'b0;
   endtask
 
-  // a write that leaves the request toggle at 1, where the reset of either domain puts it to 0
-  task automatic leave_toggle_at_one(logic [7:0] address, logic [31:0] value);
+  // a write that leaves the request toggle at 1, where the reset of either domain puts it to 0,
+  // or at 0 when inverted
+  task automatic leave_toggle_at_one(logic [7:0] address, logic [31:0] value, bit inverted = 1'b0);
     logic [31:0] data;
     wait_idle_master();
     wait_cycles(4);
-    if (request_parity)
+    if (request_parity ^ inverted)
       read_register(CAPABILITY, data);
     write_register(address, value);
     wait_cycles(4);
@@ -1983,12 +1985,16 @@ module weser_vr_tb;
     int id;
     value = 32'hA5A5A;
 
-    // rst_n alone after a write: the held write is not performed again
-    leave_toggle_at_one(ORIGIN_Y, value);
-    pulse_reset(1'b1, 1'b0, cycle + 2, 8);
-    wait_cycles(16);
-    expect_read(ORIGIN_Y, reset_value(ORIGIN_Y), "written before an rst_n alone");
-    wait_not_busy("after rst_n");
+    // rst_n alone after a write: the held write is not performed again. The toggle's level
+    // is known only from the responses, which a faulty design can put out of step, so the
+    // write is made at the other level first and then at 1.
+    for (int level = 0; level < 2; level++) begin
+      leave_toggle_at_one(ORIGIN_Y, value, level == 0);
+      pulse_reset(1'b1, 1'b0, cycle + 2, 8);
+      wait_cycles(16);
+      expect_read(ORIGIN_Y, reset_value(ORIGIN_Y), "written before an rst_n alone");
+      wait_not_busy("after rst_n");
+    end
 
     // rst_n after the toggle returns to 0 and before the clk edge that would perform the write
     leave_toggle_at_one(ORIGIN_Y, reset_value(ORIGIN_Y));
