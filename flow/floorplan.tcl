@@ -145,6 +145,33 @@ foreach row [list [lrange $banks 0 3] [lrange $banks 4 7]] memory $ray_memories 
 cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
+# tapcell leaves rows of under 14 um without a tap, such as those between
+# bank 3 and the ray-state macros, so each of them gets one at its west end
+set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
+set tapped [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap_master} continue
+    lassign [$inst getLocation] x y
+    dict lappend tapped $y $x
+}
+set bare_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set covered 0
+    if {[dict exists $tapped [$box yMin]]} {
+        foreach x [dict get $tapped [$box yMin]] {
+            if {$x >= [$box xMin] && $x < [$box xMax]} { set covered 1; break }
+        }
+    }
+    if {$covered} continue
+    set tap [odb::dbInst_create $block $tap_master bare_row_tap_$bare_rows]
+    $tap setOrient [$row getOrient]
+    $tap setLocation [$box xMin] [$box yMin]
+    $tap setPlacementStatus FIXED
+    incr bare_rows
+}
+puts "$bare_rows rows without a tap got one"
+
 # pins by edge
 proc port_names {pattern} {
     lmap port [get_ports $pattern] {get_full_name $port}
