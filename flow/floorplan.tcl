@@ -167,7 +167,7 @@ foreach row [$block getRows] {
     set tap [odb::dbInst_create $block $tap_master bare_row_tap_$bare_rows]
     $tap setOrient [$row getOrient]
     $tap setLocation [$box xMin] [$box yMin]
-    $tap setPlacementStatus FIXED
+    $tap setPlacementStatus FIRM
     incr bare_rows
 }
 puts "$bare_rows rows without a tap got one"
