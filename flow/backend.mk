@@ -1,6 +1,6 @@
 # scan chains and spares, clock trees, routing and the streamed layout
 
-.PHONY: dft cts route eco final gds
+.PHONY: dft cts route eco finish final gds
 dft: $(BUILD)/dft.odb
 $(BUILD)/dft.hash: $(BUILD)/place.odb flow/dft.tcl flow/setup.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
@@ -32,11 +32,21 @@ $(BUILD)/eco.hash: $(BUILD)/route.odb $(BUILD)/route.spef flow/eco.tcl flow/setu
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call STAGE,eco)
 
+# fill and supply connections on the routes alone, without the eco repairs
+finish: $(BUILD)/finish.odb
+$(BUILD)/finish.hash: $(BUILD)/route.odb flow/finish.tcl flow/setup.tcl flow/run_stage.tcl FORCE
+	$(call stamp,)
+$(BUILD)/finish.odb: $(BUILD)/finish.hash
+	$(call STAGE,finish)
+
+# FINAL_STAGE=finish signs off the routes without the eco stage
+FINAL_STAGE ?= eco
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/eco.odb
-	cp $(BUILD)/eco.odb $@.partial
+$(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb
+	cp $(BUILD)/$(FINAL_STAGE).odb $@.partial
 	mv $@.partial $@
-	cp $(BUILD)/eco.v $(BUILD)/final.v
+	cp $(BUILD)/$(FINAL_STAGE).v $(BUILD)/final.v
+	cp $(BUILD)/$(FINAL_STAGE).def $(BUILD)/final.def
 
 # The layer file finds its LEFs relative to the DEF's folder, so both lie in
 # the build folder.
@@ -51,9 +61,9 @@ $(BUILD)/final.gds: $(BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(BUILD)/klayout.lyt \
 	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(BUILD))
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(BUILD))/eco.def \
-	  -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$(abspath $@).partial \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(BUILD))/final.def \
+	  -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$(abspath $(BUILD))/final.partial.gds \
 	  -rd tech_file=$(abspath $(BUILD))/klayout.lyt \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log
-	mv $@.partial $@
+	mv $(BUILD)/final.partial.gds $@
