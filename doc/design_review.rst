@@ -158,12 +158,13 @@ Status of the tests and runs
      - The colour path has no failing endpoint at placement or after the
        clock tree (first routed run).
    * - 4
-     - The model checks both rounding modes. The recurrence has 0.556 ns
-       (lane A) and 0.943 ns (lane B) of setup slack at placement, short of
-       1.0 ns, so this row is open. The B0 ECO run does not exist yet.
+     - The model checks both rounding modes. The recurrence has 0.571 ns
+       (lane A) and 0.843 ns (lane B) of setup slack at placement in the
+       second routed run, short of 1.0 ns, so this row is open. The B0 ECO
+       run does not exist yet.
    * - 6
-     - The 0011 flush passes through all 8 chains of the stitched netlist.
-       It has not run on the routed netlist yet.
+     - The 0011 flush passes through all 8 chains of the routed netlist of
+       the second routed run.
    * - 8
      - Both lane counts are recorded. The workload prints 1.7646 samples
        per cycle over three brick periods and 2 lanes. The counters read
@@ -172,10 +173,13 @@ Status of the tests and runs
      - The floorplan script prints 45.86% and 2.138, and the floorplan
        check passes in CI.
    * - 10
-     - The floorplan check holds the capture registers; the sign-off
-       electrical check has not run on a routed database yet.
+     - The floorplan check holds the capture registers, and no ``dout`` pin
+       is among the sign-off electrical misses of the second routed run.
    * - 11
-     - The skew script gives a worst lead of 0.098 ns after the clock tree.
+     - The skew script fails on the routed database of the second routed
+       run: the north-east ray-state macro's port 1 leads its capture
+       registers by 1.088 ns. The other 17 ports lead by at most 0.052 ns.
+       Open.
    * - 12
      - The sign-off ``sdc`` check passes in the early run of CI.
 

@@ -119,9 +119,76 @@ figures propagated clocks on placement parasitics.
      - 44,327 after the first pass
      -
 
-The picture shows the last placement: the eight voxel banks in two rows, the
-ray-state macros at the east end and the standard cells in the central
-channel, the strips and the gaps.
+The second routed run takes the RTL of c7378fa through every stage with
+the flow of 355ba62 (see :doc:`second_routed_run` and
+:doc:`macro_pin_alignment`). Global-route figures use global-route
+parasitics, detailed-route figures the platform's extraction, and the last
+row the sign-off run.
 
-.. image:: place.png
+.. list-table::
+   :header-rows: 1
+
+   * - Second routed run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - place
+     - placement
+     - +0.571
+     - 0
+     - +0.065
+     - not run
+     - not run
+     -
+   * - cts
+     - clock tree
+     - +0.226
+     - 0
+     - +0.120
+     - not run
+     - not run
+     -
+   * - route, global
+     - global route and repair
+     - -0.346
+     - -2.067
+     - -0.164
+     - 0
+     - not run
+     -
+   * - route, detailed
+     - detailed route
+     - -0.033
+     - -0.040
+     - -0.279
+     - 0
+     - 0 router violations
+     -
+   * - eco
+     - stopped, DRT-1231
+     -
+     -
+     -
+     -
+     - 23,264 in its first pass
+     -
+   * - finish, sign-off
+     - GDS, whole sign-off
+     - -0.491
+     -
+     - -0.274
+     - 0
+     - deck passes
+     - 608,756
+
+The picture shows met1 to met5 of the routed layout of the second
+routed run: the eight voxel banks in two rows, the ray-state macros at the
+east end, and the standard cells and their wiring in the central channel,
+the strips and the gaps.
+
+.. image:: route.png
    :width: 700

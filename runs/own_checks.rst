@@ -76,3 +76,43 @@ stage of the corrected RTL (scratch build) gives::
 
 The share is taken before the clock tree and hold repair add cells, so it
 will fall somewhat. It has not been measured after a clock tree yet.
+
+On the routed database
+----------------------
+
+On the routed netlist of the second routed run the flush first failed on
+chains 1 and 2::
+
+    chain 1 cycle 1139: scan_out 0, expected 1
+    SCAN FLUSH FAIL: 2292 mismatches
+
+With zero-delay flop models, a clock through the tree's buffers reached
+some flops after the Q of their neighbours had changed, so bits raced
+through the chain in simulation. The script now gives the flops a unit
+delay, and the flush passes::
+
+    SCAN FLUSH PASS: 8 chains, longest 1137
+
+With one flop taken out of chain 1's list in a scratch copy, it fails
+(573 mismatches).
+
+The other own scripts on the same database (flow of 355ba62, fill and
+supply connections only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/targets.tcl``
+     - pass: aspect 2.138, utilization 53.6% of the core less macros and
+       halos, spares 3.31% of the cell area, farthest point 93.6 um, clk
+       insertion 3.630 ns mean (2.797 to 3.899 ns, placement parasitics),
+       axil_clk 3.625 ns with 0.014 ns of skew
+   * - ``scripts/sram_capture_skew.tcl`` (extracted parasitics)
+     - fail: ``ray_memory[0]`` clk1 leads ``ray_states/read_capture[22]``
+       by 1.088 ns; the other 17 ports lead by at most 0.052 ns
+   * - ``scripts/four_state.sh`` (synthesized netlist)
+     - pass
+   * - ``scripts/internal_checks.sh``
+     - pass, 11 runs (in CI on 0f9b4a6)

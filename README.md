@@ -7,43 +7,57 @@ SRAMs and two ray-state SRAMs, in sky130hd at 80 MHz. Voxels arrive on a 64-bit
 AXI4-Stream (west edge), pixels leave on a 64-bit AXI4-Stream (east edge), and a
 32-bit AXI4-Lite port on a 40 MHz divided clock sets the view (north edge).
 
-![placed block](runs/place.png)
+![routed block](runs/route.png)
 
-The block is **not signed off**. The table gives each target against the latest
-measured figure, with the run that made it. SRAM timing and power rest on the
-kit's typical-only SRAM views and are estimates.
+The block is **not signed off**. The whole sign-off run on the routed
+database of the second routed run ends in SIGNOFF FAIL: 23 groups pass, and
+placement, antenna, LVS, slack, clocks, electrical and record fail (see
+`runs/second_routed_run.rst`). Each miss stands in `signoff/pending` with
+its figure. SRAM timing, power and IR drop rest on the kit's typical-only
+SRAM views and are estimates.
+
+**RTL freeze** is declared at commit c7378fa. Measured outline: die 2,764.60 x
+1,305.60 um (core 2,744.36 x 1,283.84 um), starting utilization 45.93%, aspect
+2.138. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Function | every bench run passes | 12 of 12 runs pass | `make ci`, commit e58051f |
-| Throughput | samples per cycle >= 0.7 x lanes + 0.3 (1.7 with 2 lanes) | 1.8079 with 2 lanes | bench `+test=workload` |
-| Coverage | 90% of lines and branches | passes | `make ci` |
-| Mutants | 26 of 30, 14 of 20 in control | passes | `make ci` |
-| Lane count | the count nearest 38,000 cells | 2 lanes: 39,422 cells (1 lane 28,912), area mapping | runs/synthesis_lane_count.rst |
-| Outline | about twice as wide as tall, 46% starting utilization | core 2,744.36 x 1,283.84 um, 45.86%, aspect 2.138 | first routed run, floorplan |
-| Setup at placement | WNS no worse than -0.63 ns at ss_100C_1v60 | +0.556 ns | first routed run, place |
-| Recurrence slack | at least 1.0 ns in A0 | 0.556 ns (lane A), 0.943 ns (lane B) at placement | first routed run, place |
-| Setup and hold after the tree | no negative slack | +0.119 ns setup (ss), +0.121 ns hold (ff), estimated parasitics | runs/clock_tree.rst |
-| SRAM clock lead | at most 0.5 ns over the capture registers | 0.098 ns | runs/clock_tree.rst |
-| Global route | no overflow | 0 overflow | runs/global_route.rst |
-| Spares | about 3% of cell area, a cluster within 100 um | 3.48% at the scan stage, farthest point 92.6 um (4.60% in the first routed run) | runs/own_checks.rst |
-| Scan | 8 chains, chain 7 the `axil_clk` registers alone | 7 x 1,159 to 1,160 and 1 x 104 flops; 0011 flush passes | runs/own_checks.rst, commit 6e84d85 |
-| Detailed routing | no violation | first routed run stopped in its optimization passes (44,327 violations after the first) | runs/global_route.rst |
-| Sign-off timing, IR drop, DRC, LVS | SIGNOFF PASS | not yet run | |
+| Function | every bench run passes | 10 of 10 runs, and the 11 probe runs of `scripts/internal_checks.sh` | `make ci`, commit 0f9b4a6 |
+| Throughput | samples per cycle >= 0.7 x lanes + 0.3 (1.7 with 2 lanes) | 1.7646 with 2 lanes, over three brick periods | bench `+test=workload`, runs/bench_and_mutants.rst |
+| Coverage | 90% of lines and branches | 99.76% of lines, 99.40% of branches | sign-off run, second routed run |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; 5 survivors that no port shows | runs/bench_and_mutants.rst |
+| Lane count | the count nearest 38,000 cells | 2 lanes: 39,422 cells on the area mapping (59,723 as implemented) | runs/synthesis_lane_count.rst |
+| Outline | about twice as wide as tall, 46% starting utilization | core 2,744.36 x 1,283.84 um, 45.93%, aspect 2.138 | second routed run, floorplan |
+| Recurrence slack | at least 1.0 ns in A0 | 0.571 ns (lane A), 0.843 ns (lane B) at placement | second routed run, place |
+| Global route | no overflow | 0 overflow | second routed run, runs/macro_pin_alignment.rst |
+| Detailed routing | no violation | 0 router violations; sign-off routing check passes | second routed run |
+| Setup, func | no negative slack at ss_100C_1v60 | -0.491 ns (9 endpoints) | sign-off, second routed run |
+| Hold, func and shift | no negative slack at ss, tt, ff | -0.274 ns (ss), -0.212 ns (tt), -0.100 ns (ff) | sign-off, second routed run |
+| Clocks | pin slew 150 ps at tt, port registers within 0.5 ns | 1,459.6 ps, 1.268 ns | sign-off, second routed run |
+| SRAM clock lead | at most 0.5 ns over the capture registers | 1.088 ns (north-east ray-state macro, port 1) | `make sram-skew`, second routed run |
+| Utilization | 46% starting | 53.6% of the core less macros and halos after routing (sign-off: 80.1% with the macros) | `make targets`, second routed run |
+| Spares | about 3% of cell area, a cluster within 100 um | 3.31%, farthest point 93.6 um | `make targets`, second routed run |
+| Scan | 8 chains, chain 7 the `axil_clk` registers alone | 7 x 1,136 to 1,137 and 1 x 104 flops; 0011 flush passes on the routed netlist | `make scan-flush`, second routed run |
+| Static IR drop | at most 3% on each rail | 0.04% (0.713 mV), estimate | sign-off, second routed run |
+| Power | with 3 mW a bank, 2 mW a ray-state macro | 119.9 mW, of which 61.1 mW in the macros, estimate | sign-off, second routed run |
+| DRC | no violation | passes | sign-off, second routed run |
+| LVS | match | VDD in 73 pieces (wells of untapped rows) | sign-off, second routed run |
+| Antennas | none | 550 nets | sign-off, second routed run |
 
-What is closed: function, throughput, coverage and mutants on the RTL, the
-outline, placement timing, the clock tree and SRAM clocking, global routing
-without overflow, and scan stitching. What is open: the recurrence margin,
-the spare share, detailed routing, and the whole sign-off run with timing on
-extracted parasitics, IR drop, DRC, LVS and the metal-only revision B0.
-Open items stand in `signoff/pending` with their figures.
+What is closed: function, throughput, coverage and mutants, the outline,
+global and detailed routing, DRC, IR drop, scan and spares. What is open:
+the eco repairs after routing (setup, hold, slew and antennas), taps in
+short rows on a routed database, the clock tree's slew and port-register
+skew, the SRAM capture lead of one ray-state port, the recurrence margin and
+the metal-only revision B0.
 
 ## Using the repository
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 self-checks, `signoff run signoff/weser_vr.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with the floorplan check and `signoff run --early`,
-and a four-state gate-level simulation. It needs the machine's `signoff`
+a four-state gate-level simulation and the internal checks. It needs the machine's `signoff`
 command, which is the project's sign-off tool, together with OpenROAD,
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog and
 KLayout, and the sky130A PDK in `$PDK_ROOT`.
@@ -51,10 +65,11 @@ KLayout, and the sky130A PDK in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis (ORFS), then the project's own stages |
-| `make dft`, `cts`, `route`, `gds` | scan chains and spares, clock trees, routing, streamed GDS |
+| `make dft`, `cts`, `route`, `eco`, `gds` | scan chains and spares, clock trees, routing, repairs on the extracted routes, streamed GDS |
+| `make gds FINAL_STAGE=finish` | the routed database with fill and supply connections only, as signed off in the second routed run |
 | `make signoff` | every stage to GDS, the whole `signoff` run and the own scripts |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
-| `make four-state`, `scan-flush`, `sram-skew` | the own checks listed below |
+| `make four-state`, `scan-flush`, `sram-skew`, `targets`, `internal-checks` | the own checks listed below |
 
 Each stage writes its database and SDC under `build/weser_vr/`. A failing
 stage writes `<stage>-failed.odb` and `.sdc` instead, as the flow commit
@@ -71,6 +86,8 @@ rerun when the content of its inputs changes.
 | `scripts/four_state.sh` | no control output is unknown after reset, gate level in Icarus |
 | `scripts/scan_flush.sh` | a 0011 flush through all 8 chains, gate level in Icarus |
 | `scripts/sram_capture_skew.tcl` | each SRAM clock pin leads its capture registers by at most 0.5 ns |
+| `scripts/targets.tcl` | outline and aspect, utilization, spare share and coverage, insertion delay and skew of each clock |
+| `scripts/internal_checks.sh` | the bench with probes bound inside the design: scoreboard ownership, requests performed only when issued, performance counters, B0 rounding |
 
 The design has one level, so flat timing across a hierarchy does not apply.
 
