@@ -192,3 +192,8 @@ the strips and the gaps.
 
 .. image:: route.png
    :width: 700
+
+``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
+--record``. Its row comes from the second routed run, recorded with every
+group except drc, lvs, mutants, gatesim, rtl and coverage, which the whole
+run before it had measured on the same database.
