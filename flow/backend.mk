@@ -39,8 +39,9 @@ $(BUILD)/finish.hash: $(BUILD)/route.odb flow/finish.tcl flow/setup.tcl flow/run
 $(BUILD)/finish.odb: $(BUILD)/finish.hash
 	$(call STAGE,finish)
 
-# FINAL_STAGE=finish signs off the routes without the eco stage
-FINAL_STAGE ?= eco
+# The eco stage stops in its detailed route (DRT-1231), so the database of
+# the finish stage is signed off unless FINAL_STAGE=eco is given.
+FINAL_STAGE ?= finish
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb
 	cp $(BUILD)/$(FINAL_STAGE).odb $@.partial

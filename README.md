@@ -66,7 +66,7 @@ KLayout, and the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis (ORFS), then the project's own stages |
 | `make dft`, `cts`, `route`, `eco`, `gds` | scan chains and spares, clock trees, routing, repairs on the extracted routes, streamed GDS |
-| `make gds FINAL_STAGE=finish` | the routed database with fill and supply connections only, as signed off in the second routed run |
+| `make gds` | by default the finish stage's database (fill and supply connections on the routes), as signed off in the second routed run; `FINAL_STAGE=eco` takes the eco stage's, which does not complete yet |
 | `make signoff` | every stage to GDS, the whole `signoff` run and the own scripts |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make four-state`, `scan-flush`, `sram-skew`, `targets`, `internal-checks` | the own checks listed below |
