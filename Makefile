@@ -96,6 +96,7 @@ clean:
 	rm -rf $(BUILD) build/$(DESIGN)_lanes1 $(SRAM_VIEWS)
 
 include flow/backend.mk
+include flow/b0.mk flow/handoff.mk
 
 # the project's own checks
 CASES := $(notdir $(wildcard tests/cases/*/))
@@ -115,8 +116,8 @@ ci-four-state four-state: $(BUILD)/synth.v
 scan-flush: $(BUILD)/final.odb
 	scripts/scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
-sram-skew: $(BUILD)/final.odb $(BUILD)/$(FINAL_STAGE).spef
-	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/$(FINAL_STAGE).spef BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/sram_capture_skew.tcl
+sram-skew: $(BUILD)/final.odb $(BUILD)/$(FINAL_STAGE).parasitics
+	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/$(FINAL_STAGE) BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/sram_capture_skew.tcl
 
 # continuous integration: function, model, flow through placement, own checks
 CI_TARGETS := ci-model ci-function ci-flow ci-four-state internal-checks

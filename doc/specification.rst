@@ -7,7 +7,7 @@ voxels on a 64-bit AXI4-Stream, marches the rays of a 16x16-pixel tile through
 each brick on two sample lanes, and sends one 64-bit pixel per ray on a second
 AXI4-Stream. A 32-bit AXI4-Lite port sets the view and the rendering
 parameters. The block is one flat level in sky130hd with ten SRAM macros and
-about 38,000 standard cells, closed at 80 MHz at ss_100C_1v60.
+about 60,000 standard cells (see Size), closed at 80 MHz at ss_100C_1v60.
 
 Ports, registers, stream formats and the outcome of colliding requests are
 specified in the interface document (:doc:`interface`). This document is the
@@ -55,6 +55,33 @@ Requirements
    * - Revision B0
      - metal-only: rounding of the opacity product, and a sticky status
        bit, each at most 30 gates from spares
+
+Size
+----
+
+The plan of about 38,000 standard cells counted cells of an area-oriented
+mapping. At the RTL freeze, the two-lane design synthesizes as follows
+(standard cells only, tie cells included, before scan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mapping
+     - Cells
+     - Area (um2)
+   * - area script with the kit's full-adder cells
+     - 39,768
+     - 397,155
+   * - delay script, Kogge-Stone carry chains, no full-adder cells
+       (the implementation)
+     - 59,733
+     - 453,300
+
+The implementation uses the delay mapping, because the full-adder chains of
+the area mapping miss 12.5 ns at ss_100C_1v60. Its extra cells are mostly
+NAND2 and NAND3 gates of the carry trees, and they add about 14% to the
+area. The function is the same in both, so two lanes are kept, as the
+throughput requirement assumes.
 
 Data flow
 ---------

@@ -19,14 +19,19 @@ $(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/setup.tcl flow/run_sta
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call STAGE,route)
 
-# parasitics of the detailed routes, in a session of their own
-$(BUILD)/%.spef: $(BUILD)/%.odb flow/extract.tcl
-	cd $(CURDIR) && BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) EXTRACT=$* \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/extract.tcl 2>&1 | tee $(BUILD)/extract_$*.log
+# parasitics of the detailed routes at each corner, in sessions of their own
+EXTRACT_CORNERS = slow fast typical
+$(BUILD)/%.parasitics: $(BUILD)/%.odb flow/extract.tcl
+	cd $(CURDIR) && for corner in $(EXTRACT_CORNERS); do \
+	  BUILD=$(BUILD) NUM_CORES=2 EXTRACT=$* CORNER=$$corner \
+	    $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/extract.tcl > $(BUILD)/extract_$*_$$corner.log 2>&1 & \
+	done; failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; test $$failed -eq 0
+	for corner in $(EXTRACT_CORNERS); do test -s $(BUILD)/$*.$$corner.spef; done
+	cat $(foreach corner,$(EXTRACT_CORNERS),$(BUILD)/$*.$(corner).spef) | sha256sum > $@
 
 # last repairs on the extracted routes
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.hash: $(BUILD)/route.odb $(BUILD)/route.spef flow/eco.tcl flow/setup.tcl flow/run_stage.tcl \
+$(BUILD)/eco.hash: $(BUILD)/route.odb $(BUILD)/route.parasitics flow/eco.tcl flow/setup.tcl flow/run_stage.tcl \
 		constraints/func.sdc FORCE
 	$(call stamp,)
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
@@ -39,9 +44,8 @@ $(BUILD)/finish.hash: $(BUILD)/route.odb flow/finish.tcl flow/setup.tcl flow/run
 $(BUILD)/finish.odb: $(BUILD)/finish.hash
 	$(call STAGE,finish)
 
-# The eco stage stops in its detailed route (DRT-1231), so the database of
-# the finish stage is signed off unless FINAL_STAGE=eco is given.
-FINAL_STAGE ?= finish
+# FINAL_STAGE=finish signs off the routes without the eco repairs.
+FINAL_STAGE ?= eco
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb
 	cp $(BUILD)/$(FINAL_STAGE).odb $@.partial

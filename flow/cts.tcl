@@ -3,6 +3,7 @@ source flow/setup.tcl
 read_db $build/dft.odb
 set ::clock_tree_built 0
 read_sdc $sdc_file
+recurrence_margin
 parasitics_setup
 routing_layers
 set_dont_use $dont_use_cells
@@ -26,17 +27,26 @@ foreach inst [$block getInsts] {
 }
 
 # clock trees of clk and axil_clk
+# Spare flops spread the clk sinks over the whole die, so long branches get
+# buffers every 100 um, and leaves take at most 16 sinks within 50 um.
 repair_clock_inverters
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 60 \
-    -repair_clock_nets
+set cts_args {-root_buf sky130_fd_sc_hd__clkbuf_16
+    -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 50
+    -distance_between_buffers 100 -balance_levels -repair_clock_nets}
+if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} { set cts_args $::env(CTS_ARGS) }
+puts "clock_tree_synthesis $cts_args"
+clock_tree_synthesis {*}$cts_args
 
-# an SRAM port clock joins the leaf net of a register it feeds or is fed by
-proc register_leaf {inst port} {
+# Each SRAM port clock gets a buffer of its own beside the pin, driven from
+# the net that drives the leaf of most of its capture registers (those on
+# dout, or for a write-only port those that drive din and addr). The pin
+# then sees one buffer stage like its registers do.
+proc port_registers {inst port} {
     set patterns [list dout$port*]
     if {$port == 0} { lappend patterns din0* addr0* }
     foreach pattern $patterns {
+        set found {}
         foreach iterm [$inst getITerms] {
             if {![string match $pattern [[$iterm getMTerm] getName]]} continue
             set net [$iterm getNet]
@@ -44,19 +54,124 @@ proc register_leaf {inst port} {
             foreach other [$net getITerms] {
                 set register [$other getInst]
                 if {$register eq $inst || ![[$register getMaster] isSequential]} continue
-                set clock [$register findITerm CLK]
-                if {$clock ne "NULL" && [$clock getNet] ne "NULL"} { return [$clock getNet] }
+                if {[$register findITerm CLK] eq "NULL"} continue
+                lappend found $register
             }
         }
+        if {[llength $found]} { return [lsort -unique $found] }
     }
     return {}
 }
+set clock_buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+set leaf_buffer_small [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+set leaf_buffer_large [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set sram_pins {}
 foreach item $sram_clocks {
     lassign $item inst port
-    set leaf [register_leaf $inst $port]
-    if {$leaf eq {}} { error "no register leaf for [$inst getName]/clk$port" }
-    [$inst findITerm clk$port] connect $leaf
+    set registers [port_registers $inst $port]
+    if {![llength $registers]} { error "no registers found for [$inst getName]/clk$port" }
+    set leaves [dict create]
+    foreach register $registers {
+        dict incr leaves [[[$register findITerm CLK] getNet] getName]
+    }
+    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+    set source $leaf
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            set source [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    set name sram_clock_[string map {[ _ ] _ . _ / _} [$inst getName]]_$port
+    set buffer [odb::dbInst_create $block $clock_buffer_master $name]
+    set pin [[$inst findITerm clk$port] getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set margin [expr {14 * [$block getDbUnitsPerMicron]}]
+    set distances [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    switch [lindex [lsort -integer -stride 2 -index 0 $distances] 1] {
+        west { set x [expr {[$box xMin] - $margin}] }
+        east { set x [expr {[$box xMax] + $margin}] }
+        south { set y [expr {[$box yMin] - $margin}] }
+        north { set y [expr {[$box yMax] + $margin}] }
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    [$inst findITerm clk$port] connect $net
+    lappend sram_pins [list [$inst getName]/clk$port $registers]
 }
+global_connect
+
+# The global router keeps a clock net on met3 and met4 only when no register
+# hangs on it. Registers, clock gates and SRAM pins that the tree builder put
+# on a trunk net or on a leaf wider than a cluster are therefore moved to
+# buffers of their own, one for each 50 um square.
+proc clock_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isSequential] || [$master isBlock]}]
+}
+set square [expr {50 * [$block getDbUnitsPerMicron]}]
+set isolated 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set others 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[clock_sink $iterm]} {
+            lappend sinks $iterm
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        } else {
+            incr others
+        }
+    }
+    if {![llength $sinks]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set wide [expr {[lindex $xs end] - [lindex $xs 0] > $square || [lindex $ys end] - [lindex $ys 0] > $square}]
+    if {!$others && !$wide} continue
+    set groups [dict create]
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend groups [expr {$x / $square}],[expr {$y / $square}] $iterm
+    }
+    dict for {key members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name leaf_buffer_$leaf_buffers
+        set master [expr {[llength $members] > 6 ? $leaf_buffer_large : $leaf_buffer_small}]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        incr leaf_buffers
+    }
+    incr isolated
+}
+puts "$isolated clock nets had sinks moved to $leaf_buffers leaf buffers"
+global_connect
 
 # axil_clk has a much smaller tree than clk, and the two are timed together,
 # so a chain of clock buffers at its root brings its latency up to clk's.
@@ -104,6 +219,19 @@ while {$axil_latency < $core_latency - 0.15 && $stages < 24} {
 }
 puts [format "mean latency after %d balancing buffers: clk %.3f ns, axil_clk %.3f ns" $stages $core_latency $axil_latency]
 
+# lead of each SRAM port clock on its registers, at the slow corner
+foreach item $sram_pins {
+    lassign $item pin registers
+    set total 0.0
+    foreach register $registers {
+        set total [expr {$total + [get_property [get_pins [$register getName]/CLK] arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $registers]}]
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    puts [format "%s: clock %.3f ns, its %d registers %.3f ns on average, lead %.3f ns" \
+        $pin $arrival [llength $registers] $mean [expr {$mean - $arrival}]]
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -136,5 +264,6 @@ set report $build/cts_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 3 > $report
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
 report_clock_skew -digits 3 >> $report
+report_recurrence $report
 
 save_stage cts

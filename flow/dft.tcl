@@ -210,7 +210,37 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 lappend chains [snake [dict get $domains axil_clk]]
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Scan inputs and the enable are read behind their port buffers. Placement
+# buffers only ports with loads, so the scan inputs get theirs here.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+proc buffered_port_net {bterm name} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block [$bterm getName]]
+        $bterm connect $net
+    }
+    set buffer {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__buf_4"} {
+            set buffer [$iterm getInst]
+        }
+    }
+    if {$buffer eq {}} {
+        set buffer [odb::dbInst_create $::block $::buffer_master $name]
+        set pin [[lindex [$bterm getBPins] 0] getBBox]
+        $buffer setLocation [$pin xMin] [expr {[$pin yMax] + 2000}]
+        $buffer setPlacementStatus PLACED
+        $buffer setDoNotTouch 1
+        [$buffer findITerm A] connect $net
+    }
+    set output [[$buffer findITerm X] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $::block ${name}_out]
+        [$buffer findITerm X] connect $output
+    }
+    return $output
+}
+set scan_enable [buffered_port_net [$block findBTerm scan_en] scan_en_buffer]
 set chain_file [open $build/scan_chains.txt w]
 for {set chain 0} {$chain < 8} {incr chain} {
     set flops [lindex $chains $chain]
@@ -221,12 +251,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set flops [linsert [lrange $flops 0 end-1] 0 $tail]
     }
 
-    set scan_in [$block findBTerm scan_in\[$chain\]]
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block scan_in\[$chain\]]
-        $scan_in connect $net
-    }
+    set net [buffered_port_net [$block findBTerm scan_in\[$chain\]] scan_in_buffer_$chain]
     foreach inst $flops {
         set data [$inst findITerm SCD]
         $data disconnect

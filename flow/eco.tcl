@@ -3,130 +3,152 @@ source flow/setup.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+recurrence_margin
 parasitics_setup
 routing_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
-# parasitics of the detailed routes from their own session, the same at both corners
-read_spef -corner slow $build/route.spef
-read_spef -corner fast $build/route.spef
+# parasitics of the detailed routes at each corner, from their own sessions
+read_parasitics $build/route
 
 proc report_slack {when} {
     puts "$when:"
     report_worst_slack -max -digits 3
     report_tns -digits 3
     report_worst_slack -min -digits 3
+    report_check_types -max_slew -max_capacitance -max_fanout
 }
-
 report_slack "routed"
 
 # cells as routed, to find the ones that the repair adds, resizes or moves
 set before [dict create]
+set status [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    dict set status [$inst getName] [$inst getPlacementStatus]
 }
 
-remove_fillers
 global_route -start_incremental
 
-# Rows of under 14 um between bank 3 and the ray-state macros got no tap
-# cell, and the placer put cells in some of them. Each row without a tap
-# gets one at its west end, and legalisation below moves what it covers.
-set tap_master [[ord::get_db] findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
-set tapped [dict create]
-foreach inst [$block getInsts] {
-    if {[$inst getMaster] ne $tap_master} continue
-    lassign [$inst getLocation] x y
-    dict lappend tapped $y $x
-}
-set added 0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set covered 0
-    if {[dict exists $tapped [$box yMin]]} {
-        foreach x [dict get $tapped [$box yMin]] {
-            if {$x >= [$box xMin] && $x < [$box xMax]} { set covered 1; break }
-        }
-    }
-    if {$covered} continue
-    set tap [odb::dbInst_create $block $tap_master short_row_tap_$added]
-    $tap setOrient [$row getOrient]
-    $tap setLocation [$box xMin] [$box yMin]
-    $tap setPlacementStatus FIRM
-    incr added
-}
-puts "$added taps added to rows without one"
-
-# repairs on the extracted routes
+# repairs on the extracted routes; hold with the test inputs free covers
+# the shift paths and the scan ports
 repair_design
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.05
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Only new and resized cells are legalised. The others are locked, so that
+# routed neighbours keep their pin access.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# The router keeps the old wires of a net whose pins were moved or
-# resized, so those wires are taken out and the nets routed again.
+# The router keeps the old wires of a net whose pins were moved or resized,
+# so those wires are taken out and the nets routed again, with the nets of
+# the cells that abut a changed one.
+proc nets_of {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+    }
+    return $nets
+}
 set changed {}
 foreach inst [$block getInsts] {
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    lappend changed $inst
+}
+set grid [expr {20 * $dbu}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    dict lappend buckets [expr {$x / $grid}],[expr {$y / $grid}] $inst
+}
+set nets [dict create]
+set margin [expr {2 * $dbu}]
+foreach inst $changed {
+    foreach net [nets_of $inst] { dict set nets [$net getName] $net }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    for {set i [expr {$x / $grid - 1}]} {$i <= $x / $grid + 1} {incr i} {
+        for {set j [expr {$y / $grid - 1}]} {$j <= $y / $grid + 1} {incr j} {
+            if {![dict exists $buckets $i,$j]} continue
+            foreach other [dict get $buckets $i,$j] {
+                set near [$other getBBox]
+                if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
+                if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
+                foreach net [nets_of $other] { dict set nets [$net getName] $net }
+            }
+        }
     }
 }
-set destroyed 0
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+proc destroy_wires {nets} {
+    set destroyed 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
     }
+    return $destroyed
 }
-puts "[dict size $changed] nets on changed cells, $destroyed wires taken out"
+set destroyed [destroy_wires [dict values $nets]]
+puts "[llength $changed] cells changed, [dict size $nets] nets on them and their neighbours, $destroyed wires taken out"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 estimate_parasitics -global_routing
 report_slack "after the repair, on global routes of the changed nets"
 
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
-# Diodes inserted on the global routes stalled the incremental global route
-# in congestion, so antennas are repaired on the detailed routes. The
-# router's incremental pass then dropped the clock nets' non-default rules
-# and stopped with GRT-0183 (heap underflow), so the rules are taken off
-# first.
+# Detailed routing can stop on a pin of an untouched cell without an access
+# point (DRT-1231). The wires of that pin's net and of the cell's other nets
+# are then taken out too, and the route runs again.
+proc route_changed {drc_report} {
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        if {![catch {tee -variable output {detailed_route -output_drc $drc_report -verbose 1}} message]} {
+            return
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+        if {![string match *DRT-1231* $message] || ![llength $pins]} { error $message }
+        set nets {}
+        foreach {match pin} $pins {
+            set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+            if {$inst eq "NULL"} { error "$message on $pin, whose cell was not found" }
+            lappend nets {*}[nets_of $inst]
+        }
+        global_route -start_incremental
+        puts "attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, [destroy_wires $nets] more wires taken out"
+        global_route -end_incremental
+    }
+    error "detailed route stopped with DRT-1231 after $attempt attempts"
+}
+route_changed $build/eco_drc.rpt
+
+# Antennas that the rerouted nets break are repaired on the detailed routes.
 if {[check_antennas -report_file $build/eco_antenna_first.rpt] > 0} {
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
-    }
-    repair_antennas -iterations 1 -ratio_margin 10
-    detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
+    route_changed $build/eco_drc.rpt
 }
-check_antennas -report_file $build/eco_antenna.rpt
+set antenna_nets [check_antennas -report_file $build/eco_antenna.rpt]
+puts "$antenna_nets nets over the antenna ratio after the eco"
 
-# fill and supplies
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-
-# global_connect passes over dont_touch cells, which left the spares'
-# supply pins on no net, so they are released for it
-set spares [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
-foreach inst $spares { $inst setDoNotTouch 0 }
-global_connect
-foreach inst $spares { $inst setDoNotTouch 1 }
-set unconnected 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
-    }
-}
-puts "[llength $spares] dont_touch cells connected to the supplies, $unconnected supply pins left on no net"
-if {$unconnected > 0} { error "$unconnected supply pins on no net" }
+fill_and_connect
 
 save_stage eco
 write_def $build/eco.def
 write_verilog $build/eco.v
-

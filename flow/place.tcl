@@ -7,6 +7,7 @@ read_sdc $sdc_file
 # clock gate and reset bypass are buffered. The sign-off modes hold them at
 # 0 and 1.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+recurrence_margin
 parasitics_setup
 routing_layers
 set_dont_use $dont_use_cells
@@ -87,6 +88,24 @@ foreach register $pinned {
     $register setPlacementStatus PLACED
 }
 
+# Every switching port gets a buffer beside its pin, so that port timing does
+# not depend on where its logic lands. The buffers are kept through the
+# repairs. The test inputs are free here, so they are buffered too.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND CLOCK}} continue
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__buf_4"} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "$port_buffers port buffers"
+
 # repair and legalisation
 repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -106,22 +125,6 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-# recurrence of each lane: through the opacity product into the accumulator registers
-set products [get_cells -hierarchical *sampler/u_product/*]
-set accumulators [get_cells -hierarchical *sampler/accumulator*]
-foreach lane {0 1} {
-    set through {}
-    foreach cell $products {
-        if {[string match "sample_path?$lane?.sampler/*" [get_full_name $cell]]} {
-            lappend through {*}[get_pins -of_objects $cell -filter "direction == output"]
-        }
-    }
-    set ends [lmap cell $accumulators {
-        expr {[string match "sample_path?$lane?.sampler/*" [get_full_name $cell]] ? $cell : [continue]}
-    }]
-    if {[llength $through] && [llength $ends]} {
-        report_checks -path_delay max -corner slow -through $through -to $ends -digits 3 >> $report
-    }
-}
+report_recurrence $report
 
 save_stage place

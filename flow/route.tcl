@@ -3,6 +3,7 @@ source flow/setup.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
+recurrence_margin
 parasitics_setup
 routing_layers
 set_dont_use $dont_use_cells
@@ -33,6 +34,12 @@ global_route -end_incremental -congestion_report_file $build/route_congestion_re
 
 check_placement -verbose
 
+# Antennas are repaired on the global routes with a ratio margin, since each
+# later repair costs another detailed route. The SRAM views carry a gate
+# area on every input pin, so nets into the macros are repaired as well.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3
@@ -41,12 +48,13 @@ set report $build/route_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $report
 report_clock_skew -digits 3 >> $report
+report_recurrence $report
 
 # detailed routing
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
+check_antennas -report_file $build/route_antenna.rpt
 
-# Antennas and fill follow in the eco stage, so that a failure there keeps
-# these routes.
+# Fill follows in the eco stage, so that a failure there keeps these routes.
 save_stage route
 write_def $build/route.def
 write_verilog $build/route.v

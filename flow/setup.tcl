@@ -13,13 +13,17 @@ foreach macro $sram_macros {
     read_lef $sram_views/$macro.lef
 }
 
-# The SRAMs have a typical view only, and it stands in at both corners.
-define_corners slow fast
+# The SRAMs have a typical view only, and it stands in at every corner.
+# The typical corner is loaded for hold and clock slew, which sign-off
+# judges there too.
+define_corners slow fast typical
 read_liberty -corner slow $cell_libraries/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner fast $cell_libraries/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner typical $cell_libraries/sky130_fd_sc_hd__tt_025C_1v80.lib
 foreach macro $sram_macros {
-    read_liberty -corner slow $sram_views/${macro}_TT_1p8V_25C.lib
-    read_liberty -corner fast $sram_views/${macro}_TT_1p8V_25C.lib
+    foreach corner {slow fast typical} {
+        read_liberty -corner $corner $sram_views/${macro}_TT_1p8V_25C.lib
+    }
 }
 
 # cells the flow never uses
@@ -34,10 +38,77 @@ proc routing_layers {} {
     set_routing_layers -signal met1-met4 -clock met3-met4
 }
 
+# Clock wires are estimated on met3: the tree's trunks run on met3 and met4,
+# and its leaves drop to met1 and met2 at every sink.
 proc parasitics_setup {} {
     source $::platform/setRC.tcl
     set_wire_rc -signal -layer met2
-    set_wire_rc -clock -layer met4
+    set_wire_rc -clock -layer met3
+}
+
+# Flow-only margin on each lane's opacity recurrence, the path from the
+# opacity product into the lane's accumulators. Revision B0 adds the
+# rounding carry to it, so A0 keeps 1.0 ns of setup slack there. The bound
+# replaces the clock's setup check on these paths for the repairs only.
+# It keeps uncertainty and setup time, so meeting it leaves 1.1 ns on the
+# clock's check. Sign-off reads the SDC alone.
+proc recurrence_paths {lane} {
+    set through {}
+    foreach cell [get_cells -hierarchical *sampler/u_product/*] {
+        if {[string match "sample_path?$lane?.sampler/*" [get_full_name $cell]]} {
+            lappend through {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+    }
+    set ends {}
+    foreach cell [get_cells -hierarchical *sampler/accumulator*] {
+        if {[string match "sample_path?$lane?.sampler/*" [get_full_name $cell]]} {
+            lappend ends $cell
+        }
+    }
+    if {![llength $through] || ![llength $ends]} { error "no recurrence paths found in lane $lane" }
+    return [list $through $ends]
+}
+proc recurrence_margin {} {
+    foreach lane {0 1} {
+        lassign [recurrence_paths $lane] through ends
+        set_max_delay 11.4 -through $through -to $ends
+    }
+}
+proc report_recurrence {report} {
+    foreach lane {0 1} {
+        lassign [recurrence_paths $lane] through ends
+        set path [find_timing_paths -path_delay max -corner slow -through $through -to $ends]
+        set slack [get_property $path slack]
+        puts [format "recurrence lane %d: slack %.3f ns against the bound, %.3f ns against clk" \
+            $lane $slack [expr {$slack + 12.5 - 11.4}]]
+        report_checks -path_delay max -corner slow -through $through -to $ends -digits 3 >> $report
+    }
+}
+
+# parasitics of detailed routes, extracted at each corner by flow/extract.tcl
+proc read_parasitics {prefix} {
+    foreach corner {slow fast typical} {
+        read_spef -corner $corner $prefix.$corner.spef
+    }
+}
+
+# fill, then supplies: global_connect passes over dont_touch cells, which
+# would leave the spares' and port buffers' supply pins on no net
+proc fill_and_connect {} {
+    set block [ord::get_db_block]
+    filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+    set kept [lmap inst [$block getInsts] {expr {[$inst isDoNotTouch] ? $inst : [continue]}}]
+    foreach inst $kept { $inst setDoNotTouch 0 }
+    global_connect
+    foreach inst $kept { $inst setDoNotTouch 1 }
+    set unconnected 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+        }
+    }
+    puts "[llength $kept] dont_touch cells connected to the supplies, $unconnected supply pins left on no net"
+    if {$unconnected > 0} { error "$unconnected supply pins on no net" }
 }
 
 proc save_stage {stage} {

@@ -1,13 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow on the RTL of its day, from ``make synth``
-to ``make place``. Setup figures are at ss_100C_1v60 with 5% OCV (10% on the
-SRAMs) and 0.375 ns of uncertainty, hold at ff_n40C_1v95 with 0.05 ns, all
-with ideal clocks and placement parasitics. SRAM timing rests on the kit's
-typical view and is an estimate. No run has reached global routing, so
-overflow and DRC are not measured yet. Area is the standard-cell area after
-placement, taps and repair buffers included.
+The first table holds the early runs, a row each, which stopped at
+placement with ideal clocks and placement parasitics. Each later table is one
+routed run, a row for each stage it reached, and says which parasitics its
+figures use. Setup figures are at ss_100C_1v60 with 5% OCV (10% on the SRAMs) and
+0.375 ns of uncertainty, hold at ff_n40C_1v95 with 0.05 ns. SRAM timing
+rests on the kit's typical view and is an estimate. Area is the standard-cell area, taps and repair buffers
+included.
 
 .. list-table::
    :header-rows: 1

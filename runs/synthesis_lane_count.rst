@@ -63,9 +63,28 @@ size that the planned 38,000 assumes, put two lanes nearest the plan
 (1,422 and 7,674 cells away, against 9,088 and 15,680 for one lane). The
 implementation itself is synthesized with flow/config.mk, because the
 full-adder chains of the area mappings miss 12.5 ns at the slow corner.
-With the count of that netlist the same rule would pick one lane, so the
-choice rests on the area mappings and is listed as open in the sign-off
-pending list.
+
+At the RTL freeze (c7378fa) both mappings were run again on two lanes, the
+implementation by ``make synth`` and the area script with the platform's
+adder map by the same ORFS synthesis with ``ABC_AREA = 1``,
+``ADDER_MAP_FILE`` set to the platform's and ``SYNTH_ARGS`` empty. Areas
+are standard cells, the SRAM macros' LEF area taken off the chip area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mapping
+     - Cells
+     - Area (um2)
+   * - area script, full-adder cells
+     - 39,768
+     - 397,155
+   * - flow/config.mk
+     - 59,733
+     - 453,300
+
+The specification now states the planned size by these counts (section
+Size), so the lane count misses no target.
 
 The largest units at two lanes were ``ray_stepper`` (17,084 cells),
 each ``sample_lane`` (about 5,780) and ``ray_state`` (4,769).

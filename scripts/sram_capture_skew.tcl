@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 parasitics_setup
 if {[info exists ::env(SPEF)]} {
-    read_spef $::env(SPEF)
+    read_parasitics $::env(SPEF)
 } else {
     estimate_parasitics -placement
 }
