@@ -86,3 +86,10 @@ load_ff = 10.0
 figure = "throughput_margin"
 value = "bench_samples_per_cycle - 0.7 * bench_lanes - 0.3"
 min = 0.0
+
+# outline at RTL freeze: die 2,764.60 x 1,305.60 um (3,609,462 um2) from 46%
+# starting utilization, aspect 2.14; within about two rows either way
+[[goal]]
+figure = "die_area_um2"
+min = 3594000
+max = 3625000
