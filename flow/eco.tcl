@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/routed.tcl
 
 read_db $build/route.odb
 set ::clock_tree_built 1

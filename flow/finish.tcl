@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/routed.tcl
 
 # The routed database with fill and supply connections and nothing else,
 # to compare with the eco stage

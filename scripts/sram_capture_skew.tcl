@@ -5,6 +5,7 @@
 # usage: DATABASE=... BUILD=... openroad -exit scripts/sram_capture_skew.tcl
 
 source flow/setup.tcl
+source flow/routed.tcl
 
 set limit 0.5
 read_db $::env(DATABASE)
