@@ -27,13 +27,12 @@ foreach inst [$block getInsts] {
 }
 
 # clock trees of clk and axil_clk
-# Spare flops spread the clk sinks over the whole die, so long branches get
-# buffers every 100 um, and leaves take at most 16 sinks within 50 um.
+# Leaves take at most 16 sinks within 50 um, for 150 ps of slew at tt.
 repair_clock_inverters
 set cts_args {-root_buf sky130_fd_sc_hd__clkbuf_16
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
     -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 50
-    -distance_between_buffers 100 -balance_levels -repair_clock_nets}
+    -repair_clock_nets}
 if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} { set cts_args $::env(CTS_ARGS) }
 puts "clock_tree_synthesis $cts_args"
 clock_tree_synthesis {*}$cts_args

@@ -121,7 +121,7 @@ report_slack "after the repair, on global routes of the changed nets"
 # are then taken out too, and the route runs again.
 proc route_changed {drc_report} {
     for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        if {![catch {tee -variable output {detailed_route -output_drc $drc_report -verbose 1}} message]} {
+        if {![catch {tee -variable output "detailed_route -output_drc $drc_report -verbose 1"} message]} {
             return
         }
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
