@@ -14,8 +14,7 @@ set db [ord::get_db]
 # The tree builder would put the SRAMs on a tree of their own, about 2.5 ns
 # ahead of the registers that capture their dout, and the kit's model drives
 # dout unknown 1 ns after the rising edge. The SRAM clock pins are therefore
-# taken off the clock and joined to the leaf of their capture registers once
-# the tree is built.
+# taken off the clock and get buffers of their own once the tree is built.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -36,6 +35,79 @@ set cts_args {-root_buf sky130_fd_sc_hd__clkbuf_16
 if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} { set cts_args $::env(CTS_ARGS) }
 puts "clock_tree_synthesis $cts_args"
 clock_tree_synthesis {*}$cts_args
+
+# The global router keeps a clock net on met3 and met4 only when no register
+# hangs on it. Registers, clock gates and SRAM pins that the tree builder put
+# on a net that also drives clock buffers, or on a leaf more than 100 um
+# across, are therefore moved to buffers of their own, one for each 50 um
+# square. The tree's dummy loads stay where they are.
+proc clock_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isSequential] || [$master isBlock]}]
+}
+proc clock_driver {iterm} {
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} { return 0 }
+    return [expr {[$inst findITerm X] ne "NULL" || [$inst findITerm Y] ne "NULL"}]
+}
+set leaf_buffer_small [$db findMaster sky130_fd_sc_hd__clkbuf_4]
+set leaf_buffer_large [$db findMaster sky130_fd_sc_hd__clkbuf_8]
+set square [expr {50 * [$block getDbUnitsPerMicron]}]
+set isolated 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    set others 0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[clock_sink $iterm]} {
+            lappend sinks $iterm
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        } elseif {[clock_driver $iterm]} {
+            incr others
+        }
+    }
+    if {![llength $sinks]} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set wide [expr {[lindex $xs end] - [lindex $xs 0] > 2 * $square || [lindex $ys end] - [lindex $ys 0] > 2 * $square}]
+    if {!$others && !$wide} continue
+    set groups [dict create]
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend groups [expr {$x / $square}],[expr {$y / $square}] $iterm
+    }
+    dict for {key members} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $members {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name leaf_buffer_$leaf_buffers
+        set master [expr {[llength $members] > 6 ? $leaf_buffer_large : $leaf_buffer_small}]
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $buffer setPlacementStatus PLACED
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        incr leaf_buffers
+    }
+    incr isolated
+}
+puts "$isolated clock nets had sinks moved to $leaf_buffers leaf buffers"
 
 # Each SRAM port clock gets a buffer of its own beside the pin, driven from
 # the net that drives the leaf of most of its capture registers (those on
@@ -62,8 +134,6 @@ proc port_registers {inst port} {
     return {}
 }
 set clock_buffer_master [$db findMaster sky130_fd_sc_hd__clkbuf_4]
-set leaf_buffer_small [$db findMaster sky130_fd_sc_hd__clkbuf_4]
-set leaf_buffer_large [$db findMaster sky130_fd_sc_hd__clkbuf_8]
 set sram_pins {}
 foreach item $sram_clocks {
     lassign $item inst port
@@ -104,72 +174,6 @@ foreach item $sram_clocks {
     [$inst findITerm clk$port] connect $net
     lappend sram_pins [list [$inst getName]/clk$port $registers]
 }
-global_connect
-
-# The global router keeps a clock net on met3 and met4 only when no register
-# hangs on it. Registers, clock gates and SRAM pins that the tree builder put
-# on a trunk net or on a leaf wider than a cluster are therefore moved to
-# buffers of their own, one for each 50 um square.
-proc clock_sink {iterm} {
-    set master [[$iterm getInst] getMaster]
-    return [expr {[$master isSequential] || [$master isBlock]}]
-}
-set square [expr {50 * [$block getDbUnitsPerMicron]}]
-set isolated 0
-set leaf_buffers 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set sinks {}
-    set others 0
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {[clock_sink $iterm]} {
-            lappend sinks $iterm
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-        } else {
-            incr others
-        }
-    }
-    if {![llength $sinks]} continue
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set wide [expr {[lindex $xs end] - [lindex $xs 0] > $square || [lindex $ys end] - [lindex $ys 0] > $square}]
-    if {!$others && !$wide} continue
-    set groups [dict create]
-    foreach iterm $sinks {
-        lassign [[$iterm getInst] getLocation] x y
-        dict lappend groups [expr {$x / $square}],[expr {$y / $square}] $iterm
-    }
-    dict for {key members} $groups {
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $members {
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set name leaf_buffer_$leaf_buffers
-        set master [expr {[llength $members] > 6 ? $leaf_buffer_large : $leaf_buffer_small}]
-        set buffer [odb::dbInst_create $block $master $name]
-        $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-        $buffer setPlacementStatus PLACED
-        set leaf [odb::dbNet_create $block ${name}_net]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $leaf
-        foreach iterm $members {
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        incr leaf_buffers
-    }
-    incr isolated
-}
-puts "$isolated clock nets had sinks moved to $leaf_buffers leaf buffers"
 global_connect
 
 # axil_clk has a much smaller tree than clk, and the two are timed together,

@@ -230,14 +230,15 @@ proc buffered_port_net {bterm name} {
         set pin [[lindex [$bterm getBPins] 0] getBBox]
         $buffer setLocation [$pin xMin] [expr {[$pin yMax] + 2000}]
         $buffer setPlacementStatus PLACED
-        $buffer setDoNotTouch 1
         [$buffer findITerm A] connect $net
     }
+    $buffer setDoNotTouch 0
     set output [[$buffer findITerm X] getNet]
     if {$output eq "NULL"} {
         set output [odb::dbNet_create $::block ${name}_out]
         [$buffer findITerm X] connect $output
     }
+    $buffer setDoNotTouch 1
     return $output
 }
 set scan_enable [buffered_port_net [$block findBTerm scan_en] scan_en_buffer]
@@ -274,12 +275,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq {}} { error "scan_out\[$chain\] has no driver" }
+    set kept [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
     foreach iterm [$driver getITerms] {
         if {[$iterm isInputSignal]} {
             $iterm disconnect
             $iterm connect $net
         }
     }
+    $driver setDoNotTouch $kept
     puts "chain $chain: [llength $flops] flops"
 }
 close $chain_file
