@@ -33,7 +33,8 @@ handoff-b0:
 	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=build/$(DESIGN)_b0
 
 # rows of the tables in doc/integration.rst that follow the database
-handoff-figures: $(HANDOFF_WORK)/database.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clocks_$(corner).txt)
+handoff-figures: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF_WORK)/clocks_$(corner).txt) \
+		flow/handoff_figures.tcl
 	$(HANDOFF_SESSION) HANDOFF_WORK=$(HANDOFF_WORK) CORNERS="$(HANDOFF_CORNERS)" \
 	  $(HANDOFF_OPENROAD) flow/handoff_figures.tcl
 
@@ -76,9 +77,9 @@ $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF_WORK)/clocks_%.txt: $(HANDOFF)/$(DESIGN)_%.
 	  LATENCY=$(HANDOFF_WORK)/clocks_$*.txt $(HANDOFF_OPENROAD) flow/handoff_model.tcl 2>&1 | tee $(HANDOFF_WORK)/model_$*.log
 	$(call handoff_check,lib,$(HANDOFF)/$(DESIGN)_$*.lib,CORNER=$*)
 
-$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc $(HANDOFF)/$(DESIGN)_ss_100C_1v60.spef $(HANDOFF)/$(DESIGN)_ff_n40C_1v95.spef \
+$(HANDOFF)/$(DESIGN)_%.sdc: constraints/%.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef) \
 		flow/handoff_sdc.tcl flow/setup.tcl $(SRAM_VIEWS)/views.stamp
-	$(HANDOFF_SESSION) MODE=$* SPEF_SLOW=$(word 2,$^) SPEF_FAST=$(word 3,$^) OUTPUT=$@ \
+	$(HANDOFF_SESSION) MODE=$* SPEF_SLOW=$(word 2,$^) SPEF_TYPICAL=$(word 3,$^) SPEF_FAST=$(word 4,$^) OUTPUT=$@ \
 	  $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/sdc_$*.log
 	$(call handoff_check,sdc,$@,MODE=$*)
 
