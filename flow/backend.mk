@@ -8,13 +8,13 @@ $(BUILD)/dft.odb: $(BUILD)/dft.hash
 	$(call STAGE,dft)
 
 cts: $(BUILD)/cts.odb
-$(BUILD)/cts.hash: $(BUILD)/dft.odb flow/cts.tcl flow/setup.tcl flow/run_stage.tcl constraints/func.sdc FORCE
+$(BUILD)/cts.hash: $(BUILD)/dft.odb flow/cts.tcl flow/setup.tcl flow/routed.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
 $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(call STAGE,cts)
 
 route: $(BUILD)/route.odb
-$(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/setup.tcl flow/run_stage.tcl constraints/func.sdc FORCE
+$(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/setup.tcl flow/routed.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call STAGE,route)

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/routed.tcl
 
 read_db $build/dft.odb
 set ::clock_tree_built 0
@@ -250,9 +251,7 @@ report_worst_slack -min -digits 3
 # Setup is repaired in functional mode. Hold is repaired with scan_en and
 # scan_mode free, so that the shift paths from Q to SCD are repaired too.
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -verbose
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 0.12 -verbose
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_hold 0.12
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

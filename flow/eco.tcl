@@ -37,9 +37,7 @@ global_route -start_incremental
 # the shift paths and the scan ports
 repair_design
 repair_timing -setup -setup_margin 0.05
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 0.05
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_hold 0.05
 
 # Only new and resized cells are legalised. The others are locked, so that
 # routed neighbours keep their pin access.

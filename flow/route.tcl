@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/routed.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -24,9 +25,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build/route_cong
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.05
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_timing -hold -hold_margin 0.08
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_hold 0.08
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
