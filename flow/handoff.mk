@@ -34,8 +34,9 @@ handoff-b0:
 
 # rows of the tables in doc/integration.rst that follow the database
 handoff-figures: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF_WORK)/clocks_$(corner).txt) \
-		flow/handoff_figures.tcl
+		$(HANDOFF)/$(DESIGN)_spares.txt $(SCAN_CHAINS) flow/handoff_figures.tcl
 	$(HANDOFF_SESSION) HANDOFF_WORK=$(HANDOFF_WORK) CORNERS="$(HANDOFF_CORNERS)" \
+	  SPARES=$(HANDOFF)/$(DESIGN)_spares.txt SCAN_CHAINS=$(SCAN_CHAINS) \
 	  $(HANDOFF_OPENROAD) flow/handoff_figures.tcl
 
 # abstract, and the counts that every check compares against

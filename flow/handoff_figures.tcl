@@ -8,7 +8,7 @@ proc um {value} { format %.2f [expr {$value / double($::dbu)}] }
 
 proc row {args} {
     puts "   * - [lindex $args 0]"
-    foreach cell [lrange $args 1 end] { puts "     - $cell" }
+    foreach cell [lrange $args 1 end] { puts [string trimright "     - $cell"] }
 }
 
 puts "database [file normalize $::env(DATABASE)]"
@@ -150,3 +150,26 @@ puts "\nclock pins: clock, capacitance pF at each corner"
 foreach clock {clk axil_clk} {
     row "``$clock``" {*}[lmap corner $::env(CORNERS) {dict get $capacitance $clock $corner}]
 }
+
+# scan chains and spare cells
+puts "\nchains: chain, flops, spare flops"
+set channel [open $::env(SCAN_CHAINS)]
+set flops [dict create]
+set spare_flops [dict create]
+while {[gets $channel line] >= 0} {
+    lassign $line chain name
+    dict incr flops $chain
+    if {[string match spare_* $name]} { dict incr spare_flops $chain }
+}
+close $channel
+foreach chain [lsort -integer [dict keys $flops]] {
+    row $chain [dict get $flops $chain] [expr {[dict exists $spare_flops $chain] ? [dict get $spare_flops $chain] : 0}]
+}
+
+puts "\nspares: cell, count"
+set channel [open $::env(SPARES)]
+gets $channel
+set cells [dict create]
+while {[gets $channel line] >= 0} { dict incr cells [lindex $line 1] }
+close $channel
+dict for {cell count} $cells { row "``$cell``" $count }
