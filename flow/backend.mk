@@ -14,7 +14,7 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(call STAGE,cts)
 
 route: $(BUILD)/route.odb
-$(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/setup.tcl flow/routed.tcl flow/run_stage.tcl constraints/func.sdc FORCE
+$(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/setup.tcl flow/routed.tcl flow/kept_cells.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call STAGE,route)
@@ -31,7 +31,7 @@ $(BUILD)/%.parasitics: $(BUILD)/%.odb flow/extract.tcl
 
 # last repairs on the extracted routes
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.hash: $(BUILD)/route.odb $(BUILD)/route.parasitics flow/eco.tcl flow/setup.tcl flow/routed.tcl flow/run_stage.tcl \
+$(BUILD)/eco.hash: $(BUILD)/route.odb $(BUILD)/route.parasitics flow/eco.tcl flow/setup.tcl flow/routed.tcl flow/kept_cells.tcl flow/run_stage.tcl \
 		constraints/func.sdc FORCE
 	$(call stamp,)
 $(BUILD)/eco.odb: $(BUILD)/eco.hash

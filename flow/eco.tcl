@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/routed.tcl
+source flow/kept_cells.tcl
 
 read_db $build/route.odb
 set ::clock_tree_built 1
@@ -35,8 +36,11 @@ global_route -start_incremental
 
 # repairs on the extracted routes; hold with the test inputs free covers
 # the shift paths and the scan ports
-repair_design
-repair_timing -setup -setup_margin 0.05
+# port buffers stay, so no buffer is removed
+with_kept_cells_released {
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+}
 repair_hold 0.05
 
 # Only new and resized cells are legalised. The others are locked, so that

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/routed.tcl
+source flow/kept_cells.tcl
 
 read_db $build/cts.odb
 set ::clock_tree_built 1
@@ -23,8 +24,11 @@ global_route -congestion_iterations 50 -congestion_report_file $build/route_cong
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -setup_margin 0.05
+# port buffers stay, so no buffer is removed
+with_kept_cells_released {
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+}
 repair_hold 0.08
 global_route -start_incremental
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
