@@ -319,7 +319,7 @@ shadow copy taken when the first brick of a tile starts.
      - RO, W1C
      - 0
      - ``[0] busy`` (RO), ``[1] tile_done`` (W1C), ``[2] stream_error``
-       (W1C), ``[4]`` reserved for revision B0, reads 0
+       (W1C), ``[4] brick_wait`` (W1C, revision B0; reads 0 in A0)
    * - 0x08
      - ``INT_ENABLE``
      - RW
@@ -387,6 +387,19 @@ initialises ray-state memory after reset, or has pixels left to send. ``tile_don
 tile moves, ``stream_error`` when a brick's ``tlast`` is misplaced.
 ``irq`` is high while ``STATUS[2:1] & INT_ENABLE[2:1]`` is not 0, one
 ``axil_clk`` cycle after the status changes.
+
+``STATUS.brick_wait`` exists in revision B0 only. It is set in every
+``clk`` cycle in which a tile is in progress and the block holds none of
+its bricks: every brick of the tile taken so far has been rendered, and
+the next one has not been received in full, so the lanes wait for it. The
+wait ends a few cycles after the last beat of that brick is accepted, when
+the brick is taken. A tile is in progress from the start of its first
+brick until its last brick has been rendered. A tile of one brick never
+sets the bit, and neither does a stream that completes each brick of a
+tile before the lanes finish the one before it. Writing 1 to bit 4 with
+``wstrb[0]`` set clears it. ``rst_n`` clears it, and ``axil_rst_n`` alone
+keeps it. It does not drive ``irq``. In A0 bit 4 reads 0 and ignores
+writes.
 
 Order and outcome where requests meet
 -------------------------------------

@@ -924,8 +924,55 @@ leaf and in a chain, and one each of full adder, xor, xnor, mux, nand, nor,
 and, or, a21oi, o21ai, inverter and buffer, with inputs tied. The flow
 writes a spare-cell map.
 
-B0 keeps every cell and every layer below mcon. Its rounding moves each
-lane's carry-in ``c`` from ``tie_low`` to ``p[7]`` of ``opacity_product``,
-for the opacity update only. Its status bit takes the reserved bit 4 of
-``STATUS``, which reads 0 in A0, and is built from a spare scan flop and a
-few spare gates near the register file.
+Revision B0
+~~~~~~~~~~~
+
+B0 keeps every cell and every layer below mcon, and makes two changes in
+metal, each with at most 30 gates taken from spares. Its RTL is A0's with
+these changes applied to a copy at build time, so that A0 can still be
+rebuilt from its own sources.
+
+The rounding change moves each lane's carry-in ``c`` from ``tie_low`` to
+``p[7]`` of that lane's own ``opacity_product``, for the opacity update
+only. ``c`` enters ``A' = A + w + c`` and the termination compare
+``w >= OPACITY_THRESHOLD - A - c``, while the colour step keeps ``w =
+p[15:8]``. The ``tie_low`` cell stays in place without a load. The change
+needs no logic gate, because ``p[7]`` is already a net, and at most a
+spare buffer if the added load on ``p[7]`` calls for one.
+
+The status change adds ``brick_wait``, a sticky bit 4 of ``STATUS``. It is
+set at the end of every ``clk`` cycle in which the stepper's
+``tile_active`` is 1 and both bits of ``held`` are 0. In that state every
+brick of the tile taken so far has been rendered and released, and the
+next brick of the tile has not been taken because it is not yet completely
+loaded, so neither lane has a sample to issue. A tile of one brick never
+sets the bit, because ``tile_active`` and ``held`` rise at the same edge
+and fall at the same edge. Writing 1 to bit 4 with byte 0 enabled clears
+it (``status_clear & request_data[4]``), and a set in the same cycle wins,
+as for the other ``STATUS`` bits. The core reset clears it and
+``axil_rst_n`` alone leaves it. It is not an interrupt source. In A0 bit 4
+of ``STATUS`` reads 0 and writes to it are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Logic
+     - Cells from spares
+   * - Set
+     - ``brick_wait = tile_active & ~held[0] & ~held[1]``, in ``ray_stepper``
+     - nor2, nand2 (giving ``~brick_wait``)
+   * - Next state
+     - ``brick_wait | (status_brick_wait & ~(status_clear & request_data[4]))``
+     - inverter, o21ai, nand2
+   * - Register
+     - ``status_brick_wait``, reset by the register file's ``rst_n``
+     - ``sdfrtp_1``, already on a ``clk`` leaf and in a chain
+   * - Read
+     - bit 4 of the ``STATUS`` read value, ``(request_address == STATUS) &
+       status_brick_wait``, joined to the other bit-4 read terms
+     - and2, or2
+
+The set, next state and read take seven gates. The decode of a
+``STATUS`` address, the inverse of ``status_clear`` and the bit-4 read
+terms of the other registers already exist as nets in A0.

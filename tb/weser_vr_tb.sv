@@ -49,6 +49,15 @@ module weser_vr_tb;
   localparam int RANDOM_AXIL = 2;
   localparam int RANDOM_TEST = 3;
 
+  // revision B0: pixels in its rounding, and STATUS bit 4 (brick_wait)
+`ifdef REVISION_B0
+  localparam bit B0 = 1'b1;
+`else
+  localparam bit B0 = 1'b0;
+`endif
+  localparam string PIXEL_FILE = B0 ? "pixels_b0.hex" : "pixels.hex";
+  localparam int WAIT_EITHER = 2;
+
   // ports
   logic        clk = 1'b0;
   logic        axil_clk = 1'b0;
@@ -154,6 +163,8 @@ module weser_vr_tb;
   int          voxel_limit = 0;
   int          voxel_gap_percent = 0;
   int          voxel_bad_tlast_beat = -1;
+  int          voxel_hold_beat = -1;
+  int          voxel_accept_cycle = -1;
   bit          voxel_repeat = 1'b0;
   int          voxel_first_accept_cycle = -1;
 
@@ -269,7 +280,14 @@ module weser_vr_tb;
   int          irq_checks = 0;
 
   // expected pixels, pixels_b0.hex for revision B0 rounding
-  string       pixel_file = "pixels.hex";
+  string       pixel_file = PIXEL_FILE;
+
+  // brick_wait model of B0: 0, 1 or WAIT_EITHER once a tile of two bricks or more may have
+  // set it; the directed test brick_wait checks the bit itself
+  int          brick_wait_model = 0;
+  bit          brick_wait_directed = 1'b0;
+  bit          case_waits = 1'b0;
+  int          wait_possible_cycle = -1000;
 
   // requests answered OKAY since the last reset of either domain, modulo 2, which is
   // the level of the request toggle between the two domains
@@ -426,6 +444,7 @@ module weser_vr_tb;
     enable_writes = 0;
     irq_settle = 0;
     status_event_cycle = cycle;
+    brick_wait_model = brick_wait_directed ? WAIT_EITHER : 0;
   endfunction
 
   // case files
@@ -473,6 +492,7 @@ module weser_vr_tb;
         || (write_total > 0 && &write_words[write_total - 1]))
       fatal($sformatf("case %s: a data file is shorter than meta.hex says", name));
     tiles = 0;
+    case_waits = 1'b0;
     for (int brick = 0; brick < beat_total / BRICK_BEATS; brick++) begin
       header = voxel_words[brick * BRICK_BEATS][79:64];
       if (header[12] && tiles < 256)
@@ -480,6 +500,8 @@ module weser_vr_tb;
       if (header[13]) begin
         if (tiles < 256)
           tile_end_beat[tiles] = (brick + 1) * BRICK_BEATS;
+        if (!header[12])
+          case_waits = 1'b1;
         tiles++;
       end
     end
@@ -656,6 +678,9 @@ module weser_vr_tb;
       enable_writes--;
       irq_settle = 0;
     end
+    if (B0 && kind_of(request.address) == KIND_STATUS && request.strobe[0] && request.data[4] && response == OKAY
+        && !brick_wait_directed)
+      brick_wait_model = wait_possible_cycle < accept_cycle[request.id] ? 0 : WAIT_EITHER;
     if (kind_of(request.address) == KIND_STATUS && request.strobe[0] && request.data[2:1] != 0) begin
       clear_windows--;
       status_event_cycle = cycle;
@@ -705,7 +730,10 @@ module weser_vr_tb;
         request.expectation = 3'(EXPECT_EXACT);
       end
       KIND_CAPABILITY: request.expectation = 3'(EXPECT_CAPABILITY);
-      KIND_STATUS: request.expectation = 3'(EXPECT_STATUS);
+      KIND_STATUS: begin
+        request.expectation = 3'(EXPECT_STATUS);
+        request.expected = 32'(brick_wait_model);
+      end
       default: request.expectation = 3'(EXPECT_NONE);
     endcase
   endfunction
@@ -758,8 +786,12 @@ module weser_vr_tb;
           fail($sformatf("read of CAPABILITY: %0d lanes, earlier %0d", data[3:0], lanes_seen));
       end
       EXPECT_STATUS: begin
-        if ((data & ~32'h7) != 0)
+        if (!B0 && (data & ~32'h7) != 0)
           fail($sformatf("read of STATUS: %08x, only bits 2 to 0 may be set (bit 4 reads 0)", data));
+        if (B0 && (data & ~32'h17) != 0)
+          fail($sformatf("read of STATUS: %08x, only bits 4 and 2 to 0 may be set", data));
+        if (B0 && request.expected != WAIT_EITHER && data[4] != request.expected[0])
+          fail($sformatf("read of STATUS: %08x, brick_wait expected %0d", data, request.expected[0]));
         if (status_event_cycle < accept_cycle[request.id] - 8 && clear_windows == 0)
           resolve_status(data);
       end
@@ -784,6 +816,8 @@ module weser_vr_tb;
         if (kind_of(request.address) == KIND_INT_ENABLE)
           enable_writes--;
       end
+      if (B0 && kind_of(request.address) == KIND_STATUS && request.strobe[0] && request.data[4] && brick_wait_model == 1)
+        brick_wait_model = WAIT_EITHER;
       if (kind_of(request.address) == KIND_STATUS && request.strobe[0] && request.data[2:1] != 0) begin
         clear_windows--;
         if (request.data[1])
@@ -938,6 +972,7 @@ module weser_vr_tb;
         protocol_error("voxel beat accepted while the clk domain is in reset");
       if (voxel_first_accept_cycle < 0)
         voxel_first_accept_cycle = cycle;
+      voxel_accept_cycle = cycle;
       expected_last = (voxel_next % BRICK_BEATS) == BRICK_BEATS - 1;
       if (snap_voxel_last != expected_last) begin
         stream_error_model = 1;
@@ -956,7 +991,8 @@ module weser_vr_tb;
     // a beat on offer may only be withdrawn while the clk domain is in reset
     if (s_axis_voxel_tvalid && !snap_rst_n && voxel_next >= voxel_limit)
       s_axis_voxel_tvalid = 1'b0;
-    if (!s_axis_voxel_tvalid && voxel_next < voxel_limit && !chance(RANDOM_VOXEL, voxel_gap_percent))
+    if (!s_axis_voxel_tvalid && voxel_next < voxel_limit && voxel_next != voxel_hold_beat
+        && !chance(RANDOM_VOXEL, voxel_gap_percent))
       s_axis_voxel_tvalid = 1'b1;
     if (s_axis_voxel_tvalid) begin
       word = voxel_words[voxel_repeat ? voxel_next % beat_total : voxel_next % BEAT_LIMIT];
@@ -1111,6 +1147,12 @@ module weser_vr_tb;
           fail($sformatf("irq %0d, expected %0d (tile_done %0d, stream_error %0d, INT_ENABLE %08x)",
                          snap_irq, expected_irq, tile_done_model, stream_error_model, model_value[INT_ENABLE >> 2]));
       end
+    end
+
+    if (B0 && case_running && case_waits && !core_in_reset) begin
+      wait_possible_cycle = cycle;
+      if (brick_wait_model == 0 && !brick_wait_directed)
+        brick_wait_model = WAIT_EITHER;
     end
 
     if (!started && !core_in_reset && !axil_in_reset)
@@ -1492,6 +1534,8 @@ module weser_vr_tb;
 
   task automatic expect_status(logic [31:0] expected, string what, logic [31:0] mask = 32'hFFFF_FFFF);
     logic [31:0] data;
+    if (B0)
+      mask &= ~32'h10;
     read_register(STATUS, data);
     if ((data & mask) !== (expected & mask))
       fail($sformatf("%s: STATUS reads %08x, expected %08x (mask %08x)", what, data, expected, mask));
@@ -1936,7 +1980,242 @@ module weser_vr_tb;
     pixel_file = "pixels_b0.hex";
     run_case("rounding");
     run_case("terminate");
-    pixel_file = "pixels.hex";
+    pixel_file = PIXEL_FILE;
+  endtask
+
+  // revision B0, STATUS.brick_wait
+  task automatic expect_brick_wait(bit expected, string what);
+    logic [31:0] data;
+    read_register(STATUS, data);
+    if (data[4] !== expected)
+      fail($sformatf("%s: STATUS reads %08x, brick_wait expected %0d", what, data, expected));
+  endtask
+
+  // the stream stops before the second brick of the case's first tile of two bricks or more,
+  // and goes on once brick_wait reads 1. It reads 0 until the lanes have rendered the first brick.
+  task automatic hold_second_brick(string what);
+    logic [31:0] data;
+    int start, reads;
+    wait_case_running();
+    voxel_hold_beat = -1;
+    for (int tile = tile_total - 1; tile >= 0; tile--)
+      if (tile_end_beat[tile] - tile_first_beat[tile] > BRICK_BEATS)
+        voxel_hold_beat = tile_first_beat[tile] + BRICK_BEATS;
+    if (voxel_hold_beat < 0)
+      fatal($sformatf("case %s has no tile of two bricks", case_name));
+    while (voxel_next < voxel_hold_beat && !case_abort)
+      @(posedge clk);
+    start = cycle;
+    reads = 0;
+    do begin
+      read_register(STATUS, data);
+      if (reads == 0 && data[4])
+        fail($sformatf("%s: brick_wait set before the tile's first brick was taken", what));
+      reads++;
+    end while (!data[4] && !case_abort && cycle - start < 20000);
+    if (!data[4])
+      fail($sformatf("%s: brick_wait still 0 %0d cycles after the last beat of the first brick", what, cycle - start));
+    $display("%s: brick_wait set after %0d cycles, %0d reads of STATUS", what, cycle - start, reads);
+  endtask
+
+  task automatic release_held_beat();
+    voxel_hold_beat = -1;
+  endtask
+
+  // One tile of crossing whose second brick ends late. The first beat is offered at a cycle of
+  // chosen parity, and the last beat of the second brick late cycles after the first beat is
+  // accepted, or once brick_wait reads 1 (REQUEST_POLL). A read of STATUS (REQUEST_READ), or a
+  // clear of brick_wait and then a read (REQUEST_CLEAR), is presented offset cycles after that
+  // last beat. Gives brick_wait as read, and the acceptance of the request less that of the beat,
+  // or for REQUEST_POLL the lateness of the beat.
+  localparam int REQUEST_NONE = 0;
+  localparam int REQUEST_POLL = 1;
+  localparam int REQUEST_READ = 2;
+  localparam int REQUEST_CLEAR = 3;
+
+  task automatic late_beat_trial(int late, int kind, int offset, output int relative, output bit result);
+    request_t request;
+    logic [31:0] data;
+    int first, last_beat, beat_cycle;
+    bit requested;
+    last_beat = 2 * BRICK_BEATS - 1;
+    requested = kind == REQUEST_READ || kind == REQUEST_CLEAR;
+    relative = 0;
+    result = 1'b0;
+    fork
+      run_case("crossing");
+      begin
+        wait_case_running();
+        voxel_hold_beat = 0;
+        while (voxel_limit == 0)
+          @(posedge clk);
+        wait_cycles(4);
+        if ((cycle + 1 + late + offset) % 2 != axil_parity)
+          @(posedge clk);
+        voxel_hold_beat = last_beat;
+        while (voxel_next == 0)
+          @(posedge clk);
+        first = voxel_accept_cycle;
+        if (requested) begin
+          request = make_request(kind == REQUEST_CLEAR, STATUS, kind == REQUEST_CLEAR ? 32'h10 : 32'h0);
+          schedule_request(request, first + late + offset);
+        end
+        if (kind == REQUEST_POLL) begin
+          while (voxel_next < last_beat)
+            @(posedge clk);
+          do
+            read_register(STATUS, data);
+          while (!data[4] && cycle < first + 20000);
+        end else begin
+          while (cycle < first + late - 1)
+            @(posedge clk);
+        end
+        release_held_beat();
+        while (voxel_next <= last_beat)
+          @(posedge clk);
+        beat_cycle = voxel_accept_cycle;
+        if (kind == REQUEST_POLL)
+          relative = beat_cycle - first;
+        if (requested) begin
+          wait_request(int'(request.id));
+          relative = accept_cycle[request.id] - beat_cycle;
+          if (kind == REQUEST_CLEAR)
+            read_register(STATUS, data);
+          else
+            data = result_data[request.id];
+          result = data[4];
+        end
+      end
+    join
+    read_register(STATUS, data);
+    if (!requested)
+      result = data[4];
+    write_register(STATUS, 32'h10);
+  endtask
+
+  // A set and a clear of brick_wait in the same cycle. The shortest lateness that sets the bit
+  // gives a wait of one cycle, and a read sees the bit from some offset on. A clear at the offset
+  // before meets the set in its own cycle and must leave the bit at 1, and one at that offset
+  // must clear it.
+  task automatic set_against_clear();
+    int low, high, middle, late, relative;
+    int relative_before, relative_at;
+    bit result, result_before, result_at;
+
+    // shortest lateness that sets the bit, below the one that polling found
+    late_beat_trial(0, REQUEST_POLL, 0, high, result);
+    if (!result)
+      fatal("set against clear: brick_wait never set with the last beat of the second brick held");
+    low = high;
+    do begin
+      low -= 16;
+      late_beat_trial(low, REQUEST_NONE, 0, relative, result);
+    end while (result && low > BRICK_BEATS);
+    if (result)
+      fatal("set against clear: brick_wait set however early the last beat of the second brick came");
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      late_beat_trial(middle, REQUEST_NONE, 0, relative, result);
+      if (result)
+        high = middle;
+      else
+        low = middle;
+    end
+    late = high;
+
+    // first offset at which a read sees the bit
+    low = -16;
+    high = 16;
+    late_beat_trial(late, REQUEST_READ, low, relative, result);
+    if (result)
+      fatal($sformatf("set against clear: a read %0d cycles after the last beat saw brick_wait", relative));
+    late_beat_trial(late, REQUEST_READ, high, relative, result);
+    if (!result)
+      fatal($sformatf("set against clear: a read %0d cycles after the last beat did not see brick_wait", relative));
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      late_beat_trial(late, REQUEST_READ, middle, relative, result);
+      if (result)
+        high = middle;
+      else
+        low = middle;
+    end
+
+    late_beat_trial(late, REQUEST_CLEAR, high - 1, relative_before, result_before);
+    late_beat_trial(late, REQUEST_CLEAR, high, relative_at, result_at);
+    $display("brick_wait: one-cycle wait with the last beat released %0d cycles after the first; a clear accepted %0d cycles after that beat leaves %0d, one accepted %0d cycles after it leaves %0d",
+             late, relative_before, result_before, relative_at, result_at);
+    if (!result_before)
+      fail($sformatf("brick_wait set in the cycle of a clear was lost (clear accepted %0d cycles after the last beat)",
+                     relative_before));
+    if (result_at)
+      fail($sformatf("brick_wait not cleared by a clear after the wait (accepted %0d cycles after the last beat)",
+                     relative_at));
+  endtask
+
+  task automatic test_brick_wait();
+    if (!B0)
+      fatal("test brick_wait needs revision B0");
+    brick_wait_directed = 1'b1;
+    brick_wait_model = WAIT_EITHER;
+    expect_brick_wait(1'b0, "after reset");
+
+    // a stream without pauses keeps every next brick ahead of the lanes
+    run_case("workload");
+    expect_brick_wait(1'b0, "after seven bricks streamed without a pause");
+
+    // the second brick starts late
+    fork
+      run_case("terminate");
+      begin
+        hold_second_brick("terminate");
+        release_held_beat();
+      end
+    join
+    expect_brick_wait(1'b1, "after the tile with a late brick");
+    expect_status(32'h2, "after the tile with a late brick");
+
+    // write-one-to-clear
+    write_register(STATUS, 32'h10, 4'hE);
+    expect_brick_wait(1'b1, "clear without byte 0");
+    write_register(STATUS, 32'hFFFF_FFEF);
+    expect_status(32'h0, "ones written outside brick_wait");
+    expect_brick_wait(1'b1, "ones written outside brick_wait");
+    write_register(STATUS, 32'h10);
+    expect_brick_wait(1'b0, "clear of brick_wait");
+
+    // a set and a clear in the same cycle
+    set_against_clear();
+
+    // axil_rst_n alone keeps it, and a clear leaves tile_done
+    fork
+      run_case("crossing");
+      begin
+        hold_second_brick("crossing before axil_rst_n");
+        reset_in_traffic(1'b0, 1'b1, "axil_rst_n while the lanes wait");
+        expect_brick_wait(1'b1, "after axil_rst_n alone");
+        release_held_beat();
+      end
+    join
+    expect_status(32'h2, "after the tile through axil_rst_n");
+    write_register(STATUS, 32'h10);
+    expect_status(32'h2, "clear of brick_wait with tile_done set");
+    expect_brick_wait(1'b0, "clear of brick_wait with tile_done set");
+
+    // rst_n alone and both resets while the lanes wait
+    for (int both = 0; both < 2; both++) begin
+      fork
+        run_case("crossing");
+        begin
+          hold_second_brick(both ? "crossing before both resets" : "crossing before rst_n");
+          reset_in_traffic(1'b1, both[0], both ? "both resets while the lanes wait" : "rst_n while the lanes wait");
+          release_held_beat();
+        end
+      join
+      expect_brick_wait(1'b0, both ? "after both resets" : "after rst_n alone");
+      resume_short();
+      expect_brick_wait(1'b0, "after a tile of one brick");
+    end
   endtask
 
   // tile 1's view and ramp, written with when 1 once its first brick is loaded and answered
@@ -2157,6 +2436,7 @@ module weser_vr_tb;
       "resets": test_resets();
       "mix": test_mix_seeds();
       "b0_rounding": test_b0_rounding();
+      "brick_wait": test_brick_wait();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
 
