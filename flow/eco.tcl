@@ -142,8 +142,19 @@ proc route_changed {drc_report} {
 }
 route_changed $build/eco_drc.rpt
 
-# Antennas that the rerouted nets break are repaired on the detailed routes.
+# Antennas left by the route stage's jumpers, and those that the rerouted
+# nets break, are repaired with diodes on the detailed routes. The router's
+# incremental pass dropped the clock nets' non-default rules there and
+# stopped with GRT-0183 (heap underflow), so the rules are taken off first.
 if {[check_antennas -report_file $build/eco_antenna_first.rpt] > 0} {
+    set ruled 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr ruled
+        }
+    }
+    puts "non-default rules taken off $ruled nets"
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10
     route_changed $build/eco_drc.rpt
 }

@@ -37,10 +37,12 @@ global_route -end_incremental -congestion_report_file $build/route_congestion_re
 
 check_placement -verbose
 
-# Antennas are repaired on the global routes with a ratio margin, since each
-# later repair costs another detailed route. The SRAM views carry a gate
-# area on every input pin, so nets into the macros are repaired as well.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# Antennas are repaired on the global routes by jumpers to the layer above,
+# which move no cell. With diodes as well (ratio margin 30), 3,068 diodes
+# went in for 706 nets and the incremental global route then stalled in
+# congestion for 25 minutes, so the nets that jumpers leave are repaired
+# with diodes in the eco stage.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10 -jumper_only
 check_placement -verbose
 
 estimate_parasitics -global_routing
