@@ -34,6 +34,33 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Each lane's load_start launches the opacity recurrence into the lane's
+# accumulators. The tree put it on another branch than most accumulators,
+# 0.38 ns later in the route stage's timing, so it joins their leaf.
+set moved_clock_nets {}
+foreach lane {0 1} {
+    set leaves [dict create]
+    set start {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![string match "sample_path?$lane?.sampler/*" $name]} continue
+        if {[string match *sampler/accumulator* $name]} {
+            dict incr leaves [[[$inst findITerm CLK] getNet] getName]
+        } elseif {[string match *sampler/load_start* $name]} {
+            set start $inst
+        }
+    }
+    if {$start eq {} || ![dict size $leaves]} { error "lane $lane: load_start or its accumulators not found" }
+    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+    set clock_pin [$start findITerm CLK]
+    set old [$clock_pin getNet]
+    if {$old eq $leaf} continue
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    lappend moved_clock_nets $old $leaf
+    puts "lane $lane: [$start getName] moved from [$old getName] to [$leaf getName]"
+}
+
 # repairs on the extracted routes; hold with the test inputs free covers
 # the shift paths and the scan ports
 # port buffers stay, so no buffer is removed
@@ -112,6 +139,7 @@ proc destroy_wires {nets} {
     }
     return $destroyed
 }
+foreach net $moved_clock_nets { dict set nets [$net getName] $net }
 set destroyed [destroy_wires [dict values $nets]]
 puts "[llength $changed] cells changed, [dict size $nets] nets on them and their neighbours, $destroyed wires taken out"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
