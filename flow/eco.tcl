@@ -87,8 +87,10 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # The router keeps the old wires of a net whose pins were moved or resized,
-# so those wires are taken out and the nets routed again, with the nets of
-# the cells that abut a changed one.
+# so those wires are taken out and the nets routed again. The incremental
+# global route gets 10 congestion iterations: with the default of 50 it was
+# still in them after 20 minutes, disabling the clock nets' rules one by
+# one, and the detailed router clears what overflow is left.
 proc nets_of {inst} {
     set nets {}
     foreach iterm [$inst getITerms] {
@@ -104,29 +106,9 @@ foreach inst [$block getInsts] {
     if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
     lappend changed $inst
 }
-set grid [expr {20 * $dbu}]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-    lassign [$inst getLocation] x y
-    dict lappend buckets [expr {$x / $grid}],[expr {$y / $grid}] $inst
-}
 set nets [dict create]
-set margin [expr {2 * $dbu}]
 foreach inst $changed {
     foreach net [nets_of $inst] { dict set nets [$net getName] $net }
-    set box [$inst getBBox]
-    lassign [$inst getLocation] x y
-    for {set i [expr {$x / $grid - 1}]} {$i <= $x / $grid + 1} {incr i} {
-        for {set j [expr {$y / $grid - 1}]} {$j <= $y / $grid + 1} {incr j} {
-            if {![dict exists $buckets $i,$j]} continue
-            foreach other [dict get $buckets $i,$j] {
-                set near [$other getBBox]
-                if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
-                if {[$near yMax] < [$box yMin] - $margin || [$near yMin] > [$box yMax] + $margin} continue
-                foreach net [nets_of $other] { dict set nets [$net getName] $net }
-            }
-        }
-    }
 }
 proc destroy_wires {nets} {
     set destroyed 0
@@ -141,8 +123,8 @@ proc destroy_wires {nets} {
 }
 foreach net $moved_clock_nets { dict set nets [$net getName] $net }
 set destroyed [destroy_wires [dict values $nets]]
-puts "[llength $changed] cells changed, [dict size $nets] nets on them and their neighbours, $destroyed wires taken out"
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+puts "[llength $changed] cells changed, [dict size $nets] nets on them, $destroyed wires taken out"
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -congestion_report_file $build/eco_congestion.rpt
 estimate_parasitics -global_routing
 report_slack "after the repair, on global routes of the changed nets"
 
@@ -164,7 +146,7 @@ proc route_changed {drc_report} {
         }
         global_route -start_incremental
         puts "attempt $attempt stopped with DRT-1231 on [expr {[llength $pins] / 2}] pins, [destroy_wires $nets] more wires taken out"
-        global_route -end_incremental
+        global_route -end_incremental -congestion_iterations 10 -allow_congestion
     }
     error "detailed route stopped with DRT-1231 after $attempt attempts"
 }
