@@ -66,10 +66,14 @@ KLayout, and the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis (ORFS), then the project's own stages |
 | `make dft`, `cts`, `route`, `eco`, `gds` | scan chains and spares, clock trees, routing, repairs on the extracted routes, streamed GDS |
-| `make gds` | by default the finish stage's database (fill and supply connections on the routes), as signed off in the second routed run; `FINAL_STAGE=eco` takes the eco stage's, which does not complete yet |
+| `make gds` | by default the eco stage's database; `FINAL_STAGE=finish` takes the routes with fill and supply connections only |
 | `make signoff` | every stage to GDS, the whole `signoff` run and the own scripts |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make four-state`, `scan-flush`, `sram-skew`, `targets`, `internal-checks` | the own checks listed below |
+| `make b0-rtl`, `b0-synth`, `b0-function` | revision B0: the patched copy of the RTL, its synthesis, and its bench, coverage and mutants in `signoff` |
+| `make handoff` | A0's views for the SoC integrator in `build/weser_vr/handoff/`: GDS, abstract LEF, netlist with and without supply pins, Liberty models at ss, tt and ff, SPEF at each corner, the func and shift SDCs, and the spare-cell map |
+| `make handoff-b0` | the same views for B0 from `build/weser_vr_b0` |
+| `make handoff-figures` | the table rows of `doc/integration.rst` for the current database |
 
 Each stage writes its database and SDC under `build/weser_vr/`. A failing
 stage writes `<stage>-failed.odb` and `.sdc` instead, as the flow commit
@@ -96,4 +100,5 @@ The design has one level, so flat timing across a hierarchy does not apply.
 - doc/specification.rst: the plan, with the floorplan and clocking
 - doc/interface.rst: ports, registers, formats, resets and the outcome of colliding requests
 - doc/design_review.rst: the plan review and the test or run for each finding
+- doc/integration.rst: views, pins, clocks, port budgets, resets, supply, scan and spares for the SoC integrator
 - runs/README.rst: the runs table and the record of each run
