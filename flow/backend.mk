@@ -21,7 +21,7 @@ $(BUILD)/route.odb: $(BUILD)/route.hash
 
 # parasitics of the detailed routes at each corner, in sessions of their own
 EXTRACT_CORNERS = slow fast typical
-$(BUILD)/%.parasitics: $(BUILD)/%.odb flow/extract.tcl
+$(BUILD)/%.parasitics: $(BUILD)/%.odb flow/extract.tcl flow/names.tcl
 	cd $(CURDIR) && for corner in $(EXTRACT_CORNERS); do \
 	  BUILD=$(BUILD) NUM_CORES=2 EXTRACT=$* CORNER=$$corner \
 	    $(OPENROAD) -no_init -no_splash -threads 2 -exit flow/extract.tcl > $(BUILD)/extract_$*_$$corner.log 2>&1 & \
@@ -31,7 +31,7 @@ $(BUILD)/%.parasitics: $(BUILD)/%.odb flow/extract.tcl
 
 # last repairs on the extracted routes
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.hash: $(BUILD)/route.odb $(BUILD)/route.parasitics flow/eco.tcl flow/setup.tcl flow/routed.tcl flow/kept_cells.tcl flow/run_stage.tcl \
+$(BUILD)/eco.hash: $(BUILD)/route.odb $(BUILD)/route.parasitics flow/eco.tcl flow/setup.tcl flow/routed.tcl flow/kept_cells.tcl flow/names.tcl flow/run_stage.tcl \
 		constraints/func.sdc FORCE
 	$(call stamp,)
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
@@ -39,7 +39,7 @@ $(BUILD)/eco.odb: $(BUILD)/eco.hash
 
 # fill and supply connections on the routes alone, without the eco repairs
 finish: $(BUILD)/finish.odb
-$(BUILD)/finish.hash: $(BUILD)/route.odb flow/finish.tcl flow/setup.tcl flow/routed.tcl flow/run_stage.tcl FORCE
+$(BUILD)/finish.hash: $(BUILD)/route.odb flow/finish.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl FORCE
 	$(call stamp,)
 $(BUILD)/finish.odb: $(BUILD)/finish.hash
 	$(call STAGE,finish)

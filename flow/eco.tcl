@@ -1,8 +1,10 @@
 source flow/setup.tcl
+source flow/names.tcl
 source flow/routed.tcl
 source flow/kept_cells.tcl
 
 read_db $build/route.odb
+puts "[plain_clock_names] names without backslashes"
 set ::clock_tree_built 1
 read_sdc $sdc_file
 recurrence_margin

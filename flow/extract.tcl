@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/names.tcl
 
 # Extraction drops the router's patches from the database in memory, so it
 # runs in a session of its own for each corner and only the SPEF is kept.
@@ -9,6 +10,7 @@ set name $::env(EXTRACT)
 set corner $::env(CORNER)
 set rules [dict get {slow max fast min typical nom} $corner]
 read_db $build/$name.odb
+puts "[plain_clock_names] names without backslashes"
 foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
