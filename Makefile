@@ -100,7 +100,7 @@ include flow/b0.mk flow/handoff.mk
 
 # the project's own checks
 CASES := $(notdir $(wildcard tests/cases/*/))
-.PHONY: ci ci-model ci-function ci-four-state four-state scan-flush sram-skew targets internal-checks signoff
+.PHONY: ci ci-model ci-function ci-four-state four-state scan-flush sram-skew recurrence targets internal-checks signoff
 ci-model:
 	python3 model/test_model.py
 	for case in $(CASES); do python3 model/weser_vr_model.py --case tests/cases/$$case || exit 1; done
@@ -118,6 +118,9 @@ scan-flush: $(BUILD)/final.odb
 
 sram-skew: $(BUILD)/final.odb $(BUILD)/$(FINAL_STAGE).parasitics
 	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/$(FINAL_STAGE) BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/sram_capture_skew.tcl
+
+recurrence: $(BUILD)/final.odb $(BUILD)/$(FINAL_STAGE).parasitics
+	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/$(FINAL_STAGE) BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/recurrence_slack.tcl
 
 # continuous integration: function, model, flow through placement, own checks
 CI_TARGETS := ci-model ci-function ci-flow ci-four-state internal-checks
@@ -137,7 +140,7 @@ targets: $(BUILD)/final.odb
 
 # The whole sign-off: every stage to GDS, the command, and the own scripts.
 # Every own script runs even when the command or another script fails.
-OWN_CHECKS := four-state scan-flush sram-skew targets internal-checks
+OWN_CHECKS := four-state scan-flush sram-skew recurrence targets internal-checks
 signoff: $(BUILD)/final.gds
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) 2>&1 | tee build/signoff.log || failed=1; \
