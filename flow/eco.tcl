@@ -84,7 +84,13 @@ foreach inst [$block getInsts] {
     lappend locked $inst
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+if {[catch {detailed_placement}]} {
+    # a resized cell found no room among locked ones (DPL-0036), so every
+    # cell may move
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set locked {}
+    detailed_placement
+}
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
