@@ -116,11 +116,11 @@ ci-four-state four-state: $(BUILD)/synth.v
 scan-flush: $(BUILD)/final.odb
 	scripts/scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
-sram-skew: $(BUILD)/final.odb $(BUILD)/$(FINAL_STAGE).parasitics
-	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/$(FINAL_STAGE) BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/sram_capture_skew.tcl
+sram-skew: $(BUILD)/final.parasitics
+	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/sram_capture_skew.tcl
 
-recurrence: $(BUILD)/final.odb $(BUILD)/$(FINAL_STAGE).parasitics
-	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/$(FINAL_STAGE) BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/recurrence_slack.tcl
+recurrence: $(BUILD)/final.parasitics
+	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/recurrence_slack.tcl
 
 # continuous integration: function, model, flow through placement, own checks
 CI_TARGETS := ci-model ci-function ci-flow ci-four-state internal-checks

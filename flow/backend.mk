@@ -47,11 +47,9 @@ $(BUILD)/finish.odb: $(BUILD)/finish.hash
 # FINAL_STAGE=finish signs off the routes without the eco repairs.
 FINAL_STAGE ?= eco
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb
-	cp $(BUILD)/$(FINAL_STAGE).odb $@.partial
-	mv $@.partial $@
-	cp $(BUILD)/$(FINAL_STAGE).v $(BUILD)/final.v
-	cp $(BUILD)/$(FINAL_STAGE).def $(BUILD)/final.def
+$(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb flow/final.tcl
+	cd $(CURDIR) && BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) FINAL_STAGE=$(FINAL_STAGE) \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit flow/final.tcl 2>&1 | tee $(BUILD)/final.log
 
 # The layer file finds its LEFs relative to the DEF's folder, so both lie in
 # the build folder.
