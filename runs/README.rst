@@ -197,3 +197,68 @@ the strips and the gaps.
 --record``. Its row comes from the second routed run, recorded with every
 group except drc, lvs, mutants, gatesim, rtl and coverage, which the whole
 run before it had measured on the same database.
+
+The third routed run keeps the RTL of c7378fa and changes the tree, ports,
+corners and repairs (see :doc:`third_routed_run`). Placement and tree
+figures use placement parasitics, global-route figures global-route
+parasitics; setup figures include the flow's recurrence bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Third routed run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - place
+     - placement
+     - -0.541
+     - -2.491
+     - +0.117
+     - not run
+     - not run
+     - 569,590
+   * - cts
+     - clock tree
+     - +0.036
+     - 0
+     - +0.120
+     - not run
+     - not run
+     - 635,404
+   * - route, global
+     - global route and repair
+     - -1.007
+     - -3.061
+     - -0.029
+     - 0
+     - not run
+     -
+   * - route, detailed
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0 router violations after 36 passes
+     -
+   * - finish, sign-off
+     - whole sign-off of the route stage's database
+     - passes
+     -
+     - +0.018
+     - 0
+     - deck passes
+     - 624,750
+   * - eco
+     - detailed route, not finished when recorded
+     -
+     -
+     -
+     -
+     - 5,485 after 4 passes
+     -
