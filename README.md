@@ -9,12 +9,16 @@ AXI4-Stream (west edge), pixels leave on a 64-bit AXI4-Stream (east edge), and a
 
 ![routed block](runs/route.png)
 
-The block is **not signed off**. The whole sign-off run on the routed
-database of the second routed run ends in SIGNOFF FAIL: 23 groups pass, and
-placement, antenna, LVS, slack, clocks, electrical and record fail (see
-`runs/second_routed_run.rst`). Each miss stands in `signoff/pending` with
-its figure. SRAM timing, power and IR drop rest on the kit's typical-only
-SRAM views and are estimates.
+The block is **not signed off**. The whole sign-off run on the route stage's
+database of the third routed run (`runs/third_routed_run.rst`) passes taps,
+LVS, setup and hold at every corner, clock-pin slew, routing and DRC; antenna
+(515 nets), electrical (1,108 slew pins) and one port register's skew stay
+open, and the netlist checks stopped on a cell and a wire of one name, which
+flow/final.tcl now renames. The eco stage that repairs the rest had not
+finished its detailed route. Each miss stands in `signoff/pending`. SRAM
+timing, power and IR drop rest on the kit's typical-only SRAM views and are
+estimates. Revision B0's function side passes (`make b0-function`); its
+metal ECO has not been run on the new database.
 
 **RTL freeze** is declared at commit c7378fa. Measured outline: die 2,764.60 x
 1,305.60 um (core 2,744.36 x 1,283.84 um), starting utilization 45.93%, aspect
@@ -27,15 +31,15 @@ test.
 | Throughput | samples per cycle >= 0.7 x lanes + 0.3 (1.7 with 2 lanes) | 1.7646 with 2 lanes, over three brick periods | bench `+test=workload`, runs/bench_and_mutants.rst |
 | Coverage | 90% of lines and branches | 99.76% of lines, 99.40% of branches | sign-off run, second routed run |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; 5 survivors that no port shows | runs/bench_and_mutants.rst |
-| Lane count | the count nearest 38,000 cells | 2 lanes: 39,422 cells on the area mapping (59,723 as implemented) | runs/synthesis_lane_count.rst |
+| Size | planned size stated by measured counts | 39,768 cells (area mapping), 59,733 cells and 453,300 um2 (implementation) | runs/synthesis_lane_count.rst |
 | Outline | about twice as wide as tall, 46% starting utilization | core 2,744.36 x 1,283.84 um, 45.93%, aspect 2.138 | second routed run, floorplan |
-| Recurrence slack | at least 1.0 ns in A0 | 0.571 ns (lane A), 0.843 ns (lane B) at placement | second routed run, place |
+| Recurrence slack | at least 1.0 ns in A0 | 0.622 ns (lane A), 1.101 ns (lane B) on extracted routes | `make recurrence`, third routed run, route stage |
 | Global route | no overflow | 0 overflow | second routed run, runs/macro_pin_alignment.rst |
 | Detailed routing | no violation | 0 router violations; sign-off routing check passes | second routed run |
 | Setup, func | no negative slack at ss_100C_1v60 | -0.491 ns (9 endpoints) | sign-off, second routed run |
 | Hold, func and shift | no negative slack at ss, tt, ff | -0.274 ns (ss), -0.212 ns (tt), -0.100 ns (ff) | sign-off, second routed run |
 | Clocks | pin slew 150 ps at tt, port registers within 0.5 ns | 1,459.6 ps, 1.268 ns | sign-off, second routed run |
-| SRAM clock lead | at most 0.5 ns over the capture registers | 1.088 ns (north-east ray-state macro, port 1) | `make sram-skew`, second routed run |
+| SRAM clock lead | at most 0.5 ns over the capture registers | 0.489 ns worst of 18 ports | `make sram-skew`, third routed run, route stage |
 | Utilization | 46% starting | 53.6% of the core less macros and halos after routing (sign-off: 80.1% with the macros) | `make targets`, second routed run |
 | Spares | about 3% of cell area, a cluster within 100 um | 3.31%, farthest point 93.6 um | `make targets`, second routed run |
 | Scan | 8 chains, chain 7 the `axil_clk` registers alone | 7 x 1,136 to 1,137 and 1 x 104 flops; 0011 flush passes on the routed netlist | `make scan-flush`, second routed run |
