@@ -36,9 +36,9 @@ test.
 | Recurrence slack | at least 1.0 ns in A0 | 0.622 ns (lane A), 1.101 ns (lane B) on extracted routes | `make recurrence`, third routed run, route stage |
 | Global route | no overflow | 0 overflow | second routed run, runs/macro_pin_alignment.rst |
 | Detailed routing | no violation | 0 router violations; sign-off routing check passes | second routed run |
-| Setup, func | no negative slack at ss_100C_1v60 | -0.491 ns (9 endpoints) | sign-off, second routed run |
-| Hold, func and shift | no negative slack at ss, tt, ff | -0.274 ns (ss), -0.212 ns (tt), -0.100 ns (ff) | sign-off, second routed run |
-| Clocks | pin slew 150 ps at tt, port registers within 0.5 ns | 1,459.6 ps, 1.268 ns | sign-off, second routed run |
+| Setup, func | no negative slack at ss_100C_1v60 | passes | sign-off, third routed run, route stage |
+| Hold, func and shift | no negative slack at ss, tt, ff | passes (+0.018 ns) | sign-off, third routed run, route stage |
+| Clocks | pin slew 150 ps at tt, port registers within 0.5 ns | slew passes; 0.757 ns (1 of 313 port registers) | sign-off, third routed run, route stage |
 | SRAM clock lead | at most 0.5 ns over the capture registers | 0.489 ns worst of 18 ports | `make sram-skew`, third routed run, route stage |
 | Utilization | 46% starting | 53.6% of the core less macros and halos after routing (sign-off: 80.1% with the macros) | `make targets`, second routed run |
 | Spares | about 3% of cell area, a cluster within 100 um | 3.31%, farthest point 93.6 um | `make targets`, second routed run |
@@ -46,8 +46,8 @@ test.
 | Static IR drop | at most 3% on each rail | 0.04% (0.713 mV), estimate | sign-off, second routed run |
 | Power | with 3 mW a bank, 2 mW a ray-state macro | 119.9 mW, of which 61.1 mW in the macros, estimate | sign-off, second routed run |
 | DRC | no violation | passes | sign-off, second routed run |
-| LVS | match | VDD in 73 pieces (wells of untapped rows) | sign-off, second routed run |
-| Antennas | none | 550 nets | sign-off, second routed run |
+| LVS | match | passes | sign-off, third routed run, route stage |
+| Antennas | none | 515 nets | sign-off, third routed run, route stage |
 
 What is closed: function, throughput, coverage and mutants, the outline,
 global and detailed routing, DRC, IR drop, scan and spares. What is open:
