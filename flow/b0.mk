@@ -26,3 +26,38 @@ b0-function: b0-rtl
 	signoff run signoff/$(DESIGN)_b0.toml --only lock,design,bench,coverage,mutants -j 3 \
 	  --out build/signoff/$(DESIGN)_b0.function 2>&1 | tee build/signoff/$(DESIGN)_b0.function.log
 	! grep -q "^FAIL" build/signoff/$(DESIGN)_b0.function.log
+
+# The metal-only ECO on A0's final database: spares rewired, the touched
+# nets routed again alone. It adds, moves or resizes no cell.
+.PHONY: b0-eco b0-gds b0-spare-gates b0-base-layers b0-checks-selftest signoff-b0
+b0-eco: $(B0_BUILD)/final.odb
+$(B0_BUILD)/eco.hash: $(BUILD)/final.odb eco/b0_eco.tcl flow/route_alone.tcl flow/setup.tcl constraints/func.sdc FORCE
+	$(call stamp,)
+$(B0_BUILD)/final.odb: $(B0_BUILD)/eco.hash
+	cd $(CURDIR) && BUILD=$(B0_BUILD) A0_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit eco/b0_eco.tcl 2>&1 | tee $(B0_BUILD)/eco.log
+
+b0-gds: $(B0_BUILD)/final.gds
+$(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb
+	$(call stream_gds,$(B0_BUILD))
+
+# B0's own targets: spare gates a change (at most 30), layers below mcon
+b0-spare-gates: $(B0_BUILD)/final.odb $(BUILD)/final.odb
+	scripts/b0_spare_gates.sh $(BUILD)/final.v $(B0_BUILD)/final.v $(B0_BUILD)/b0_spares_used.txt 30
+
+b0-base-layers: $(B0_BUILD)/final.gds $(BUILD)/final.gds
+	scripts/b0_base_layers.sh $(BUILD)/final.gds $(B0_BUILD)/final.gds
+
+# both checks on inputs made bad on purpose; each must fail
+b0-checks-selftest: $(B0_BUILD)/final.gds $(BUILD)/final.gds
+	scripts/b0_checks_selftest.sh $(BUILD) $(B0_BUILD) $(B0_BUILD)/selftest
+
+B0_OWN_CHECKS := b0-spare-gates b0-base-layers b0-checks-selftest
+signoff-b0: $(B0_BUILD)/final.gds b0-synth
+	@failed=0; \
+	signoff run signoff/$(DESIGN)_b0.toml -j $(NUM_CORES) --out build/signoff/$(DESIGN)_b0 2>&1 \
+	  | tee build/signoff_b0.log || failed=1; \
+	for target in $(B0_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { failed=1; echo "FAILED: $$target"; }; \
+	done; \
+	test $$failed -eq 0

@@ -1,6 +1,6 @@
 # scan chains and spares, clock trees, routing and the streamed layout
 
-.PHONY: dft cts route eco finish final gds
+.PHONY: dft cts route rehang rebuffer eco finish final gds
 dft: $(BUILD)/dft.odb
 $(BUILD)/dft.hash: $(BUILD)/place.odb flow/dft.tcl flow/setup.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
@@ -37,15 +37,34 @@ $(BUILD)/eco.hash: $(BUILD)/route.odb $(BUILD)/route.parasitics flow/eco.tcl flo
 $(BUILD)/eco.odb: $(BUILD)/eco.hash
 	$(call STAGE,eco)
 
-# fill and supply connections on the routes alone, without the eco repairs
+# clock pins moved to other leaves on the routed database, metal only
+rehang: $(BUILD)/rehang.odb
+$(BUILD)/rehang.hash: $(BUILD)/route.odb $(BUILD)/route.parasitics flow/rehang.tcl flow/route_alone.tcl \
+		flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl constraints/func.sdc FORCE
+	$(call stamp,)
+$(BUILD)/rehang.odb: $(BUILD)/rehang.hash
+	$(call STAGE,rehang)
+
+# buffers for the nets over the slew and capacitance limits, routed alone
+rebuffer: $(BUILD)/rebuffer.odb
+$(BUILD)/rebuffer.hash: $(BUILD)/rehang.odb $(BUILD)/route.parasitics flow/rebuffer.tcl flow/route_alone.tcl \
+		flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl constraints/func.sdc FORCE
+	$(call stamp,)
+$(BUILD)/rebuffer.odb: $(BUILD)/rebuffer.hash
+	$(call STAGE,rebuffer)
+
+# fill and supply connections on the routes, without the eco repairs
 finish: $(BUILD)/finish.odb
-$(BUILD)/finish.hash: $(BUILD)/route.odb flow/finish.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl FORCE
+$(BUILD)/finish.hash: $(BUILD)/rehang.odb flow/finish.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl FORCE
 	$(call stamp,)
 $(BUILD)/finish.odb: $(BUILD)/finish.hash
 	$(call STAGE,finish)
 
-# FINAL_STAGE=finish signs off the routes without the eco repairs.
-FINAL_STAGE ?= eco
+# The final database is the route stage's with fill (finish). The eco stage
+# stays a target: its detailed route reroutes the whole block, and on the
+# third routed run it ended with 5,016 violations (runs/eco_stage.rst), so
+# FINAL_STAGE=eco is for experiments only.
+FINAL_STAGE ?= finish
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb flow/final.tcl
 	cd $(CURDIR) && BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) FINAL_STAGE=$(FINAL_STAGE) \
@@ -59,14 +78,19 @@ KLAYOUT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 LAYOUT_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds \
 	$(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
 
+# stream_gds(build folder): that folder's final.def to its final.gds
+define stream_gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(1)/klayout.lyt \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(1))
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(1))/final.def \
+	  -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$(abspath $(1))/final.partial.gds \
+	  -rd tech_file=$(abspath $(1))/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/gds.log
+	mv $(1)/final.partial.gds $(1)/final.gds
+endef
+
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt --output $(BUILD)/klayout.lyt \
-	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(BUILD))
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(abspath $(BUILD))/final.def \
-	  -rd in_files="$(LAYOUT_GDS)" -rd seal_file="" -rd out_file=$(abspath $(BUILD))/final.partial.gds \
-	  -rd tech_file=$(abspath $(BUILD))/klayout.lyt \
-	  -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/gds.log
-	mv $(BUILD)/final.partial.gds $@
+	$(call stream_gds,$(BUILD))

@@ -2,9 +2,9 @@ source flow/setup.tcl
 source flow/names.tcl
 source flow/routed.tcl
 
-# The routed database with fill and supply connections and nothing else,
-# to compare with the eco stage
-read_db $build/route.odb
+# The routed database after the clock pin moves, with fill and supply
+# connections and nothing else
+read_db $build/rehang.odb
 puts "[plain_clock_names] names without backslashes"
 fill_and_connect
 

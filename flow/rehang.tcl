@@ -1,0 +1,186 @@
+source flow/setup.tcl
+source flow/names.tcl
+source flow/routed.tcl
+source flow/route_alone.tcl
+
+# Clock pins moved to other leaves of the built tree on the routed database,
+# metal only: no cell is added, moved or resized, and only the leaf nets that
+# lose or gain a pin are routed again (route_alone).
+read_db $build/route.odb
+puts "[plain_clock_names] names without backslashes"
+set ::clock_tree_built 1
+read_sdc $sdc_file
+parasitics_setup
+routing_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+read_parasitics $build/route
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+proc late {pin} { return [get_property [get_pins $pin] arrival_max_rise] }
+proc clock_leaf {inst} { return [[$inst findITerm CLK] getNet] }
+
+# registers, buffers and the clock source of a leaf
+proc flop {inst} {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$inst findITerm CLK] eq "NULL"} { return 0 }
+    if {[string match *clkp* [$master getName]]} { return 0 }
+    return [expr {[$inst findITerm Q] ne "NULL" || [$inst findITerm Q_N] ne "NULL"}]
+}
+proc buffer_cell {inst} {
+    return [string match {sky130_fd_sc_hd__*buf_*} [[$inst getMaster] getName]]
+}
+proc port_side {net {depth 0}} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    if {$depth >= 10} { return 0 }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![buffer_cell $inst]} continue
+        set other [$inst findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]]
+        if {$other eq "NULL" || [$other getNet] eq "NULL"} continue
+        if {[port_side [$other getNet] [expr {$depth + 1}]]} { return 1 }
+    }
+    return 0
+}
+# the first cell up the tree that is no buffer (a clock gate), or the port
+proc clock_source {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return "undriven [$net getName]" }
+        if {![buffer_cell $driver]} { return "cell [$driver getName]" }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "undriven buffer [$driver getName]" }
+    }
+    error "no clock source within 40 buffers of [$net getName]"
+}
+proc on_clk {inst} {
+    set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+    return [expr {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq "clk"}]
+}
+
+# (register, new leaf net, reason) of every move
+set moves {}
+
+# 1. Each lane's load_start launches the opacity recurrence into the lane's
+# accumulators. The tree put it on another branch than most accumulators,
+# which takes from the recurrence the late arrival of its launch clock, so
+# it joins the leaf that clocks most of them.
+foreach lane {0 1} {
+    set leaves [dict create]
+    set start {}
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![string match "sample_path?$lane?.sampler/*" $name]} continue
+        if {[string match *sampler/accumulator* $name]} {
+            dict incr leaves [[clock_leaf $inst] getName]
+        } elseif {[string match *sampler/load_start* $name]} {
+            set start $inst
+        }
+    }
+    if {$start eq {} || ![dict size $leaves]} { error "lane $lane: load_start or its accumulators not found" }
+    # only leaves with load_start's own clock source
+    set source [clock_source [clock_leaf $start]]
+    set same {}
+    foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
+        if {[clock_source [$block findNet $name]] eq $source} { lappend same $name }
+    }
+    if {![llength $same]} {
+        puts "lane $lane: no accumulator leaf comes from $source, load_start left"
+        continue
+    }
+    lappend moves [list $start [$block findNet [lindex $same 0]] "lane $lane recurrence launch"]
+}
+
+# 2. Flip-flops at ports (D or Q on a port's net, or up to ten buffers
+# from it) whose clock arrives over 0.4 ns from their mean at ss move to the
+# nearest leaf within 300 um whose flops' arrival lies within 0.25 ns of
+# that mean. Clock gates are no such registers, and a leaf qualifies only if it
+# has the same source as the flop's own leaf (the same clock gate, or the
+# clock port through buffers alone), so that the flop's clock keeps its
+# gating.
+set port_registers {}
+foreach inst [$block getInsts] {
+    if {![flop $inst] || ![on_clk $inst]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {D Q Q_N} || [$iterm getNet] eq "NULL"} continue
+        if {[port_side [$iterm getNet]]} { lappend port_registers $inst; break }
+    }
+}
+set total 0.0
+foreach inst $port_registers { set total [expr {$total + [late [$inst getName]/CLK]}] }
+set mean [expr {$total / [llength $port_registers]}]
+puts [format "%d flops at ports on clk, mean clock arrival %.3f ns at ss" [llength $port_registers] $mean]
+
+# arrival of each free-running leaf of clk at ss, from one of its flops
+set leaf_arrival [dict create]
+foreach inst [$block getInsts] {
+    if {![flop $inst]} continue
+    set net [clock_leaf $inst]
+    if {$net eq "NULL" || [dict exists $leaf_arrival [$net getName]]} continue
+    if {![on_clk $inst]} continue
+    dict set leaf_arrival [$net getName] [list $net [late [$inst getName]/CLK] [centre $inst] [clock_source $net]]
+}
+puts "[dict size $leaf_arrival] free-running leaves of clk"
+foreach inst $port_registers {
+    set arrival [late [$inst getName]/CLK]
+    if {abs($arrival - $mean) <= 0.4} continue
+    set source [clock_source [clock_leaf $inst]]
+    lassign [centre $inst] x y
+    set best {}
+    set nearest {}
+    dict for {name item} $leaf_arrival {
+        lassign $item net leaf_late point leaf_source
+        if {$leaf_source ne $source} continue
+        set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        lappend nearest [list $d $leaf_late $name]
+        if {abs($leaf_late - $mean) > 0.25 || $d > 300.0} continue
+        if {$best eq {} || $d < [lindex $best 1]} { set best [list $net $d $leaf_late] }
+    }
+    puts [format "%s: clock at %.3f ns from %s; nearest leaves of that source:" [$inst getName] $arrival $source]
+    foreach item [lrange [lsort -real -index 0 $nearest] 0 4] {
+        puts [format "    %s %.0f um away at %.3f ns" [lindex $item 2] [lindex $item 0] [lindex $item 1]]
+    }
+    if {$best eq {}} {
+        puts "    none within 300 um and 0.25 ns of the mean"
+        continue
+    }
+    lappend moves [list $inst [lindex $best 0] [format "port register at %.3f ns, leaf %.0f um away at %.3f ns" \
+        $arrival [lindex $best 1] [lindex $best 2]]]
+}
+
+global_route -start_incremental
+set touched [dict create]
+foreach move $moves {
+    lassign $move inst leaf reason
+    set pin [$inst findITerm CLK]
+    set old [$pin getNet]
+    if {$old eq $leaf} {
+        puts "[$inst getName]: already on [$leaf getName] ($reason)"
+        continue
+    }
+    if {[clock_source $old] ne [clock_source $leaf]} {
+        error "[$inst getName]: [$leaf getName] comes from [clock_source $leaf], its leaf from [clock_source $old]"
+    }
+    set before [late [$inst getName]/CLK]
+    $pin disconnect
+    $pin connect $leaf
+    dict set touched [$old getName] $old
+    dict set touched [$leaf getName] $leaf
+    puts [format "%s: clock pin moved from %s to %s (%s; %.3f ns before)" [$inst getName] [$old getName] [$leaf getName] $reason $before]
+}
+if {![dict size $touched]} { error "no clock pin to move" }
+
+set violations [route_alone $touched $build/rehang_drc.rpt]
+if {$violations > 0} { error "$violations routing violations left, see $build/rehang_drc.rpt" }
+
+# The moved pins' timing is read on the extracted final database (make
+# recurrence, the sign-off's clocks check).
+save_stage rehang
+write_def $build/rehang.def
