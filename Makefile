@@ -141,10 +141,13 @@ targets: $(BUILD)/final.odb
 # The whole sign-off: every stage to GDS, the command, and the own scripts.
 # Every own script runs even when the command or another script fails.
 OWN_CHECKS := four-state scan-flush sram-skew recurrence targets internal-checks
+# Both revisions: A0, then B0 on A0's final database.
 signoff: $(BUILD)/final.gds
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) 2>&1 | tee build/signoff.log || failed=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out build/signoff/$(DESIGN) 2>&1 \
+	  | tee build/signoff.log || failed=1; \
 	for target in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { failed=1; echo "FAILED: $$target"; }; \
 	done; \
+	$(MAKE) --no-print-directory signoff-b0 || { failed=1; echo "FAILED: signoff-b0"; }; \
 	test $$failed -eq 0

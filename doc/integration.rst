@@ -8,10 +8,11 @@ chip through signal pins on met2 and met3 at its four die edges and through
 VDD and VSS straps on met5, and it takes two clocks whose rising edges are
 aligned.
 
-The database behind the figures below is not signed off. Its last whole
-sign-off run ended in SIGNOFF OPEN, with the placement, antenna, LVS,
-slack, clocks and electrical groups open (Second routed run and the first
-whole sign-off, section Sign-off). Every view is built again from the
+The database behind the figures below is not signed off. Its whole
+sign-off run (Third routed run, section Changes on the routed database,
+and the runs table) passed 27 groups and left two open: antenna (515 nets)
+and electrical (1,108 pins over the slew limit at ss). Revision B0 misses
+more, listed under Revisions A0 and B0. Every view is built again from the
 final database of each revision.
 
 Views
@@ -71,14 +72,15 @@ of the tree.
 Database of the figures
 -----------------------
 
-Tables marked D1 come from the finish-stage database of the second routed
-run, the database of its whole sign-off (``final.odb`` with SHA-256
-c7e1e9c616ed6fd3bcd1723265582c10854f4cf1ed89c19f30213e60757c658d). Its
-views were built with ``make handoff`` on a copy of that database, and the
-rows of the D1 tables were printed by ``make handoff-figures``, which reads
-the database and the models. These figures will change with the final
-database and are refreshed by running both targets on it. Power and IR
-drop come from the whole sign-off run of the same database.
+Tables marked D1 come from A0's final database of the third routed run
+(route stage, the clock pin move of the rehang stage, fill), the database
+of its whole sign-off (``final.odb`` with SHA-256
+373511cd75fda6ac09ece7d846ad09d05bac6e0aef0f8d5bab3b9f634f21e491). Its
+views were built with ``make handoff``, and the rows of the D1 tables were
+printed by ``make handoff-figures``, which reads the database and the
+models. These figures change with the final database and are refreshed by
+running both targets on it. Power and IR drop come from the whole sign-off
+run of the same database.
 
 Outline and pins
 ----------------
@@ -362,39 +364,39 @@ at the root of the ``axil_clk`` tree brings its mean to that of ``clk``.
    * - ``clk``
      - ss_100C_1v60
      - 7953
-     - 3.516
-     - 2.642
-     - 5.464
+     - 3.119
+     - 2.594
+     - 4.091
    * - ``clk``
      - tt_025C_1v80
      - 7953
-     - 1.952
-     - 1.464
-     - 3.096
+     - 1.762
+     - 1.458
+     - 2.299
    * - ``clk``
      - ff_n40C_1v95
      - 7953
-     - 1.281
-     - 0.962
-     - 1.977
+     - 1.176
+     - 0.972
+     - 1.511
    * - ``axil_clk``
      - ss_100C_1v60
      - 104
-     - 3.490
-     - 3.299
-     - 3.679
+     - 3.866
+     - 3.660
+     - 4.065
    * - ``axil_clk``
      - tt_025C_1v80
      - 104
-     - 1.919
-     - 1.813
-     - 2.025
+     - 2.122
+     - 2.008
+     - 2.233
    * - ``axil_clk``
      - ff_n40C_1v95
      - 104
-     - 1.280
-     - 1.208
-     - 1.350
+     - 1.417
+     - 1.340
+     - 1.491
 
 The spread of the ``clk`` tree is one of the open clock items of the
 sign-off and will change with the final tree. The ``clk`` pin is a large
@@ -408,18 +410,18 @@ load for the SoC's clock driver.
      - tt_025C_1v80 (pF)
      - ff_n40C_1v95 (pF)
    * - ``clk``
-     - 0.2110
-     - 0.1981
-     - 0.1802
+     - 0.2097
+     - 0.1975
+     - 0.1804
    * - ``axil_clk``
-     - 0.0083
-     - 0.0079
-     - 0.0076
+     - 0.0080
+     - 0.0074
+     - 0.0071
 
 With a ``sky130_fd_sc_hd__buf_4`` driving each clock port, as the sign-off
-SDC assumes for every input, the sign-off reports a mean arrival of
-4.492 ns on ``clk`` and 3.555 ns on ``axil_clk`` at ss_100C_1v60 on the
-same database. The drive of the ``clk`` pin is therefore part of the
+SDC assumes for every input, the sign-off reports a mean arrival at the
+registers on ports of 4.088 ns on ``clk`` (313 registers) and 3.929 ns on
+``axil_clk`` (93 registers) at ss_100C_1v60 on the same database. The drive of the ``clk`` pin is therefore part of the
 balance between the two clocks at the chip level.
 
 Port budgets
@@ -503,91 +505,91 @@ makes from the 5.0 ns bound.
      - Clock-to-output, most (ns)
    * - voxel
      - ss_100C_1v60
-     - 1.755
-     - 2.552
-     - 5.620
-     - 5.763
+     - 2.223
+     - 2.121
+     - 4.492
+     - 4.600
    * - pixel
      - ss_100C_1v60
-     - 0.855
-     - 2.234
-     - 5.454
-     - 6.374
+     - 1.646
+     - 1.630
+     - 4.200
+     - 5.100
    * - axi-lite
      - ss_100C_1v60
-     - -0.025
-     - 2.427
-     - 4.353
-     - 5.277
+     - 2.060
+     - 2.764
+     - 4.938
+     - 8.157
    * - scan
      - ss_100C_1v60
-     - -1.030
-     - 3.373
-     - 5.496
-     - 8.505
+     - -0.626
+     - 2.488
+     - 5.095
+     - 7.070
    * - resets
      - ss_100C_1v60
-     - -3.936
+     - -3.310
      -
      -
      -
    * - voxel
      - tt_025C_1v80
-     - 0.687
-     - 1.480
-     - 3.037
-     - 3.040
+     - 0.894
+     - 1.249
+     - 2.462
+     - 2.489
    * - pixel
      - tt_025C_1v80
-     - 0.237
-     - 1.329
-     - 2.952
-     - 3.433
+     - 0.644
+     - 1.025
+     - 2.314
+     - 2.755
    * - axi-lite
      - tt_025C_1v80
-     - -0.219
-     - 1.387
-     - 2.361
-     - 2.833
+     - 0.917
+     - 1.557
+     - 2.667
+     - 4.332
    * - scan
      - tt_025C_1v80
-     - -0.721
-     - 1.904
-     - 2.980
-     - 4.589
+     - -0.518
+     - 1.381
+     - 2.804
+     - 3.818
    * - resets
      - tt_025C_1v80
-     - -2.148
+     - -1.849
      -
      -
      -
    * - voxel
      - ff_n40C_1v95
-     - 0.392
-     - 0.989
-     - 1.995
-     - 2.015
+     - 0.509
+     - 0.852
+     - 1.623
+     - 1.644
    * - pixel
      - ff_n40C_1v95
-     - 0.114
-     - 0.841
-     - 1.909
-     - 2.263
+     - 0.319
+     - 0.725
+     - 1.535
+     - 1.801
    * - axi-lite
      - ff_n40C_1v95
-     - -0.181
-     - 0.938
-     - 1.563
-     - 1.845
+     - 0.380
+     - 1.058
+     - 1.762
+     - 2.730
    * - scan
      - ff_n40C_1v95
-     - -0.511
-     - 1.212
-     - 1.925
-     - 2.962
+     - -0.396
+     - 0.943
+     - 1.841
+     - 2.493
    * - resets
      - ff_n40C_1v95
-     - -1.389
+     - -1.218
      -
      -
      -
@@ -712,33 +714,33 @@ that the abstract leaves free on met5.
      - Value
      - Source
    * - Power at the signed-off workload
-     - 119.9 mW, of which 61.1 mW in the SRAM macros
+     - 127.5 mW, of which 61.1 mW in the SRAM macros
      - whole sign-off of D1, at tt_025C_1v80
    * - Current into VDD at 1.8 V
-     - 66.6 mA
+     - 70.8 mA
      - the power over 1.8 V
    * - Static IR drop of the block's own grid
-     - 0.04% (0.713 mV) on the worse rail
+     - 0.03% (0.55 mV) on the worse rail
      - whole sign-off of D1
    * - Share of the 3% IR-drop budget left to the chip
-     - 2.96% (53.3 mV)
+     - 2.97% (53.5 mV)
      - 3% less the block's own drop
    * - Drop along the met5 straps, fed at both ends
-     - 0.48% (8.7 mV) on each rail at mid-strap
+     - 0.51% (9.2 mV) on each rail at mid-strap
      - estimate below
 
 The sign-off computes power on the netlist with its parasitics over the
 bench's workload at the signed-off period, without glitches, and takes the
 SRAMs' power from their typical view and the power limits. Its IR-drop
 analysis feeds each rail over the whole length of its 47 met5 straps, so
-0.04% covers the block's grid from met5 down to the cells and leaves the
+0.03% covers the block's grid from met5 down to the cells and leaves the
 rest of the 3% on each rail to the chip.
 
 The straps' own resistance lies outside that analysis. A strap of
-2,744.36 um at 1.6 um and 0.0285 ohm per square has 48.9 ohm. The 66.6 mA
-spread evenly over 47 straps gives 1.42 mA a strap, and a strap fed at both
-ends with an even load drops I R / 8 = 8.7 mV at its middle. This hand
-estimate falls to the chip's share, which leaves it about 2.5% (44.6 mV)
+2,744.36 um at 1.6 um and 0.0285 ohm per square has 48.9 ohm. The 70.8 mA
+spread evenly over 47 straps gives 1.51 mA a strap, and a strap fed at both
+ends with an even load drops I R / 8 = 9.2 mV at its middle. This hand
+estimate falls to the chip's share, which leaves it about 2.5% (44.3 mV)
 up to the strap ends. The SRAMs draw their current at their own straps, so
 the real load is not even.
 
@@ -762,10 +764,10 @@ their chains are in the spare-cell map.
      - 49
    * - 1
      - 1136
-     - 32
+     - 31
    * - 2
      - 1136
-     - 20
+     - 21
    * - 3
      - 1136
      - 29
@@ -851,12 +853,12 @@ The spares stand in 164 clusters of 14 cells, one each of ``conb_1``,
 ``sdfrtp_1``, ``fa_1``, ``xor2_1``, ``xnor2_1``, ``mux2_1``, ``nand2_1``,
 ``nor2_1``, ``and2_1``, ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``inv_2`` and
 ``buf_2``, 2,296 cells in all. Every point of the standard-cell area lies
-within 100 um of a cluster (93.6 um at most in the second routed run).
+within 100 um of a cluster (93.0 um at most on D1, ``make targets``).
 Every data input of a spare is tied to ``LO`` of its cluster's ``conb_1``
 (net ``spare_<cluster>_low``), and the flop's ``RESET_B`` to ``HI``
 (``spare_<cluster>_high``). The flop's ``CLK`` is on a ``clk`` leaf, and
 its ``SCD``, ``SCE`` and ``Q`` are in a scan chain. The combinational
-spares are ``dont_touch``. The flops are not, and timing repair resized 17
+spares are ``dont_touch``. The flops are not, and timing repair resized 18
 of them in D1 (``sdfrtp_2`` or ``sdfrtp_4``), so the map gives each cell
 as it is in the database.
 

@@ -5,7 +5,10 @@ source flow/route_alone.tcl
 
 # Clock pins moved to other leaves of the built tree on the routed database,
 # metal only: no cell is added, moved or resized, and only the leaf nets that
-# lose or gain a pin are routed again (route_alone).
+# lose or gain a pin are routed again (route_alone). Moving each lane's
+# load_start to the leaf of most of its accumulators was tried here and
+# made the recurrence worse (lane A 0.622 to 0.518 ns, lane B 1.101 to
+# 0.783 ns on extracted routes); the cause was not analysed.
 read_db $build/route.odb
 puts "[plain_clock_names] names without backslashes"
 set ::clock_tree_built 1
@@ -68,37 +71,7 @@ proc on_clk {inst} {
 # (register, new leaf net, reason) of every move
 set moves {}
 
-# 1. Each lane's load_start launches the opacity recurrence into the lane's
-# accumulators. The tree put it on another branch than most accumulators,
-# which takes from the recurrence the late arrival of its launch clock, so
-# it joins the leaf that clocks most of them.
-foreach lane {0 1} {
-    set leaves [dict create]
-    set start {}
-    foreach inst [$block getInsts] {
-        set name [string map {\\ {}} [$inst getName]]
-        if {![string match "sample_path?$lane?.sampler/*" $name]} continue
-        if {[string match *sampler/accumulator* $name]} {
-            dict incr leaves [[clock_leaf $inst] getName]
-        } elseif {[string match *sampler/load_start* $name]} {
-            set start $inst
-        }
-    }
-    if {$start eq {} || ![dict size $leaves]} { error "lane $lane: load_start or its accumulators not found" }
-    # only leaves with load_start's own clock source
-    set source [clock_source [clock_leaf $start]]
-    set same {}
-    foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
-        if {[clock_source [$block findNet $name]] eq $source} { lappend same $name }
-    }
-    if {![llength $same]} {
-        puts "lane $lane: no accumulator leaf comes from $source, load_start left"
-        continue
-    }
-    lappend moves [list $start [$block findNet [lindex $same 0]] "lane $lane recurrence launch"]
-}
-
-# 2. Flip-flops at ports (D or Q on a port's net, or up to ten buffers
+# Flip-flops at ports (D or Q on a port's net, or up to ten buffers
 # from it) whose clock arrives over 0.4 ns from their mean at ss move to the
 # nearest leaf within 300 um whose flops' arrival lies within 0.25 ns of
 # that mean. Clock gates are no such registers, and a leaf qualifies only if it

@@ -24,7 +24,21 @@ proc route_alone_copy_wire {wire swire} {
                 if {$via eq "NULL"} { set via [$shape getVia] }
                 odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
             } else {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                # The router extends a special wire by half its width at
+                # each end, so the copy is shortened by as much: a copy of
+                # full length stood 0.07 um past the wire's end and gave
+                # spacing violations at pins that the real wire leaves free.
+                set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+                set dx [expr {$x1 - $x0}]
+                set dy [expr {$y1 - $y0}]
+                if {$dx > $dy} {
+                    set x0 [expr {$x0 + $dy / 2}]
+                    set x1 [expr {$x1 - $dy / 2}]
+                } elseif {$dy > $dx} {
+                    set y0 [expr {$y0 + $dx / 2}]
+                    set y1 [expr {$y1 - $dx / 2}]
+                }
+                odb::dbSBox_create $swire [$shape getTechLayer] $x0 $y0 $x1 $y1 NONE
             }
             incr count
         }
@@ -34,8 +48,9 @@ proc route_alone_copy_wire {wire swire} {
 
 # The held shapes can leave a violation that no pass removes, and the
 # stubborn passes then grow until each takes several minutes, so the passes
-# are bounded. A held net in a violation that is left is then routed again
-# with the touched ones, up to route_alone_attempts routes in all.
+# are bounded and what is left is returned. Routing a held net of a
+# violation again as well was tried: the incremental global route gave it
+# no new guide, and it was left without a wire.
 set route_alone_passes 8
 set route_alone_attempts 4
 
@@ -48,7 +63,22 @@ proc route_alone {touched drc_report {fresh_access 0}} {
         foreach net [dict values $touched] {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
+        set wired {}
+        foreach net [$block getNets] {
+            if {[$net getWire] ne "NULL"} { lappend wired $net }
+        }
         global_route -end_incremental
+        # The incremental global route also takes up nets that cross its
+        # overflow and removes their wires: those are routed too, or they
+        # would be left open (15 nets in a second B0 attempt).
+        set opened 0
+        foreach net $wired {
+            if {[$net getWire] eq "NULL" && ![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] $net
+                incr opened
+            }
+        }
+        if {$opened} { puts "attempt $attempt: the global route took the wires of $opened more nets, which are routed too" }
 
         # Every held net's wire is copied to special wires of its own net,
         # so that its shapes stay on its own pins and the router sees them
@@ -102,27 +132,13 @@ proc route_alone {touched drc_report {fresh_access 0}} {
         }
         if {$restored != [llength $wires] / 2} { error "[expr {[llength $wires] / 2 - $restored}] held wires not restored" }
         if {!$failed} {
-            set violations [drt::detailed_route_num_drvs]
-            if {$violations == 0 || $attempt == $::route_alone_attempts} { return $violations }
-            # A held net in a violation is in the way of a touched one: it
-            # is routed again too, and the route runs again.
-            set file [open $drc_report]
-            set names [regexp -all -inline {net:(\S+)} [read $file]]
-            close $file
-            set more {}
-            foreach {match name} $names {
-                set net [$block findNet $name]
-                if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched $name] || $net in $more} continue
-                lappend more $net
+            set open {}
+            foreach net [$block getNets] {
+                if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+                if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open [$net getName] }
             }
-            if {![llength $more]} { return $violations }
-            global_route -start_incremental
-            foreach net $more {
-                route_alone_mark $net
-                dict set touched [$net getName] $net
-            }
-            puts "attempt $attempt left $violations violations; [llength $more] held nets in them are routed again too"
-            continue
+            if {[llength $open]} { error "[llength $open] nets left without wires: [lrange $open 0 9]" }
+            return [drt::detailed_route_num_drvs]
         }
 
         # DRT-1231 on a pin without an access point: the nets of its cell
@@ -147,8 +163,11 @@ proc route_alone {touched drc_report {fresh_access 0}} {
 }
 
 # The incremental global route gives new guides only to nets whose pins
-# changed, so a net added to the touched ones has one pin taken off and put
-# back (a kept cell's flag is lifted for it).
+# changed, so a net added after DRT-1231 has one pin taken off and put back
+# (a kept cell's flag is lifted for it). For a net added after a violation
+# this gave no guide, and the net was left without a wire; the path after
+# DRT-1231 has not occurred on this design. The check for nets without
+# wires above stops the stage if it happens.
 proc route_alone_mark {net} {
     set iterm [lindex [$net getITerms] 0]
     if {$iterm eq ""} { return }

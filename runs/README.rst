@@ -254,11 +254,31 @@ parasitics; setup figures include the flow's recurrence bound.
      - 0
      - deck passes
      - 624,750
-   * - eco
-     - detailed route, not finished when recorded
+   * - :doc:`eco_stage`
+     - detailed route of the whole block, completed in 6 h; not the
+       final stage
      -
      -
      -
      -
-     - 5,485 after 4 passes
+     - 5,016 router violations after 65 passes
      -
+   * - rehang (clock pin moves, routed alone)
+     - 2 leaf nets routed again
+     -
+     -
+     -
+     - 0
+     - 0 router violations after 4 passes
+     -
+   * - final (rehang and fill), sign-off with ``--record``
+     - whole sign-off: 27 groups pass; antenna and electrical open
+     - +0.054
+     -
+     - +0.019
+     - 0
+     - deck passes
+     - 624,748
+
+The last row's figures are in ``runs/signoff.csv``. The B0 ECO on that
+database is recorded in :doc:`b0_eco`.

@@ -248,3 +248,80 @@ launch register joined to its accumulators' leaf) have not been signed off.
 The eco stage's own first two attempts stopped with DPL-0036 (a resized
 pixel register with no room among locked cells), which it now answers by
 freeing every cell, and with STA-1670 on backslashes in the same names.
+
+Changes on the routed database
+------------------------------
+
+The eco stage completed later, with 5,016 routing violations, and is not
+the final stage (:doc:`eco_stage`). Changes after routing now route only
+the nets they touch, with every other net held (``flow/route_alone.tcl``).
+The procedure went through three versions on this database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Clock pin moves (4 to 6 nets)
+     - B0 (23 nets)
+   * - held shapes of the nets near the touched ones on one shared
+       special net
+     - 21 violations after 12 passes (second version of the moves below)
+     - 17 violations after 7 passes (9 min a pass), stopped
+   * - each held net's shapes on special wires of its own net, all nets
+     - 12 violations after 8 passes, 12 again with the 7 held nets in them
+       routed too
+     - 14 violations after 8 passes
+   * - as above, each copied segment shortened by half its width at both
+       ends
+     - 0 violations after 4 passes, 1.5 min for the stage
+     - 1 violation, a met3 short at an SRAM address pin on a long
+       reset-buffer net that the status flop tapped
+
+The violations of the second version stood 0.07 um past the real end of a
+held wire: the router extends a special wire by half its width at each
+end, and the copies were of full length (``sample_path[0].sampler/
+updated[44]``'s met1 jog ended at y = 635.02 um in the database and at
+635.09 um in the router's report). Computing pin access again, in place
+of the database's (``-no_pin_access``), stopped with DRT-0300 (preferred
+access point not found).
+
+Clock pin moves (rehang stage)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/rehang.tcl`` moves clock pins between leaves of one source (the
+same clock gate, or the clock port through buffers alone), metal only, on
+the route stage's database with its calibre SPEF. It moves the clock pin of
+``registers/acknowledge_data[24]`` (5.087 ns at ss in the flow's timing,
+against a mean of 4.282 ns over 82 flops at ports) from
+``clknet_leaf_196_clk_regs`` to ``clknet_leaf_198_clk_regs`` (4.489 ns,
+176 um away). The two leaf nets routed alone to 0 violations in 4 passes.
+
+Two earlier versions were tried on the same database:
+
+* The first counted every flop whose scan enable or reset came from a port
+  as a port register, and moved eight clock gates onto gated leaves of
+  other registers. It was stopped before routing; the stage now takes flops
+  only (D or Q within ten buffers of a port) and checks each move's clock
+  source.
+* The second also moved each lane's ``load_start`` to the leaf that clocks
+  most of the lane's accumulators (``clknet_leaf_487_clk_regs`` and
+  ``clknet_leaf_337_clk_regs``). It routed clean and passed the whole
+  sign-off except the open items, but the recurrence fell from 0.622 to
+  0.518 ns (lane A) and from 1.101 to 0.783 ns (lane B) on extracted
+  routes (``make recurrence``), so that move was taken out. Its cause was
+  not analysed.
+
+Buffers without resizing (rebuffer stage, not in the flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/rebuffer.tcl`` ran ``repair_design -slew_margin 20 -cap_margin 20``
+on the route stage's database and SPEF, gave every resized cell its own
+cell back, legalised the new buffers with every other cell locked, and
+routed their nets alone (with fresh pin access, which new cells need). The
+repair found 1,336 slew and 8 capacitance violations and inserted 73
+buffers on 456 nets (1,153 resized cells put back); 290 nets, 144 of them
+crossing the new buffers, routed to 0 violations in 7 passes, and the
+router then stopped with DRT-0300 while writing pin access back. Without
+the resizing the buffers alone could not have closed the slew misses
+either, so the stage is kept out of the flow (``make rebuffer`` exists for
+the record).
