@@ -158,13 +158,19 @@ Status of the tests and runs
      - The colour path has no failing endpoint at placement or after the
        clock tree (first routed run).
    * - 4
-     - The model checks both rounding modes. The recurrence has 0.571 ns
-       (lane A) and 0.843 ns (lane B) of setup slack at placement in the
-       second routed run, short of 1.0 ns, so this row is open. The B0 ECO
-       run does not exist yet.
+     - The model checks both rounding modes. On the extracted routes of A0's
+       final database (third routed run, ``make recurrence``) the
+       recurrence has 0.622 ns (lane A) and 1.101 ns (lane B) of setup
+       slack, short of 1.0 ns on lane A. The B0 ECO ran on that database
+       (run record "Revision B0: the metal-only ECO on A0's final database") with no spare gate for the rounding and 6 for the
+       status bit, and its sign-off misses setup at ss on lane A's
+       recurrence by 1.220 ns (``accumulator[0]``) and 0.489 ns
+       (``terminate_valid``). Synthesis put A0's tied carry-in at the start
+       of the threshold compare's deepest chain, so B0's path from ``p[7]``
+       is longer than A0's recurrence by more than its margin. Open.
    * - 6
-     - The 0011 flush passes through all 8 chains of the routed netlist of
-       the second routed run.
+     - The 0011 flush passes through all 8 chains of the final netlist of
+       the third routed run (``make scan-flush``).
    * - 8
      - Both lane counts are recorded. The workload prints 1.7646 samples
        per cycle over three brick periods and 2 lanes. The counters read
@@ -173,13 +179,15 @@ Status of the tests and runs
      - The floorplan script prints 45.86% and 2.138, and the floorplan
        check passes in CI.
    * - 10
-     - The floorplan check holds the capture registers, and no ``dout`` pin
-       is among the sign-off electrical misses of the second routed run.
+     - The floorplan check holds the capture registers. On the final
+       database of the third routed run two ``dout`` pins of
+       ``bank[2]``'s port 1 are over the macro's 27.56 fF in the sign-off
+       timing (``dout1[3]`` 97.2 fF, ``dout1[0]`` 39.1 fF at ss). Open.
    * - 11
-     - The skew script fails on the routed database of the second routed
-       run: the north-east ray-state macro's port 1 leads its capture
-       registers by 1.088 ns. The other 17 ports lead by at most 0.052 ns.
-       Open.
+     - Each SRAM port clock has a buffer of its own beside the pin. The
+       skew script passes on the final database of the third routed run:
+       the worst of the 18 ports leads its capture registers by 0.491 ns
+       (``make sram-skew``).
    * - 12
      - The sign-off ``sdc`` check passes in the early run of CI.
 

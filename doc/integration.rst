@@ -821,8 +821,12 @@ power and the IR drop above, and the sign-off slack of the block.
 Revisions A0 and B0
 -------------------
 
-B0 keeps every cell and every layer below mcon of A0. Its two changes are
-built from spare cells with at most 30 gates each.
+B0 keeps every cell of A0, its pins, outline and clock tree (the sign-off's
+frozen check passes). Its two changes are built from spare cells with at
+most 30 gates each: none for the rounding, six for the status bit. Its
+li1 differs from A0's in 8 slivers where the ECO moved the mcon via of a
+pin connection, so as routed it is not a change of mcon and the layers
+above alone; the other layers below mcon are equal.
 
 .. list-table::
    :header-rows: 1
@@ -842,9 +846,13 @@ built from spare cells with at most 30 gates each.
 
 B0 changes no port, so the outline, the pins and the supply straps above
 apply to both revisions. The layout, netlists, models, SPEF and SDCs of
-each revision are built from its own database. At the time of writing only
-the views of A0 from D1 have been built, and B0's database does not exist
-yet.
+each revision are built from its own database; both sets were built from
+the databases of the figures above. B0 is not signed off: besides A0's
+open antenna and electrical items it misses setup at ss_100C_1v60 by
+1.220 ns on lane A's opacity recurrence (the rounding carry from bit 7
+of the product), and one met3 short between two nets that the ECO routed
+again remains. B0's port timing models were built and checked when
+written, but not compared with A0's.
 
 Spare-cell map
 ~~~~~~~~~~~~~~

@@ -185,18 +185,9 @@ row the sign-off run.
      - deck passes
      - 608,756
 
-The picture shows met1 to met5 of the routed layout of the second
-routed run: the eight voxel banks in two rows, the ray-state macros at the
-east end, and the standard cells and their wiring in the central channel,
-the strips and the gaps.
-
-.. image:: route.png
-   :width: 700
-
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
---record``. Its row comes from the second routed run, recorded with every
-group except drc, lvs, mutants, gatesim, rtl and coverage, which the whole
-run before it had measured on the same database.
+--record`` (and ``signoff/weser_vr_b0.toml`` for B0). It now holds the
+final database of the third routed run, below.
 
 The third routed run keeps the RTL of c7378fa and changes the tree, ports,
 corners and repairs (see :doc:`third_routed_run`). Placement and tree
@@ -279,6 +270,24 @@ parasitics; setup figures include the flow's recurrence bound.
      - 0
      - deck passes
      - 624,748
+   * - :doc:`b0_eco`, sign-off with ``--record``
+     - B0's whole sign-off: 25 groups pass; setup, one short (routing and
+       LVS), antenna and electrical fail
+     - -1.220
+     -
+     - +0.020
+     - 0
+     - deck passes; 1 short in the routing check
+     - 624,748
 
 The last row's figures are in ``runs/signoff.csv``. The B0 ECO on that
 database is recorded in :doc:`b0_eco`.
+
+The picture shows met1 to met5 of A0's final database of the third routed
+run (``flow/layout_picture.py`` on ``build/weser_vr/final.gds``): the eight
+voxel banks in two rows, the ray-state macros at the east end, and the
+standard cells and their wiring in the central channel, the strips and the
+gaps.
+
+.. image:: final.png
+   :width: 700

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# B0's own checks on inputs made bad on purpose: each check must fail on each.
+# B0's own checks on inputs made bad on purpose: each check must fail on
+# each, and the layer check must pass on two equal layouts.
 # usage: scripts/b0_checks_selftest.sh A0_BUILD B0_BUILD WORK
 set -euo pipefail
 if [[ $# -ne 3 ]]; then
@@ -31,8 +32,18 @@ expect_fail() {
   fi
 }
 
-# 1. B0's layout with one standard cell moved by one site (0.46 um)
-"${PYTHON_EXE:-python3}" - "$b0/final.gds" "$work/moved.gds" <<'PY'
+# 0. A0's layout against itself must pass, so that a failure below is the
+# moved cell's
+if ! "$here/b0_base_layers.sh" "$a0/final.gds" "$a0/final.gds" > "$work/identical.log" 2>&1; then
+  echo "identical: the check failed on two equal layouts"
+  tail -3 "$work/identical.log"
+  failures=$((failures + 1))
+else
+  echo "identical: passed as it must"
+fi
+
+# 1. A0's layout with one standard cell moved by one site (0.46 um)
+"${PYTHON_EXE:-python3}" - "$a0/final.gds" "$work/moved.gds" <<'PY'
 import sys
 import klayout.db as db
 layout = db.Layout()
@@ -63,7 +74,7 @@ expect_fail unlisted_spare "$here/b0_spare_gates.sh" "$a0/final.v" "$b0/final.v"
 expect_fail over_limit "$here/b0_spare_gates.sh" "$a0/final.v" "$b0/final.v" "$b0/b0_spares_used.txt" 1
 
 if [[ $failures -gt 0 ]]; then
-  echo "B0 CHECKS SELFTEST FAIL: $failures bad inputs passed"
+  echo "B0 CHECKS SELFTEST FAIL: $failures cases went wrong"
   exit 1
 fi
-echo "B0 CHECKS SELFTEST PASS: 4 bad inputs, each failed"
+echo "B0 CHECKS SELFTEST PASS: equal layouts passed, 4 bad inputs each failed"

@@ -1,0 +1,155 @@
+Revision B0: the metal-only ECO on A0's final database
+======================================================
+
+``make b0-eco`` runs ``eco/b0_eco.tcl`` on A0's final database of the
+third routed run (route stage, clock pin move of the rehang stage, fill;
+``build/weser_vr/final.odb``, SHA-256 373511cd...e491), with 4 threads. It
+took 1 min 17 s. ``make b0-gds`` streams the result, and
+``signoff run signoff/weser_vr_b0.toml --record`` signs it off against the
+same locked limits, with A0's database as the ``[frozen]`` start. The
+changes are the two of the specification's section "Spares and revision
+B0"; the trial that found the nets is :doc:`b0_trial`.
+
+The ECO
+-------
+
+Every net that B0 reads was found by the driving cell's kind and inputs.
+One check was relaxed against the trial: ``registers/_0217_`` (no read
+performed) is now formed from a repair buffer's copy of
+``registers/_0216_``, so the check follows buffers back to the named net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Spare cells
+     - Wiring
+   * - rounding
+     - none
+     - each lane's carry-in loads leave ``carry_tie`` for
+       ``sample_path[L].sampler/product[7]`` (3 loads in lane A, 2 in
+       lane B)
+   * - status bit 4
+     - ``spare_17_1`` (sdfrtp_1), ``spare_17_12`` (inv_2),
+       ``spare_17_11``, ``spare_15_11``, ``spare_19_11`` (o21ai_1),
+       ``spare_17_6`` (nand2_1)
+     - the flop's reset from ``registers/net9273`` (a copy of
+       ``core_reset_n``), its D from the next-state gate; the capture
+       register ``acknowledge_data[4]`` takes its D from the read gate
+
+No cell was added, moved or resized (the script compares every cell's
+master, place and orientation before and after, and counts them).
+
+Routing
+-------
+
+The 23 touched nets were routed alone with ``flow/route_alone.tcl``: every
+other signal net held, with its shapes as special wires of its own net
+(1,092,869 shapes), and the database's pin access. The incremental global
+route took the wires of 14 further nets that crossed its overflow, so 37
+nets were routed. The router's passes left 247, 131, 126, 24, 1, 1 and 1
+violations; the one left is a met3 short between ``registers/_0217_`` and
+``bank[3].memory/net12432`` (an SRAM address net) at (1500.83, 803.95) um,
+on a jog of the address net that both routes cross.
+
+Earlier versions of the procedure on this database are in
+:doc:`third_routed_run` (section "Changes on the routed database"). Two
+more faults were found and fixed on B0:
+
+* The incremental global route removes the wires of nets that cross its
+  overflow. In a first run these 14 nets were neither routed nor held, and
+  the sign-off found 15 open nets (LVS and routing). The procedure now
+  routes every net that lost its wire and stops if any net is left
+  without one.
+* Routing a held net of a remaining violation again as well left that net
+  without a wire, since the incremental global route gave it no guide.
+  That step was taken out.
+
+Tapping the reset for the status flop from the nearest copy alone chose a
+long net between two repair buffers across the SRAM pins; the copy is now
+chosen by distance, loads and the half perimeter of its pins.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make b0-spare-gates``: gates a change takes from spares, at most
+       30 (``scripts/b0_spare_gates.sh`` on the A0 and B0 netlists and the
+       ECO's list)
+     - passes: rounding 0, status bit 6 (inv_2, nand2_1, three o21ai_1,
+       sdfrtp_1); 2,132 spare cells in A0, 6 wired in B0
+   * - ``make b0-base-layers``: the GDS layers below mcon equal A0's, by XOR
+       (``scripts/b0_base_layers.sh``)
+     - fails: nwell, diff, tap, poly, licon1, npc, the implants, lvtn, hvtp,
+       hvtr and hvi are equal; li1 differs in 8 slivers, the largest
+       0.005 x 0.17 um (at 1193.845, 783.785 um), where the li1 enclosure of
+       an mcon via at a new or removed pin connection reaches past the
+       pin's li1 shape (read in the DEFs for that sliver: A0's
+       ``L1M1_PR_MR`` at (1193.93, 783.87) um is at (1193.93, 784.55) um
+       in B0; the other seven were not read)
+   * - ``make b0-checks-selftest``: both checks on inputs made bad on
+       purpose (``scripts/b0_checks_selftest.sh``)
+     - passes: A0's layout against itself passes; A0's layout with one
+       nor2_1 moved by one site fails on 9 layers; a netlist with one
+       inv_2 made inv_4, a spare list without its last line, and a limit
+       of 1 each fail the spare-gate check
+
+The li1 slivers mean that B0 as routed is not a change of mcon and the
+layers above alone: the router placed new mcon vias whose li1 enclosure
+is not wholly inside the cells' li1 pins. Holding li1 would need the ECO
+route to use only access points whose enclosure lies inside the pin, which
+it does not yet do.
+
+Sign-off
+--------
+
+``signoff run signoff/weser_vr_b0.toml -j 4 --record`` on ``build/weser_vr_b0``
+(B0's RTL and its synthesis, 59,672 cells, for equivalence; A0's database
+as the frozen start) ended in SIGNOFF FAIL with 25 groups passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - B0
+     - A0, same run conditions
+   * - frozen (base layers, pins, outline, clock tree)
+     - passes
+     - not applicable
+   * - equiv, gatesim, rtl, structure, crossings
+     - pass (B0's netlist against B0's RTL)
+     - pass
+   * - bench, coverage, mutants
+     - pass (15 runs; 28 of 30 and 18 of 20 mutants)
+     - pass (14 runs; 27 of 30 and 18 of 20)
+   * - slack
+     - setup -1.220 ns at ss, lane A ``load_start`` to ``accumulator[0]``,
+       and -0.489 ns to ``terminate_valid``; hold +0.020 ns
+     - setup +0.054 ns, hold +0.019 ns
+   * - routing, lvs
+     - one met3 short, ``registers/_0217_`` with ``bank[3].memory/net12432``
+     - pass
+   * - drc
+     - passes (the deck does not see the short)
+     - passes
+   * - antenna
+     - 517 nets
+     - 515 nets
+   * - electrical
+     - 1,128 slew and 15 capacitance pins at ss
+     - 1,108 and 14
+   * - clocks, placement, grid, power, ir, parasitics, corners, macros
+     - pass (power 127.4 mW, IR 0.03%, estimates)
+     - pass
+
+The setup miss is the rounding itself. Lane A's carry-in now comes from
+``p[7]`` of the opacity product, which arrived 10.9 ns into the cycle
+and 11.2 ns after its buffer in the trial's timing (:doc:`b0_trial`), and synthesis had put the tied
+carry-in at the start of the threshold compare's deepest chain, so the
+carry adds that whole chain to the product's arrival. Lane B's path is
+shorter and meets. No rework of lane A's compare from spare gates was
+tried.

@@ -7,54 +7,94 @@ SRAMs and two ray-state SRAMs, in sky130hd at 80 MHz. Voxels arrive on a 64-bit
 AXI4-Stream (west edge), pixels leave on a 64-bit AXI4-Stream (east edge), and a
 32-bit AXI4-Lite port on a 40 MHz divided clock sets the view (north edge).
 
-![routed block](runs/route.png)
+![routed block, A0 final database](runs/final.png)
 
-The block is **not signed off**. The whole sign-off run on the route stage's
-database of the third routed run (`runs/third_routed_run.rst`) passes taps,
-LVS, setup and hold at every corner, clock-pin slew, routing and DRC; antenna
-(515 nets), electrical (1,108 slew pins) and one port register's skew stay
-open, and the netlist checks stopped on a cell and a wire of one name, which
-flow/final.tcl now renames. The eco stage that repairs the rest had not
-finished its detailed route. Each miss stands in `signoff/pending`. SRAM
-timing, power and IR drop rest on the kit's typical-only SRAM views and are
-estimates. Revision B0's function side passes (`make b0-function`); its
-metal ECO has not been run on the new database.
+**Neither revision is signed off.** Release 1.0 hands over both revisions
+with the misses listed below and in `signoff/pending`.
+
+- **A0**: the whole sign-off of the final database of the third routed run
+  (route stage, one clock pin moved metal-only, fill; run record "Third routed run")
+  passes 27 groups, among them DRC, LVS, routing, taps, setup and hold at
+  every corner in both modes, clocks, power, IR drop, equivalence and gate
+  simulation. Antenna (515 nets) and electrical (1,108 pins over the slew
+  limit at ss, 14 over capacitance) stay open, and so does the own
+  recurrence target (lane A 0.622 ns against 1.0 ns). The eco stage that
+  was to repair slew and antennas rerouted the whole block and ended with
+  5,016 routing violations (run record "Eco stage on the third routed run"), so the final stage is
+  `finish`.
+- **B0**: the metal-only ECO on that database (run record "Revision B0") takes 6
+  spare cells for the status bit and none for the rounding, and its netlist
+  is equivalent to B0's RTL. Its sign-off passes 25 groups. It misses setup
+  at ss by 1.220 ns on lane A's recurrence (lane B meets), leaves one met3
+  short between two rerouted nets (routing and LVS), and its li1 differs
+  from A0's in 8 slivers where moved mcon vias land (the own base-layer
+  target), besides A0's antenna and electrical items.
+
+SRAM timing, power and IR drop rest on the kit's typical-only SRAM views
+and are estimates.
 
 **RTL freeze** is declared at commit c7378fa. Measured outline: die 2,764.60 x
 1,305.60 um (core 2,744.36 x 1,283.84 um), starting utilization 45.93%, aspect
 2.138. Later RTL changes need a reason from a report, a review or a failing
 test.
 
-| Target | Requirement | Measured | Run |
-|---|---|---|---|
-| Function | every bench run passes | 10 of 10 runs, and the 11 probe runs of `scripts/internal_checks.sh` | `make ci`, commit 0f9b4a6 |
-| Throughput | samples per cycle >= 0.7 x lanes + 0.3 (1.7 with 2 lanes) | 1.7646 with 2 lanes, over three brick periods | bench `+test=workload`, runs/bench_and_mutants.rst |
-| Coverage | 90% of lines and branches | 99.76% of lines, 99.40% of branches | sign-off run, second routed run |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; 5 survivors that no port shows | runs/bench_and_mutants.rst |
-| Size | planned size stated by measured counts | 39,768 cells (area mapping), 59,733 cells and 453,300 um2 (implementation) | runs/synthesis_lane_count.rst |
-| Outline | about twice as wide as tall, 46% starting utilization | core 2,744.36 x 1,283.84 um, 45.93%, aspect 2.138 | second routed run, floorplan |
-| Recurrence slack | at least 1.0 ns in A0 | 0.622 ns (lane A), 1.101 ns (lane B) on extracted routes | `make recurrence`, third routed run, route stage |
-| Global route | no overflow | 0 overflow | second routed run, runs/macro_pin_alignment.rst |
-| Detailed routing | no violation | 0 router violations; sign-off routing check passes | second routed run |
-| Setup, func | no negative slack at ss_100C_1v60 | passes | sign-off, third routed run, route stage |
-| Hold, func and shift | no negative slack at ss, tt, ff | passes (+0.018 ns) | sign-off, third routed run, route stage |
-| Clocks | pin slew 150 ps at tt, port registers within 0.5 ns | slew passes; 0.757 ns (1 of 313 port registers) | sign-off, third routed run, route stage |
-| SRAM clock lead | at most 0.5 ns over the capture registers | 0.489 ns worst of 18 ports | `make sram-skew`, third routed run, route stage |
-| Utilization | 46% starting | 53.6% of the core less macros and halos after routing (sign-off: 80.1% with the macros) | `make targets`, second routed run |
-| Spares | about 3% of cell area, a cluster within 100 um | 3.31%, farthest point 93.6 um | `make targets`, second routed run |
-| Scan | 8 chains, chain 7 the `axil_clk` registers alone | 7 x 1,136 to 1,137 and 1 x 104 flops; 0011 flush passes on the routed netlist | `make scan-flush`, second routed run |
-| Static IR drop | at most 3% on each rail | 0.04% (0.713 mV), estimate | sign-off, second routed run |
-| Power | with 3 mW a bank, 2 mW a ray-state macro | 119.9 mW, of which 61.1 mW in the macros, estimate | sign-off, second routed run |
-| DRC | no violation | passes | sign-off, second routed run |
-| LVS | match | passes | sign-off, third routed run, route stage |
-| Antennas | none | 515 nets | sign-off, third routed run, route stage |
+Figures of A0 come from its final database of the third routed run, signed
+off at commit d775c2c (`runs/signoff.csv`); figures of B0 from the ECO on
+that database, signed off at the same commit (`runs/signoff.csv`, rows `weser_vr_b0`).
 
-What is closed: function, throughput, coverage and mutants, the outline,
-global and detailed routing, DRC, IR drop, scan and spares. What is open:
-the eco repairs after routing (setup, hold, slew and antennas), taps in
-short rows on a routed database, the clock tree's slew and port-register
-skew, the SRAM capture lead of one ray-state port, the recurrence margin and
-the metal-only revision B0.
+| Target | Requirement | A0 | B0 | Run |
+|---|---|---|---|---|
+| Function | every bench run passes | 14 of 14 sign-off runs; 11 of 11 probe runs | 15 of 15 sign-off runs (B0 bench) | sign-off; `make internal-checks` |
+| Throughput | samples per cycle >= 0.7 x lanes + 0.3 (1.7 with 2 lanes) | 1.7646 with 2 lanes | as A0 | bench `+test=workload` |
+| Coverage | 90% of lines and branches | passes (99.76% / 99.40%) | passes | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | passes (27 of 30, 18 of 20) | passes (28 of 30, 18 of 20) | sign-off |
+| Size | planned size stated by measured counts | 39,768 cells (area mapping), 59,733 cells and 453,300 um2 (implementation) | 59,672 cells (implementation) | run record "First synthesis and the lane count"; B0 sign-off |
+| Outline | about twice as wide as tall, 46% starting utilization | core 2,744.36 x 1,283.84 um, 45.93%, aspect 2.138 | the same outline (frozen) | floorplan; B0 sign-off `frozen` |
+| Recurrence slack | at least 1.0 ns in A0 | 0.622 ns (lane A), 1.101 ns (lane B) | setup misses, see below | `make recurrence` |
+| Setup, func | no negative slack at ss_100C_1v60 | passes (+0.054 ns) | -1.220 ns, lane A `load_start` to `accumulator[0]` (and -0.489 ns to `terminate_valid`) | sign-off `slack` |
+| Hold, func and shift | no negative slack at ss, tt, ff | passes (+0.019 ns) | passes (+0.020 ns) | sign-off `slack` |
+| Clocks | pin slew 150 ps at tt, port registers within 0.5 ns | passes (122.8 ps; 0.393 ns) | passes | sign-off `clocks` |
+| SRAM clock lead | at most 0.5 ns over the capture registers | 0.491 ns worst of 18 ports | clock tree frozen from A0 | `make sram-skew` |
+| Routing and DRC | no violation | pass | 1 met3 short (`registers/_0217_` and `bank[3].memory/net12432`) | sign-off `routing`, `drc` |
+| LVS | match | passes | the short above | sign-off `lvs` |
+| Antennas | none | 515 nets | 517 nets | sign-off `antenna` |
+| Electrical | slew 0.75 ns, capacitance by Liberty | 1,108 slew pins and 14 capacitance pins at ss | 1,128 and 15 | sign-off `electrical` |
+| Utilization | 46% starting | 55.0% of the core less macros and halos | as A0 | `make targets` |
+| Spares | about 3% of cell area, a cluster within 100 um | 3.23%, farthest point 93.0 um | 6 of 2,132 wired | `make targets`, `make b0-spare-gates` |
+| B0 gates a change | at most 30 | | rounding 0, status bit 6 | `make b0-spare-gates` |
+| B0 layers below mcon | equal to A0's | | li1: 8 slivers differ; the other 12 layers equal | `make b0-base-layers` |
+| Scan | 8 chains, chain 7 the `axil_clk` registers alone | 7 x 1,136 to 1,137 and 1 x 104 flops; 0011 flush passes | chains of A0 | `make scan-flush` |
+| Static IR drop | at most 3% on each rail | 0.03% (0.55 mV), estimate | 0.03% (0.55 mV), estimate | sign-off `ir` |
+| Power | with 3 mW a bank, 2 mW a ray-state macro | 127.5 mW, of which 61.1 mW in the macros, estimate | 127.4 mW, estimate | sign-off `power` |
+
+What is closed in A0: function, throughput, coverage and mutants, the
+outline, routing, DRC, LVS and taps, setup and hold, the clock tree's slew
+and port-register skew, the SRAM capture lead, IR drop, power, scan and
+spares, and the netlist checks (equivalence, gate simulation, structure,
+crossings). What is open: antennas, slew and capacitance, the recurrence
+margin of lane A, and in B0 its setup, the short and the li1 slivers.
+
+## Release 1.0
+
+Release 1.0 is the commit that carries this README, tagged `release-1.0`.
+Its sign-off figures are those of the runs above: A0's whole sign-off with
+`--record` on its final database, and B0's on the ECO of that database
+(both in `runs/signoff.csv`, and in the runs table of `runs/README.rst`).
+Those databases were built stage by stage in one build folder, each stage
+rebuilt when the content of its inputs changed; rebuilding A0's final
+database from the committed files gave the same database, bit for bit
+(SHA-256 373511cd...e491).
+
+Not done for this release: one `make signoff` of both revisions from a
+clean checkout at the release commit (the route stage alone takes about
+2 hours of detailed routing at 8 threads, and the whole flow longer than
+was left), and `signoff run --release`, which needs nothing open and so
+cannot pass on either revision.
+
+The hand-off views of both revisions (`make handoff`, `make handoff-b0`)
+were built from the release databases and checked when written; none is
+committed. The integration notes (`doc/integration.rst`) give A0's figures
+from them.
 
 ## Using the repository
 
@@ -69,14 +109,17 @@ KLayout, and the sky130A PDK in `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis (ORFS), then the project's own stages |
-| `make dft`, `cts`, `route`, `eco`, `gds` | scan chains and spares, clock trees, routing, repairs on the extracted routes, streamed GDS |
-| `make gds` | by default the eco stage's database; `FINAL_STAGE=finish` takes the routes with fill and supply connections only |
-| `make signoff` | every stage to GDS, the whole `signoff` run and the own scripts |
+| `make dft`, `cts`, `route`, `rehang`, `finish`, `gds` | scan chains and spares, clock trees, routing, clock pin moves on the routed database (metal only, the moved nets routed alone), fill and supply connections, streamed GDS of the final database |
+| `make eco`, `rebuffer` | experiments kept for their records, not in the flow: repairs on the extracted routes with a detailed route of the whole block (5,016 violations left), and buffers without resizing routed alone (stopped with DRT-0300); `FINAL_STAGE=eco` signs off the eco stage's database |
+| `make signoff` | A0 and B0: every stage to GDS, the whole `signoff` run of each revision and the own scripts of each |
+| `make b0-eco`, `b0-gds` | revision B0: the metal-only ECO on A0's final database into `build/weser_vr_b0/`, and its GDS |
+| `make b0-spare-gates`, `b0-base-layers`, `b0-checks-selftest` | B0's own targets: spare gates a change (at most 30), layers below mcon equal to A0's, and both checks on inputs made bad on purpose |
+| `make signoff-b0` | B0's sign-off run and own targets alone |
 | `make check-floorplan` | the placed design against the floorplan and scan targets |
 | `make four-state`, `scan-flush`, `sram-skew`, `targets`, `internal-checks` | the own checks listed below |
 | `make b0-rtl`, `b0-synth`, `b0-function` | revision B0: the patched copy of the RTL, its synthesis, and its bench, coverage and mutants in `signoff` |
 | `make handoff` | A0's views for the SoC integrator in `build/weser_vr/handoff/`: GDS, abstract LEF, netlist with and without supply pins, Liberty models at ss, tt and ff, SPEF at each corner, the func and shift SDCs, and the spare-cell map |
-| `make handoff-b0` | the same views for B0 from `build/weser_vr_b0` |
+| `make handoff-b0` | the same views for B0 from `build/weser_vr_b0` (the spare-cell map of both names the B0 change that uses each spare) |
 | `make handoff-figures` | the table rows of `doc/integration.rst` for the current database |
 
 Each stage writes its database and SDC under `build/weser_vr/`. A failing
@@ -95,6 +138,10 @@ rerun when the content of its inputs changes.
 | `scripts/scan_flush.sh` | a 0011 flush through all 8 chains, gate level in Icarus |
 | `scripts/sram_capture_skew.tcl` | each SRAM clock pin leads its capture registers by at most 0.5 ns |
 | `scripts/targets.tcl` | outline and aspect, utilization, spare share and coverage, insertion delay and skew of each clock |
+| `scripts/recurrence_slack.tcl` | each lane's opacity recurrence has at least 1.0 ns of setup slack at ss on extracted routes |
+| `scripts/b0_spare_gates.sh` | B0 takes at most 30 spare gates a change and adds, removes or resizes no cell |
+| `scripts/b0_base_layers.sh` | B0's GDS layers below mcon equal A0's, by XOR |
+| `scripts/b0_checks_selftest.sh` | the two B0 checks on inputs made bad on purpose (each must fail) and on equal layouts (must pass) |
 | `scripts/internal_checks.sh` | the bench with probes bound inside the design: scoreboard ownership, requests performed only when issued, performance counters, B0 rounding |
 
 The design has one level, so flat timing across a hierarchy does not apply.
