@@ -310,6 +310,14 @@ Two earlier versions were tried on the same database:
   0.518 ns (lane A) and from 1.101 to 0.783 ns (lane B) on extracted
   routes (``make recurrence``), so that move was taken out. Its cause was
   not analysed.
+* A third version chose a leaf within 100 um by the mean clock arrival of
+  the ten accumulators with the least setup slack. In the flow's timing on
+  the route stage's SPEF, lane A's ``load_start`` clock arrives at 4.271 ns
+  and those accumulators' at 4.176 ns on average (lane B: 4.192 and
+  4.218 ns), so no move could win even 0.1 ns and none was made; the
+  version was not kept. Lane A's shortfall of 0.378 ns against the 1.0 ns
+  target lies in the data path (the opacity product and the threshold
+  compare), not in the clock tree.
 
 Buffers without resizing (rebuffer stage, not in the flow)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
