@@ -81,9 +81,10 @@ Its sign-off figures are those of the runs above: A0's whole sign-off with
 `--record` on its final database, and B0's on the ECO of that database
 (both in `runs/signoff.csv`, and in the runs table of `runs/README.rst`).
 Those databases were built stage by stage in one build folder, each stage
-rebuilt when the content of its inputs changed; rebuilding A0's final
-database from the committed files gave the same database, bit for bit
-(SHA-256 373511cd...e491).
+rebuilt when the content of its inputs changed. After the last change to
+the stage scripts, the rehang stage was run again from the committed files
+and wrote a byte-identical database, so the later stages stood and A0's
+final database is the signed-off one (SHA-256 373511cd...e491).
 
 Not done for this release: one `make signoff` of both revisions from a
 clean checkout at the release commit (the route stage alone takes about
