@@ -50,7 +50,8 @@ route took the wires of 14 further nets that crossed its overflow, so 37
 nets were routed. The router's passes left 247, 131, 126, 24, 1, 1 and 1
 violations; the one left is a met3 short between ``registers/_0217_`` and
 ``bank[3].memory/net12432`` (an SRAM address net) at (1500.83, 803.95) um,
-on a jog of the address net that both routes cross.
+on a jog of the address net that both routes cross. A scratch run of the
+same ECO with a bound of 24 passes in place of 8 left the same short.
 
 Earlier versions of the procedure on this database are in
 :doc:`third_routed_run` (section "Changes on the routed database"). Two
