@@ -254,6 +254,9 @@ puts "[llength $used] spare cells used, [dict size $touched] nets to route"
 dict for {name net} $touched { puts "  $name: [llength [$net getITerms]] pins" }
 foreach entry $used { puts "  [join $entry]" }
 set violations [route_alone $touched $build/b0_drc.rpt]
+# A violation left here is routed again in a session of its own
+# (eco/b0_clean.tcl): a second detailed route in this session stopped with
+# DRT-0053 on the net of the first one's violation.
 puts "[check_antennas -report_file $build/b0_antenna.rpt] nets over the antenna ratio"
 
 # metal only

@@ -37,6 +37,13 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.hash
 	cd $(CURDIR) && BUILD=$(B0_BUILD) A0_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit eco/b0_eco.tcl 2>&1 | tee $(B0_BUILD)/eco.log
 
+# the nets of the ECO's routing violation routed again in a session of
+# their own; an experiment, not in the flow (runs/b0_eco.rst)
+.PHONY: b0-clean
+b0-clean: $(B0_BUILD)/final.odb
+	cd $(CURDIR) && BUILD=$(B0_BUILD) NUM_CORES=$(NUM_CORES) \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit eco/b0_clean.tcl 2>&1 | tee $(B0_BUILD)/b0_clean.log
+
 b0-gds: $(B0_BUILD)/final.gds
 $(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb
 	$(call stream_gds,$(B0_BUILD))

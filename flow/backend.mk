@@ -1,6 +1,6 @@
 # scan chains and spares, clock trees, routing and the streamed layout
 
-.PHONY: dft cts route rehang rebuffer eco finish final gds
+.PHONY: dft cts route rehang repair repair-reroute rebuffer eco finish final gds
 dft: $(BUILD)/dft.odb
 $(BUILD)/dft.hash: $(BUILD)/place.odb flow/dft.tcl flow/setup.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
@@ -45,13 +45,31 @@ $(BUILD)/rehang.hash: $(BUILD)/route.odb $(BUILD)/route.parasitics flow/rehang.t
 $(BUILD)/rehang.odb: $(BUILD)/rehang.hash
 	$(call STAGE,rehang)
 
+# the nets of the repair stage's routing violations routed again alone, in
+# a session of their own; an experiment, not in the flow
+repair-reroute: $(BUILD)/repair_reroute.odb
+$(BUILD)/repair_reroute.hash: $(BUILD)/repair.odb flow/repair_reroute.tcl flow/route_alone.tcl flow/cell_record.tcl \
+		flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl constraints/func.sdc FORCE
+	$(call stamp,)
+$(BUILD)/repair_reroute.odb: $(BUILD)/repair_reroute.hash
+	$(call STAGE,repair_reroute)
+
 # buffers for the nets over the slew and capacitance limits, routed alone
 rebuffer: $(BUILD)/rebuffer.odb
-$(BUILD)/rebuffer.hash: $(BUILD)/rehang.odb $(BUILD)/route.parasitics flow/rebuffer.tcl flow/route_alone.tcl \
+$(BUILD)/rebuffer.hash: $(BUILD)/rehang.odb $(BUILD)/route.parasitics flow/rebuffer.tcl flow/route_alone.tcl flow/cell_record.tcl \
 		flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
 $(BUILD)/rebuffer.odb: $(BUILD)/rebuffer.hash
 	$(call STAGE,rebuffer)
+
+# diodes, buffers and resized cells on the extracted routes, their nets
+# routed alone; an experiment, not in the flow (runs/repair_stage.rst)
+repair: $(BUILD)/repair.odb
+$(BUILD)/repair.hash: $(BUILD)/rehang.odb $(BUILD)/route.parasitics flow/repair.tcl flow/route_alone.tcl flow/cell_record.tcl \
+		flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl constraints/func.sdc FORCE
+	$(call stamp,)
+$(BUILD)/repair.odb: $(BUILD)/repair.hash
+	$(call STAGE,repair)
 
 # fill and supply connections on the routes, without the eco repairs
 finish: $(BUILD)/finish.odb

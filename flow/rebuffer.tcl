@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/names.tcl
 source flow/routed.tcl
 source flow/route_alone.tcl
+source flow/cell_record.tcl
 
 # Buffers for the nets over the slew and capacitance limits on the routed
 # database, on the extracted routes of the route stage. No cell is resized
@@ -18,12 +19,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 read_parasitics $build/route
 
-proc report_electrical {when} {
-    puts "$when:"
-    report_check_types -max_slew -max_capacitance
-    report_worst_slack -max -digits 3
-    report_worst_slack -min -digits 3
-}
 report_electrical "routed"
 
 set masters [dict create]
@@ -74,57 +69,6 @@ foreach inst $added {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
-}
-# Wires of other nets that cross a new buffer on met1 or below would block
-# its pins, so those nets are routed again too.
-proc nets_over {insts} {
-    set bin 20000
-    set boxes [dict create]
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-                dict lappend boxes $bx,$by $entry
-            }
-        }
-    }
-    set found {}
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        $paths begin $wire
-        set hit 0
-        while {!$hit && [$paths getNextPath $path]} {
-            while {[$paths getNextShape $piece]} {
-                set shape [$piece cget -shape]
-                if {[$shape isVia]} {
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    set layer [[$via getBottomLayer] getName]
-                } else {
-                    set layer [[$shape getTechLayer] getName]
-                }
-                if {$layer ni {li1 mcon met1}} continue
-                set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
-                for {set kx [expr {$x0 / $bin}]} {!$hit && $kx <= $x1 / $bin} {incr kx} {
-                    for {set ky [expr {$y0 / $bin}]} {!$hit && $ky <= $y1 / $bin} {incr ky} {
-                        if {![dict exists $boxes $kx,$ky]} continue
-                        foreach box [dict get $boxes $kx,$ky] {
-                            lassign $box bx0 by0 bx1 by1
-                            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} { set hit 1; break }
-                        }
-                    }
-                }
-                if {$hit} break
-            }
-        }
-        if {$hit} { lappend found $net }
-    }
-    return $found
 }
 set crossing 0
 foreach net [nets_over $added] {

@@ -56,8 +56,16 @@ set route_alone_attempts 4
 
 # With fresh_access, the router computes pin access again, which cells new
 # to the database need.
-proc route_alone {touched drc_report {fresh_access 0}} {
+# With full_global, the touched nets get their guides from a global route of
+# every net without a wire (the others keep theirs and are not counted as
+# usage), in place of the caller's incremental global route: after a repair
+# that changed thousands of cells, the incremental one left 2,539 nets to
+# route without guides. Its guides crossed SRAM obstructions on met1 and
+# met2 in the repair stage, where 582 of the 600 violations left were shorts
+# with the macros (runs/repair_stage.rst).
+proc route_alone {touched drc_report {fresh_access 0} {full_global 0}} {
     set block [ord::get_db_block]
+    if {$fresh_access} { route_alone_clear_access }
 
     for {set attempt 1} {1} {incr attempt} {
         foreach net [dict values $touched] {
@@ -67,7 +75,11 @@ proc route_alone {touched drc_report {fresh_access 0}} {
         foreach net [$block getNets] {
             if {[$net getWire] ne "NULL"} { lappend wired $net }
         }
-        global_route -end_incremental
+        if {$full_global} {
+            global_route -congestion_iterations 50 -allow_congestion
+        } else {
+            global_route -end_incremental
+        }
         # The incremental global route also takes up nets that cross its
         # overflow and removes their wires: those are routed too, or they
         # would be left open (15 nets in a second B0 attempt).
@@ -79,6 +91,14 @@ proc route_alone {touched drc_report {fresh_access 0}} {
             }
         }
         if {$opened} { puts "attempt $attempt: the global route took the wires of $opened more nets, which are routed too" }
+        # A net without guides gets no wire from the router, so one is an
+        # error here, before the routing time is spent.
+        set unguided {}
+        foreach net [dict values $touched] {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+            if {![llength [$net getGuides]]} { lappend unguided [$net getName] }
+        }
+        if {[llength $unguided]} { error "[llength $unguided] nets to route have no global route guides: [lrange $unguided 0 9]" }
 
         # Every held net's wire is copied to special wires of its own net,
         # so that its shapes stay on its own pins and the router sees them
@@ -177,4 +197,91 @@ proc route_alone_mark {net} {
     $iterm disconnect
     $iterm connect $net
     if {$kept} { $inst setDoNotTouch 1 }
+}
+
+# With fresh pin access, the router stopped with DRT-0300 (preferred access
+# point not found) while writing its access points back: instances whose
+# patterns were read from the database met access points that had no
+# database object. Every access point in the database is taken out first,
+# so that the router computes and writes back all of them.
+proc route_alone_clear_access {} {
+    set block [ord::get_db_block]
+    set cleared 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+    }
+    set indices [dict create]
+    foreach inst [$block getInsts] { dict set indices [$inst getPinAccessIdx] 1 }
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach index [dict keys $indices] { $master clearPinAccess $index }
+            incr cleared
+        }
+    }
+    puts "pin access of $cleared masters cleared ([dict size $indices] pattern indices)"
+}
+
+# Nets whose wires on li1, mcon or met1 cross one of the given cells: a
+# wire left there would block the pins of a new or resized cell, so the
+# caller routes those nets again too.
+proc nets_over {insts} {
+    set bin 20000
+    set boxes [dict create]
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+            for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+                dict lappend boxes $bx,$by $entry
+            }
+        }
+    }
+    set found {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $paths begin $wire
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni {li1 mcon met1}} continue
+                set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+                for {set kx [expr {$x0 / $bin}]} {!$hit && $kx <= $x1 / $bin} {incr kx} {
+                    for {set ky [expr {$y0 / $bin}]} {!$hit && $ky <= $y1 / $bin} {incr ky} {
+                        if {![dict exists $boxes $kx,$ky]} continue
+                        foreach box [dict get $boxes $kx,$ky] {
+                            lassign $box bx0 by0 bx1 by1
+                            if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} { set hit 1; break }
+                        }
+                    }
+                }
+                if {$hit} break
+            }
+        }
+        if {$hit} { lappend found $net }
+    }
+    return $found
+}
+
+# nets named in a router DRC report (srcs: net:NAME)
+proc route_alone_report_nets {report} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {$name ni $names} { lappend names $name }
+    }
+    return $names
 }

@@ -279,8 +279,37 @@ parasitics; setup figures include the flow's recurrence bound.
      - 0
      - deck passes; 1 short in the routing check
      - 624,748
+   * - :doc:`repair_stage` (diodes, buffers and resized cells on the
+       rehang database, 6,969 nets routed alone); an experiment, not in
+       the flow
+     - route with 64 passes completed
+     -
+     -
+     -
+     -
+     - 600 router violations after 64 passes
+     -
+   * - repair_reroute (the nets of those violations routed again alone in
+       a session of their own)
+     - stopped before the first pass with DRT-0218 (a guide that does
+       not reach an SRAM pin)
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - :doc:`b0_eco`, ``make b0-clean`` (the short's two nets routed again
+       alone in a session of their own)
+     - route completed
+     -
+     -
+     -
+     -
+     - the same met3 short after 8 passes
+     -
 
-The last row's figures are in ``runs/signoff.csv``. The B0 ECO on that
+The figures of the B0 sign-off row are in ``runs/signoff.csv``. The B0 ECO on that
 database is recorded in :doc:`b0_eco`.
 
 The picture shows met1 to met5 of A0's final database of the third routed

@@ -52,6 +52,15 @@ violations; the one left is a met3 short between ``registers/_0217_`` and
 ``bank[3].memory/net12432`` (an SRAM address net) at (1500.83, 803.95) um,
 on a jog of the address net that both routes cross. A scratch run of the
 same ECO with a bound of 24 passes in place of 8 left the same short.
+``make b0-clean`` (``eco/b0_clean.tcl``, 6 threads) then routed both nets
+of the short again, alone, in a session of their own, with guides from a
+plain global route of the two nets and every other net held: 16, 15, 12,
+4, 4, 1, 1 and 1 violations in its passes, and the one left is the same
+short at the same place. Routing them again in the ECO's own session
+stopped the router with DRT-0053 (a marker's net not found), so that try
+runs in a session of its own. The short is not removed by routing these
+nets again; a different read-path tap or spare for ``capture_next`` was
+not tried.
 
 Earlier versions of the procedure on this database are in
 :doc:`third_routed_run` (section "Changes on the routed database"). Two
@@ -91,7 +100,9 @@ Own checks
        an mcon via at a new or removed pin connection reaches past the
        pin's li1 shape (read in the DEFs for that sliver: A0's
        ``L1M1_PR_MR`` at (1193.93, 783.87) um is at (1193.93, 784.55) um
-       in B0; the other seven were not read)
+       in B0; the other seven were not read). A0's via there already
+       stands 0.005 um past the pin's edge (x = 1193.85 um), so at that
+       access point any via that moves changes li1
    * - ``make b0-checks-selftest``: both checks on inputs made bad on
        purpose (``scripts/b0_checks_selftest.sh``)
      - passes: A0's layout against itself passes; A0's layout with one

@@ -332,4 +332,6 @@ crossing the new buffers, routed to 0 violations in 7 passes, and the
 router then stopped with DRT-0300 while writing pin access back. Without
 the resizing the buffers alone could not have closed the slew misses
 either, so the stage is kept out of the flow (``make rebuffer`` exists for
-the record).
+the record). The DRT-0300 stop was later removed by clearing every access
+point in the database before such a route (``route_alone_clear_access``,
+seen in :doc:`repair_stage`); the rebuffer stage was not run again.

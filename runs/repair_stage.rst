@@ -1,0 +1,144 @@
+Repair stage on the routed database
+===================================
+
+``flow/repair.tcl`` (``make repair``) was written to close A0's antenna and
+electrical items on the routed database without a detailed route of the
+whole block: diodes for the nets over the antenna ratio on their detailed
+routes, buffers and larger cells for the nets over the slew and capacitance
+limits on the route stage's extracted routes, and only the nets of the
+changed cells, and the nets whose wires cross them on li1, mcon or met1,
+routed again with ``flow/route_alone.tcl``. Every run below started from
+the rehang stage's database (SHA-256 2c441fa3...fe5be) in a scratch build
+folder, with 8 threads. It is not in the flow: the route left hundreds of
+violations (last row), so the final stage stays ``finish``.
+
+What the stage changed
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``check_antennas`` on the routed database
+     - 515 nets, 634 pins over the ratio
+   * - ``repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+       -ratio_margin 10`` on the detailed routes, cells present locked
+     - 581 nets with the margin; 1,950 diodes in 17 s, and
+       ``check_antennas`` on the same routes then counts 0 nets (diodes
+       credited before any route changes); GRT-0243 on one net
+   * - ``repair_design -slew_margin 20 -cap_margin 20`` on the route
+       stage's SPEF
+     - 1,336 slew and 8 capacitance violations found; 1,153 cells resized
+       and 85 buffers in 456 nets
+   * - legalisation with unchanged cells locked
+     - 13 resized flops found no room (DPL-0036, 10 then 3) and got their
+       own cell and place back; 2,035 new, 1,135 resized and 7 moved cells
+   * - nets to route
+     - 6,969: 3,828 on the changed cells and 3,141 whose wires on met1 or
+       below cross them; 59,167 nets held with 812,434 shapes
+
+Faults found and fixed on the way
+---------------------------------
+
+Each try stopped at the step named, was read, and the fix went into the
+next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - What stopped it
+     - Cause and fix
+   * - 1
+     - ``check_placement``: 702 overlaps
+     - the resized cells were locked with the rest; cells whose cell
+       changed are now left free
+   * - 2
+     - DPL-0036 on 10 resized flops
+     - no room among locked cells; those cells get their own cell back and
+       legalisation runs again (two rounds)
+   * - 3
+     - padding check on 5 tie cells (``conb_1``)
+     - the legaliser honours a tie cell's padding only if it may move it;
+       tie cells are left free
+   * - 4
+     - 8 router passes, 35,439 violations after the first and 4,989 after
+       the last; then 3,641 nets left without wires
+     - no DRT-0300: every access point in the database is now cleared
+       before a route with fresh pin access (``route_alone_clear_access``),
+       which removed the write-back failure of the rebuffer experiment
+       (:doc:`third_routed_run`). The unrouted nets had no guides: the
+       incremental global route gives guides only to nets whose pins
+       changed
+   * - 5
+     - a pin of every net to route taken off and put back: 2,790 nets
+       still without guides
+     - ``repair_antennas`` opens and closes an incremental global route
+       of its own, which ended the stage's; route_alone now stops before
+       routing if a net to route has no guide
+   * - 6
+     - session opened after the antenna repair: 2,539 nets without guides,
+       and the incremental route took the wires of 4,914 more
+     - the nets to route now get their guides from a plain ``global_route``
+       of the nets without wires (``route_alone ... full_global``), which
+       leaves every wired net alone; it does not count their wires as
+       usage
+   * - 7
+     - completed the route; see below
+     -
+
+Route of the seventh try
+------------------------
+
+All 6,969 nets had guides (198,488). With the router's whole schedule of
+64 passes, the violations went 26,860, 13,536, 12,236, 5,812, 4,276 in the
+first five passes, 2,104 at the twentieth, 1,620 at the thirtieth, 658 at
+the fiftieth, and 600 after the last (65 passes, 1 h 54 min of routing). The route stage's own detailed
+route of the whole block, with every net free, went from 62,686 to 1,033
+in ten passes and to 0 in 36. Here the held wires, which the router may not
+move, and guides that ignore their tracks leave hundreds of violations.
+
+The 600 left (``repair_drc.rpt``) are 595 shorts and 5 metal spacing
+violations, 333 on met1 and 267 on met2, among 42 nets. 582 of them are
+shorts between a routed net and an SRAM macro's obstruction:
+``bank[2]`` 274, ``ray_memory[1]`` 211, ``bank[7]`` 54 and ``bank[6]`` 43;
+the rest are shorts of ``pixels/net12460``, a met1 wire near the south edge
+(y = 53.14 um), with the nets that it crosses. The route stage had none at
+the macros. The guides explain them: ``axil/_193_`` joins two cells above
+``bank[2]`` (at y = 1,273 and 1,292 um, the macro's top edge at
+1,253.46 um), and 7 of its 47 guides run down through the macro on met1
+and met2 (for example met1 from x = 1,035.0 to 1,331.7 um at y =
+1,166.1 um). The plain global route of the nets without wires thus did
+not keep out of the macros' obstructions on met1 and met2, and the router
+followed its guides. Why that global route differs from the route stage's
+at the macros was not found.
+
+Routing the violations' nets again
+----------------------------------
+
+``flow/repair_reroute.tcl`` (``make repair-reroute``) read the seventh
+try's database and routed the 42 nets named in its DRC report again, alone,
+in a session of its own (a second detailed route in the first session
+stopped with DRT-0053 in B0's ECO), with guides again from a plain global
+route of the nets without wires and every other net held (66,094 nets,
+1,129,579 shapes). The global route ended with congestion (GRT-0115), and
+the router stopped before its first pass with DRT-0218 (guide not
+connected to the design) on ``bank[7].memory/net10357``, after DRT-0215 on
+SRAM address pins that no guide covered (``bank[7]`` ``addr1[7]``,
+``bank[2]`` ``addr1[6]``). So the plain global route also fails to reach
+the SRAM pins; this way of giving guides does not serve nets at the
+macros.
+
+Not done
+--------
+
+* No extraction or sign-off of the repaired database, since it is not
+  routed clean. Its slew and antenna figures are therefore not known on
+  detailed routes; the antenna check above counts the diodes on the old
+  routes.
+* A repair before detailed routing that would make this stage
+  unnecessary: ``repair_design`` with a slew margin on the global routes
+  of the route stage, and diodes there, which the route stage's first
+  try stalled on (see ``signoff/pending``). That needs a new route stage
+  of about 3 h 40 min at 8 threads.
