@@ -117,14 +117,15 @@ at the macros was not found.
 Routing the violations' nets again
 ----------------------------------
 
-``flow/repair_reroute.tcl`` (``make repair-reroute``) read the seventh
-try's database and routed the 42 nets named in its DRC report again, alone,
+``flow/repair_reroute.tcl`` (``make repair-reroute``, 8 threads, and again
+with 6 after its cell checks moved to ``flow/cell_record.tcl``, with the
+same result) read the seventh try's database and routed the 42 nets named in its DRC report again, alone,
 in a session of its own (a second detailed route in the first session
 stopped with DRT-0053 in B0's ECO), with guides again from a plain global
 route of the nets without wires and every other net held (66,094 nets,
 1,129,579 shapes). The global route ended with congestion (GRT-0115), and
 the router stopped before its first pass with DRT-0218 (guide not
-connected to the design) on ``bank[7].memory/net10357``, after DRT-0215 on
+connected to the design) on ``bank[7].memory/net10357`` and ``net12545``, after DRT-0215 on
 SRAM address pins that no guide covered (``bank[7]`` ``addr1[7]``,
 ``bank[2]`` ``addr1[6]``). So the plain global route also fails to reach
 the SRAM pins; this way of giving guides does not serve nets at the

@@ -87,7 +87,10 @@ Those databases were built stage by stage in one build folder, each stage
 rebuilt when the content of its inputs changed. After the last change to
 the stage scripts, the rehang stage was run again from the committed files
 and wrote a byte-identical database, so the later stages stood and A0's
-final database is the signed-off one (SHA-256 373511cd...e491).
+final database is the signed-off one (SHA-256 373511cd...e491). After the
+later changes to `flow/route_alone.tcl` (the repair experiment), the rehang
+stage and the B0 ECO were run again from the committed files and wrote
+byte-identical databases (rehang 2c441fa3...fe5be, B0 597d03c8...6ee45).
 
 Not done for this release: one `make signoff` of both revisions from a
 clean checkout at the release commit (the route stage alone takes about
