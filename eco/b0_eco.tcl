@@ -234,12 +234,29 @@ set nets [dict create write_data $write_data status_clear_n $status_clear_n stat
     tile_inactive $tile_inactive brick_held $brick_held status_address $status_address \
     read_idle $read_idle read_hold_n $read_hold_n]
 set anchors [dict create bit $here capture [centre [$capture getInst]]]
+# Experiments on the short that the ECO leaves (runs/b0_eco.rst), unset in
+# the flow: B0_READ_IDLE_NET names a buffered copy of read_idle to tap in
+# place of the nearest one, and B0_CAPTURE_RANK takes the n-th nearest
+# spare for capture_next.
+set read_idle_net [expr {[info exists ::env(B0_READ_IDLE_NET)] ? $::env(B0_READ_IDLE_NET) : ""}]
+set capture_rank [expr {[info exists ::env(B0_CAPTURE_RANK)] ? $::env(B0_CAPTURE_RANK) : 1}]
 foreach {kind output inputs register} $gates {
     set anchor [dict get $anchors $register]
+    if {$output eq "capture_next"} {
+        for {set rank 1} {$rank < $capture_rank} {incr rank} {
+            puts "capture_next: spare [[take_spare $kind $anchor] getName] passed over"
+        }
+    }
     set gate [take_spare $kind $anchor]
     use_spare $gate status_bit
     foreach {pin name} $inputs {
-        rewire [$gate findITerm $pin] [nearest_copy [dict get $nets $name] [centre $gate]]
+        if {$name eq "read_idle" && $read_idle_net ne ""} {
+            set copy [net_named $read_idle_net]
+            if {[source_name $copy] ne [$read_idle getName]} { error "$read_idle_net is not a copy of [$read_idle getName]" }
+        } else {
+            set copy [nearest_copy [dict get $nets $name] [centre $gate]]
+        }
+        rewire [$gate findITerm $pin] $copy
     }
     set net [odb::dbNet_create $block b0_$output]
     [$gate findITerm [expr {$kind in {and2 or2 mux2 buf} ? "X" : "Y"}]] connect $net
@@ -253,7 +270,10 @@ foreach inst $guarded { $inst setDoNotTouch 1 }
 puts "[llength $used] spare cells used, [dict size $touched] nets to route"
 dict for {name net} $touched { puts "  $name: [llength [$net getITerms]] pins" }
 foreach entry $used { puts "  [join $entry]" }
-set violations [route_alone $touched $build/b0_drc.rpt]
+# B0_KEEP_WIRES=1 (an experiment, unset in the flow) puts back the wires
+# that the incremental global route takes from nets crossing its overflow.
+set keep_wires [expr {[info exists ::env(B0_KEEP_WIRES)] ? $::env(B0_KEEP_WIRES) : 0}]
+set violations [route_alone $touched $build/b0_drc.rpt 0 0 $keep_wires]
 # A violation left here is routed again in a session of its own
 # (eco/b0_clean.tcl): a second detailed route in this session stopped with
 # DRT-0053 on the net of the first one's violation.

@@ -63,7 +63,12 @@ set route_alone_attempts 4
 # route without guides. Its guides crossed SRAM obstructions on met1 and
 # met2 in the repair stage, where 582 of the 600 violations left were shorts
 # with the macros (runs/repair_stage.rst).
-proc route_alone {touched drc_report {fresh_access 0} {full_global 0}} {
+# With keep_wires, every held net's wire is copied before the incremental
+# global route and put back on each net whose wire the global route took,
+# so that only the touched nets are routed. Detaching the wires for the
+# global route instead made it route every net, and it stopped with
+# GRT-0232 (congestion too high).
+proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wires 0}} {
     set block [ord::get_db_block]
     if {$fresh_access} { route_alone_clear_access }
 
@@ -78,7 +83,26 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0}} {
         if {$full_global} {
             global_route -congestion_iterations 50 -allow_congestion
         } else {
+            set copies {}
+            if {$keep_wires} {
+                foreach net $wired {
+                    if {[dict exists $touched [$net getName]]} continue
+                    set copy [odb::dbWire_create $block 0]
+                    $copy append [$net getWire]
+                    lappend copies $net $copy
+                }
+            }
             global_route -end_incremental
+            set put_back 0
+            foreach {net copy} $copies {
+                if {[$net getWire] eq "NULL"} {
+                    $copy attach $net
+                    incr put_back
+                } else {
+                    odb::dbWire_destroy $copy
+                }
+            }
+            if {$keep_wires} { puts "attempt $attempt: $put_back wires that the global route took were put back" }
         }
         # The incremental global route also takes up nets that cross its
         # overflow and removes their wires: those are routed too, or they

@@ -308,6 +308,17 @@ parasitics; setup figures include the flow's recurrence bound.
      -
      - the same met3 short after 8 passes
      -
+   * - :doc:`b0_eco`, ``make b0-variant`` (five variants: another copy
+       of ``read_idle``, the second-nearest spare, the global route's
+       taken wires put back, and pairs)
+     - route completed, each
+     -
+     -
+     -
+     -
+     - 1 to 3 violations each, always a met3 short within 2 um of
+       (1501, 803.5) um
+     -
 
 The figures of the B0 sign-off row are in ``runs/signoff.csv``. The B0 ECO on that
 database is recorded in :doc:`b0_eco`.

@@ -59,8 +59,8 @@ plain global route of the two nets and every other net held: 16, 15, 12,
 short at the same place. Routing them again in the ECO's own session
 stopped the router with DRT-0053 (a marker's net not found), so that try
 runs in a session of its own. The short is not removed by routing these
-nets again; a different read-path tap or spare for ``capture_next`` was
-not tried.
+nets again. A different read-path tap and spare for ``capture_next`` were
+tried afterwards (section "Variants against the short" below).
 
 Earlier versions of the procedure on this database are in
 :doc:`third_routed_run` (section "Changes on the routed database"). Two
@@ -163,5 +163,91 @@ The setup miss is the rounding itself. Lane A's carry-in now comes from
 and 11.2 ns after its buffer in the trial's timing (:doc:`b0_trial`), and synthesis had put the tied
 carry-in at the start of the threshold compare's deepest chain, so the
 carry adds that whole chain to the product's arrival. Lane B's path is
-shorter and meets. No rework of lane A's compare from spare gates was
-tried.
+shorter and meets. A rework of lane A's compare from spare gates was
+worked out on paper afterwards (section "A spare-gate rework of lane A's
+compare" below) and not built, because none of its forms closes.
+
+Variants against the short
+--------------------------
+
+``make b0-variant`` runs ``eco/b0_eco.tcl`` on the same A0 database into a
+folder of its own, with one of three settings that the flow leaves unset:
+``B0_READ_IDLE_NET`` (tap a named buffered copy of ``read_idle``, checked
+to be one), ``B0_CAPTURE_RANK`` (take the n-th nearest spare for
+``capture_next``) and ``B0_KEEP_WIRES`` (``route_alone`` copies every held
+wire before the incremental global route and puts it back on each net
+whose wire the global route took, so that only the 23 touched nets are
+routed; detaching the wires for the global route instead made it route
+every net and stop with GRT-0232). Each run took 1.5 min at 4 threads.
+Without a setting (``B0_VARIANT=default``) the run wrote a database
+byte-identical to B0's (SHA-256 597d03c8...6ee45), and the rehang stage,
+run again by make for the changed ``route_alone.tcl``, wrote the same
+rehang database as before (2c441fa3...fe5be).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Violations left (passes 1 to 8)
+     - What is left
+   * - ``tap``: ``read_idle`` from ``registers/net12388``, the copy whose
+       7 loads lie 25 to 60 um from the capture gate
+     - 245, 124, 117, 23, 5, 5, 1, 1
+     - the same met3 short at (1500.83, 803.95) um, now between
+       ``registers/net12388`` and ``bank[3].memory/net12432``
+   * - ``keep``: the 14 wires put back
+     - 91, 47, 33, 4, 4, 2, 2, 2
+     - two met3 shorts between ``registers/_0217_`` and the held
+       ``sample_path[0].reader/net9804`` at (1501.05, 802.59) um
+   * - ``tapkeep``: both
+     - 85, 44, 30, 4, 4, 2, 2, 2
+     - the same two shorts, with ``registers/net12388``
+   * - ``rank2``: the second-nearest o21ai (``spare_18_11``)
+     - 319, 145, 125, 40, 6, 3, 3, 3
+     - a met3 short between ``bank[3].memory/net12432`` and ``net12546``
+       (a net that the global route took) at (1500.83, 803.95) um, and a
+       met1 spacing between ``clknet_leaf_95_clk_regs`` and
+       ``b0_capture_next``
+   * - ``rank2keep``: both
+     - 109, 48, 36, 16, 9, 9, 2, 2
+     - the met3 short of ``registers/_0217_`` with the held
+       ``bank[3].memory/net12432`` at (1500.83, 803.95) um, and the same
+       met1 spacing
+
+Every route of ``read_idle`` runs from the register file's rows at
+y = 1,265 um down to the capture register at y = 789 um through the
+channel between ``bank[2]`` and ``bank[3]``, and every variant leaves a
+met3 short within 2 um of (1501, 803.5) um in that channel's mouth, where
+``bank[3]``'s address net turns towards ``addr0[0]``; ``rank2`` leaves one
+there between two nets that the ECO did not touch but the global route
+took. A0's own route of ``registers/net12388`` passes the same place
+clean, routed with every net free. No variant is in the flow.
+
+A spare-gate rework of lane A's compare
+---------------------------------------
+
+Read on A0's final database and B0's slow-corner SPEF (scratch STA, 4
+threads): lane A's carry-in net has three loads (``_8384_`` a21oi,
+``_8356_`` nand3, ``_8240_`` inv), whose cones mix the opacity adder
+(``updated[1]``, ``updated[2]``) and the threshold compare within two
+gates, so the compare cannot take a separate carry. ``p[7]`` arrives at
+10.68 ns, and the opacity bits at the accumulator reach 15.010 ns
+(``accumulator[8]``, slack +0.468 ns); lane B's ``accumulator[0]`` meets
+with +0.339 ns and ``terminate_valid`` with +0.833 ns.
+
+* ``reached = R0 | (c & (A' == T))``, with ``R0`` the compare with the
+  carry tied low again and ``A'`` the adder's sum with ``c = p[7]``: 9
+  xnor, 8 and, 2 and for ``c`` and ``counted``, 2 or for the two
+  registers, 21 gates for lane A. ``A'`` arrives up to 15.01 ns, and
+  the equality adds at least five gates after it: it misses by more than
+  the -1.220 ns it replaces.
+* ``reached = R1 & (c | NE | m9)``, with the compare's carry tied high
+  (the tie cell's HI pin) so that it forms ``T - A - 1``, and ``NE`` the
+  inequality of ``w`` with that value's low 8 bits: 18 gates, but the bits
+  of ``T - A - 1`` are no nets of A0's netlist (the subtraction and the
+  compare were merged), and building them from spares takes a 10-bit
+  subtraction, about 40 gates, past the 30 of a change.
+
+Neither was built. The room for the carry is A0's recurrence slack on
+lane A (0.622 ns against the specification's 1.0 ns, see
+:doc:`third_routed_run`).
