@@ -164,17 +164,36 @@ puts "[dict size $touched] nets to route: $own of the changed cells and $crossin
 # whose pins changed: on the first try 3,641 nets that only cross a changed
 # cell were left without wires, and with a pin of each taken off and put
 # back 2,539 still had no guides.
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# With the route stage's adjustments (0.25, 0.20, 0.10, 0.10) the global
+# route of every net here kept 138 overflow after 50 iterations and 8 guides
+# of 2 nets in the SRAMs, since the diodes and larger cells add pins; with
+# these it kept 28 and none in the SRAMs (runs/repair_stage.rst).
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.15
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 # About 9,000 nets are routed here, against a few for the clock pin moves:
 # with 8 passes they were still at 8,104 violations after the fifth
 # (35,439 after the first), falling each pass, so the router gets its
 # whole schedule of passes.
+# REPAIR_PROBE=1 stops here and writes the database, with the nets to
+# route listed and their wires taken off, for flow/repair_grt_probe.tcl
+if {[info exists ::env(REPAIR_PROBE)] && $::env(REPAIR_PROBE)} {
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set file [open $build/touched.txt w]
+    puts $file [join [dict keys $touched] "\n"]
+    close $file
+    write_db $build/prep.odb
+    return
+}
 set ::route_alone_passes 64
 set violations [route_alone $touched $build/repair_drc.rpt 1 1]
 puts "[check_antennas -report_file $build/repair_antenna.rpt] nets over the antenna ratio after the repair"
+
+# fill and supply connections, so that FINAL_STAGE=repair can be signed off
+fill_and_connect
 
 save_stage repair
 write_def $build/repair.def

@@ -57,8 +57,8 @@ set route_alone_attempts 4
 # With fresh_access, the router computes pin access again, which cells new
 # to the database need.
 # With full_global, the touched nets get their guides from a global route of
-# every net without a wire (the others keep theirs and are not counted as
-# usage), in place of the caller's incremental global route: after a repair
+# every net, with every wire taken off for it and put back after, in place
+# of the caller's incremental global route: after a repair
 # that changed thousands of cells, the incremental one left 2,539 nets to
 # route without guides. Its guides crossed SRAM obstructions on met1 and
 # met2 in the repair stage, where 582 of the 600 violations left were shorts
@@ -81,7 +81,24 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
             if {[$net getWire] ne "NULL"} { lappend wired $net }
         }
         if {$full_global} {
-            global_route -congestion_iterations 50 -allow_congestion
+            # Every wire leaves its net for this global route, which
+            # otherwise takes the routed nets' wires as obstructions: on the
+            # repair stage's database it saw 230,425 met1 resources (410,977
+            # in the route stage), overflowed by 4,095 and sent 623 guides
+            # of 88 nets through the SRAMs; with the wires off, every net is
+            # routed globally as in the route stage and the touched nets
+            # take their guides from that (runs/repair_stage.rst).
+            set detached {}
+            foreach net [$block getNets] {
+                if {[$net isSpecial]} continue
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    $wire detach
+                    lappend detached $net $wire
+                }
+            }
+            global_route -congestion_iterations 50 -allow_congestion -verbose
+            foreach {net wire} $detached { $wire attach $net }
         } else {
             set copies {}
             if {$keep_wires} {

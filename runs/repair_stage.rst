@@ -114,6 +114,57 @@ not keep out of the macros' obstructions on met1 and met2, and the router
 followed its guides. Why that global route differs from the route stage's
 at the macros was not found.
 
+Why the guides crossed the macros
+---------------------------------
+
+The stage was run again up to its global route with ``REPAIR_PROBE=1``
+(4 threads; 6,969 nets to route: 3,827 on the changed cells and 3,142
+crossing them, one net apart from the 8-thread run), and
+``flow/repair_grt_probe.tcl`` (2 to 4 threads) ran the global route on
+that database in several ways. The global route skips every net that has
+a wire and takes those wires as obstructions: it found no clock net to
+route, and its met1 resources were 230,425 against 410,977 in the route
+stage's global route of the same floorplan (met2 219,415 against
+381,291). The channels then look full, and the nets to route go through
+the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Adjustments met1 to met4
+     - Overflow after 50 iterations
+     - Guides inside a macro (met1 to met3)
+   * - A: as in the seventh try (wires held, ``-allow_congestion``)
+     - 0.25, 0.20, 0.10, 0.10
+     - 4,095 (GRT-0115, routes kept)
+     - 623 of 88 nets
+   * - B: the same without ``-allow_congestion``
+     - 0.25, 0.20, 0.10, 0.10
+     - 4,095 (GRT-0116)
+     - 623 of 88 nets
+   * - C: smaller adjustments
+     - 0.10, 0.10, 0.05, 0.05
+     - 2,307
+     - 337 of 59 nets
+   * - D: every wire taken off its net for the global route (66,085 nets
+       routed, resources as in the route stage)
+     - 0.25, 0.20, 0.10, 0.10
+     - 138
+     - 8 of 2 nets
+   * - E: as D
+     - 0.20, 0.15, 0.05, 0.05
+     - 28
+     - none
+
+Most of D's overflow lies in the strip above ``bank[2]`` (x = 1,159 to
+1,311 um, y = 1,249 to 1,283 um), at the mouth of the channel between
+``bank[2]`` and ``bank[3]`` (x = 1,477 to 1,484 um, y = 794 to 814 um) and
+along the east edge by the ray-state macros (x = 2,691 um); the diodes
+and the larger cells add pins there. ``route_alone ... full_global`` now
+takes every wire off its net for the global route and puts it back after,
+and the repair stage sets E's adjustments. The eighth try runs with both.
+
 Routing the violations' nets again
 ----------------------------------
 
