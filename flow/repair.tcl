@@ -189,6 +189,7 @@ if {[info exists ::env(REPAIR_PROBE)] && $::env(REPAIR_PROBE)} {
     return
 }
 set ::route_alone_passes 64
+set ::route_alone_report_step 2
 set violations [route_alone $touched $build/repair_drc.rpt 1 1]
 puts "[check_antennas -report_file $build/repair_antenna.rpt] nets over the antenna ratio after the repair"
 

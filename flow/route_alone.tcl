@@ -53,6 +53,9 @@ proc route_alone_copy_wire {wire swire} {
 # no new guide, and it was left without a wire.
 set route_alone_passes 8
 set route_alone_attempts 4
+# With a step above 0, the router writes its violations every that many
+# passes, so that a long route stopped early leaves its last report.
+set route_alone_report_step 0
 
 # With fresh_access, the router computes pin access again, which cells new
 # to the database need.
@@ -181,6 +184,7 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
         puts "attempt $attempt: [dict size $touched] nets to route ($ruled lost a non-default rule), [llength $held] held, $shapes of their shapes kept as obstacles"
 
         set command [list detailed_route -output_drc $drc_report -droute_end_iter $::route_alone_passes -verbose 1]
+        if {$::route_alone_report_step > 0} { lappend command -drc_report_iter_step $::route_alone_report_step }
         if {!$fresh_access} { lappend command -no_pin_access }
         set failed [catch {tee -variable ::route_alone_log $command} message]
 

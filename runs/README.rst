@@ -289,6 +289,17 @@ parasitics; setup figures include the flow's recurrence bound.
      -
      - 600 router violations after 64 passes
      -
+   * - :doc:`repair_stage`, eighth try (guides from a global route of
+       every net, its wires taken off for it); an experiment, not in the
+       flow
+     - route stopped after 18 passes, not converging
+     -
+     -
+     -
+     - 0 (global route of every net)
+     - 506 router violations after 16 passes, 436 in one window of the
+       stepper
+     -
    * - repair_reroute (the nets of those violations routed again alone in
        a session of their own)
      - stopped before the first pass with DRT-0218 (a guide that does

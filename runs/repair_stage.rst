@@ -163,7 +163,34 @@ Most of D's overflow lies in the strip above ``bank[2]`` (x = 1,159 to
 along the east edge by the ray-state macros (x = 2,691 um); the diodes
 and the larger cells add pins there. ``route_alone ... full_global`` now
 takes every wire off its net for the global route and puts it back after,
-and the repair stage sets E's adjustments. The eighth try runs with both.
+and the repair stage sets E's adjustments. The eighth try ran with both.
+
+Eighth try
+----------
+
+The stage ran with both changes (``BUILD`` a scratch folder with links
+to the rehang stage's database and the route stage's SPEF, 7 threads,
+every pass's violations written every second pass). The repair and the
+nets to route came out as in the seventh try (6,969 nets). The global route
+of every net ended with 0 overflow, and every net to route had guides.
+The router's passes left 39,987, 22,357, 20,123, 6,004, 2,671, 1,815,
+1,554, 1,377, 1,223, 1,045, 791, 639, 555, 519, 519, 506, 506 and then
+1,015 violations (a first run of the same try, stopped at its fourteenth
+pass to add the pass reports, went 40,556 to 528). The seventh try had
+2,104 left after 20 passes; this one stood at 506 after 16 but no longer
+fell, so it was stopped after its eighteenth pass (about 55 minutes of
+routing).
+
+Of the 506 violations in the report of the sixteenth pass, 436 lie in one
+window, x = 1,400 to 1,600 um and y = 500 to 800 um, the stepper's cells
+below the channel between ``bank[2]`` and ``bank[3]``: 347 met1 shorts,
+66 met2 shorts and 70 spacing violations, on 357 nets, 222 of the met1
+shorts between a routed net and a held one. Cells cover 63% of that
+window's area in the rehang database (37,966 um2 of 60,000, fill and taps
+left out) and the repair added only 78 cells there (75 diodes), so the
+window was already that dense: the route stage routed it clean with
+every net free, and with its wires held the router finds no room. Freeing
+the held nets of such windows as well is the next step; it was not run.
 
 Routing the violations' nets again
 ----------------------------------

@@ -23,8 +23,10 @@ with the misses listed below and in `signoff/pending`.
   5,016 routing violations (run record "Eco stage on the third routed run"), so the final stage is
   `finish`. A later repair stage on the routed database (1,950 diodes,
   85 buffers, 1,135 resized cells, 6,969 nets routed alone with every
-  other net held) left 600 routing violations (run record "Repair stage
-  on the routed database") and is not in the flow either.
+  other net held) left 600 routing violations, and 506 when its nets took
+  their guides from a global route of every net, most of them in one dense
+  window of the stepper (run record "Repair stage on the routed database");
+  it is not in the flow either.
 - **B0**: the metal-only ECO on that database (run record "Revision B0") takes 6
   spare cells for the status bit and none for the rounding, and its netlist
   is equivalent to B0's RTL. Its sign-off passes 25 groups. It misses setup
@@ -117,7 +119,7 @@ KLayout, and the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis (ORFS), then the project's own stages |
 | `make dft`, `cts`, `route`, `rehang`, `finish`, `gds` | scan chains and spares, clock trees, routing, clock pin moves on the routed database (metal only, the moved nets routed alone), fill and supply connections, streamed GDS of the final database |
-| `make eco`, `rebuffer`, `repair`, `repair-reroute`, `b0-clean`, `b0-variant` | experiments kept for their records, not in the flow: repairs on the extracted routes with a detailed route of the whole block (5,016 violations left); buffers without resizing routed alone (stopped with DRT-0300, since removed by clearing the database's access points); diodes, buffers and resized cells with 6,969 nets routed alone (600 violations left, 582 of them shorts with SRAM obstructions) and those violations' nets routed again (stopped with DRT-0218); B0's short routed again in a session of its own (the same short); B0's ECO with another tap, spare or the global route's taken wires put back (a short at the same place each time); `FINAL_STAGE=eco` signs off the eco stage's database |
+| `make eco`, `rebuffer`, `repair`, `repair-reroute`, `b0-clean`, `b0-variant` | experiments kept for their records, not in the flow: repairs on the extracted routes with a detailed route of the whole block (5,016 violations left); buffers without resizing routed alone (stopped with DRT-0300, since removed by clearing the database's access points); diodes, buffers and resized cells with 6,969 nets routed alone (600 violations left, 582 of them shorts with SRAM obstructions; 506 with guides from a global route of every net, stopped after 18 passes) and those violations' nets routed again (stopped with DRT-0218); B0's short routed again in a session of its own (the same short); B0's ECO with another tap, spare or the global route's taken wires put back (a short at the same place each time); `FINAL_STAGE=eco` signs off the eco stage's database |
 | `make signoff` | A0 and B0: every stage to GDS, the whole `signoff` run of each revision and the own scripts of each |
 | `make b0-eco`, `b0-gds` | revision B0: the metal-only ECO on A0's final database into `build/weser_vr_b0/`, and its GDS |
 | `make b0-spare-gates`, `b0-base-layers`, `b0-checks-selftest` | B0's own targets: spare gates a change (at most 30), layers below mcon equal to A0's, and both checks on inputs made bad on purpose |
