@@ -159,6 +159,20 @@ foreach net [nets_over $changed] {
     incr crossing
 }
 puts "[dict size $touched] nets to route: $own of the changed cells and $crossing that cross them"
+# REPAIR_FREE_WINDOWS (an experiment, unset in the flow): windows in um,
+# x0 y0 x1 y1 each, whose nets on met2 or below are routed again too, since
+# held wires there left the router no room (runs/repair_stage.rst)
+if {[info exists ::env(REPAIR_FREE_WINDOWS)]} {
+    set freed 0
+    foreach {x0 y0 x1 y1} $::env(REPAIR_FREE_WINDOWS) {
+        foreach net [nets_in_window [list $x0 $y0 $x1 $y1]] {
+            if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+            dict set touched [$net getName] $net
+            incr freed
+        }
+    }
+    puts "$freed more nets in the windows $::env(REPAIR_FREE_WINDOWS), [dict size $touched] to route"
+}
 # The nets to route get their guides from a global route of the nets
 # without wires. The incremental global route gave new guides only to nets
 # whose pins changed: on the first try 3,641 nets that only cross a changed

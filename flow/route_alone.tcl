@@ -330,3 +330,35 @@ proc route_alone_report_nets {report} {
     }
     return $names
 }
+
+# Nets whose wires on met2 or below cross a window {x0 y0 x1 y1} in um
+proc nets_in_window {window} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [lmap v $window {expr {round($v * $dbu)}}] wx0 wy0 wx1 wy1
+    set found {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $paths begin $wire
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni {li1 mcon met1 via met2}} continue
+                if {[$shape xMax] > $wx0 && [$shape xMin] < $wx1 && [$shape yMax] > $wy0 && [$shape yMin] < $wy1} { set hit 1; break }
+            }
+        }
+        if {$hit} { lappend found $net }
+    }
+    return $found
+}

@@ -331,6 +331,50 @@ parasitics; setup figures include the flow's recurrence bound.
        (1501, 803.5) um
      -
 
+The sign-off from a clean checkout (:doc:`clean_checkout_signoff`) ran
+every stage again from the committed files of f11259a with 8 threads. Its
+placement mirrored one cell differently from the release build, so its
+databases differ from the release's; its figures are on extracted routes
+at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clean checkout
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - route (global-route repair)
+     - global route
+     - -0.796
+     - -4.398
+     - +0.039
+     - 0
+     - not run
+     -
+   * - A0 sign-off
+     - GDS, SIGNOFF FAIL (22 pass; fail: routing, drc, slack, clocks,
+       record; open: antenna 510, electrical 1,078)
+     - -0.756
+     -
+     - +0.039
+     -
+     - 1 met1 spacing
+     - 626,290
+   * - B0 sign-off
+     - GDS, SIGNOFF FAIL (22 pass; fail: drc, clocks, record; open:
+       routing, lvs, antenna 511, electrical 1,095, slack)
+     - -1.541
+     -
+     - +0.039
+     -
+     - 1 met1 and 2 met3 spacings; met3 shorts in routing and LVS
+     - 626,290
+
 The figures of the B0 sign-off row are in ``runs/signoff.csv``. The B0 ECO on that
 database is recorded in :doc:`b0_eco`.
 

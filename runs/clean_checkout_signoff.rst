@@ -1,0 +1,159 @@
+Sign-off from a clean checkout
+==============================
+
+``make signoff NUM_CORES=8`` ran in a fresh clone of commit f11259a (the
+flow of release 1.0 with its later records; no stage script of A0 differs
+from the release), with ``build/`` a link to an empty folder, from
+00:58:27 UTC. Every stage was built from the committed files: synthesis,
+floorplan, placement, scan, clock trees, route, rehang, finish, GDS, then
+A0's sign-off, A0's own scripts and B0 (``signoff-b0``).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - synthesis, floorplan
+     - 1 min
+     - 59,723 cells (as in the release)
+   * - place
+     - 11 min
+     - see "Placement differs by one mirrored cell" below
+   * - dft, cts
+     - 4 min
+     - clock-tree stage slack +0.036 ns with the recurrence bound, as in
+       the release build
+   * - route
+     - 3 h 30 min, 3 h 18 min of it detailed routing
+     - global-route repair left -0.796 ns (release build: -1.007 ns);
+       detailed routing reached 0 violations after 46 passes (release: 36)
+   * - rehang, finish, final, GDS
+     - 2 min
+     - 2 nets routed again alone, 0 violations
+   * - A0 sign-off (``signoff run signoff/weser_vr.toml -j 8``)
+     - 21 min (DRC 1,067 s)
+     - SIGNOFF FAIL, see below
+
+A0's sign-off
+-------------
+
+22 groups pass (design, size, structure, placement, grid, bench, equiv,
+crossings, coverage, macros, parasitics, corners, exceptions, constrained,
+sdc, power, rtl, gatesim, ir, mutants, lvs, goals); lock, frozen, rebuilt,
+levels and faults do not apply in the clone. Against the release
+database's 27:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Clean checkout
+     - Release database
+   * - slack
+     - fails: setup -0.756 ns at ss, ``pixels/stage_valid[7]`` to
+       ``ray_states/pixel_state[42]`` (1 of 20,067 endpoints); hold
+       +0.039 ns
+     - passes: +0.054 ns, hold +0.019 ns
+   * - clocks
+     - fails: port-register skew 0.647 ns on ``clk``
+       (``ray_states/read_capture[35]`` at 4.739 ns against a mean of
+       4.092 ns; 2 of 313 registers over 0.5 ns)
+     - passes (0.393 ns)
+   * - routing, drc
+     - fail: one met1 spacing between ``clknet_leaf_194_clk_regs`` and
+       ``sample_path[0].reader/net9812`` at (921.06, 1274.49) um, which
+       the router's own check did not report (m1.2 in the deck)
+     - pass
+   * - record
+     - fails: setup differs from the recorded +0.054 ns by more than
+       0.25 ns
+     - passes
+   * - antenna (open)
+     - 510 nets
+     - 515 nets
+   * - electrical (open)
+     - 1,078 slew pins and 14 capacitance pins at ss, 59 slew pins at tt
+     - 1,108, 14 and 59
+
+Own scripts of A0: four-state, scan flush (8 chains, longest 1,137),
+SRAM capture skew and targets pass; the recurrence fails with lane A at
+0.533 ns and lane B at 1.216 ns (release: 0.622 and 1.101).
+
+Placement differs by one mirrored cell
+--------------------------------------
+
+The synthesis netlist and every stage input matched the release build
+(same input hashes), and the placement logs are equal line for line up
+to the mirroring pass, which mirrored 26,021 cells here and 26,022 in the
+release build, at the same 8 threads (``DPL-0020``). From there every
+database differs. The two routed runs of the same committed flow thus end
+0.81 ns apart in setup slack at ss, and one has a met1 spacing miss that
+the other lacks: release 1.0's figures are one sample of a flow whose
+margin lies within its own spread. A flow that repeats exactly needs the
+mirroring pass to repeat (or to be left out, which costs wire length); that
+was not done here.
+
+B0
+--
+
+B0's ECO, GDS and sign-off ran on this A0 database as ``make signoff``
+builds them (``signoff-b0``). The ECO took the same 6 spares and routed 23
+nets, with 14 more that its global route took; its router left met3
+shorts of ``registers/_0217_`` with ``net12482`` and
+``bank[3].memory/net11013`` at (1509.1, 803.9) um, 8 um from where the
+release's B0 keeps its short, in the same channel mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group or target
+     - Clean checkout
+     - Release B0
+   * - sign-off
+     - SIGNOFF FAIL, 22 groups pass; fail: drc, clocks, record; open:
+       routing, antenna, lvs, slack, electrical
+     - 25 groups pass
+   * - slack
+     - setup -1.541 ns at ss, lane A ``load_start`` to
+       ``accumulator[0]``, 4 of 20,068 endpoints
+     - -1.220 ns, 2 endpoints
+   * - clocks
+     - port-register skew 0.646 ns (A0's)
+     - passes
+   * - routing, drc
+     - A0's met1 spacing, and two met3 spacings at (1034.08, 789.14) and
+       (1058.69, 774.86) um between ``bank[2]`` address nets and their
+       neighbours (m3.2 in the deck)
+     - one met3 short (routing); DRC passes
+   * - lvs
+     - one short joining ``net12482`` (``bank[2]`` ``addr1[9]``),
+       ``bank[3].memory/net11013`` (``bank[3]`` ``din0[2]``) and
+       ``registers/_0217_``
+     - the one short of the routing row
+   * - antenna, electrical
+     - 511 nets; 1,095 slew and 15 capacitance pins at ss
+     - 517; 1,128 and 15
+   * - ``b0-spare-gates``
+     - passes (rounding 0, status bit 6)
+     - passes
+   * - ``b0-base-layers``
+     - fails: li1 differs in 14 places
+     - fails: 8
+   * - ``b0-checks-selftest``
+     - passes
+     - passes
+
+Whole run
+---------
+
+``make signoff`` ended at 05:38:08 UTC with exit status 2 after 16,781 s
+(4 h 40 min): A0's and B0's sign-offs fail, A0's recurrence fails, B0's
+base-layer target fails; every other own script passes.
+
+Hand-off views from the same clone: ``make handoff`` (2 threads) built all
+of A0's views in 327 s and ``make handoff-b0`` all of B0's in 294 s, each
+view checked when written. None is committed.

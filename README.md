@@ -78,6 +78,10 @@ and port-register skew, the SRAM capture lead, IR drop, power, scan and
 spares, and the netlist checks (equivalence, gate simulation, structure,
 crossings). What is open: antennas, slew and capacitance, the recurrence
 margin of lane A, and in B0 its setup, the short and the li1 slivers.
+Open in the flow: it does not repeat exactly from a clean checkout (the
+placement's mirroring pass), and the database it then builds misses setup,
+port skew and one met1 spacing (run record "Sign-off from a clean
+checkout").
 
 ## Release 1.0
 
@@ -94,10 +98,15 @@ later changes to `flow/route_alone.tcl` (the repair experiment), the rehang
 stage and the B0 ECO were run again from the committed files and wrote
 byte-identical databases (rehang 2c441fa3...fe5be, B0 597d03c8...6ee45).
 
-Not done for this release: one `make signoff` of both revisions from a
-clean checkout at the release commit (the route stage alone takes about
-2 hours of detailed routing at 8 threads, and the whole flow longer than
-was left), and `signoff run --release`, which needs nothing open and so
+One `make signoff` of both revisions from a clean checkout (commit
+f11259a, whose A0 stage scripts are the release's; run record "Sign-off
+from a clean checkout") did not rebuild the release databases: placement's
+mirroring pass mirrored one cell more or less than in the release build
+from the same inputs at the same 8 threads, every later stage differed,
+and that A0 database fails setup at ss by 0.756 ns, the port-register skew
+of `clk` (0.647 ns) and one met1 spacing, besides the items open in the
+release. The release figures are therefore one sample of a flow that does
+not repeat exactly. `signoff run --release` needs nothing open and so
 cannot pass on either revision.
 
 The hand-off views of both revisions (`make handoff`, `make handoff-b0`)
