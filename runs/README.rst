@@ -300,6 +300,15 @@ parasitics; setup figures include the flow's recurrence bound.
      - 506 router violations after 16 passes, 436 in one window of the
        stepper
      -
+   * - :doc:`repair_stage`, ninth try (also the held nets of one dense
+       window of the stepper routed again, 10,416 nets)
+     - route stopped after 18 passes for lack of session time
+     -
+     -
+     -
+     - 0 (global route of every net)
+     - 221 router violations after 17 passes, 184 in that window
+     -
    * - repair_reroute (the nets of those violations routed again alone in
        a session of their own)
      - stopped before the first pass with DRT-0218 (a guide that does

@@ -189,8 +189,27 @@ shorts between a routed net and a held one. Cells cover 63% of that
 window's area in the rehang database (37,966 um2 of 60,000, fill and taps
 left out) and the repair added only 78 cells there (75 diodes), so the
 window was already that dense: the route stage routed it clean with
-every net free, and with its wires held the router finds no room. Freeing
-the held nets of such windows as well is the next step; it was not run.
+every net free, and with its wires held the router finds no room.
+
+Ninth try
+---------
+
+The same stage with ``REPAIR_FREE_WINDOWS="1400 500 1600 800"``, which
+routes again every held net whose wire on met2 or below crosses that window
+(3,447 more nets, 10,416 in all; 7 threads, a scratch folder as before).
+The global route of every net ended with 0 overflow. The passes left
+41,773, 24,904, 22,807, 7,411, 3,816, 2,754, 2,082, 1,703, 1,333, 880,
+678, 535, 388, 340, 314, 234, 221 and then 438 violations (the eighth try
+stood at 506 after 16 passes and rose to 1,015 in its eighteenth). The
+run was stopped after the eighteenth pass (1 h 30 min of routing), since
+the session had no time left for its remaining passes and the sign-off
+after them. Of the 221 violations after the seventeenth pass, 184 still
+lie in the window (133 met1 shorts and 76 met1 spacing violations in all).
+Freeing the window's nets more than halved what was left, but the route
+did not reach 0 in the passes run; whether it would is not known. A first
+start of this try stopped before routing on a Tcl error in the new window
+query (a wire's bounding box is not readable from Tcl) and was run again
+without it.
 
 Routing the violations' nets again
 ----------------------------------

@@ -25,7 +25,9 @@ with the misses listed below and in `signoff/pending`.
   85 buffers, 1,135 resized cells, 6,969 nets routed alone with every
   other net held) left 600 routing violations, and 506 when its nets took
   their guides from a global route of every net, most of them in one dense
-  window of the stepper (run record "Repair stage on the routed database");
+  window of the stepper, and 221 (still falling when stopped for time) with
+  that window's nets routed again too (run record "Repair stage on the
+  routed database");
   it is not in the flow either.
 - **B0**: the metal-only ECO on that database (run record "Revision B0") takes 6
   spare cells for the status bit and none for the rounding, and its netlist
