@@ -64,7 +64,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
 
 # placement: timing-driven global placement, repair and legalisation
 place: $(BUILD)/place.odb
-$(BUILD)/place.hash: $(BUILD)/floorplan.odb flow/place.tcl flow/setup.tcl flow/run_stage.tcl \
+$(BUILD)/place.hash: $(BUILD)/floorplan.odb flow/place.tcl flow/mirror.tcl flow/setup.tcl flow/run_stage.tcl \
 		constraints/func.sdc FORCE
 	$(call stamp,)
 $(BUILD)/place.odb: $(BUILD)/place.hash

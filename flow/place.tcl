@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/mirror.tcl
 
 read_db $build/floorplan.odb
 read_sdc $sdc_file
@@ -110,7 +111,9 @@ puts "$port_buffers port buffers"
 repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-optimize_mirroring
+# mirroring in a fixed order: the placer's optimize_mirroring does not
+# repeat from one session to the next (flow/mirror.tcl)
+mirror_for_wirelength
 check_placement -verbose
 
 # reports, setup at the slow corner
