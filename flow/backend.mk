@@ -1,6 +1,6 @@
 # scan chains and spares, clock trees, routing and the streamed layout
 
-.PHONY: dft cts route rehang repair repair-reroute rebuffer eco finish final gds
+.PHONY: dft cts route rehang repair repair-reroute rebuffer timing-eco eco finish final gds
 dft: $(BUILD)/dft.odb
 $(BUILD)/dft.hash: $(BUILD)/place.odb flow/dft.tcl flow/setup.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
@@ -70,6 +70,16 @@ $(BUILD)/repair.hash: $(BUILD)/rehang.odb $(BUILD)/route.parasitics flow/repair.
 	$(call stamp,)
 $(BUILD)/repair.odb: $(BUILD)/repair.hash
 	$(call STAGE,repair)
+
+# setup by sizing and hold on the extracted routes of the rehang stage,
+# the changed cells' nets routed alone, then fill (FINAL_STAGE=timing_eco)
+timing-eco: $(BUILD)/timing_eco.odb
+$(BUILD)/timing_eco.hash: $(BUILD)/rehang.odb $(BUILD)/rehang.parasitics flow/timing_eco.tcl flow/route_alone.tcl \
+		flow/cell_record.tcl flow/kept_cells.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl \
+		constraints/func.sdc FORCE
+	$(call stamp,)
+$(BUILD)/timing_eco.odb: $(BUILD)/timing_eco.hash
+	$(call STAGE,timing_eco)
 
 # fill and supply connections on the routes, without the eco repairs
 finish: $(BUILD)/finish.odb

@@ -32,10 +32,7 @@ read_parasitics $build/route
 report_electrical "routed"
 
 # cells before the stage: master, place and orientation
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getOrigin] [$inst getOrient]]
-}
+set before [eco_cells]
 set kept {}
 foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch]} {
@@ -43,24 +40,6 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 0
     }
 }
-# cells present before the stage with their own cell are locked; new and
-# resized cells are left free to be legalised, and so are the tie cells,
-# whose padding the legaliser honours only for cells that it may move (five
-# tie cells had a new diode or resized cell beside them on the first try)
-proc lock_existing {} {
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $::before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"
-            && [$inst getMaster] eq [lindex [dict get $::before $name] 0]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    return $locked
-}
-
 # Antennas: diodes on the detailed routes. The incremental global route
 # under repair_antennas stopped with GRT-0183 (heap underflow) on the clock
 # nets' non-default rules in the eco stage, so every net loses its rule for
@@ -76,7 +55,7 @@ foreach net [$block getNets] {
     }
 }
 puts "non-default rules taken off $ruled nets for the repair"
-set locked [lock_existing]
+set locked [eco_lock_unchanged $before]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 if {$antenna_before > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10
@@ -98,67 +77,12 @@ foreach inst $kept {
 }
 puts "$restored kept cells given their own cell back"
 
-# A resized cell that finds no room among the locked ones (DPL-0036; ten
-# flops in dense rows on the first try) gets its own cell and place back.
-for {set try 1} {1} {incr try} {
-    set locked [lock_existing]
-    set failed [catch {tee -variable ::placement_log detailed_placement} message]
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    if {!$failed} break
-    set names [regexp -all -inline {DPL-0035\]\s+(\S+)} $::placement_log]
-    if {![string match *DPL-0036* $message] || ![llength $names] || $try == 3} { error $message }
-    foreach {match name} $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || ![dict exists $before $name]} { error "$message: $name is no resized cell" }
-        lassign [dict get $before $name] master x y orient
-        $inst swapMaster $master
-        $inst setOrient $orient
-        $inst setOrigin $x $y
-    }
-    puts "placement try $try: [expr {[llength $names] / 2}] resized cells found no room and got their own cell back"
-}
-check_placement -verbose
-
-# changed cells: new, resized or moved
-set changed {}
-set counts [dict create new 0 resized 0 moved 0]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        lappend changed $inst
-        dict incr counts new
-        continue
-    }
-    lassign [dict get $before $name] master x y orient
-    if {[$inst getMaster] ne $master} {
-        lappend changed $inst
-        dict incr counts resized
-    } elseif {[list {*}[$inst getOrigin] [$inst getOrient]] ne [list $x $y $orient]} {
-        lappend changed $inst
-        dict incr counts moved
-    }
-}
-foreach name [dict keys $before] {
-    if {[$block findInst $name] eq "NULL"} { error "the repair removed cell $name" }
-}
-puts "cells changed: [dict get $counts new] new, [dict get $counts resized] resized, [dict get $counts moved] moved"
+# new and resized cells legalised among the locked others; then the nets
+# of the changed cells and of the wires that cross them
+eco_legalise $before
+set changed [eco_changed $before]
 if {![llength $changed]} { error "the repair changed no cell" }
-
-set touched [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-set own [dict size $touched]
-set crossing 0
-foreach net [nets_over $changed] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-    dict set touched [$net getName] $net
-    incr crossing
-}
-puts "[dict size $touched] nets to route: $own of the changed cells and $crossing that cross them"
+set touched [eco_nets $changed]
 # REPAIR_FREE_WINDOWS (an experiment, unset in the flow): windows in um,
 # x0 y0 x1 y1 each, whose nets on met2 or below are routed again too, since
 # held wires there left the router no room (runs/repair_stage.rst)

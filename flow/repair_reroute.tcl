@@ -27,7 +27,9 @@ set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set ::route_alone_passes 64
-set violations [route_alone $touched $build/${stage}_drc.rpt 0 1]
+# guides from each net's own wire (a global route of every net sent two
+# nets past their SRAM pins, DRT-0218, in the first try)
+set violations [route_alone $touched $build/${stage}_drc.rpt 0 wire]
 
 cell_record_check $before
 puts "[check_antennas -report_file $build/${stage}_antenna.rpt] nets over the antenna ratio"

@@ -46,6 +46,80 @@ proc route_alone_copy_wire {wire swire} {
     return $count
 }
 
+# Guides of a net from its own wire: each shape's box, grown by margin
+# (dbu) on every side, on its layer (li1 on met1, since signals route from
+# met1), a via on both of its layers, and a box round each cell pin on met1.
+# The router then routes the net again in the corridor of its old wire
+# instead of where a global route of every net would send it: in the timing
+# ECO's first try a net whose wire crossed a resized cell took a guide
+# through the bank[2]/bank[3] channel mouth, which its old wire did not
+# enter, and kept a met3 short with a held via there (runs/timing_eco.rst).
+# A net without a wire (of a new cell) gets the box round its pins on met1
+# to met3. Returns the guides as {layer via_layer x0 y0 x1 y1}.
+proc route_alone_wire_guides {net margin} {
+    set tech [[ord::get_db] getTech]
+    set met1 [$tech findLayer met1]
+    set guides {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        set box {}
+        foreach iterm [$net getITerms] {
+            set b [[$iterm getInst] getBBox]
+            if {$box eq {}} {
+                set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+            } else {
+                lassign $box x0 y0 x1 y1
+                set box [list [expr {min($x0, [$b xMin])}] [expr {min($y0, [$b yMin])}] [expr {max($x1, [$b xMax])}] [expr {max($y1, [$b yMax])}]]
+            }
+        }
+        if {$box eq {} || [llength [$net getBTerms]]} { return {} }
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        set met2 [$tech findLayer met2]
+        set met3 [$tech findLayer met3]
+        return [list [list $met1 $met2 {*}$box] [list $met2 $met1 {*}$box] [list $met2 $met3 {*}$box] [list $met3 $met2 {*}$box]]
+    }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            set box [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set bottom [$via getBottomLayer]
+                set top [$via getTopLayer]
+                if {[$bottom getName] eq "li1"} { set bottom $met1 }
+                lappend guides [list $bottom $top {*}$box] [list $top $bottom {*}$box]
+            } else {
+                set layer [$shape getTechLayer]
+                if {[$layer getName] eq "li1"} { set layer $met1 }
+                lappend guides [list $layer $layer {*}$box]
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst_box [[$iterm getInst] getBBox]
+        lappend guides [list $met1 $met1 [expr {[$inst_box xMin] - $margin}] [expr {[$inst_box yMin] - $margin}] \
+            [expr {[$inst_box xMax] + $margin}] [expr {[$inst_box yMax] + $margin}]]
+    }
+    return $guides
+}
+
+proc route_alone_set_guides {net guides} {
+    $net clearGuides
+    foreach guide $guides {
+        lassign $guide layer via_layer x0 y0 x1 y1
+        set rect [odb::Rect]
+        $rect init $x0 $y0 $x1 $y1
+        odb::dbGuide_create $net $layer $via_layer $rect 0
+    }
+}
+
 # The held shapes can leave a violation that no pass removes, and the
 # stubborn passes then grow until each takes several minutes, so the passes
 # are bounded and what is left is returned. Routing a held net of a
@@ -56,6 +130,8 @@ set route_alone_attempts 4
 # With a step above 0, the router writes its violations every that many
 # passes, so that a long route stopped early leaves its last report.
 set route_alone_report_step 0
+# growth of a wire's shapes into its guides (um), with full_global "wire"
+set route_alone_guide_margin 3.0
 
 # With fresh_access, the router computes pin access again, which cells new
 # to the database need.
@@ -76,6 +152,17 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
     if {$fresh_access} { route_alone_clear_access }
 
     for {set attempt 1} {1} {incr attempt} {
+        # full_global "wire": every touched net takes its guides from its
+        # own wire (route_alone_wire_guides), and no global route is run
+        set own_guides [dict create]
+        if {$full_global eq "wire"} {
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            dict for {name net} $touched {
+                set guides [route_alone_wire_guides $net [expr {round($::route_alone_guide_margin * $dbu)}]]
+                if {![llength $guides]} { error "net $name to route has neither a wire nor cell pins to take its guides from" }
+                dict set own_guides $name $guides
+            }
+        }
         foreach net [dict values $touched] {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
@@ -83,7 +170,12 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
         foreach net [$block getNets] {
             if {[$net getWire] ne "NULL"} { lappend wired $net }
         }
-        if {$full_global} {
+        if {$full_global eq "wire"} {
+            dict for {name guides} $own_guides {
+                route_alone_set_guides [dict get $touched $name] $guides
+            }
+            puts "attempt $attempt: guides of [dict size $own_guides] nets from their own wires"
+        } elseif {$full_global} {
             # Every wire leaves its net for this global route, which
             # otherwise takes the routed nets' wires as obstructions: on the
             # repair stage's database it saw 230,425 met1 resources (410,977
@@ -331,8 +423,9 @@ proc route_alone_report_nets {report} {
     return $names
 }
 
-# Nets whose wires on met2 or below cross a window {x0 y0 x1 y1} in um
-proc nets_in_window {window} {
+# Nets whose wires on the given layers (met2 or below unless given) cross
+# a window {x0 y0 x1 y1} in um
+proc nets_in_window {window {layers {li1 mcon met1 via met2}}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [lmap v $window {expr {round($v * $dbu)}}] wx0 wy0 wx1 wy1
     set found {}
@@ -354,7 +447,7 @@ proc nets_in_window {window} {
                 } else {
                     set layer [[$shape getTechLayer] getName]
                 }
-                if {$layer ni {li1 mcon met1 via met2}} continue
+                if {$layer ni $layers} continue
                 if {[$shape xMax] > $wx0 && [$shape xMin] < $wx1 && [$shape yMax] > $wy0 && [$shape yMin] < $wy1} { set hit 1; break }
             }
         }

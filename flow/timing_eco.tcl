@@ -1,0 +1,83 @@
+source flow/setup.tcl
+source flow/names.tcl
+source flow/routed.tcl
+source flow/route_alone.tcl
+source flow/cell_record.tcl
+source flow/kept_cells.tcl
+
+# Timing ECO on the routed database, on the extracted routes of the rehang
+# stage: the setup paths that the repairs on global-route parasitics left
+# short are repaired by sizing alone (larger cells, pin swaps), hold by
+# buffers where needed, with the recurrence bound of the other repairs.
+# Cells present before the stage stay locked while the changed ones are
+# legalised, and only the nets of changed cells and the nets whose wires
+# cross them on met1 or below are routed again (route_alone); every other
+# net keeps its wire. Then fill and supply connections, as in the finish
+# stage, so that it can be the final stage.
+#
+# Sizing only keeps the number of changed cells small: the repair stage's
+# 2,035 new and 1,135 resized cells left the router hundreds of
+# violations among the held wires (runs/repair_stage.rst), while the
+# rehang stage's two nets routed clean.
+read_db $build/rehang.odb
+puts "[plain_clock_names] names without backslashes"
+set ::clock_tree_built 1
+read_sdc $sdc_file
+recurrence_margin
+parasitics_setup
+routing_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+read_parasitics $build/rehang
+
+report_electrical "routed"
+report_tns -digits 3
+set report $build/timing_eco_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+report_recurrence $report
+
+set before [eco_cells]
+# The resizer's cell swaps call the global router's callbacks, which
+# crashed (signal 11 in GlobalRouter::addDirtyNet) on this database with no
+# incremental global route open; the rebuffer stage opens one as well. It
+# is never closed: closing it took the wires off the nets of swapped pins,
+# and the touched nets take their guides from their wires below.
+global_route -start_incremental
+with_kept_cells_released {
+    repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffer_removal -verbose
+}
+# Hold only where it is missed: with a margin of 0.02 ns the first try put
+# a buffer on an address net of bank[2], where sign-off finds hold met
+# (+0.019 ns)
+repair_hold 0.0
+
+eco_legalise $before
+set changed [eco_changed $before]
+if {[llength $changed]} {
+    set touched [eco_nets $changed]
+    set ::route_alone_passes 64
+    set ::route_alone_report_step 0
+    # Guides from each net's own wire, not from a global route of every
+    # net: in the first tries a net whose wire crossed a resized cell was
+    # sent through the bank[2]/bank[3] channel mouth and kept a met3 short
+    # with a held via there (runs/timing_eco.rst).
+    set violations [route_alone $touched $build/timing_eco_drc.rpt 1 wire]
+    # The nets named in violations left, held ones included, are routed
+    # again alone, each in the corridor of its wire, with every other net
+    # held.
+    for {set try 2} {$violations > 0 && $try <= 3} {incr try} {
+        file copy -force $build/timing_eco_drc.rpt $build/timing_eco_drc_[expr {$try - 1}].rpt
+        set named [report_signal_nets $build/timing_eco_drc.rpt]
+        puts "try $try: $violations violations left, their [dict size $named] nets routed again"
+        set violations [route_alone $named $build/timing_eco_drc.rpt 0 wire]
+    }
+    if {$violations > 0} { error "$violations routing violations left (see $build/timing_eco_drc.rpt)" }
+} else {
+    puts "no cell changed, no net routed again"
+}
+
+fill_and_connect
+# timing after the ECO is taken by the final stage on extracted routes
+save_stage timing_eco
+write_def $build/timing_eco.def
+write_verilog $build/timing_eco.v
