@@ -130,7 +130,14 @@ proc port_registers {inst port} {
                 lappend found $register
             }
         }
-        if {[llength $found]} { return [lsort -unique $found] }
+        # in order of their names: sorting the handles themselves orders
+        # them by address, which differs from one session to the next, and
+        # the leaf chosen below then did too (runs/placement_repeat.rst)
+        if {[llength $found]} {
+            set unique [dict create]
+            foreach register $found { dict set unique [$register getName] $register }
+            return [lmap name [lsort [dict keys $unique]] {dict get $unique $name}]
+        }
     }
     return {}
 }
@@ -144,7 +151,8 @@ foreach item $sram_clocks {
     foreach register $registers {
         dict incr leaves [[[$register findITerm CLK] getNet] getName]
     }
-    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]]
+    # most registers first, a tie by the leaf's name
+    set leaf [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $leaves]] 0]]
     set source $leaf
     foreach iterm [$leaf getITerms] {
         if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
@@ -180,15 +188,17 @@ global_connect
 # axil_clk has a much smaller tree than clk, and the two are timed together,
 # so a chain of clock buffers at its root brings its latency up to clk's.
 proc mean_latency {clock} {
-    set total 0.0
-    set count 0
+    set arrivals {}
     foreach pin [get_pins -hierarchical */CLK] {
         set clocks [get_property $pin clocks]
         if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} continue
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-        incr count
+        lappend arrivals [get_property $pin arrival_max_rise]
     }
-    return [expr {$total / $count}]
+    # summed in order of value, so that the sum does not depend on the
+    # order in which the pins come
+    set total 0.0
+    foreach arrival [lsort -real $arrivals] { set total [expr {$total + $arrival}] }
+    return [expr {$total / [llength $arrivals]}]
 }
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -84,11 +84,50 @@ Commit b2767ef puts the pass into the placement stage in place of
 from the flow, and a sign-off from a clean checkout of that commit gives
 the flow's databases from then on (:doc:`clean_checkout_signoff`).
 
+Scan and clock-tree stages
+--------------------------
+
+From the clean checkout's placement database (b167e1a7...), in scratch
+folders, 2 threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage scripts
+     - ``dft.odb``
+     - ``cts.odb``
+   * - clean checkout of b2767ef, 8 threads
+     - b2767ef
+     - 163ba6c1ff6af309
+     - c8195b79258b73be
+   * - E
+     - b2767ef
+     - 163ba6c1ff6af309
+     - 8c5109356afe2e97
+   * - F (from E's ``dft.odb``)
+     - b2767ef
+     - 
+     - c8195b79258b73be
+   * - G, H (from E's ``dft.odb``, side by side)
+     - with the fix below
+     - 
+     - c8195b79258b73be, both
+
+The scan stage repeated. The clock-tree stage did not: E's log first
+differs from the others at the mean clock latency before the ``axil_clk``
+balancing (4.021 ns against 4.022 ns), after the SRAM clock buffers were
+hung. The stage's own script chose each SRAM port's clock leaf as the
+leaf of most of its capture registers, with ties taken in the order of
+``lsort -unique`` over the registers' object handles, whose text holds
+their addresses, so a tie went another way in another session. The
+registers are now ordered by name and a tie goes to the leaf's name; the
+mean latency is summed in order of value. G and H then wrote the same
+database as each other, as F and as the clean checkout.
+
 Not shown here
 --------------
 
-* Whether the stages after placement repeat. Their logs agreed between the
-  release build and the clean checkout wherever their inputs were equal
-  (synthesis, floorplan); the scan, clock-tree and route stages had
-  different inputs there, so no comparison of them has been made in these
-  runs.
+* Whether the route stage repeats: its detailed route takes about 3 h 30
+  min at 8 threads, and it has been run once from these inputs (the clean
+  checkout of b2767ef). The router is run at a pinned thread count.

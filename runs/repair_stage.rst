@@ -211,6 +211,68 @@ start of this try stopped before routing on a Tcl error in the new window
 query (a wire's bounding box is not readable from Tcl) and was run again
 without it.
 
+Tenth try
+---------
+
+The same stage with a larger window, ``REPAIR_FREE_WINDOWS="1300 450 1700
+850"`` (6,418 more nets, 13,387 in all; 7 threads, scratch folder
+``repair_run10``, from 07:01 UTC). The cells changed as before (2,035 new,
+1,135 resized, 7 moved; 13 resized cells got their own cell back in two
+placement tries); the global route of every net ended with 0 overflow.
+The passes left 42,942, 26,435, 24,162, 7,828, 3,722, ... 110 (23rd), 29
+(31st), 10 (36th), 2 (47th) and **0 after the 49th pass** (2 h 46 min of
+detailed routing; 2 h 55 min in all). ``check_antennas`` then found 230
+nets over the ratio (515 before the stage): the nets routed again have new
+wires, and the diodes were placed for the old ones.
+
+Its final database (``flow/final.tcl`` with ``FINAL_STAGE=repair``, GDS and
+extraction by the make rules) went to ``signoff run signoff/weser_vr.toml
+-j 7``, which was stopped after 23 groups, before DRC and LVS, once the
+results below were in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release database
+     - Tenth try
+   * - antenna (open)
+     - 515 nets
+     - 230 nets (worst ratio 1,299.56 on met3, ``sample_path[1].reader/net10165``)
+   * - electrical (open)
+     - 1,108 slew and 14 capacitance pins at ss
+     - 794 slew pins at ss, worst 11.75 ns at ``pixels/_1517_/A``; 62
+       capacitance pins, worst ``wire12845/X`` 632.4 fF
+   * - slack
+     - passes (+0.054 ns, hold +0.019 ns)
+     - fails: setup -5.000 ns at ss (32 endpoints), hold -0.485 ns at ss
+       and -0.350 ns at tt (``ray_states/read_address[8]`` to a ray-state
+       macro)
+   * - clocks
+     - passes
+     - fails: port-register skew 1.236 ns (``spare_162_1``), clock pin
+       slew 1,797.2 ps at tt (64 pins)
+   * - routing
+     - passes
+     - fails: 15 met1 and 21 met3 spacing violations that the router's
+       own check did not report, several on clock leaves that lost their
+       non-default rule for the stage
+   * - recurrence (own script)
+     - lane A 0.622 ns, lane B 1.101 ns
+     - lane A 0.617 ns, lane B 1.113 ns
+
+The cause of the worst slew: the net at ``pixels/_1517_/A`` (five pins,
+a bounding box of 307 um) has 3,229 um of wire after the stage against
+421 um in the release database; the router, held to the guides of the
+global route and to room left among 52,749 held wires, routed many freed
+nets the long way round the dense windows. The block's signal wire grew
+from 2,982,488 to 3,093,969 um (+3.7%). The stage thus routes clean once
+enough of the held nets around the changed cells are routed again, but it
+trades the antennas and slew of the old wires for detours that break
+setup, hold, clocks and slew elsewhere. This is the end of this line of
+attempts: the repairs belong before detailed routing, in the route stage,
+where every net is routed together.
+
 Routing the violations' nets again
 ----------------------------------
 
