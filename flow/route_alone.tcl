@@ -10,6 +10,43 @@
 # Afterwards each wire is attached to its net again.
 # The caller opens global_route -start_incremental before its edits.
 
+# The patches of a wire (DEF "RECT", the router's minimum-area patches),
+# which the path iterator does not return: each is {layer x0 y0 x1 y1}.
+# A patch is stored as PATH (layer id), X, Y and RECT with its four
+# offsets from that point; any other order stops the flow.
+proc route_alone_wire_patches {wire} {
+    set tech [[ord::get_db] getTech]
+    set patches {}
+    set length [$wire length]
+    for {set i 0} {$i < $length} {incr i} {
+        if {([$wire getOpcode $i] & 0x1f) != 14} continue
+        if {$i < 3 || ([$wire getOpcode [expr {$i - 3}]] & 0x1f) != 0
+            || ([$wire getOpcode [expr {$i - 2}]] & 0x1f) != 4
+            || ([$wire getOpcode [expr {$i - 1}]] & 0x1f) != 5} {
+            error "patch at [$wire getData [expr {$i - 2}]] of [[$wire getNet] getName] does not follow a path start"
+        }
+        set layer NULL
+        set id [$wire getData [expr {$i - 3}]]
+        foreach candidate [$tech getLayers] {
+            if {[$candidate getId] == $id} { set layer $candidate }
+        }
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            error "patch of [[$wire getNet] getName] on layer id $id, no routing layer"
+        }
+        set x [$wire getData [expr {$i - 2}]]
+        set y [$wire getData [expr {$i - 1}]]
+        lappend patches [list $layer [expr {$x + [$wire getData $i]}] [expr {$y + [$wire getData [expr {$i + 1}]]}] \
+            [expr {$x + [$wire getData [expr {$i + 2}]]}] [expr {$y + [$wire getData [expr {$i + 3}]]}]]
+    }
+    return $patches
+}
+
+# Copies a wire's shapes onto special wires of its net. The patches are
+# copied too: without them the router did not see them, and routed other
+# nets into them (a met1 spacing of clknet_leaf_194_clk_regs with a patch
+# of sample_path[0].reader/net9812 after the rehang stage, and a short of
+# two nets of lane A's product after the timing ECO, both found only by
+# sign-off; runs/timing_eco.rst).
 proc route_alone_copy_wire {wire swire} {
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
@@ -42,6 +79,10 @@ proc route_alone_copy_wire {wire swire} {
             }
             incr count
         }
+    }
+    foreach patch [route_alone_wire_patches $wire] {
+        odb::dbSBox_create $swire {*}$patch NONE
+        incr count
     }
     return $count
 }
