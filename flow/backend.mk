@@ -88,11 +88,15 @@ $(BUILD)/finish.hash: $(BUILD)/rehang.odb flow/finish.tcl flow/setup.tcl flow/ro
 $(BUILD)/finish.odb: $(BUILD)/finish.hash
 	$(call STAGE,finish)
 
-# The final database is the route stage's with fill (finish). The eco stage
-# stays a target: its detailed route reroutes the whole block, and on the
-# third routed run it ended with 5,016 violations (runs/eco_stage.rst), so
-# FINAL_STAGE=eco is for experiments only.
-FINAL_STAGE ?= finish
+# The final database is the timing ECO's (sizing on the extracted routes,
+# its nets routed alone, fill): on a clean checkout's routes it took setup
+# from -1.087 to +0.159 ns at ss and signed off with only the open antenna
+# and slew rows left (runs/timing_eco.rst). FINAL_STAGE=finish gives the
+# route stage's database with fill alone. The eco stage stays a target: its
+# detailed route reroutes the whole block, and on the third routed run it
+# ended with 5,016 violations (runs/eco_stage.rst), so FINAL_STAGE=eco is
+# for experiments only.
+FINAL_STAGE ?= timing_eco
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb flow/final.tcl
 	cd $(CURDIR) && BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) FINAL_STAGE=$(FINAL_STAGE) \

@@ -5,8 +5,8 @@ source flow/route_alone.tcl
 source flow/cell_record.tcl
 source flow/kept_cells.tcl
 
-# Timing ECO on the routed database, on the extracted routes of the rehang
-# stage: the setup paths that the repairs on global-route parasitics left
+# Timing ECO on the routed database, the flow's final stage, on the
+# extracted routes of the rehang stage: the setup paths that the repairs on global-route parasitics left
 # short are repaired by sizing alone (larger cells, pin swaps), hold by
 # buffers where needed, with the recurrence bound of the other repairs.
 # Cells present before the stage stay locked while the changed ones are

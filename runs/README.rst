@@ -309,6 +309,26 @@ parasitics; setup figures include the flow's recurrence bound.
      - 0 (global route of every net)
      - 221 router violations after 17 passes, 184 in that window
      -
+   * - :doc:`repair_stage`, tenth try (13,387 nets, the held nets of a
+       400 x 400 um window of the stepper routed again)
+     - route completed, final database signed off in part (stopped
+       before DRC)
+     - -5.000
+     -
+     - -0.485
+     - 0 (global route of every net)
+     - 0 router violations after 49 passes; sign-off: 15 met1 and 21
+       met3 spacings; antennas 230, 794 slew pins
+     -
+   * - :doc:`timing_eco`, tries 1 to 6 (release database)
+     - route of the changed nets; 1 to 2 violations left each time
+     - +0.014 (resizer, against the recurrence bound)
+     -
+     -
+     -
+     - 1 to 2 router violations (one met3 short in the bank[2]/bank[3]
+       channel mouth)
+     -
    * - repair_reroute (the nets of those violations routed again alone in
        a session of their own)
      - stopped before the first pass with DRT-0218 (a guide that does
@@ -383,6 +403,69 @@ at sign-off.
      -
      - 1 met1 and 2 met3 spacings; met3 shorts in routing and LVS
      - 626,290
+
+The second sign-off from a clean checkout (commit b2767ef, placement and
+clock tree that repeat; :doc:`clean_checkout_signoff`, second section,
+and :doc:`placement_repeat`), and the timing ECO on its rehang database
+(:doc:`timing_eco`, try 7). Figures on extracted routes at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clean checkout of b2767ef
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - route (global-route repair)
+     - global route
+     - -0.734 (against the recurrence bound)
+     - -3.235
+     - +0.085
+     - 0
+     - not run
+     -
+   * - A0 sign-off
+     - GDS, SIGNOFF FAIL (23 pass; fail: routing, drc, slack, record;
+       open: antenna 530, electrical 1,145)
+     - -1.087
+     -
+     - +0.093
+     -
+     - 1 met1 spacing
+     - 625,217
+   * - B0 sign-off
+     - GDS, SIGNOFF FAIL (24 pass; fail: drc, lvs (a pending row with
+       nothing under it); open: routing, antenna, slack, electrical)
+     - -1.235
+     -
+     -
+     -
+     - A0's met1 spacing
+     -
+   * - timing ECO (try 7), A0 sign-off
+     - GDS, SIGNOFF FAIL (24 pass, slack and clocks among them; fail:
+       routing, drc, lvs; open: antenna 529, electrical 1,147)
+     - passes
+     -
+     - passes
+     -
+     - 4 routing violations that the router did not report; m1.2 and
+       m3.2 in the deck; 1 short in LVS
+     -
+   * - timing ECO (try 8, patches copied; the flow's final stage), A0
+       sign-off
+     - GDS, SIGNOFF OPEN (27 pass; open: antenna 529, electrical 1,146)
+     - +0.159
+     -
+     - +0.093
+     -
+     - passes (router 0 after 9 passes; sign-off routing, DRC and LVS
+       pass)
+     - 625,630
 
 The figures of the B0 sign-off row are in ``runs/signoff.csv``. The B0 ECO on that
 database is recorded in :doc:`b0_eco`.

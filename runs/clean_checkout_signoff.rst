@@ -157,3 +157,73 @@ base-layer target fails; every other own script passes.
 Hand-off views from the same clone: ``make handoff`` (2 threads) built all
 of A0's views in 327 s and ``make handoff-b0`` all of B0's in 294 s, each
 view checked when written. None is committed.
+
+Second clean checkout: commit b2767ef
+=====================================
+
+``make signoff NUM_CORES=8`` in a fresh clone of b2767ef (placement with
+the flow's own mirroring pass, :doc:`placement_repeat`), ``build/`` a link
+to an empty folder, from 07:43:05 UTC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - synthesis, floorplan
+     - 1 min
+     - the release's netlist and floorplan database (same SHA-256)
+   * - place
+     - 12 min
+     - mirroring 24,185 cells; worst slack -0.539 ns against the
+       recurrence bound (placement parasitics); database b167e1a7...,
+       the same as two sessions of the stage at 4 threads
+   * - dft, cts
+     - 4 min
+     - clock-tree stage slack +0.056 ns against the bound; recurrence
+       lane A 1.156 ns, lane B 1.166 ns against ``clk``
+   * - route
+     - 2 h 31 min, 2 h 10 min of it detailed routing
+     - global-route repair left -0.734 ns against the bound (lane A's
+       recurrence 0.366 ns against ``clk`` on global-route parasitics);
+       513 antenna violations on the global routes after jumpers;
+       detailed routing 0 violations after 36 passes
+   * - rehang, finish, final, GDS
+     - 2 min
+     - 0 violations in the rehang stage's route
+   * - A0 sign-off, own scripts, B0
+     - 42 min
+     - below; ``make signoff`` ended at 11:15:17 UTC with exit status 2
+       after 12,732 s (3 h 32 min)
+
+A0's sign-off: SIGNOFF FAIL, 23 groups pass; failed: routing, drc,
+slack, record; open: antenna (530 nets), electrical (1,145 slew pins at
+ss, worst 3.408 ns at ``ray_states/pixel_state[42]/D``; 6 capacitance
+pins, worst ``ray_states/_3500_/X`` 407.4 fF). The clocks group passes
+(port-register skew and pin slew), and so does hold (+0.093 ns).
+
+* slack: setup -1.087 ns at ss on one endpoint, ``pixels/stage_valid[7]``
+  to ``ray_states/pixel_state[42]``, the endpoint that failed in the first
+  clean checkout (-0.756 ns). Its last net is driven by
+  ``ray_states/_3500_`` with 407 fF, the worst slew pin above.
+* routing and drc: one met1 spacing between ``clknet_leaf_194_clk_regs``
+  and ``sample_path[0].reader/net9812`` at (921.06, 1274.49) um (m1.2 in
+  the deck), as in the first clean checkout. The rehang stage moved a port
+  register to that leaf and routed the leaf again; the held net's wire
+  has a patch (DEF ``RECT``, 920.705 to 921.045 um) that ``route_alone``
+  did not copy, so the router did not see it. Fixed in efde95b
+  (:doc:`timing_eco`).
+* record: setup differs from the recorded +0.054 ns.
+
+Own scripts: four-state, scan flush, SRAM capture skew (worst lead
+0.449 ns), targets (utilization 55.0%, spares 3.23%, 93.0 um) and the
+internal checks pass; recurrence fails (lane A 0.772 ns, lane B 1.090 ns).
+
+B0 on this A0 (``signoff-b0``): SIGNOFF FAIL, 24 groups pass; failed: drc
+(A0's met1 spacing), lvs (only because the pending row of B0's short
+names nothing that fails: the short of the release's B0 is not there);
+open: routing (A0's met1 spacing), antenna, slack (setup -1.235 ns at ss,
+lane A ``load_start`` to ``accumulator[0]``, 3 endpoints), electrical.
+Spare gates pass (rounding 0, status bit 6 of 2,132 spares);
+``b0-base-layers`` finds li1 differences in 4 places (release: 8).

@@ -80,10 +80,17 @@ and port-register skew, the SRAM capture lead, IR drop, power, scan and
 spares, and the netlist checks (equivalence, gate simulation, structure,
 crossings). What is open: antennas, slew and capacitance, the recurrence
 margin of lane A, and in B0 its setup, the short and the li1 slivers.
-Open in the flow: it does not repeat exactly from a clean checkout (the
-placement's mirroring pass), and the database it then builds misses setup,
-port skew and one met1 spacing (run record "Sign-off from a clean
-checkout").
+The flow since this release: placement and the clock-tree stage now
+repeat from session to session (run record "Placement that repeats"), and
+the final stage is the timing ECO (`make timing-eco`: sizing on the
+extracted routes, its nets routed alone). From a clean checkout's routes
+(commit b2767ef, `make signoff` at 8 threads) and the rehang and timing
+ECO stages of efde95b, A0's sign-off gives SIGNOFF OPEN with 27 groups
+passing, setup +0.159 ns and hold +0.093 ns, and the same two open rows:
+antennas (529 nets) and slew (1,146 pins at ss); lane A's recurrence is
+0.877 ns (run record "Timing ECO on the routed database", try 8). That the
+route stage repeats exactly is not shown (one run). The targets table
+above keeps the release's figures.
 
 ## Release 1.0
 
@@ -107,8 +114,12 @@ mirroring pass mirrored one cell more or less than in the release build
 from the same inputs at the same 8 threads, every later stage differed,
 and that A0 database fails setup at ss by 0.756 ns, the port-register skew
 of `clk` (0.647 ns) and one met1 spacing, besides the items open in the
-release. The release figures are therefore one sample of a flow that does
-not repeat exactly. `signoff run --release` needs nothing open and so
+release. The release figures are therefore one sample of a flow that did
+not repeat exactly. A second `make signoff` from a clean checkout of
+b2767ef, whose placement repeats, gave A0 23 passing groups with setup
+-1.087 ns and one met1 spacing (run record "Sign-off from a clean
+checkout"); both are closed by the timing ECO and the patch fix above.
+The release's databases are not rebuilt by the flow since then. `signoff run --release` needs nothing open and so
 cannot pass on either revision.
 
 The hand-off views of both revisions (`make handoff`, `make handoff-b0`)
@@ -130,7 +141,8 @@ KLayout, and the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis (ORFS), then the project's own stages |
 | `make dft`, `cts`, `route`, `rehang`, `finish`, `gds` | scan chains and spares, clock trees, routing, clock pin moves on the routed database (metal only, the moved nets routed alone), fill and supply connections, streamed GDS of the final database |
-| `make eco`, `rebuffer`, `repair`, `repair-reroute`, `b0-clean`, `b0-variant` | experiments kept for their records, not in the flow: repairs on the extracted routes with a detailed route of the whole block (5,016 violations left); buffers without resizing routed alone (stopped with DRT-0300, since removed by clearing the database's access points); diodes, buffers and resized cells with 6,969 nets routed alone (600 violations left, 582 of them shorts with SRAM obstructions; 506 with guides from a global route of every net, stopped after 18 passes) and those violations' nets routed again (stopped with DRT-0218); B0's short routed again in a session of its own (the same short); B0's ECO with another tap, spare or the global route's taken wires put back (a short at the same place each time); `FINAL_STAGE=eco` signs off the eco stage's database |
+| `make timing-eco` | the final stage: setup repaired by sizing on the rehang stage's extracted routes, the changed cells' nets routed alone with guides from their own wires, then fill (`FINAL_STAGE=finish` takes the route stage's database with fill alone) |
+| `make eco`, `rebuffer`, `repair`, `repair-reroute`, `b0-clean`, `b0-variant` | experiments kept for their records, not in the flow: repairs on the extracted routes with a detailed route of the whole block (5,016 violations left); buffers without resizing routed alone (stopped with DRT-0300, since removed by clearing the database's access points); diodes, buffers and resized cells with 6,969 nets routed alone (600 violations left, 582 of them shorts with SRAM obstructions; 506 with guides from a global route of every net, stopped after 18 passes; 0 with 13,387 nets routed again, but with detours that fail setup by 5.0 ns) and those violations' nets routed again (stopped with DRT-0218); B0's short routed again in a session of its own (the same short); B0's ECO with another tap, spare or the global route's taken wires put back (a short at the same place each time); `FINAL_STAGE=eco` signs off the eco stage's database |
 | `make signoff` | A0 and B0: every stage to GDS, the whole `signoff` run of each revision and the own scripts of each |
 | `make b0-eco`, `b0-gds` | revision B0: the metal-only ECO on A0's final database into `build/weser_vr_b0/`, and its GDS |
 | `make b0-spare-gates`, `b0-base-layers`, `b0-checks-selftest` | B0's own targets: spare gates a change (at most 30), layers below mcon equal to A0's, and both checks on inputs made bad on purpose |
