@@ -273,7 +273,10 @@ foreach entry $used { puts "  [join $entry]" }
 # B0_KEEP_WIRES=1 (an experiment, unset in the flow) puts back the wires
 # that the incremental global route takes from nets crossing its overflow.
 set keep_wires [expr {[info exists ::env(B0_KEEP_WIRES)] ? $::env(B0_KEEP_WIRES) : 0}]
-set violations [route_alone $touched $build/b0_drc.rpt 0 0 $keep_wires]
+# Pin access is computed again: on the timing ECO's database, whose route
+# computed it afresh, the stored access points left pins outside their
+# guides (DRT-0215, then DRT-0218 on registers/net9273 and four more).
+set violations [route_alone $touched $build/b0_drc.rpt 1 0 $keep_wires]
 # A violation left here is routed again in a session of its own
 # (eco/b0_clean.tcl): a second detailed route in this session stopped with
 # DRT-0053 on the net of the first one's violation.

@@ -466,6 +466,15 @@ and :doc:`placement_repeat`), and the timing ECO on its rehang database
      - passes (router 0 after 9 passes; sign-off routing, DRC and LVS
        pass)
      - 625,630
+   * - B0 on that database (:doc:`b0_eco`, last section)
+     - GDS, SIGNOFF FAIL (24 pass; fail: drc, lvs (a pending row with
+       nothing under it); open: routing, antenna 529, slack, electrical)
+     - -1.086
+     -
+     -
+     -
+     - 1 met1 spacing (``product[7]``), m1.2
+     -
 
 The figures of the B0 sign-off row are in ``runs/signoff.csv``. The B0 ECO on that
 database is recorded in :doc:`b0_eco`.
@@ -477,4 +486,11 @@ standard cells and their wiring in the central channel, the strips and the
 gaps.
 
 .. image:: final.png
+   :width: 700
+
+The second picture shows the same layers of the flow's final database
+since the timing ECO (try 8 in :doc:`timing_eco`; ``flow/layout_picture.py``
+on its ``final.gds``, SHA-256 of the database bc4be68c764fc781...).
+
+.. image:: final_timing_eco.png
    :width: 700

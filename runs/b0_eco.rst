@@ -251,3 +251,34 @@ with +0.339 ns and ``terminate_valid`` with +0.833 ns.
 Neither was built. The room for the carry is A0's recurrence slack on
 lane A (0.622 ns against the specification's 1.0 ns, see
 :doc:`third_routed_run`).
+
+B0 on the flow's final database (timing ECO)
+--------------------------------------------
+
+The B0 ECO, GDS, synthesis, sign-off and own targets on A0's final
+database of the timing ECO's try 8 (:doc:`timing_eco`), in a scratch
+checkout of efde95b with ``make b0-eco``, ``b0-gds`` and ``b0-synth``
+(8 threads), ``signoff run signoff/weser_vr_b0.toml -j 8`` and the three
+B0 scripts, from 11:38 to 12:00 UTC.
+
+* The first start stopped before its first router pass with DRT-0218
+  (guides not connected to ``registers/net9273``, ``spare_15_low``,
+  ``spare_19_low``, ``stepper/_05295_``) after 153 DRT-0215 warnings
+  (pins not covered by guides): the ECO kept the database's pin access,
+  which the timing ECO's route had computed again. ``eco/b0_eco.tcl`` now
+  computes pin access again too.
+* Then the same 6 spares and 23 nets: 95, 23, 19, 10, 10, 1, 1 and 1
+  violations in the 8 passes, one met1 spacing left between
+  ``sample_path[0].sampler/product[7]`` (the rounding change's net) and
+  ``u_product/_0216_`` at (2095.07, 800.71) um. The bank[2]/bank[3]
+  channel short of the earlier B0 runs is not there. ``make b0-clean``
+  was not run on it.
+* Sign-off: SIGNOFF FAIL, 24 groups pass (frozen among them); failed: drc
+  (the spacing, m1.2) and lvs (only because the pending row of the old
+  short names nothing that fails; the row is removed); open: routing (the
+  spacing), antenna (529), slack (setup -1.086 ns at ss, lane A
+  ``load_start`` to ``accumulator[0]``, 2 endpoints; release B0:
+  -1.220 ns), electrical (1,169 slew and 7 capacitance pins at ss).
+* Spare gates pass (rounding 0, status bit 6 of 2,132 spares);
+  ``b0-base-layers`` fails with 3 li1 differences (release B0: 8);
+  the checks' self-test passes.

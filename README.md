@@ -89,8 +89,11 @@ ECO stages of efde95b, A0's sign-off gives SIGNOFF OPEN with 27 groups
 passing, setup +0.159 ns and hold +0.093 ns, and the same two open rows:
 antennas (529 nets) and slew (1,146 pins at ss); lane A's recurrence is
 0.877 ns (run record "Timing ECO on the routed database", try 8). That the
-route stage repeats exactly is not shown (one run). The targets table
-above keeps the release's figures.
+route stage repeats exactly is not shown (one run). B0 on that database
+keeps lane A's setup miss (-1.086 ns) and one met1 spacing on the
+rounding change's net, while the old bank[2]/bank[3] short is gone (run
+record of the B0 ECO, last section). The targets table above keeps the
+release's figures; `runs/final_timing_eco.png` shows the new layout.
 
 ## Release 1.0
 
