@@ -161,3 +161,176 @@ proc eco_nets {changed} {
     puts "[dict size $touched] nets to route: $own of the changed cells and $crossing that cross them"
     return $touched
 }
+
+# Gate pins over an antenna ratio in a check_antennas report, as
+# {instance pin} pairs in the database's names. A pin counts if any of its
+# layers is marked VIOLATED; a mark outside a pin stops the stage.
+proc antenna_pins {report} {
+    set pins {}
+    set pin {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+            set pin {}
+        } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\(} $line -> name]} {
+            set pin $name
+        } elseif {[string match *(VIOLATED)* $line]} {
+            if {$pin eq {}} { close $file; error "$report: a violation outside a pin: $line" }
+            set slash [string last / $pin]
+            set item [list [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]]
+            if {[lsearch -exact $pins $item] < 0} { lappend pins $item }
+        }
+    }
+    close $file
+    return $pins
+}
+
+# One diode beside each listed gate pin, on the pin's net. Each goes on the
+# nearest free pair of sites, within 6 rows and 60 um of the gate, that no
+# cell covers and that no other net's wire crosses on li1, mcon or met1:
+# a diode left to the legaliser lands under held wires, whose nets must
+# then be routed again too (1,296 such nets for 658 diodes in the first
+# try, runs/route_repair.rst). A diode that finds no such place is left at
+# the gate for eco_legalise. Returns the new diodes.
+proc insert_diodes {pins prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    if {$master eq "NULL"} { error "no diode cell" }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set taken [site_map_cells]
+    set wired [site_map_wires]
+    set rows [site_rows]
+    set diodes {}
+    set index 0
+    set placed 0
+    foreach item $pins {
+        lassign $item inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "antenna pin $inst_name/$pin_name: no such cell" }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "antenna pin $inst_name/$pin_name: no such pin or no net" }
+        set net [$iterm getNet]
+        while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+        set diode [odb::dbInst_create $block $master ${prefix}_$index]
+        set box [$iterm getBBox]
+        set spot [free_diode_site $rows $taken $wired $net \
+            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $width $height]
+        if {$spot ne {}} {
+            lassign $spot x y orient
+            $diode setOrient $orient
+            $diode setLocation $x $y
+            site_map_add taken $x $y [expr {$x + $width}] [expr {$y + $height}] $diode
+            incr placed
+        } elseif {[$inst isBlock]} {
+            $diode setLocation [$box xMin] [$box yMin]
+        } else {
+            $diode setOrient [$inst getOrient]
+            $diode setLocation {*}[$inst getLocation]
+        }
+        $diode setPlacementStatus PLACED
+        [$diode findITerm DIODE] connect $net
+        lappend diodes $diode
+    }
+    puts "[llength $diodes] diodes, $placed of them on sites free of cells and of other nets' wires"
+    return $diodes
+}
+
+# bins of 10 um: boxes {x0 y0 x1 y1 owner}
+set ::site_bin 10000
+proc site_map_add {mapvar x0 y0 x1 y1 owner} {
+    upvar 1 $mapvar map
+    for {set bx [expr {$x0 / $::site_bin}]} {$bx <= $x1 / $::site_bin} {incr bx} {
+        for {set by [expr {$y0 / $::site_bin}]} {$by <= $y1 / $::site_bin} {incr by} {
+            dict lappend map $bx,$by [list $x0 $y0 $x1 $y1 $owner]
+        }
+    }
+}
+proc site_map_hits {map x0 y0 x1 y1 {except {}}} {
+    for {set bx [expr {$x0 / $::site_bin}]} {$bx <= $x1 / $::site_bin} {incr bx} {
+        for {set by [expr {$y0 / $::site_bin}]} {$by <= $y1 / $::site_bin} {incr by} {
+            if {![dict exists $map $bx,$by]} continue
+            foreach box [dict get $map $bx,$by] {
+                lassign $box a0 b0 a1 b1 owner
+                if {$owner eq $except} continue
+                if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+# every cell's box; a tie cell's grows by a site on each side, the
+# padding that the legaliser keeps for it
+proc site_map_cells {} {
+    set map [dict create]
+    set site 460
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        set pad [expr {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" ? $site : 0}]
+        site_map_add map [expr {[$box xMin] - $pad}] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax] [$inst getName]
+    }
+    return $map
+}
+# every signal wire's shapes on li1, mcon and met1, grown by 0.2 um, with
+# their net's name
+proc site_map_wires {} {
+    set map [dict create]
+    set grow 200
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} continue
+        set name [$net getName]
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni {li1 mcon met1}} continue
+                site_map_add map [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
+                    [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] $name
+            }
+        }
+    }
+    return $map
+}
+# rows as {y x_first x_last site_width orient}
+proc site_rows {} {
+    set rows {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        lappend rows [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    return $rows
+}
+# the nearest place for a diode at (x, y) on a row within 6 rows and 60 um
+proc free_diode_site {rows taken wired net x y width height} {
+    set name [$net getName]
+    set candidates {}
+    foreach row $rows {
+        lassign $row ry rx0 rx1 site orient
+        set dy [expr {abs($ry + $height / 2 - $y)}]
+        if {$dy > 6 * $height + $height / 2} continue
+        set first [expr {max($rx0, $x - 60000)}]
+        set first [expr {$rx0 + (($first - $rx0 + $site - 1) / $site) * $site}]
+        set last [expr {min($rx1 - $width, $x + 60000)}]
+        for {set sx $first} {$sx <= $last} {incr sx $site} {
+            lappend candidates [list [expr {abs($sx + $width / 2 - $x) + $dy}] $sx $ry $orient]
+        }
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate d sx sy orient
+        if {[site_map_hits $taken $sx $sy [expr {$sx + $width}] [expr {$sy + $height}]]} continue
+        if {[site_map_hits $wired $sx $sy [expr {$sx + $width}] [expr {$sy + $height}] $name]} continue
+        return [list $sx $sy $orient]
+    }
+    return {}
+}

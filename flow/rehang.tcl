@@ -8,7 +8,9 @@ source flow/route_alone.tcl
 # lose or gain a pin are routed again (route_alone). Moving each lane's
 # load_start to the leaf of most of its accumulators was tried here and
 # made the recurrence worse (lane A 0.622 to 0.518 ns, lane B 1.101 to
-# 0.783 ns on extracted routes); the cause was not analysed.
+# 0.783 ns on extracted routes); the cause was not analysed. The move below
+# takes the leaf of the lane's worst recurrence endpoint instead, and only
+# where the timing of the moved pin says it gains.
 read_db $build/route.odb
 puts "[plain_clock_names] names without backslashes"
 set ::clock_tree_built 1
@@ -126,6 +128,48 @@ foreach inst $port_registers {
     }
     lappend moves [list $inst [lindex $best 0] [format "port register at %.3f ns, leaf %.0f um away at %.3f ns" \
         $arrival [lindex $best 1] [lindex $best 2]]]
+}
+
+# Each lane's opacity recurrence starts at its load_start register. On the
+# clean checkout's final database lane A's worst path ran from load_start
+# on one leaf to accumulator[0] on another; below the last common buffer
+# the launch clock took 1.047 ns (late) and the capture clock 0.922 ns
+# (early), 0.125 ns of the lane's 0.123 ns shortfall against 1.0 ns. With
+# load_start on the endpoint's leaf, the timer gave lane A 0.991 ns (from
+# 0.877) in a trial on that database with the SPEF of the old connection
+# (runs/route_repair.rst). The pin moves if the leaf has the same clock source, its
+# driver lies within 150 um, and the lane's slack at ss, timed with the
+# pin on its new leaf, rises; else it stays.
+foreach lane {0 1} {
+    lassign [recurrence_paths $lane] through ends
+    set path [find_timing_paths -path_delay max -corner slow -through $through -to $ends]
+    set before_slack [get_property $path slack]
+    set end_inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    set start_inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+    set leaf [clock_leaf $end_inst]
+    set old [clock_leaf $start_inst]
+    set what [format "lane %d: recurrence %.3f ns from %s to %s" $lane $before_slack [$start_inst getName] [$end_inst getName]]
+    if {$leaf eq $old} { puts "$what, both on [$leaf getName]"; continue }
+    if {[clock_source $leaf] ne [clock_source $old]} { puts "$what, leaves of other sources"; continue }
+    set driver NULL
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { error "leaf [$leaf getName] has no driver" }
+    lassign [centre $driver] x0 y0
+    lassign [centre $start_inst] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance > 150.0} { puts [format "%s, leaf driver %.0f um away" $what $distance]; continue }
+    set pin [$start_inst findITerm CLK]
+    $pin disconnect
+    $pin connect $leaf
+    set after_slack [get_property [find_timing_paths -path_delay max -corner slow -through $through -to $ends] slack]
+    $pin disconnect
+    $pin connect $old
+    puts [format "%s; on %s (driver %.0f um away) %.3f ns" $what [$leaf getName] $distance $after_slack]
+    if {$after_slack > $before_slack} {
+        lappend moves [list $start_inst $leaf [format "recurrence start, lane %d: %.3f to %.3f ns in the trial" $lane $before_slack $after_slack]]
+    }
 }
 
 global_route -start_incremental

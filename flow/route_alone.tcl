@@ -123,12 +123,21 @@ proc route_alone_wire_guides {net margin} {
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set piece [odb::dbWirePathShape]
+    set boxes {}
     $paths begin $wire
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $piece]} {
             set shape [$piece cget -shape]
             set box [list [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
                 [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set level [[$via getTopLayer] getRoutingLevel]
+            } else {
+                set level [[$shape getTechLayer] getRoutingLevel]
+            }
+            lappend boxes [list $box $level]
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
@@ -143,12 +152,67 @@ proc route_alone_wire_guides {net margin} {
             }
         }
     }
+    set met2 [$tech findLayer met2]
     foreach iterm [$net getITerms] {
+        # a macro's pin: a box round the pin on its own layer, where the
+        # wire ends (the macro's outline on met1 lies over its obstruction)
+        if {[[$iterm getInst] isBlock]} {
+            set pin [$iterm getBBox]
+            set layer {}
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    if {[$geometry getTechLayer] ne "NULL"} { set layer [$geometry getTechLayer] }
+                }
+            }
+            if {$layer eq {}} { error "pin [[$iterm getMTerm] getName] of [[$iterm getInst] getName] has no layer" }
+            lappend guides [list $layer $layer [expr {[$pin xMin] - $margin}] [expr {[$pin yMin] - $margin}] \
+                [expr {[$pin xMax] + $margin}] [expr {[$pin yMax] + $margin}]]
+            continue
+        }
         set inst_box [[$iterm getInst] getBBox]
-        lappend guides [list $met1 $met1 [expr {[$inst_box xMin] - $margin}] [expr {[$inst_box yMin] - $margin}] \
+        set pin_box [list [expr {[$inst_box xMin] - $margin}] [expr {[$inst_box yMin] - $margin}] \
             [expr {[$inst_box xMax] + $margin}] [expr {[$inst_box yMax] + $margin}]]
+        lappend guides [list $met1 $met1 {*}$pin_box]
+        # A pin that the wire does not reach on met1 (a diode or a cell that
+        # the ECO placed away from it) gets a bridge to the nearest shape,
+        # on met1 up to that shape's layer: its own box alone left the
+        # guides unconnected (DRT-0218, seven diode nets in the timing ECO's
+        # antenna repair, then two with a diode by an SRAM pin).
+        # Among the nearest shapes the lowest counts: a met3 wire over the
+        # pin reaches it only by a bridge of vias.
+        set nearest {}
+        set best -1
+        foreach item $boxes {
+            set gap [route_alone_box_gap $pin_box [lindex $item 0]]
+            if {$best < 0 || $gap < $best || ($gap == $best && [lindex $item 1] < [lindex $nearest 1])} {
+                set best $gap
+                set nearest $item
+            }
+        }
+        if {$best > 0 || [lindex $nearest 1] > [$met1 getRoutingLevel]} {
+            lassign $pin_box a0 b0 a1 b1
+            lassign $nearest box top
+            lassign $box c0 d0 c1 d1
+            set bridge [list [expr {min($a0, $c0)}] [expr {min($b0, $d0)}] [expr {max($a1, $c1)}] [expr {max($b1, $d1)}]]
+            set bottom [$met1 getRoutingLevel]
+            set top [expr {max($top, $bottom + 1)}]
+            for {set level $bottom} {$level <= $top} {incr level} {
+                set layer [$tech findRoutingLayer $level]
+                if {$level > $bottom} { lappend guides [list $layer [$tech findRoutingLayer [expr {$level - 1}]] {*}$bridge] }
+                if {$level < $top} { lappend guides [list $layer [$tech findRoutingLayer [expr {$level + 1}]] {*}$bridge] }
+            }
+        }
     }
     return $guides
+}
+
+# Manhattan gap between two boxes {x0 y0 x1 y1}, 0 where they touch
+proc route_alone_box_gap {a b} {
+    lassign $a a0 b0 a1 b1
+    lassign $b c0 d0 c1 d1
+    set dx [expr {max(0, max($c0 - $a1, $a0 - $c1))}]
+    set dy [expr {max(0, max($d0 - $b1, $b0 - $d1))}]
+    return [expr {$dx + $dy}]
 }
 
 proc route_alone_set_guides {net guides} {

@@ -37,6 +37,18 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap
 report_recurrence $report
 
 set before [eco_cells]
+# Antennas that the route stage's repair on global routes left, seen on the
+# detailed routes: one diode beside each gate pin over the ratio (one
+# diode raises the side-area limit of the metal layers from 400 to about
+# 2,770 in the checker, above the worst ratio seen, 709). They go on free sites
+# by eco_legalise with every cell present before locked, and their nets
+# are routed again with the changed cells' nets. The resizer's
+# repair_antennas put 1,984 diodes on 609 nets (a diode for every gate of a
+# violating wire, and a ratio margin of 10) and took the wires off those
+# nets (runs/route_repair.rst).
+check_antennas -report_file $build/timing_eco_antenna_before.rpt
+set diodes [insert_diodes [antenna_pins $build/timing_eco_antenna_before.rpt] ANTENNA_ECO]
+puts "[llength $diodes] antenna diodes inserted"
 # The resizer's cell swaps call the global router's callbacks, which
 # crashed (signal 11 in GlobalRouter::addDirtyNet) on this database with no
 # incremental global route open; the rebuffer stage opens one as well. It
@@ -76,6 +88,7 @@ if {[llength $changed]} {
     puts "no cell changed, no net routed again"
 }
 
+check_antennas -report_file $build/timing_eco_antenna.rpt
 fill_and_connect
 # timing after the ECO is taken by the final stage on extracted routes
 save_stage timing_eco
