@@ -334,3 +334,13 @@ proc free_diode_site {rows taken wired net x y width height} {
     }
     return {}
 }
+
+# signal nets of two pins or more that have no wire
+proc open_nets {} {
+    set open {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open $net }
+    }
+    return $open
+}

@@ -67,6 +67,13 @@ eco_legalise $before
 set changed [eco_changed $before]
 if {[llength $changed]} {
     set touched [eco_nets $changed]
+    # Nets that the repairs left without a wire are routed too: in the
+    # first run with diodes, 15 nets of lane A's product, on cells that the
+    # sizing had tried, had lost their wires though their cells ended as
+    # they were, and the router left them open (runs/route_repair.rst).
+    set open [open_nets]
+    foreach net $open { dict set touched [$net getName] $net }
+    puts "[llength $open] nets without a wire after the repairs, routed as well"
     set ::route_alone_passes 64
     set ::route_alone_report_step 0
     # Guides from each net's own wire, not from a global route of every
