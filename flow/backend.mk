@@ -74,10 +74,13 @@ $(BUILD)/repair.odb: $(BUILD)/repair.hash
 # setup by sizing and hold on the extracted routes of the rehang stage,
 # the changed cells' nets routed alone, then fill (FINAL_STAGE=timing_eco)
 timing-eco: $(BUILD)/timing_eco.odb
+# ECO_DIODES=0: the stage without its antenna diodes
+ECO_DIODES ?= 1
+export ECO_DIODES
 $(BUILD)/timing_eco.hash: $(BUILD)/rehang.odb $(BUILD)/rehang.parasitics flow/timing_eco.tcl flow/route_alone.tcl \
 		flow/cell_record.tcl flow/kept_cells.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl \
 		constraints/func.sdc FORCE
-	$(call stamp,)
+	$(call stamp,ECO_DIODES=$(ECO_DIODES))
 $(BUILD)/timing_eco.odb: $(BUILD)/timing_eco.hash
 	$(call STAGE,timing_eco)
 

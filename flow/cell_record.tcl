@@ -190,8 +190,10 @@ proc antenna_pins {report} {
 # cell covers and that no other net's wire crosses on li1, mcon or met1:
 # a diode left to the legaliser lands under held wires, whose nets must
 # then be routed again too (1,296 such nets for 658 diodes in the first
-# try, runs/route_repair.rst). A diode that finds no such place is left at
-# the gate for eco_legalise. Returns the new diodes.
+# try, runs/route_repair.rst). A diode that finds no such place is left
+# out and its pin listed; the flow's first run that put those at the gate
+# for eco_legalise kept two violations in the stepper's dense window, and
+# the router stopped on its second try (DRT-0053). Returns the new diodes.
 proc insert_diodes {pins prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -204,6 +206,7 @@ proc insert_diodes {pins prefix} {
     set diodes {}
     set index 0
     set placed 0
+    set ::diodes_left_out {}
     foreach item $pins {
         lassign $item inst_name pin_name
         set inst [$block findInst $inst_name]
@@ -211,28 +214,25 @@ proc insert_diodes {pins prefix} {
         set iterm [$inst findITerm $pin_name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "antenna pin $inst_name/$pin_name: no such pin or no net" }
         set net [$iterm getNet]
-        while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
-        set diode [odb::dbInst_create $block $master ${prefix}_$index]
         set box [$iterm getBBox]
         set spot [free_diode_site $rows $taken $wired $net \
             [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $width $height]
-        if {$spot ne {}} {
-            lassign $spot x y orient
-            $diode setOrient $orient
-            $diode setLocation $x $y
-            site_map_add taken $x $y [expr {$x + $width}] [expr {$y + $height}] $diode
-            incr placed
-        } elseif {[$inst isBlock]} {
-            $diode setLocation [$box xMin] [$box yMin]
-        } else {
-            $diode setOrient [$inst getOrient]
-            $diode setLocation {*}[$inst getLocation]
+        if {$spot eq {}} {
+            lappend ::diodes_left_out "$inst_name/$pin_name"
+            continue
         }
+        while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+        set diode [odb::dbInst_create $block $master ${prefix}_$index]
+        lassign $spot x y orient
+        $diode setOrient $orient
+        $diode setLocation $x $y
+        site_map_add taken $x $y [expr {$x + $width}] [expr {$y + $height}] $diode
+        incr placed
         $diode setPlacementStatus PLACED
         [$diode findITerm DIODE] connect $net
         lappend diodes $diode
     }
-    puts "[llength $diodes] diodes, $placed of them on sites free of cells and of other nets' wires"
+    puts "[llength $diodes] diodes on sites free of cells and of other nets' wires; [llength $::diodes_left_out] pins found no such site and have none"
     return $diodes
 }
 

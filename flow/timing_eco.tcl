@@ -46,9 +46,14 @@ set before [eco_cells]
 # repair_antennas put 1,984 diodes on 609 nets (a diode for every gate of a
 # violating wire, and a ratio margin of 10) and took the wires off those
 # nets (runs/route_repair.rst).
+# ECO_DIODES=0 leaves the diodes out (the stage as it was before them).
 check_antennas -report_file $build/timing_eco_antenna_before.rpt
-set diodes [insert_diodes [antenna_pins $build/timing_eco_antenna_before.rpt] ANTENNA_ECO]
-puts "[llength $diodes] antenna diodes inserted"
+if {![info exists ::env(ECO_DIODES)] || $::env(ECO_DIODES) ne "0"} {
+    set diodes [insert_diodes [antenna_pins $build/timing_eco_antenna_before.rpt] ANTENNA_ECO]
+    puts "[llength $diodes] antenna diodes inserted; pins left without: $::diodes_left_out"
+} else {
+    puts "ECO_DIODES=0: no antenna diodes"
+}
 # The resizer's cell swaps call the global router's callbacks, which
 # crashed (signal 11 in GlobalRouter::addDirtyNet) on this database with no
 # incremental global route open; the rebuffer stage opens one as well. It
@@ -68,9 +73,9 @@ set changed [eco_changed $before]
 if {[llength $changed]} {
     set touched [eco_nets $changed]
     # Nets that the repairs left without a wire are routed too: in the
-    # first run with diodes, 15 nets of lane A's product, on cells that the
-    # sizing had tried, had lost their wires though their cells ended as
-    # they were, and the router left them open (runs/route_repair.rst).
+    # first run with diodes, 15 nets of lane A's product, where the sizing
+    # worked, had lost their wires though their cells ended as they were,
+    # and the router left them open (runs/route_repair.rst).
     set open [open_nets]
     foreach net $open { dict set touched [$net getName] $net }
     puts "[llength $open] nets without a wire after the repairs, routed as well"
@@ -88,7 +93,9 @@ if {[llength $changed]} {
         file copy -force $build/timing_eco_drc.rpt $build/timing_eco_drc_[expr {$try - 1}].rpt
         set named [report_signal_nets $build/timing_eco_drc.rpt]
         puts "try $try: $violations violations left, their [dict size $named] nets routed again"
-        set violations [route_alone $named $build/timing_eco_drc.rpt 0 wire]
+        # with pin access computed again: without it the router stopped
+        # on the first retry with DRT-0053 (runs/route_repair.rst)
+        set violations [route_alone $named $build/timing_eco_drc.rpt 1 wire]
     }
     if {$violations > 0} { error "$violations routing violations left (see $build/timing_eco_drc.rpt)" }
 } else {
