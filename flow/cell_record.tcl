@@ -193,7 +193,10 @@ proc antenna_pins {report} {
 # try, runs/route_repair.rst). A diode that finds no such place is left
 # out and its pin listed; the flow's first run that put those at the gate
 # for eco_legalise kept two violations in the stepper's dense window, and
-# the router stopped on its second try (DRT-0053). Returns the new diodes.
+# the router stopped on its second try (DRT-0053). Pins inside a window of
+# ::diode_keepout ({x0 y0 x1 y1} in um) get none either. Returns the new
+# diodes.
+set ::diode_keepout {}
 proc insert_diodes {pins prefix} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -215,6 +218,16 @@ proc insert_diodes {pins prefix} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "antenna pin $inst_name/$pin_name: no such pin or no net" }
         set net [$iterm getNet]
         set box [$iterm getBBox]
+        set kept_out 0
+        foreach window $::diode_keepout {
+            lassign $window wx0 wy0 wx1 wy1
+            set dbu [$block getDbUnitsPerMicron]
+            if {[$box xMax] > $wx0 * $dbu && [$box xMin] < $wx1 * $dbu && [$box yMax] > $wy0 * $dbu && [$box yMin] < $wy1 * $dbu} { set kept_out 1 }
+        }
+        if {$kept_out} {
+            lappend ::diodes_left_out "$inst_name/$pin_name"
+            continue
+        }
         set spot [free_diode_site $rows $taken $wired $net \
             [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $width $height]
         if {$spot eq {}} {

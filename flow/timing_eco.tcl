@@ -47,6 +47,14 @@ set before [eco_cells]
 # violating wire, and a ratio margin of 10) and took the wires off those
 # nets (runs/route_repair.rst).
 # ECO_DIODES=0 leaves the diodes out (the stage as it was before them).
+# No diode goes into the stepper's dense window, where the held wires
+# leave no room: the repair stage's violations gathered there
+# (runs/repair_stage.rst), and with diodes only on free sites the flow's
+# third run with them kept one met3 spacing there, at (1500.14, 696.93) um,
+# on a diode's net, after 64 passes, and the router stopped on the retry
+# with DRT-0053 although pin access was computed again
+# (runs/route_repair.rst).
+set ::diode_keepout {{1400 500 1600 800}}
 check_antennas -report_file $build/timing_eco_antenna_before.rpt
 if {![info exists ::env(ECO_DIODES)] || $::env(ECO_DIODES) ne "0"} {
     set diodes [insert_diodes [antenna_pins $build/timing_eco_antenna_before.rpt] ANTENNA_ECO]
