@@ -1,6 +1,6 @@
 # scan chains and spares, clock trees, routing and the streamed layout
 
-.PHONY: dft cts route rehang repair repair-reroute rebuffer timing-eco eco finish final gds
+.PHONY: dft cts route rehang repair repair-reroute rebuffer timing-eco timing-eco2 eco finish final gds
 dft: $(BUILD)/dft.odb
 $(BUILD)/dft.hash: $(BUILD)/place.odb flow/dft.tcl flow/setup.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
@@ -84,6 +84,16 @@ $(BUILD)/timing_eco.hash: $(BUILD)/rehang.odb $(BUILD)/rehang.parasitics flow/ti
 $(BUILD)/timing_eco.odb: $(BUILD)/timing_eco.hash
 	$(call STAGE,timing_eco)
 
+# the second pass: sizing and hold again on the first pass's extracted
+# routes, no diodes (FINAL_STAGE=timing_eco2, the default)
+timing-eco2: $(BUILD)/timing_eco2.odb
+$(BUILD)/timing_eco2.hash: $(BUILD)/timing_eco.odb $(BUILD)/timing_eco.parasitics flow/timing_eco2.tcl flow/timing_eco.tcl \
+		flow/route_alone.tcl flow/cell_record.tcl flow/kept_cells.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl \
+		flow/run_stage.tcl constraints/func.sdc FORCE
+	$(call stamp,)
+$(BUILD)/timing_eco2.odb: $(BUILD)/timing_eco2.hash
+	$(call STAGE,timing_eco2)
+
 # fill and supply connections on the routes, without the eco repairs
 finish: $(BUILD)/finish.odb
 $(BUILD)/finish.hash: $(BUILD)/rehang.odb flow/finish.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl FORCE
@@ -91,15 +101,17 @@ $(BUILD)/finish.hash: $(BUILD)/rehang.odb flow/finish.tcl flow/setup.tcl flow/ro
 $(BUILD)/finish.odb: $(BUILD)/finish.hash
 	$(call STAGE,finish)
 
-# The final database is the timing ECO's (sizing on the extracted routes,
-# its nets routed alone, fill): on a clean checkout's routes it took setup
-# from -1.087 to +0.159 ns at ss and signed off with only the open antenna
-# and slew rows left (runs/timing_eco.rst). FINAL_STAGE=finish gives the
-# route stage's database with fill alone. The eco stage stays a target: its
-# detailed route reroutes the whole block, and on the third routed run it
-# ended with 5,016 violations (runs/eco_stage.rst), so FINAL_STAGE=eco is
-# for experiments only.
-FINAL_STAGE ?= timing_eco
+# The final database is the timing ECO's second pass: the first pass puts
+# in antenna diodes and sizes on the rehang stage's extracted routes, the
+# second sizes again on the first pass's. On the clean checkout's routes
+# the two passes gave 217 nets over the antenna ratio (from 529) and lane
+# A's recurrence 1.016 ns (runs/route_repair.rst). FINAL_STAGE=timing_eco
+# takes the first pass alone, FINAL_STAGE=finish the route stage's
+# database with fill alone. The eco stage stays a target: its detailed
+# route reroutes the whole block, and on the third routed run it ended
+# with 5,016 violations (runs/eco_stage.rst), so FINAL_STAGE=eco is for
+# experiments only.
+FINAL_STAGE ?= timing_eco2
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb flow/final.tcl
 	cd $(CURDIR) && BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) FINAL_STAGE=$(FINAL_STAGE) \

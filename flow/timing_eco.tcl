@@ -19,7 +19,16 @@ source flow/kept_cells.tcl
 # 2,035 new and 1,135 resized cells left the router hundreds of
 # violations among the held wires (runs/repair_stage.rst), while the
 # rehang stage's two nets routed clean.
-read_db $build/rehang.odb
+# The second pass (flow/timing_eco2.tcl) sets these before sourcing this
+# script: it starts from the first pass's database and its extraction.
+if {![info exists eco_from]} {
+    set eco_from rehang
+    set eco_stage timing_eco
+    set eco_diodes [expr {![info exists ::env(ECO_DIODES)] || $::env(ECO_DIODES) ne "0"}]
+}
+read_db $build/$eco_from.odb
+# fill of a finished pass is taken out, and put in again at the end
+remove_fillers
 puts "[plain_clock_names] names without backslashes"
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -28,11 +37,11 @@ parasitics_setup
 routing_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
-read_parasitics $build/rehang
+read_parasitics $build/$eco_from
 
 report_electrical "routed"
 report_tns -digits 3
-set report $build/timing_eco_timing.rpt
+set report $build/${eco_stage}_timing.rpt
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
 report_recurrence $report
 
@@ -55,12 +64,12 @@ set before [eco_cells]
 # with DRT-0053 although pin access was computed again
 # (runs/route_repair.rst).
 set ::diode_keepout {{1400 500 1600 800}}
-check_antennas -report_file $build/timing_eco_antenna_before.rpt
-if {![info exists ::env(ECO_DIODES)] || $::env(ECO_DIODES) ne "0"} {
-    set diodes [insert_diodes [antenna_pins $build/timing_eco_antenna_before.rpt] ANTENNA_ECO]
+check_antennas -report_file $build/${eco_stage}_antenna_before.rpt
+if {$eco_diodes} {
+    set diodes [insert_diodes [antenna_pins $build/${eco_stage}_antenna_before.rpt] ANTENNA_ECO]
     puts "[llength $diodes] antenna diodes inserted; pins left without: $::diodes_left_out"
 } else {
-    puts "ECO_DIODES=0: no antenna diodes"
+    puts "no antenna diodes in this pass"
 }
 # The resizer's cell swaps call the global router's callbacks, which
 # crashed (signal 11 in GlobalRouter::addDirtyNet) on this database with no
@@ -93,26 +102,26 @@ if {[llength $changed]} {
     # net: in the first tries a net whose wire crossed a resized cell was
     # sent through the bank[2]/bank[3] channel mouth and kept a met3 short
     # with a held via there (runs/timing_eco.rst).
-    set violations [route_alone $touched $build/timing_eco_drc.rpt 1 wire]
+    set violations [route_alone $touched $build/${eco_stage}_drc.rpt 1 wire]
     # The nets named in violations left, held ones included, are routed
     # again alone, each in the corridor of its wire, with every other net
     # held.
     for {set try 2} {$violations > 0 && $try <= 3} {incr try} {
-        file copy -force $build/timing_eco_drc.rpt $build/timing_eco_drc_[expr {$try - 1}].rpt
-        set named [report_signal_nets $build/timing_eco_drc.rpt]
+        file copy -force $build/${eco_stage}_drc.rpt $build/${eco_stage}_drc_[expr {$try - 1}].rpt
+        set named [report_signal_nets $build/${eco_stage}_drc.rpt]
         puts "try $try: $violations violations left, their [dict size $named] nets routed again"
         # with pin access computed again: without it the router stopped
         # on the first retry with DRT-0053 (runs/route_repair.rst)
-        set violations [route_alone $named $build/timing_eco_drc.rpt 1 wire]
+        set violations [route_alone $named $build/${eco_stage}_drc.rpt 1 wire]
     }
-    if {$violations > 0} { error "$violations routing violations left (see $build/timing_eco_drc.rpt)" }
+    if {$violations > 0} { error "$violations routing violations left (see $build/${eco_stage}_drc.rpt)" }
 } else {
     puts "no cell changed, no net routed again"
 }
 
-check_antennas -report_file $build/timing_eco_antenna.rpt
+check_antennas -report_file $build/${eco_stage}_antenna.rpt
 fill_and_connect
 # timing after the ECO is taken by the final stage on extracted routes
-save_stage timing_eco
-write_def $build/timing_eco.def
-write_verilog $build/timing_eco.v
+save_stage $eco_stage
+write_def $build/$eco_stage.def
+write_verilog $build/$eco_stage.v

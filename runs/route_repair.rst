@@ -45,3 +45,227 @@ from the route stage's log of the same run:
      - 0.125 ns of clock skew, as much as the shortfall (0.123 ns); the
        data path (``or2_2`` 0.689 ns, ``maj3_2`` 0.691 ns, ``or2_2`` 0.639
        ns, a flop setup of 0.909 ns) has no cell left that sizing speeds up
+
+Slew margin in the route stage
+------------------------------
+
+Each run below started from the clean checkout's clock-tree database
+(SHA-256 c8195b79...) in a scratch folder, with the route stage of this
+record's first commit changed as the table says; the stage's script was
+copied into each folder. None reached detailed routing with a usable
+result, so the route stage of the flow stays as it was (no margin,
+incremental global route after the repair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change to the route stage
+     - Repair on global-route parasitics
+     - Global route after the repair
+   * - r4, 8 threads
+     - ``repair_design -slew_margin 30 -cap_margin 20``; diodes after
+       the jumpers (``repair_antennas -diode_only``, margin 10)
+     - 2,487 slew and 33 capacitance violations found; 2,256 cells
+       resized, 764 buffers in 639 nets; setup repair to -0.717 ns (the
+       recurrence bound)
+     - the incremental route stopped after 16 minutes with GRT-0232
+       (congestion too high); stage failed
+   * - r5, 8 threads
+     - as r4, with a new global route of every net after the repair in
+       place of the incremental one
+     - as r4
+     - 19 gcells over capacity (met2 3, met3 8, met4 8), near the north
+       edge (x 1,194 to 1,249 um, y 1,249 to 1,256 um) and the east edge
+       (x 2,746 um, y 193 um); GRT-0116, stage failed
+   * - r6, 4 threads
+     - as r5, slew margin 20
+     - 1,235 slew and 33 capacitance violations found; 1,057 cells
+       resized, 618 buffers in 554 nets
+     - 0 overflow (2 min 33 s); jumpers left 489 nets over the ratio;
+       ``repair_antennas -diode_only`` then put 1,781 diodes on them
+       (GRT-0243 on one net) and rerouted 2,809 nets, and the
+       incremental route stopped after 26 minutes with GRT-0232
+   * - r7, 8 threads
+     - as r6, without the diodes (the gate pins that jumpers leave get
+       theirs in the timing ECO)
+     - as r6
+     - 0 overflow; 428 nets and 514 pins over the antenna ratio after the
+       jumpers. Setup at global route -5.539 ns, from ``s_axil_wdata[20]``
+       through a hold delay cell driving 0.598 pF and a ``nand2_1``
+       driving 0.569 pF into ``axil/request_data[20]``: global routes of
+       several millimetres on two nets of the AXI-Lite port at the north
+       edge, where r5 had its overflow. Stopped at the start of detailed
+       routing
+
+Diodes on the detailed routes in the timing ECO
+-----------------------------------------------
+
+The gate pins over the ratio on the detailed routes get their diodes in
+the timing ECO stage, before its sizing, and their nets are routed with
+the changed cells' nets (``route_alone``, guides from each net's own
+wire, every other net held). The tries ran on the clean checkout's rehang
+database (the release rehang stage's moves, SHA-256 of the route database
+as in :doc:`clean_checkout_signoff`) in scratch folders; the stage's
+sizing and hold repair ran in each as in the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Diodes
+     - Nets routed
+     - Result
+   * - 1, 4 threads
+     - ``repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1
+       -ratio_margin 10 -diode_only`` with the incremental global route
+       open, cells present locked: 607 nets with the margin (528 on
+       ``check_antennas``), 1,970 diodes
+     - not reached
+     - the repair takes the wires off the nets that it gives diodes (it
+       leaves them to the detailed router); the clock port's net was one,
+       and had no wire left to take guides from
+   * - 2, 4 threads
+     - as 1, run before the incremental global route was opened: 609
+       nets, 1,984 diodes
+     - not reached
+     - the same: 609 nets without wires; the stage now stops on that
+   * - 3 to 5, 4 threads
+     - as 2, each net's wire copied before the repair and put back after
+     - 2,956 (916 on changed cells, 2,040 whose wires cross them)
+     - DRT-0218 (guides not connected) on seven diode nets whose diode
+       the legaliser put away from the wire, then on two by SRAM address
+       pins, whose guide was the macro's outline on met1. Guides now
+       bridge from such a pin to the nearest shape of the wire, on met1
+       up to that shape's layer, and a macro pin takes a box round its
+       own shape. Try 5 routed: 20,362 violations after the first pass,
+       11 from pass 47 to 53; stopped
+   * - 6, 3 threads
+     - one diode for each gate pin of the ``check_antennas`` report (658),
+       left at the gate for the legaliser
+     - 2,133 (837 on changed cells, 1,296 crossing)
+     - 7 violations from pass 33 to pass 48; stopped
+   * - placement trial, 2 threads
+     - 658, each on the nearest free pair of sites within 3 rows and
+       30 um that no other net's li1, mcon or met1 wire crosses: 440
+       placed so
+     - 1,047 (530 diode nets, 517 crossing), without the sizing
+     - placement only, 10 s
+   * - placement trial, 2 threads
+     - as above, within 6 rows and 60 um: 563 placed so
+     - 787 (530, 257)
+     - placement only, 14 s; this is the stage's rule (``insert_diodes``
+       in ``flow/cell_record.tcl``)
+
+The recurrence start on the endpoint's leaf
+-------------------------------------------
+
+A trial on the clean checkout's final database (its SPEF, 1 thread):
+``load_start`` of lane A connected in the timer to the leaf of
+``accumulator[0]`` (``clknet_leaf_338``), with the extracted parasitics of
+the old connection, gives lane A 0.991 ns (from 0.877 ns; 1.005 ns on the
+paths from ``load_start``, the rest limited by another start point) and
+lane B 1.123 ns (from 1.119 ns; its ``load_start`` already shares the leaf
+of its worst endpoint). Changing the launch flop's or the endpoint flops'
+cells in the same trial (``sdfrtp``, ``sedfxtp``, ``sedfxbp_2``) gained
+nothing.
+
+The rehang stage now makes the move on the routed database where the
+timer, with the pin on its new leaf, shows a gain, and only if the leaf
+has the same clock source and its driver lies within 150 um. On the clean
+checkout's routes (route stage's extracted parasitics) it moved lane A's
+``load_start`` from ``clknet_leaf_342`` to ``clknet_leaf_338`` (driver
+76 um away; 0.772 to 0.900 ns in the trial) and left lane B (both on
+``clknet_leaf_339``); with the port register move of the release, 4 nets
+were routed again alone, clean. On the rehang stage's extracted routes
+lane A then reads 0.892 ns and lane B 1.090 ns before the timing ECO's
+sizing.
+
+The flow's runs on the clean checkout's routes
+----------------------------------------------
+
+Each run took the clean checkout's route database (b2767ef, ``make
+signoff`` at 8 threads; the route stage is unchanged since) in a build
+folder of a worktree of the named commit, and ran the rehang stage, its
+extraction and the timing ECO at the thread counts given, then the final
+stage, GDS, extraction, the recurrence script and sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit, threads
+     - Timing ECO
+     - Result
+   * - 1
+     - 3524a52, 8
+     - 658 diodes (563 on free sites, 95 left to the legaliser), 63
+       cells resized, pins swapped on 27; 1,141 nets routed
+     - 6 violations after 64 passes, then the stage stopped: 15 nets of
+       lane A's product had no wire (their cells were as before the
+       repair, so they were not among the changed cells' nets). Nets
+       without a wire are now routed too
+   * - 2
+     - de7bb90, 8
+     - as 1; 218 nets without a wire after the repairs (203 of them
+       already among the nets to route), 1,156 routed
+     - 2 violations after 64 passes, both in the stepper's dense window
+       and each on a diode's net (a met2 short at (1505.74, 673.64) um, a
+       met3 spacing at (1500.14, 696.93) um); the retry of their 4 nets
+       stopped with DRT-0053 (``updateGCWorker cannot find frNet``). A
+       retry of the same nets with pin access computed again, in a session
+       of its own on that run's failed database, left 3 violations after
+       24 passes (stopped). Diodes now go only where a free site is found,
+       and retries compute pin access again
+
+More on the slew margin
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change to the route stage
+     - Result at global route
+   * - r8, 4 threads
+     - the flow's route stage with ``repair_design -slew_margin 20
+       -cap_margin 20`` and its incremental global route; stopped before
+       detailed routing, the global-route database saved
+     - 0 overflow; setup -0.761 ns (the recurrence bound), hold -0.013
+       ns; 496 nets over the antenna ratio after the jumpers; but a slew
+       of 7.29 ns at ``output11414/A`` and 0.89 pF on ``place11154/X``:
+       their net (``net11413``, pins within a box of 278 um at the north
+       edge) has 6,485 um of guides. Counting nets whose guides exceed
+       2,000 um and eight times their pins' box: 5 here, 0 on the clean
+       checkout's route database. The detailed route of it was started
+       and stopped after a few minutes
+   * - r9, 4 threads
+     - as r8, with the global router's adjustments lowered to 0.05 on
+       met1 and 0 above in a 40 um strip along the north edge
+       (``set_global_routing_region_adjustment``)
+     - the first global route, before any repair, reported capacities of
+       61 million (against about 1 million) and ended with 127 gcells
+       over capacity (GRT-0116); not pursued
+   * - 3
+     - a9edd29, 8
+     - 563 diodes on free sites; the 95 pins with no free site within 6
+       rows and 60 um get none; 64 cells resized, pins swapped on 30;
+       827 nets routed
+     - 1 violation after 64 passes: the met3 spacing of run 2, at
+       (1500.14, 696.93) um between ``stepper/net7489`` and
+       ``stepper/net7337`` (a diode's net); the retry of their 2 nets,
+       with pin access computed again, stopped with DRT-0053
+   * - 4
+     - 04a4333, 8
+     - as 3, and no diode in the stepper's dense window (x 1,400 to
+       1,600 um, y 500 to 800 um), where the repair stage's violations
+       gathered (:doc:`repair_stage`): 553 diodes, 105 pins without;
+       818 nets routed
+     - 0 violations after 28 passes; the flow's final database of this
+       record (figures below)
+   * - 5 (``ECO_DIODES=0``)
+     - a9edd29, 4
+     - no diodes; 64 cells resized, pins swapped on 30; 372 nets routed
+     - 0 violations after 8 passes; own checks: recurrence lane A
+       1.025 ns, lane B 1.118 ns (pass), SRAM capture lead 0.449 ns worst
+       of 18 ports, targets, scan flush pass
