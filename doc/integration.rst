@@ -13,7 +13,11 @@ sign-off run (Third routed run, section Changes on the routed database,
 and the runs table) passed 27 groups and left two open: antenna (515 nets)
 and electrical (1,108 pins over the slew limit at ss). Revision B0 misses
 more, listed under Revisions A0 and B0. Every view is built again from the
-final database of each revision.
+final database of each revision. The flow's final database has changed
+since (antenna diodes and a second timing ECO pass; run record "Repairs
+before detailed routing, diodes on the detailed routes and the recurrence
+start"): the figures below are the release database's, and no view has
+been built from the new one.
 
 Views
 -----

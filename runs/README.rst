@@ -475,6 +475,91 @@ and :doc:`placement_repeat`), and the timing ECO on its rehang database
      -
      - 1 met1 spacing (``product[7]``), m1.2
      -
+   * - rehang with the recurrence start and timing ECO with diodes
+       (:doc:`route_repair`, runs 1 to 3)
+     - timing ECO failed: 6, 2 and 1 routing violations left, the last
+       two retries stopped with DRT-0053
+     -
+     -
+     -
+     -
+     - 6, 2, 1
+     -
+   * - timing ECO without diodes (:doc:`route_repair`, run 5,
+       ``ECO_DIODES=0``), A0 sign-off
+     - GDS, SIGNOFF OPEN (27 pass; open: antenna 528, electrical 1,146);
+       recurrence passes (1.025, 1.118 ns)
+     - +0.160
+     -
+     - +0.093
+     -
+     - passes (router 0 after 8 passes)
+     - 625,455
+   * - timing ECO with diodes, first pass (:doc:`route_repair`, run 4),
+       A0 sign-off
+     - GDS, SIGNOFF OPEN (27 pass; open: antenna 217, electrical 1,235);
+       recurrence fails (0.962 ns, lane A)
+     - +0.123
+     -
+     - +0.077
+     -
+     - passes (router 0 after 28 passes)
+     - 626,839
+   * - timing ECO second pass (:doc:`route_repair`; the flow's final
+       stage), A0 sign-off
+     - GDS, SIGNOFF OPEN (27 pass; open: antenna 217, electrical 1,235);
+       recurrence passes (1.016, 1.079 ns)
+     - +0.123
+     -
+     - +0.077
+     -
+     - passes (router 0 on 113 nets)
+     - 626,874
+   * - B0 on that database
+     - GDS, SIGNOFF FAIL (24 pass; fail: drc, record; open: routing,
+       antenna 218, slack, electrical 1,259) (:doc:`b0_eco`, last section)
+     - -0.931
+     -
+     -
+     -
+     - 1 met2 spacing (``registers/_0217_``), m2.2
+     -
+
+The route-stage runs with a slew margin (:doc:`route_repair`, r4 to r9)
+started from the clean checkout's clock-tree database and stopped at or
+before the start of detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - Overflow
+   * - r4 (margin 30, incremental global route)
+     - global route after the repair failed (GRT-0232)
+     - -0.717 (repair's figure)
+     - not reported
+   * - r5 (margin 30, new global route)
+     - global route failed (GRT-0116)
+     - -0.717 (repair's figure)
+     - 19
+   * - r6 (margin 20, new global route, diodes)
+     - global route after the diodes failed (GRT-0232)
+     - -0.717 (repair's figure)
+     - 0 before the diodes
+   * - r7 (margin 20, new global route)
+     - global route; stopped at the start of detailed routing
+     - -5.539 (millimetre detours at the north edge)
+     - 0
+   * - r8 (margin 20, incremental global route)
+     - global route, database saved; detailed route stopped early
+     - -0.761 (slew 7.29 ns on a detoured net)
+     - 0
+   * - r9 (as r8, region adjustment on the north strip)
+     - first global route failed (GRT-0116)
+     -
+     - 127
 
 The figures of the B0 sign-off row are in ``runs/signoff.csv``. The B0 ECO on that
 database is recorded in :doc:`b0_eco`.
@@ -493,4 +578,11 @@ since the timing ECO (try 8 in :doc:`timing_eco`; ``flow/layout_picture.py``
 on its ``final.gds``, SHA-256 of the database bc4be68c764fc781...).
 
 .. image:: final_timing_eco.png
+   :width: 700
+
+The third shows the flow's final database since the timing ECO's second
+pass (:doc:`route_repair`; SHA-256 of the database 254dd477761f6ae6...),
+with 553 antenna diodes among the cells.
+
+.. image:: final_timing_eco2.png
    :width: 700

@@ -282,3 +282,31 @@ B0 scripts, from 11:38 to 12:00 UTC.
 * Spare gates pass (rounding 0, status bit 6 of 2,132 spares);
   ``b0-base-layers`` fails with 3 li1 differences (release B0: 8);
   the checks' self-test passes.
+
+B0 on the flow's final database (timing ECO's second pass)
+----------------------------------------------------------
+
+The B0 ECO, GDS, synthesis, sign-off and own targets on A0's final
+database of the timing ECO's second pass (:doc:`route_repair`), in a
+worktree of 1c5738f with ``make b0-eco``, ``b0-gds`` and ``b0-synth`` (8
+threads), ``signoff run signoff/weser_vr_b0.toml -j 8`` and the three B0
+scripts.
+
+* The same 6 spares for the status bit and none for the rounding; 23
+  nets routed alone; 1 violation left after the passes: a met2 spacing
+  between ``registers/_0217_`` and ``registers/net12415`` at (1498.38,
+  806.04) um, in the mouth of the bank[2]/bank[3] channel, 2.5 um from
+  the met3 short of release 1.0's B0 between ``registers/_0217_`` and a
+  bank[3] net. ``make b0-clean`` was not run on it.
+* Sign-off: SIGNOFF FAIL, 24 groups pass (frozen, equivalence and LVS
+  among them); failed: drc (the spacing, m2.2 at (1498.45, 806.06) um)
+  and record (setup -0.931 ns against the -1.220 ns that
+  ``runs/signoff.csv`` holds from release 1.0, beyond its 0.25 ns); open: antenna (218 nets; A0 217), slack (setup
+  -0.931 ns at ss, lane A ``load_start`` to ``accumulator[0]``, 2
+  endpoints; on the previous final database -1.086 ns), electrical (1,259
+  slew pins at ss, worst 1.903 ns at ``spare_19_11/A1``, a spare that the
+  status bit uses; 7 capacitance pins, worst ``registers/_1827_/Y``
+  155.3 fF), routing (the spacing).
+* Spare gates pass (rounding 0, status bit 6); ``b0-base-layers`` fails
+  with 3 li1 differences (at (1201.72, 792.97), (1202.72, 792.73) and
+  (1982.75, 705.93) um); the checks' self-test passes.

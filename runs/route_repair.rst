@@ -217,6 +217,135 @@ stage, GDS, extraction, the recurrence script and sign-off.
        of its own on that run's failed database, left 3 violations after
        24 passes (stopped). Diodes now go only where a free site is found,
        and retries compute pin access again
+   * - 3
+     - a9edd29, 8
+     - 563 diodes on free sites; the 95 pins with no free site within 6
+       rows and 60 um get none; 64 cells resized, pins swapped on 30;
+       827 nets routed
+     - 1 violation after 64 passes: the met3 spacing of run 2, at
+       (1500.14, 696.93) um between ``stepper/net7489`` and
+       ``stepper/net7337`` (a diode's net); the retry of their 2 nets,
+       with pin access computed again, stopped with DRT-0053
+   * - 4
+     - 04a4333, 8
+     - as 3, and no diode in the stepper's dense window (x 1,400 to
+       1,600 um, y 500 to 800 um), where the repair stage's violations
+       gathered (:doc:`repair_stage`): 553 diodes, 105 pins without;
+       818 nets routed
+     - 0 violations after 28 passes; the flow's final database of this
+       record (figures below)
+   * - 5 (``ECO_DIODES=0``)
+     - a9edd29, 4
+     - no diodes; 64 cells resized, pins swapped on 30; 372 nets routed
+     - 0 violations after 8 passes; own checks: recurrence lane A
+       1.025 ns, lane B 1.118 ns (pass), SRAM capture lead 0.449 ns worst
+       of 18 ports, targets, scan flush pass
+
+Second pass of the timing ECO
+-----------------------------
+
+Run 4's lane A recurrence read 0.962 ns on its final extracted routes,
+against 1.025 ns for run 5 without diodes. On the worst path the clock
+arrivals moved by about the same amount at launch and capture (12 clock
+nets, the clock port's among them, were over the antenna ratio before the
+pass); the data path was 0.063 ns
+slower, in cells of lane A's opacity product whose nets were routed again
+(no antenna pin lies on those nets: the 573 nets of the lane's
+recurrence paths within 0.3 ns of the worst carry none). The first pass
+sizes on the rehang stage's parasitics, so the second pass
+(``flow/timing_eco2.tcl``, ``make timing-eco2``) sizes again on the first
+pass's extracted routes, with no diodes, and routes its changed nets alone.
+
+On run 4's first-pass database (commit 1c5738f, 8 threads): 8 cells
+resized, pins swapped on 14, 113 nets routed (68 on changed cells, 45
+crossing them), 0 violations; 91,048 fill cells. A trial of the same
+script on run 4's final database, in a session of its own, gave the same
+changes and figures. This is the flow's final stage.
+
+Sign-off of the runs
+--------------------
+
+Whole sign-off runs (``signoff run signoff/weser_vr.toml``), each on its
+run's final database; own scripts as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (timing ECO try 8)
+     - Run 5, no diodes
+     - Run 4, first pass
+     - Second pass (the flow's final)
+   * - verdict
+     - OPEN, 27 pass
+     - OPEN, 27 pass
+     - OPEN, 27 pass
+     - OPEN, 27 pass
+   * - nets over the antenna ratio
+     - 529
+     - 528
+     - 217
+     - 217
+   * - slew pins over 0.75 ns at ss (worst)
+     - 1,146 (1.766 ns)
+     - 1,146 (1.766 ns)
+     - 1,235 (1.687 ns)
+     - 1,235 (1.684 ns)
+   * - capacitance pins at ss; slew and capacitance pins at tt
+     - 5; 26 and not read
+     - 5; 26 and 3
+     - 5; 31 and 4
+     - 5; 31 and 4
+   * - setup (ss), hold (ff)
+     - +0.159, +0.093 ns
+     - +0.160, +0.093 ns
+     - +0.123, +0.077 ns
+     - +0.123, +0.077 ns
+   * - recurrence, lane A and lane B
+     - 0.877, 1.119 ns (fail)
+     - 1.025, 1.118 ns (pass)
+     - 0.962, 1.107 ns (fail)
+     - 1.016, 1.079 ns (pass)
+   * - SRAM capture lead, worst of 18 ports
+     - not run
+     - 0.449 ns (pass)
+     - not run
+     - 0.480 ns (pass)
+   * - targets, scan flush
+     - not run
+     - pass, pass
+     - not run
+     - pass, pass
+   * - cell area
+     - 625,630 um2
+     - 625,455 um2
+     - 626,839 um2
+     - 626,874 um2
+
+Counting logic pins over the slew limit at ss (SRAM pins left out, each
+pin once over both reports), the second pass has 1,175 against 1,088
+without diodes: 66 of them are diodes' pins on nets already over the
+limit, 51 other pins are new and 30 of run 5's are no longer over (nets
+routed again). The worst pin at tt is a diode's pin (1.143 ns).
+The final database's SHA-256 begins 254dd477761f6ae6, its picture is
+``runs/final_timing_eco2.png``.
+
+What is left
+------------
+
+- Antennas: 217 nets. The 105 pins that got no diode (no free site within
+  6 rows and 60 um, or in the stepper's dense window) and the long wires
+  whose ratio exceeds even a diode's limit. The latter need shorter metal
+  runs to the gate, by a buffer or by layer changes before the wire
+  climbs; the route stage's jumpers do the second for some.
+- Slew: the repair on global-route parasitics sees none of the pins that
+  the detailed routes put over the limit. A margin there makes the global
+  router detour along the north edge; the next step is to find why the
+  AXI-Lite strip there runs out of room with a few hundred more buffers
+  (its ports, port buffers and hold buffers), before a margin can be used.
+- Recurrence: lane A's 1.016 ns leaves 0.016 ns; the diodes' nets moved it
+  by 0.063 ns, so a change of the routes near lane A's product can take it
+  under 1.0 ns again.
 
 More on the slew margin
 -----------------------
@@ -246,26 +375,3 @@ More on the slew margin
      - the first global route, before any repair, reported capacities of
        61 million (against about 1 million) and ended with 127 gcells
        over capacity (GRT-0116); not pursued
-   * - 3
-     - a9edd29, 8
-     - 563 diodes on free sites; the 95 pins with no free site within 6
-       rows and 60 um get none; 64 cells resized, pins swapped on 30;
-       827 nets routed
-     - 1 violation after 64 passes: the met3 spacing of run 2, at
-       (1500.14, 696.93) um between ``stepper/net7489`` and
-       ``stepper/net7337`` (a diode's net); the retry of their 2 nets,
-       with pin access computed again, stopped with DRT-0053
-   * - 4
-     - 04a4333, 8
-     - as 3, and no diode in the stepper's dense window (x 1,400 to
-       1,600 um, y 500 to 800 um), where the repair stage's violations
-       gathered (:doc:`repair_stage`): 553 diodes, 105 pins without;
-       818 nets routed
-     - 0 violations after 28 passes; the flow's final database of this
-       record (figures below)
-   * - 5 (``ECO_DIODES=0``)
-     - a9edd29, 4
-     - no diodes; 64 cells resized, pins swapped on 30; 372 nets routed
-     - 0 violations after 8 passes; own checks: recurrence lane A
-       1.025 ns, lane B 1.118 ns (pass), SRAM capture lead 0.449 ns worst
-       of 18 ports, targets, scan flush pass
