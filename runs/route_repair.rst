@@ -1,5 +1,5 @@
 Repairs before detailed routing, diodes on the detailed routes and the recurrence start
-======================================================================================
+=======================================================================================
 
 The flow's final A0 database since the timing ECO (:doc:`timing_eco`, try
 8) left three items open at sign-off: 529 nets over the antenna ratio,
