@@ -297,7 +297,9 @@ scripts.
   between ``registers/_0217_`` and ``registers/net12415`` at (1498.38,
   806.04) um, in the mouth of the bank[2]/bank[3] channel, 2.5 um from
   the met3 short of release 1.0's B0 between ``registers/_0217_`` and a
-  bank[3] net. ``make b0-clean`` was not run on it.
+  bank[3] net. ``make b0-clean`` on it (its two nets routed again with
+  guides from a global route, pin access kept) stopped before the router's
+  first pass with DRT-0218 (guides not connected).
 * Sign-off: SIGNOFF FAIL, 24 groups pass (frozen, equivalence and LVS
   among them); failed: drc (the spacing, m2.2 at (1498.45, 806.06) um)
   and record (setup -0.931 ns against the -1.220 ns that
