@@ -256,6 +256,12 @@ sizes on the rehang stage's parasitics, so the second pass
 (``flow/timing_eco2.tcl``, ``make timing-eco2``) sizes again on the first
 pass's extracted routes, with no diodes, and routes its changed nets alone.
 
+Run 4's rehang stage ran at de7bb90 and its first pass at 04a4333; no
+script that they read has changed since, except ``flow/timing_eco.tcl``,
+whose body 1c5738f parameterised for the second pass and which now takes
+fill out first (the rehang database has none). The first pass was not run
+again from 1c5738f, so that it gives the same database is not shown.
+
 On run 4's first-pass database (commit 1c5738f, 8 threads): 8 cells
 resized, pins swapped on 14, 113 nets routed (68 on changed cells, 45
 crossing them), 0 violations; 91,048 fill cells. A trial of the same
