@@ -259,8 +259,11 @@ pass's extracted routes, with no diodes, and routes its changed nets alone.
 Run 4's rehang stage ran at de7bb90 and its first pass at 04a4333; no
 script that they read has changed since, except ``flow/timing_eco.tcl``,
 whose body 1c5738f parameterised for the second pass and which now takes
-fill out first (the rehang database has none). The first pass was not run
-again from 1c5738f, so that it gives the same database is not shown.
+fill out first (the rehang database has none). Run again from 59549a9
+(8 threads, in a worktree, on run 4's rehang database and its
+extraction), the first pass wrote the same database as run 4's (SHA-256
+85a01426cd39238c...), and the second pass and the final stage then the
+same final database (254dd477761f6ae6...).
 
 On run 4's first-pass database (commit 1c5738f, 8 threads): 8 cells
 resized, pins swapped on 14, 113 nets routed (68 on changed cells, 45

@@ -100,8 +100,10 @@ capture lead, targets and scan flush pass (run record "Repairs before
 detailed routing, diodes on the detailed routes and the recurrence start").
 Slew margins in the route stage's repair were tried and left global
 routing with overflow or with millimetre detours at the north edge, so the
-route stage is unchanged. That the route stage repeats exactly is not
-shown (one run). B0 on that database misses setup at ss by 0.931 ns on
+route stage is unchanged. The timing ECO's two passes and the final stage,
+run again from the committed scripts on the same rehang database, wrote
+the same final database (SHA-256 254dd477...); that the route stage
+repeats exactly is not shown (one run). B0 on that database misses setup at ss by 0.931 ns on
 lane A's recurrence (from 1.086 ns), leaves one met2 spacing between two
 nets in the bank[2]/bank[3] channel mouth that the ECO routed again, and
 differs from A0 in li1 in 3 places; its spare-gate target passes (run
