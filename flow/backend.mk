@@ -1,6 +1,6 @@
 # scan chains and spares, clock trees, routing and the streamed layout
 
-.PHONY: dft cts route rehang repair repair-reroute rebuffer timing-eco timing-eco2 eco finish final gds
+.PHONY: dft cts route rehang repair repair-reroute rebuffer timing-eco timing-eco2 timing-eco3 eco finish final gds
 dft: $(BUILD)/dft.odb
 $(BUILD)/dft.hash: $(BUILD)/place.odb flow/dft.tcl flow/setup.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
@@ -74,25 +74,39 @@ $(BUILD)/repair.odb: $(BUILD)/repair.hash
 # setup by sizing and hold on the extracted routes of the rehang stage,
 # the changed cells' nets routed alone, then fill (FINAL_STAGE=timing_eco)
 timing-eco: $(BUILD)/timing_eco.odb
-# ECO_DIODES=0: the stage without its antenna diodes
+# ECO_DIODES=0: both passes without their antenna diodes and buffers;
+# ECO_SLEW=1: both with the slew sizing experiment (flow/timing_eco.tcl)
 ECO_DIODES ?= 1
-export ECO_DIODES
+ECO_SLEW ?= 0
+ECO_SLEW_LIMIT ?= 0.74
+export ECO_DIODES ECO_SLEW ECO_SLEW_LIMIT
 $(BUILD)/timing_eco.hash: $(BUILD)/rehang.odb $(BUILD)/rehang.parasitics flow/timing_eco.tcl flow/route_alone.tcl \
 		flow/cell_record.tcl flow/kept_cells.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl \
 		constraints/func.sdc FORCE
-	$(call stamp,ECO_DIODES=$(ECO_DIODES))
+	$(call stamp,ECO_DIODES=$(ECO_DIODES) ECO_SLEW=$(ECO_SLEW) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT))
 $(BUILD)/timing_eco.odb: $(BUILD)/timing_eco.hash
 	$(call STAGE,timing_eco)
 
-# the second pass: sizing and hold again on the first pass's extracted
-# routes, no diodes (FINAL_STAGE=timing_eco2, the default)
+# the second pass: antennas, sizing and hold again on the first pass's
+# extracted routes (FINAL_STAGE=timing_eco2)
 timing-eco2: $(BUILD)/timing_eco2.odb
 $(BUILD)/timing_eco2.hash: $(BUILD)/timing_eco.odb $(BUILD)/timing_eco.parasitics flow/timing_eco2.tcl flow/timing_eco.tcl \
 		flow/route_alone.tcl flow/cell_record.tcl flow/kept_cells.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl \
 		flow/run_stage.tcl constraints/func.sdc FORCE
-	$(call stamp,)
+	$(call stamp,ECO_DIODES=$(ECO_DIODES) ECO_SLEW=$(ECO_SLEW) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT))
 $(BUILD)/timing_eco2.odb: $(BUILD)/timing_eco2.hash
 	$(call STAGE,timing_eco2)
+
+# the third pass: sizing and hold again on the second pass's extracted
+# routes, which time its buffers' and diodes' nets (FINAL_STAGE=timing_eco3,
+# the default)
+timing-eco3: $(BUILD)/timing_eco3.odb
+$(BUILD)/timing_eco3.hash: $(BUILD)/timing_eco2.odb $(BUILD)/timing_eco2.parasitics flow/timing_eco3.tcl flow/timing_eco.tcl \
+		flow/route_alone.tcl flow/cell_record.tcl flow/kept_cells.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl \
+		flow/run_stage.tcl constraints/func.sdc FORCE
+	$(call stamp,ECO_SLEW=$(ECO_SLEW) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT))
+$(BUILD)/timing_eco3.odb: $(BUILD)/timing_eco3.hash
+	$(call STAGE,timing_eco3)
 
 # fill and supply connections on the routes, without the eco repairs
 finish: $(BUILD)/finish.odb
@@ -101,17 +115,18 @@ $(BUILD)/finish.hash: $(BUILD)/rehang.odb flow/finish.tcl flow/setup.tcl flow/ro
 $(BUILD)/finish.odb: $(BUILD)/finish.hash
 	$(call STAGE,finish)
 
-# The final database is the timing ECO's second pass: the first pass puts
-# in antenna diodes and sizes on the rehang stage's extracted routes, the
-# second sizes again on the first pass's. On the clean checkout's routes
-# the two passes gave 217 nets over the antenna ratio (from 529) and lane
-# A's recurrence 1.016 ns (runs/route_repair.rst). FINAL_STAGE=timing_eco
-# takes the first pass alone, FINAL_STAGE=finish the route stage's
-# database with fill alone. The eco stage stays a target: its detailed
-# route reroutes the whole block, and on the third routed run it ended
-# with 5,016 violations (runs/eco_stage.rst), so FINAL_STAGE=eco is for
-# experiments only.
-FINAL_STAGE ?= timing_eco2
+# The final database is the timing ECO's third pass: the first puts in
+# antenna diodes and sizes on the rehang stage's extracted routes, the
+# second puts buffers in front of gates beyond a diode and more diodes on
+# the first's, and sizes; the third sizes again on the second's. On the
+# clean checkout's routes the three passes gave 95 nets over the antenna
+# ratio (from 529) and lane A's recurrence 1.024 ns (runs/eco_antennas.rst).
+# FINAL_STAGE=timing_eco or timing_eco2 takes the first passes alone,
+# FINAL_STAGE=finish the route stage's database with fill alone. The eco
+# stage stays a target: its detailed route reroutes the whole block, and
+# on the third routed run it ended with 5,016 violations
+# (runs/eco_stage.rst), so FINAL_STAGE=eco is for experiments only.
+FINAL_STAGE ?= timing_eco3
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb flow/final.tcl
 	cd $(CURDIR) && BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) FINAL_STAGE=$(FINAL_STAGE) \

@@ -168,17 +168,30 @@ proc eco_nets {changed} {
 proc antenna_pins {report} {
     set pins {}
     set pin {}
+    set layer {}
+    set ::antenna_pin_layers [dict create]
+    set ::antenna_pin_diode [dict create]
     set file [open $report]
     while {[gets $file line] >= 0} {
         if {[regexp {^Net:\s+(\S+)} $line -> name]} {
             set pin {}
         } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\(} $line -> name]} {
             set pin $name
+        } elseif {[regexp {^\s+Layer:\s+(\S+)} $line -> layer]} {
+        } elseif {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
         } elseif {[string match *(VIOLATED)* $line]} {
+            if {![regexp {Required ratio:\s+([0-9.]+)} $line -> required]} { close $file; error "$report: unparsed violation: $line" }
             if {$pin eq {}} { close $file; error "$report: a violation outside a pin: $line" }
             set slash [string last / $pin]
             set item [list [string range $pin 0 [expr {$slash - 1}]] [string range $pin [expr {$slash + 1}] end]]
             if {[lsearch -exact $pins $item] < 0} { lappend pins $item }
+            dict lappend ::antenna_pin_layers $item $layer
+            # A gate whose wire already joins diffusion (the required ratio
+            # above 400) and is over by more than one diode adds (about
+            # 170 for a diode_2 in the kit's rule) is marked as beyond a
+            # diode; insert_diodes skips it where ::diode_skip_guarded is set
+            set over [expr {$ratio - $required}]
+            if {$required <= 400 || $over <= 150} { dict set ::antenna_pin_diode $item 1 }
         }
     }
     close $file
@@ -210,6 +223,8 @@ proc insert_diodes {pins prefix} {
     set index 0
     set placed 0
     set ::diodes_left_out {}
+    set ::diodes_along_wire 0
+    set ::diodes_beyond 0
     foreach item $pins {
         lassign $item inst_name pin_name
         set inst [$block findInst $inst_name]
@@ -218,18 +233,21 @@ proc insert_diodes {pins prefix} {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "antenna pin $inst_name/$pin_name: no such pin or no net" }
         set net [$iterm getNet]
         set box [$iterm getBBox]
-        set kept_out 0
-        foreach window $::diode_keepout {
-            lassign $window wx0 wy0 wx1 wy1
-            set dbu [$block getDbUnitsPerMicron]
-            if {[$box xMax] > $wx0 * $dbu && [$box xMin] < $wx1 * $dbu && [$box yMax] > $wy0 * $dbu && [$box yMin] < $wy1 * $dbu} { set kept_out 1 }
-        }
-        if {$kept_out} {
-            lappend ::diodes_left_out "$inst_name/$pin_name"
+        if {$::diode_skip_guarded && ![dict exists $::antenna_pin_diode $item]} {
+            incr ::diodes_beyond
             continue
         }
-        set spot [free_diode_site $rows $taken $wired $net \
-            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $width $height]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set spot {}
+        if {![diode_kept_out [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+            set spot [free_diode_site $rows $taken $wired $net $x $y $width $height]
+        }
+        if {$spot eq {} && $::diode_along_wire && [dict exists $::antenna_pin_layers $item]} {
+            set spot [diode_site_along_wire $rows $taken $wired $net $x $y $width $height \
+                [dict get $::antenna_pin_layers $item]]
+            if {$spot ne {}} { incr ::diodes_along_wire }
+        }
         if {$spot eq {}} {
             lappend ::diodes_left_out "$inst_name/$pin_name"
             continue
@@ -245,8 +263,65 @@ proc insert_diodes {pins prefix} {
         [$diode findITerm DIODE] connect $net
         lappend diodes $diode
     }
-    puts "[llength $diodes] diodes on sites free of cells and of other nets' wires; [llength $::diodes_left_out] pins found no such site and have none"
+    puts "[llength $diodes] diodes on sites free of cells and of other nets' wires ($::diodes_along_wire of them under the violating layer's wire, away from the gate); [llength $::diodes_left_out] pins found no such site and have none; $::diodes_beyond pins beyond a diode skipped"
     return $diodes
+}
+
+# a box (dbu) that meets a window of ::diode_keepout
+proc diode_kept_out {x0 y0 x1 y1} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach window $::diode_keepout {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$x1 > $wx0 * $dbu && $x0 < $wx1 * $dbu && $y1 > $wy0 * $dbu && $y0 < $wy1 * $dbu} { return 1 }
+    }
+    return 0
+}
+
+# With ::diode_along_wire set, a gate pin that finds no free site near it
+# (or lies in a window of ::diode_keepout) takes one under its net's wire on
+# a violating layer: points every 20 um along each of those shapes, nearest
+# the gate first, each searched within 2 rows and 10 um. The diode guards
+# the gate wherever it joins the gate's part of the net below the
+# violating layer; route_alone's guides bridge it to the nearest shape of
+# the net's wire (route_alone_wire_guides). Which part of the net a shape
+# belongs to is not computed, so the check on the new routes decides.
+if {![info exists ::diode_along_wire]} { set ::diode_along_wire 0 }
+if {![info exists ::diode_skip_guarded]} { set ::diode_skip_guarded 0 }
+proc diode_site_along_wire {rows taken wired net x y width height layers} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set points {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ni $layers} continue
+            set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
+            if {$x1 - $x0 >= $y1 - $y0} {
+                set cy [expr {($y0 + $y1) / 2}]
+                for {set px $x0} {$px <= $x1} {incr px 20000} {
+                    lappend points [list [expr {abs($px - $x) + abs($cy - $y)}] $px $cy]
+                }
+            } else {
+                set cx [expr {($x0 + $x1) / 2}]
+                for {set py $y0} {$py <= $y1} {incr py 20000} {
+                    lappend points [list [expr {abs($cx - $x) + abs($py - $y)}] $cx $py]
+                }
+            }
+        }
+    }
+    foreach point [lsort -integer -index 0 $points] {
+        lassign $point d px py
+        set spot [free_diode_site $rows $taken $wired $net $px $py $width $height 2 10000]
+        if {$spot eq {}} continue
+        lassign $spot sx sy
+        if {[diode_kept_out $sx $sy [expr {$sx + $width}] [expr {$sy + $height}]]} continue
+        return $spot
+    }
+    return {}
 }
 
 # bins of 10 um: boxes {x0 y0 x1 y1 owner}
@@ -325,16 +400,17 @@ proc site_rows {} {
     return $rows
 }
 # the nearest place for a diode at (x, y) on a row within 6 rows and 60 um
-proc free_diode_site {rows taken wired net x y width height} {
+# (or the rows and distance given)
+proc free_diode_site {rows taken wired net x y width height {row_reach 6} {reach 60000}} {
     set name [$net getName]
     set candidates {}
     foreach row $rows {
         lassign $row ry rx0 rx1 site orient
         set dy [expr {abs($ry + $height / 2 - $y)}]
-        if {$dy > 6 * $height + $height / 2} continue
-        set first [expr {max($rx0, $x - 60000)}]
+        if {$dy > $row_reach * $height + $height / 2} continue
+        set first [expr {max($rx0, $x - $reach)}]
         set first [expr {$rx0 + (($first - $rx0 + $site - 1) / $site) * $site}]
-        set last [expr {min($rx1 - $width, $x + 60000)}]
+        set last [expr {min($rx1 - $width, $x + $reach)}]
         for {set sx $first} {$sx <= $last} {incr sx $site} {
             lappend candidates [list [expr {abs($sx + $width / 2 - $x) + $dy}] $sx $ry $orient]
         }
@@ -356,4 +432,220 @@ proc open_nets {} {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open $net }
     }
     return $open
+}
+
+# Slew and capacitance on the extracted routes by sizing alone: the driver
+# of each net with a pin over a limit gets the next larger cell of its own
+# family (same name up to the drive suffix: buf_2 to buf_4, nand2_1 to
+# nand2_2, sdfxtp_1 to sdfxtp_2), for up to $rounds rounds, with the
+# design's transition limit lowered to $slew_limit (ns) while it runs.
+# Drivers left out and counted: ports and macro pins, dont_touch cells,
+# clock nets, and cells already at the largest size. No buffer is added,
+# so every net keeps its wire and is routed again in its corridor.
+# On the flow's final database most pins over the limit were loads of
+# repair buffers (buf_2, buf_4) and small gates on nets of 150 to 700 um,
+# sized on global-route parasitics (runs/eco_antennas.rst).
+proc size_family_next {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} { return "" }
+    set best ""
+    set best_size 0
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other]} continue
+        if {$other <= $size || [dict exists $::size_dont_use $name]} continue
+        if {[[ord::get_db] findMaster $name] eq "NULL"} continue
+        if {$best eq "" || $other < $best_size} {
+            set best $name
+            set best_size $other
+        }
+    }
+    return $best
+}
+
+proc slew_sizing {slew_limit rounds report} {
+    set block [ord::get_db_block]
+    # every cell's box, to keep each larger cell where it stands
+    set taken [site_map_cells]
+    set rows [site_rows]
+    set no_room 0
+    set ::size_dont_use [dict create]
+    foreach pattern $::dont_use_cells {
+        foreach cell [get_lib_cells -quiet */$pattern] { dict set ::size_dont_use [get_name $cell] 1 }
+    }
+    set f [open $::sdc_file]
+    set sdc [read $f]
+    close $f
+    if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc -> design_limit]} {
+        error "no design transition limit in $::sdc_file"
+    }
+    set_max_transition $slew_limit [current_design]
+    set resized [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        report_check_types -max_slew -max_capacitance -violators > $report
+        set f [open $report]
+        set lines [split [read $f] \n]
+        close $f
+        set drivers [dict create]
+        set pins 0
+        set left [dict create port 0 macro 0 dont_touch 0 clock 0 largest 0 no_room 0]
+        foreach line $lines {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+                if {[string match *VIOLATED* $line]} { error "unparsed line in $report: $line" }
+                continue
+            }
+            incr pins
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                if {[get_ports -quiet $name] eq ""} { error "$name of $report is neither a pin nor a port" }
+                dict incr left port
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} { error "pin $name of $report not found in the database" }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} { error "pin $name over a limit has no net" }
+            set drivers_here {}
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { lappend drivers_here $other }
+            }
+            if {[llength $drivers_here] != 1} {
+                if {[llength $drivers_here] || ![llength [$net getBTerms]]} { error "net [$net getName] has [llength $drivers_here] drivers" }
+                dict incr left port
+                continue
+            }
+            set driver [lindex $drivers_here 0]
+            set inst [$driver getInst]
+            if {[dict exists $drivers [$inst getName]]} continue
+            if {[[$inst getMaster] isBlock]} { dict incr left macro; continue }
+            if {[$inst isDoNotTouch]} { dict incr left dont_touch; continue }
+            if {[$net getSigType] eq "CLOCK"} { dict incr left clock; continue }
+            set next [size_family_next [[$inst getMaster] getName]]
+            if {$next eq ""} { dict incr left largest; continue }
+            set origin [size_in_place $inst $next $taken $rows]
+            if {$origin eq {}} { incr no_room; dict incr left no_room; continue }
+            site_map_add taken [lindex $origin 0] [lindex $origin 1] \
+                [expr {[lindex $origin 0] + [[[ord::get_db] findMaster $next] getWidth]}] \
+                [expr {[lindex $origin 1] + [[$inst getMaster] getHeight]}] [$inst getName]
+            dict set drivers [$inst getName] [list $inst $next $origin]
+        }
+        puts "slew sizing round $round: $pins pins over the limits, [dict size $drivers] drivers to size; left: $left"
+        if {![dict size $drivers]} break
+        dict for {name item} $drivers {
+            lassign $item inst next origin
+            $inst setLocation {*}$origin
+            if {![replace_cell $name [lindex [get_lib_cells */$next] 0]]} {
+                error "$name: $next has other ports than [[$inst getMaster] getName]"
+            }
+            dict set resized $name $next
+        }
+    }
+    set_max_transition $design_limit [current_design]
+    puts "slew sizing: [dict size $resized] cells resized"
+    return $resized
+}
+
+# The place (lower left) at which $inst, as cell $next, fits in its row without
+# touching another cell: where it stands, or shifted left by whole sites
+# as far as it grows; {} if there is no such room. Each resized cell thus
+# keeps its place and moves no other cell, so that its nets' wires stay
+# near their pins (a first try left resized cells to the legaliser and
+# routed 2,515 nets again; 6,030 violations were left after 11 passes).
+proc size_in_place {inst next taken rows} {
+    set master [[ord::get_db] findMaster $next]
+    if {$master eq "NULL"} { error "no cell $next" }
+    set width [$master getWidth]
+    lassign [$inst getLocation] x y
+    set height [[$inst getMaster] getHeight]
+    set grow [expr {$width - [[$inst getMaster] getWidth]}]
+    set row {}
+    foreach candidate $rows {
+        lassign $candidate ry rx0 rx1 site
+        if {$ry == $y && $x >= $rx0 && $x < $rx1} { set row $candidate; break }
+    }
+    if {$row eq {}} { error "[$inst getName] stands on no row" }
+    lassign $row ry rx0 rx1 site
+    for {set shift 0} {$shift <= $grow} {incr shift $site} {
+        set sx [expr {$x - $shift}]
+        if {$sx < $rx0 || $sx + $width > $rx1} continue
+        if {[site_map_hits $taken $sx $y [expr {$sx + $width}] [expr {$y + $height}] [$inst getName]]} continue
+        return [list $sx $y]
+    }
+    return {}
+}
+
+# A buffer in front of each listed gate over the antenna ratio that a
+# diode cannot bring under it: every macro input, and a cell's input that
+# antenna_pins marked as beyond a diode where the setup slack at the pin
+# is at least $slack ns at the slow corner. The SRAMs' inputs carry a gate
+# area of 0.06 um2 in the flow's copy of their LEF, so a few hundred um of
+# met3 or met4 on the net put them at ratios of 6,000 to 13,000, beyond
+# what diodes can raise the limit to (11,600 at most in the kit's rule,
+# about 3,000 with a driver and one diode). A buf_6 (gate area 0.495 um2,
+# against 0.126 to 0.25 for most inputs) on the nearest site free of
+# cells and of other nets' li1 to met1 wires within 6 rows and 60 um of
+# the pin takes the long wire on its input; a new net joins its output to
+# the pin. Returns {buffers nets pins}: the new buffers, the nets to route
+# (the old net, whose wire now ends at the buffer, and the new one), and
+# the pins buffered. The gate's cell is no changed cell, so its other
+# nets keep their wires (a flop's clock among them).
+proc buffer_antenna_pins {pins prefix slack} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6]
+    if {$master eq "NULL"} { error "no buf_6 cell" }
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set taken [site_map_cells]
+    set wired [site_map_wires]
+    set rows [site_rows]
+    set cells {}
+    set nets {}
+    set done {}
+    set index 0
+    set ::buffers_left_out {}
+    set counts [dict create macro 0 cell 0 slack 0]
+    foreach item $pins {
+        lassign $item inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { error "antenna pin $inst_name/$pin_name: no such cell" }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "antenna pin $inst_name/$pin_name: no such pin or no net" }
+        if {![$iterm isInputSignal]} continue
+        set macro [[$inst getMaster] isBlock]
+        if {!$macro} {
+            if {[dict exists $::antenna_pin_diode $item]} continue
+            set sta_pin [get_pins -quiet [string map {\\[ [ \\] ]} $inst_name/$pin_name]]
+            if {$sta_pin eq ""} { error "antenna pin $inst_name/$pin_name not found in the timer" }
+            set pin_slack [get_property $sta_pin slack_max]
+            if {$pin_slack eq "" || $pin_slack < $slack} {
+                dict incr counts slack
+                continue
+            }
+        }
+        set net [$iterm getNet]
+        set box [$iterm getBBox]
+        set spot [free_diode_site $rows $taken $wired $net \
+            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $width $height]
+        if {$spot eq {}} {
+            lappend ::buffers_left_out "$inst_name/$pin_name"
+            continue
+        }
+        while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_$index] ne "NULL"} { incr index }
+        set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+        lassign $spot x y orient
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        site_map_add taken $x $y [expr {$x + $width}] [expr {$y + $height}] $buffer
+        set out [odb::dbNet_create $block ${prefix}_$index]
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $out
+        $iterm connect $out
+        lappend cells $buffer
+        lappend nets $net $out
+        lappend done $item
+        dict incr counts [expr {$macro ? "macro" : "cell"}]
+    }
+    puts "[llength $cells] buffers in front of gates beyond a diode ([dict get $counts macro] macro inputs, [dict get $counts cell] cell inputs); [dict get $counts slack] cell inputs with less than $slack ns of slack left out; [llength $::buffers_left_out] pins found no free site"
+    return [list $cells $nets $done]
 }

@@ -96,7 +96,7 @@ proc route_alone_copy_wire {wire swire} {
 # through the bank[2]/bank[3] channel mouth, which its old wire did not
 # enter, and kept a met3 short with a held via there (runs/timing_eco.rst).
 # A net without a wire (of a new cell) gets the box round its pins on met1
-# to met3. Returns the guides as {layer via_layer x0 y0 x1 y1}.
+# to met3, and a macro's pin its own box on its layer with a bridge to it. Returns the guides as {layer via_layer x0 y0 x1 y1}.
 proc route_alone_wire_guides {net margin} {
     set tech [[ord::get_db] getTech]
     set met1 [$tech findLayer met1]
@@ -104,8 +104,24 @@ proc route_alone_wire_guides {net margin} {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         set box {}
+        set macro_guides {}
         foreach iterm [$net getITerms] {
-            set b [[$iterm getInst] getBBox]
+            # a macro's pin: its own box on its layer, and the cells' box
+            # below reaches it by a bridge from met1 up to that layer
+            if {[[$iterm getInst] isBlock]} {
+                set b [$iterm getBBox]
+                set top {}
+                foreach mpin [[$iterm getMTerm] getMPins] {
+                    foreach geometry [$mpin getGeometry] {
+                        if {[$geometry getTechLayer] ne "NULL"} { set top [$geometry getTechLayer] }
+                    }
+                }
+                if {$top eq {}} { error "pin [[$iterm getMTerm] getName] of [[$iterm getInst] getName] has no layer" }
+                lappend macro_guides [list $top [list [expr {[$b xMin] - $margin}] [expr {[$b yMin] - $margin}] \
+                    [expr {[$b xMax] + $margin}] [expr {[$b yMax] + $margin}]]]
+            } else {
+                set b [[$iterm getInst] getBBox]
+            }
             if {$box eq {}} {
                 set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
             } else {
@@ -118,7 +134,19 @@ proc route_alone_wire_guides {net margin} {
         set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
         set met2 [$tech findLayer met2]
         set met3 [$tech findLayer met3]
-        return [list [list $met1 $met2 {*}$box] [list $met2 $met1 {*}$box] [list $met2 $met3 {*}$box] [list $met3 $met2 {*}$box]]
+        set guides [list [list $met1 $met2 {*}$box] [list $met2 $met1 {*}$box] [list $met2 $met3 {*}$box] [list $met3 $met2 {*}$box]]
+        foreach item $macro_guides {
+            lassign $item top pin_box
+            lassign $pin_box c0 d0 c1 d1
+            set bridge [list [expr {min($x0, $c0)}] [expr {min($y0, $d0)}] [expr {max($x1, $c1)}] [expr {max($y1, $d1)}]]
+            lappend guides [list $top $top {*}$pin_box]
+            for {set level [$met1 getRoutingLevel]} {$level < [$top getRoutingLevel]} {incr level} {
+                set low [$tech findRoutingLayer $level]
+                set high [$tech findRoutingLayer [expr {$level + 1}]]
+                lappend guides [list $low $high {*}$bridge] [list $high $low {*}$bridge]
+            }
+        }
+        return $guides
     }
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]

@@ -26,6 +26,13 @@ if {![info exists eco_from]} {
     set eco_stage timing_eco
     set eco_diodes [expr {![info exists ::env(ECO_DIODES)] || $::env(ECO_DIODES) ne "0"}]
 }
+if {![info exists eco_antenna_buffers]} { set eco_antenna_buffers 0 }
+# ECO_SLEW=1 adds the slew sizing below, to ECO_SLEW_LIMIT (ns, 0.74 unless
+# given); it is not in the flow (runs/eco_antennas.rst)
+if {![info exists eco_slew]} {
+    set eco_slew [expr {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW) eq "1"}]
+}
+set eco_slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 0.74}]
 read_db $build/$eco_from.odb
 # fill of a finished pass is taken out, and put in again at the end
 remove_fillers
@@ -65,8 +72,24 @@ set before [eco_cells]
 # (runs/route_repair.rst).
 set ::diode_keepout {{1400 500 1600 800}}
 check_antennas -report_file $build/${eco_stage}_antenna_before.rpt
+set eco_extra_nets {}
+set eco_buffered [dict create]
 if {$eco_diodes} {
-    set diodes [insert_diodes [antenna_pins $build/${eco_stage}_antenna_before.rpt] ANTENNA_ECO]
+    set pins [antenna_pins $build/${eco_stage}_antenna_before.rpt]
+    if {$eco_antenna_buffers} {
+        lassign [buffer_antenna_pins $pins ANTENNA_BUF 0.4] buffers eco_extra_nets buffered
+        set left {}
+        foreach item $pins {
+            if {[lsearch -exact $buffered $item] < 0} {
+                lappend left $item
+            } else {
+                set inst [[ord::get_db_block] findInst [lindex $item 0]]
+                dict set eco_buffered [lindex $item 0] [eco_pins $inst]
+            }
+        }
+        set pins $left
+    }
+    set diodes [insert_diodes $pins ANTENNA_ECO]
     puts "[llength $diodes] antenna diodes inserted; pins left without: $::diodes_left_out"
 } else {
     puts "no antenna diodes in this pass"
@@ -77,6 +100,18 @@ if {$eco_diodes} {
 # is never closed: closing it took the wires off the nets of swapped pins,
 # and the touched nets take their guides from their wires below.
 global_route -start_incremental
+# Slew and capacitance by sizing drivers alone (slew_sizing in
+# flow/cell_record.tcl), each larger cell kept where it stands, before the
+# setup repair, which then sees the new cells. Not in the flow: on the
+# first pass's database, 203 cells sized to a limit of 0.74 ns left the
+# router of 1,056 nets 7,020 violations after two passes, and legalised
+# resized cells (505, limit 0.70 ns) 6,030 after eleven
+# (runs/eco_antennas.rst).
+if {$eco_slew} {
+    slew_sizing $eco_slew_limit 4 $build/${eco_stage}_slew.rpt
+} else {
+    puts "no slew sizing in this pass"
+}
 with_kept_cells_released {
     repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffer_removal -verbose
 }
@@ -86,9 +121,22 @@ with_kept_cells_released {
 repair_hold 0.0
 
 eco_legalise $before
-set changed [eco_changed $before]
+set changed {}
+foreach inst [eco_changed $before] {
+    # a cell or macro whose input got a buffer, and is otherwise as it
+    # was then (no pin swapped, resized or moved since), keeps its other
+    # nets' wires
+    set name [$inst getName]
+    if {[dict exists $eco_buffered $name] && [dict exists $before $name]} {
+        lassign [dict get $before $name] master x y orient
+        if {[$inst getMaster] eq $master && [list {*}[$inst getOrigin] [$inst getOrient]] eq [list $x $y $orient]
+            && [eco_pins $inst] eq [dict get $eco_buffered $name]} continue
+    }
+    lappend changed $inst
+}
 if {[llength $changed]} {
     set touched [eco_nets $changed]
+    foreach net $eco_extra_nets { dict set touched [$net getName] $net }
     # Nets that the repairs left without a wire are routed too: in the
     # first run with diodes, 15 nets of lane A's product, where the sizing
     # worked, had lost their wires though their cells ended as they were,

@@ -1,0 +1,157 @@
+Antennas beyond a diode, and slew by sizing, on the detailed routes
+===================================================================
+
+The flow's final A0 database of :doc:`route_repair` (two timing ECO
+passes, SHA-256 254dd477761f6ae6...) left 217 nets over the antenna ratio
+and 1,235 pins over the 0.75 ns slew limit at ss. This record holds what
+its reports show about both, the changes to the timing ECO's second pass
+and a new third pass, and the runs that judged them.
+
+Every run below took the first pass's database of :doc:`route_repair`
+run 4 (the clean checkout's routes of b2767ef, rehang and first pass at 8
+threads) and its extraction, in a scratch build folder of a worktree, and
+ran the second pass there at the thread count given.
+
+What the reports show
+---------------------
+
+Read from the second pass's antenna report (``timing_eco2_antenna.rpt``,
+the same 217 nets as sign-off) and from ``report_check_types -max_slew
+-max_capacitance -violators`` on the final database with its extracted
+routes loaded at all three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figures
+     - Reading
+   * - antennas
+     - 217 nets, 236 violating pin and layer entries (met3 144, met4 76,
+       met2 10, met1 6). 89 entries have the bare side-area limit of 400
+       (no diffusion on that part of the net), 147 a limit of 2,774 to
+       4,199 (diffusion joined: a driver, or a first-pass diode), over
+       it by 1.0 to more than 5 times. 50 of the nets end on SRAM inputs
+       (``addr0``, ``addr1``, ``csb0``), worst 12,232 against 3,130 on
+       met4 at ``ray_memory[0]`` ``addr1[0]``
+     - the kit's rule raises the limit with diffusion area along a
+       piecewise line, about 170 for each ``diode_2`` past the first
+       and 11,600 at most, so the 147 are beyond diodes. An SRAM input
+       carries a gate area of 0.06 um2 in the flow's copy of its LEF (as
+       the closing notes require), so a few hundred um of met3 or met4
+       puts it over any limit. A buffer beside the gate takes the long
+       wire on its own input (gate area 0.495 um2 for ``buf_6``, 8 times
+       an SRAM input's, 2 to 4 times most cells' inputs)
+   * - slew at ss
+     - 1,223 pins over 0.75 ns (SRAM pins included) on 354 nets; by the
+       net's driver: ``buf_4`` 98 nets, ``buf_2`` 45, ``nand2_1`` 27,
+       ``sedfxbp_1`` 21, ``o21ai_0`` 21, ``nor2_1`` 18, flops with
+       ``sdfrbp`` or ``sdfxtp`` cells about 40, ``buf_16`` 6; worst
+       net ``registers/net11208`` (``buf_4``, 29 loads, 30 pins over,
+       worst 0.91 ns)
+     - most are the route stage's repair buffers and small gates whose
+       nets the global-route parasitics underrated (the route stage's
+       repair saw no pin over the limit); a driver one size up covers
+       most, without a new net
+
+Changes to the second pass
+--------------------------
+
+``flow/timing_eco2.tcl`` now repairs antennas again on the first pass's
+routes, before its sizing (``flow/cell_record.tcl``):
+
+- ``buffer_antenna_pins``: a ``buf_6`` in front of every SRAM input over
+  the ratio, and of every cell input marked as beyond a diode (diffusion
+  already joined and over by more than 150) where the setup slack at the
+  pin is at least 0.4 ns at ss; on the nearest site free of cells and of
+  other nets' li1 to met1 wires within 6 rows and 60 um. A new net joins
+  its output to the gate. The gate's cell is not a changed cell, so only
+  the old net (whose wire now ends at the buffer) and the new one are
+  routed again; a flop's clock keeps its wire.
+- ``insert_diodes`` skips pins beyond a diode (``::diode_skip_guarded``)
+  and, where no site near the gate is free or the gate is in the
+  stepper's dense window, looks under the net's wire on the violating
+  layer: points every 20 um along each of its shapes, nearest the gate
+  first, each searched within 2 rows and 10 um
+  (``::diode_along_wire``). Which part of the net a shape belongs to is
+  not computed; the check on the new routes decides.
+- ``route_alone_wire_guides``: a net without a wire that ends on a macro
+  pin gets the pin's own box on its layer and a bridge from met1 up to it.
+
+Runs of the second pass
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Second pass
+     - Route
+     - Nets over the antenna ratio
+   * - s3
+     - 3
+     - diodes only: 70 (38 under the wire away from the gate); 43 pins
+       without a free site, 119 beyond a diode skipped
+     - 176 nets, 0 violations after 18 passes
+     - 174 (from 217)
+   * - s5
+     - 3
+     - buffers at SRAM inputs: 44 (17 pins without a free site); 62
+       diodes (36 under the wire)
+     - 213 nets, 0 violations after 17 passes
+     - 141
+   * - s6
+     - 7
+     - buffers at SRAM and cell inputs: 89 (44 and 45; 37 pins without
+       a free site, 1 cell input under 0.4 ns of slack left out); 66
+       diodes (38 under the wire), 43 pins without a site
+     - 306 nets, 0 violations after 18 passes
+     - 95
+
+Slew by sizing on the detailed routes (not in the flow)
+-------------------------------------------------------
+
+``slew_sizing`` (``flow/cell_record.tcl``, ``ECO_SLEW=1``) gives the
+driver of each net with a pin over the limit the next larger cell of its
+own family, for up to four rounds, with the design's transition limit
+lowered for the rounds; ports, macro pins, ``dont_touch`` cells, clock
+nets and cells at their largest size are left out and counted. No buffer
+is added, so every net keeps its wire and is routed in its corridor.
+Runs on the first pass's database, second pass without antenna changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Sizing
+     - Route
+   * - s1
+     - 6
+     - limit 0.70 ns, resized cells legalised among the locked others:
+       505 cells (2,135 pins over 0.70 ns before, 218 after on the old
+       parasitics; 171 pins on drivers at their largest size)
+     - 2,515 nets (1,534 on the changed cells, 977 crossing them):
+       30,446 violations after the first pass, 6,030 after the
+       eleventh; stopped
+   * - s2
+     - 4
+     - limit 0.70 ns, each larger cell kept where it stands, shifted left
+       by whole sites at most (``size_in_place``): 297 cells; 780 pins on
+       drivers without room
+     - 1,466 nets: 17,052, then 5,023 after five passes; stopped
+   * - s4
+     - 4
+     - limit 0.74 ns, in place: 203 cells (1,406 pins over 0.74 ns
+       before, 673 after; 508 pins on drivers without room, 134 at their
+       largest size)
+     - 1,056 nets: 12,442, 7,020, 6,635 after three passes; stopped
+
+The router's violations fell by about half in each early pass here,
+against a sixth in the antenna runs above and in the first pass, and no
+run came near a clean route in the time that a pass of the flow may take.
+Where the resized cells' pins meet the held wires was not read (the
+router writes its report only at the end of a run), so the cause is not
+known. Sizing on the detailed routes is therefore not in the flow
+(``ECO_SLEW`` stays 0), and the electrical item stays open.
