@@ -2,14 +2,20 @@ source flow/setup.tcl
 source flow/route_alone.tcl
 source flow/cell_record.tcl
 
-# Violations that the B0 ECO's route left between a net that it routed
-# again and a held one (a met3 short with an SRAM input net on the first B0
-# build, kept after 8 and after 24 passes): the nets of each violation are
-# routed again, alone, with guides from a global route of the nets without
-# wires, and every other net held. Runs in a session of its own after
-# eco/b0_eco.tcl (make b0-clean) and writes b0_clean.odb beside B0's final
-# database; an experiment, not in the flow: the short stayed where it was.
-read_db $build/final.odb
+# B0's final database from the ECO's route (eco/b0_eco.tcl, eco_route.odb).
+# Violations that the ECO's route left between a net that it routed again
+# and a held one are routed again here, in a session of their own: the
+# nets of each violation, alone, with pin access computed again and guides
+# from each net's own wire (route_alone's "wire" mode, as in the timing
+# ECO's retries), every other net held. The ECO's route has left one such
+# violation at the same place on every B0 since the first flow with the
+# timing ECO, a met2 spacing between registers/_0217_ and
+# registers/net12415 at (1498.38, 806.04) um in the bank[2]/bank[3]
+# channel mouth. This session with guides from a plain global route of
+# the nets without wires, and pin access kept, stopped with DRT-0218;
+# with fresh access and wire guides it routed clean (runs/b0_eco.rst).
+# No cell is added, moved or resized.
+read_db $build/eco_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 parasitics_setup
@@ -17,10 +23,21 @@ routing_layers
 set block [ord::get_db_block]
 
 set before [cell_record]
-set touched [report_signal_nets $build/b0_drc.rpt]
-puts "nets of the violations routed again: [dict keys $touched]"
-set violations [route_alone $touched $build/b0_clean_drc.rpt 0 1]
+if {![file exists $build/b0_drc.rpt]} { error "no routing report $build/b0_drc.rpt of the ECO" }
+if {[file size $build/b0_drc.rpt] == 0} {
+    puts "the ECO's route left no violation; nothing routed again"
+    set violations 0
+} else {
+    set touched [report_signal_nets $build/b0_drc.rpt]
+    puts "nets of the violations routed again: [dict keys $touched]"
+    set violations [route_alone $touched $build/b0_clean_drc.rpt 1 wire]
+    puts "[check_antennas -report_file $build/b0_antenna.rpt] nets over the antenna ratio"
+}
 
 cell_record_check $before
-save_stage b0_clean
-puts "$violations routing violations left after routing the violations' nets again (see $build/b0_clean_drc.rpt)"
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v
+# Violations left stay in the database for the sign-off's routing and DRC
+# checks to judge; the count is printed here.
+puts "$violations routing violations left in B0's final database"

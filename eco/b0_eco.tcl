@@ -278,8 +278,9 @@ set keep_wires [expr {[info exists ::env(B0_KEEP_WIRES)] ? $::env(B0_KEEP_WIRES)
 # guides (DRT-0215, then DRT-0218 on registers/net9273 and four more).
 set violations [route_alone $touched $build/b0_drc.rpt 1 0 $keep_wires]
 # A violation left here is routed again in a session of its own
-# (eco/b0_clean.tcl): a second detailed route in this session stopped with
-# DRT-0053 on the net of the first one's violation.
+# (eco/b0_clean.tcl, run after this script): a second detailed route in
+# this session stopped with DRT-0053 on the net of the first one's
+# violation.
 puts "[check_antennas -report_file $build/b0_antenna.rpt] nets over the antenna ratio"
 
 # metal only
@@ -295,9 +296,7 @@ set file [open $build/b0_spares_used.txt w]
 puts $file "instance cell change"
 foreach entry $used { puts $file [join $entry] }
 close $file
-save_stage final
-write_def $build/final.def
-write_verilog $build/final.v
-# Violations left stay in the database for the sign-off's routing and DRC
-# checks to judge; the count is printed here.
+# The route's database; eco/b0_clean.tcl routes the nets of any violation
+# left again in a session of its own and writes B0's final database.
+save_stage eco_route
 puts "$violations routing violations left after the ECO route (see $build/b0_drc.rpt)"

@@ -28,21 +28,22 @@ b0-function: b0-rtl
 	! grep -q "^FAIL" build/signoff/$(DESIGN)_b0.function.log
 
 # The metal-only ECO on A0's final database: spares rewired, the touched
-# nets routed again alone. It adds, moves or resizes no cell.
+# nets routed again alone (eco/b0_eco.tcl), then the nets of any routing
+# violation left routed again in a session of their own (eco/b0_clean.tcl),
+# which writes B0's final database. It adds, moves or resizes no cell.
 .PHONY: b0-eco b0-gds b0-spare-gates b0-base-layers b0-checks-selftest signoff-b0
 b0-eco: $(B0_BUILD)/final.odb
-$(B0_BUILD)/eco.hash: $(BUILD)/final.odb eco/b0_eco.tcl flow/route_alone.tcl flow/setup.tcl constraints/func.sdc FORCE
+$(B0_BUILD)/eco.hash: $(BUILD)/final.odb eco/b0_eco.tcl eco/b0_clean.tcl flow/route_alone.tcl flow/cell_record.tcl \
+		flow/setup.tcl constraints/func.sdc FORCE
 	$(call stamp,)
 $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.hash
+	rm -f $(B0_BUILD)/eco_route.odb $(B0_BUILD)/final.odb $(B0_BUILD)/b0_clean_drc.rpt
 	cd $(CURDIR) && BUILD=$(B0_BUILD) A0_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit eco/b0_eco.tcl 2>&1 | tee $(B0_BUILD)/eco.log
-
-# the nets of the ECO's routing violation routed again in a session of
-# their own; an experiment, not in the flow (runs/b0_eco.rst)
-.PHONY: b0-clean
-b0-clean: $(B0_BUILD)/final.odb
+	test -s $(B0_BUILD)/eco_route.odb
 	cd $(CURDIR) && BUILD=$(B0_BUILD) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit eco/b0_clean.tcl 2>&1 | tee $(B0_BUILD)/b0_clean.log
+	test -s $(B0_BUILD)/final.odb
 
 b0-gds: $(B0_BUILD)/final.gds
 $(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb
