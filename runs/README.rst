@@ -517,14 +517,72 @@ and :doc:`placement_repeat`), and the timing ECO on its rehang database
      - 626,874
    * - B0 on that database
      - GDS, SIGNOFF FAIL (24 pass; fail: drc, record; open: routing,
-       antenna 218, slack, electrical 1,259) (:doc:`b0_eco`, last section)
+       antenna 218, slack, electrical 1,259) (:doc:`b0_eco`, section on
+       the second pass)
      - -0.931
      -
      -
      -
      - 1 met2 spacing (``registers/_0217_``), m2.2
      -
-
+   * - clean checkout of e57e34a, route stage (8 threads; the rest
+       stopped after it)
+     - route; the same database as b2767ef's (SHA-256 e76da15d...)
+     -
+     -
+     -
+     -
+     - passes (router 0 after 36 passes)
+     -
+   * - timing ECO second pass, slew sizing (:doc:`eco_antennas`, s1, s2,
+       s4)
+     - stopped in the route of the changed nets: 6,030, 5,023 and 6,635
+       violations left
+     -
+     -
+     -
+     -
+     - 6,030, 5,023, 6,635
+     -
+   * - timing ECO second pass, diodes and buffers (:doc:`eco_antennas`,
+       s3, s5, s6)
+     - second pass routed clean; antennas 174, 141, 95 nets
+     -
+     -
+     -
+     -
+     - passes (router 0 after 18, 17, 18 passes)
+     -
+   * - s6, second pass, A0 sign-off
+     - GDS, SIGNOFF FAIL (23 pass; gate simulation, size, equivalence and
+       record lacked the synthesis netlist in the scratch folder; open:
+       antenna 95, electrical 1,240); recurrence fails (0.977 ns, lane A)
+     - +0.122
+     -
+     - +0.080
+     -
+     - passes
+     - 628,039
+   * - s6, third pass (:doc:`eco_antennas`; the flow's final stage), A0
+       sign-off
+     - GDS, SIGNOFF OPEN (27 pass; open: antenna 95, electrical 1,240);
+       recurrence passes (1.024, 1.111 ns)
+     - +0.122
+     -
+     - +0.080
+     -
+     - passes (router 0 after 4 passes on 135 nets)
+     - 628,072
+   * - B0 on that database, the ECO's route alone (:doc:`b0_eco`, last
+       section)
+     - GDS, SIGNOFF FAIL (24 pass; fail: drc, record; open: routing,
+       antenna 96, slack, electrical 1,267)
+     - -0.899
+     -
+     -
+     -
+     - 1 met2 spacing (``registers/_0217_``), m2.2
+     -
 The route-stage runs with a slew margin (:doc:`route_repair`, r4 to r9)
 started from the clean checkout's clock-tree database and stopped at or
 before the start of detailed routing:
@@ -585,4 +643,11 @@ pass (:doc:`route_repair`; SHA-256 of the database 254dd477761f6ae6...),
 with 553 antenna diodes among the cells.
 
 .. image:: final_timing_eco2.png
+   :width: 700
+
+The fourth shows the final database of three timing ECO passes (run s6 of
+:doc:`eco_antennas`; SHA-256 12fcdb4bb611b304...), with 89 antenna
+buffers and 66 more diodes.
+
+.. image:: final_timing_eco3.png
    :width: 700

@@ -312,3 +312,51 @@ scripts.
 * Spare gates pass (rounding 0, status bit 6); ``b0-base-layers`` fails
   with 3 li1 differences (at (1201.72, 792.97), (1202.72, 792.73) and
   (1982.75, 705.93) um); the checks' self-test passes.
+
+B0 on the flow's final database (timing ECO's third pass)
+---------------------------------------------------------
+
+The same B0 steps on A0's final database of run s6 in :doc:`eco_antennas`
+(three timing ECO passes, SHA-256 12fcdb4bb611b304...), in the worktree
+of that run (7 threads), with the B0 flow as it was (``eco/b0_eco.tcl``
+writing B0's final database).
+
+* The same 6 spares for the status bit and none for the rounding; the
+  ECO's route left 1 violation, the met2 spacing between
+  ``registers/_0217_`` and ``registers/net12415`` at (1498.38, 806.04) um,
+  as on the two previous final databases.
+* Sign-off: SIGNOFF FAIL, 24 groups pass; failed: drc (that spacing,
+  m2.2) and record (setup -0.899 ns against the -1.220 ns of
+  ``runs/signoff.csv``); open: antenna (96 nets; A0 95), slack (setup
+  -0.899 ns at ss, lane A ``load_start`` to ``accumulator[0]``, 2
+  endpoints), electrical (1,267 slew pins at ss, worst 1.849 ns at
+  ``spare_19_11/A1``; 7 capacitance pins), routing (the spacing).
+* Spare gates pass (rounding 0, status bit 6); ``b0-base-layers`` fails
+  with 2 li1 differences; the checks' self-test passes.
+
+The violation's two nets were then routed again in a session of their
+own on that B0 database (``eco/b0_clean.tcl`` as it was, with the call
+changed to compute pin access again and to take each net's guides from
+its own wire, ``route_alone ... 1 wire``, the timing ECO's retry, with
+the default 8 router passes): 0 violations. Before, the same session
+with guides from a plain global route and pin access kept stopped with
+DRT-0218. ``eco/b0_clean.tcl`` now does this, and ``make b0-eco`` runs
+it after ``eco/b0_eco.tcl`` (which now writes ``eco_route.odb``) to write
+B0's final database; with nothing left to route it only saves the
+database.
+
+With that B0 flow (commit 56b466a's ``eco/b0_eco.tcl``,
+``eco/b0_clean.tcl`` and ``flow/b0.mk``, ``make b0-eco`` at 4 threads in
+a worktree on the same A0 database, then ``b0-gds``, ``b0-synth``, sign-off
+with ``-j 5`` and the three B0 scripts):
+
+* The ECO's route left the same spacing; ``eco/b0_clean.tcl`` routed its
+  two nets again, 0 violations; 96 nets over the antenna ratio.
+* Sign-off: SIGNOFF FAIL, 25 groups pass (drc and lvs among them);
+  failed: routing, only because the pending row of B0's routing had
+  nothing under it (the row is now removed), and record (setup -0.899 ns
+  against the -1.220 ns of ``runs/signoff.csv``); open: antenna (96
+  nets), slack (setup -0.899 ns at ss), electrical (1,267 slew pins at
+  ss, worst 1.974 ns at ``spare_19_11/A1``; 7 capacitance pins).
+* Spare gates pass, ``b0-base-layers`` fails with 2 li1 differences, the
+  self-test passes.

@@ -155,3 +155,78 @@ Where the resized cells' pins meet the held wires was not read (the
 router writes its report only at the end of a run), so the cause is not
 known. Sizing on the detailed routes is therefore not in the flow
 (``ECO_SLEW`` stays 0), and the electrical item stays open.
+
+Third pass
+----------
+
+s6's second pass put its buffers and diodes in after its sizing, and
+their nets were timed only on its extracted routes: lane A's recurrence
+read 0.977 ns there (``make recurrence`` fails), against 1.016 ns on the
+previous final database. ``flow/timing_eco3.tcl`` (``make timing-eco3``,
+now the final stage) sizes and repairs hold again on the second pass's
+extracted routes, with no diodes or buffers. On s6 (7 threads): 10 cells
+resized, pins swapped on 17, 135 nets routed alone, clean after 4 router
+passes (152, 42, 52, 0); 95 nets over the antenna ratio, as before it.
+
+The cell input buffers are kept where the setup slack at the pin is at
+least 0.4 ns, and a cell whose input got a buffer keeps its other nets'
+wires only if the sizing swapped none of its pins afterwards (that last
+condition was added after s6, whose routes it could not have changed
+unless such a swap happened there; not checked on s6).
+
+Sign-off of the runs
+--------------------
+
+Whole sign-off runs (``signoff run signoff/weser_vr.toml -j 7``) on the
+final databases of s6, in the worktree of s6 with the first pass's
+scratch folder linked for the earlier stages' files; own scripts as
+listed. The first column repeats :doc:`route_repair`'s final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Two passes (:doc:`route_repair`)
+     - s6, second pass
+     - s6, third pass (the flow's final)
+   * - verdict
+     - OPEN, 27 pass
+     - FAIL, 23 pass: gate simulation, size, equivalence and record
+       could not read the synthesis netlist, which the scratch folder
+       lacked; open: antenna, electrical
+     - OPEN, 27 pass
+   * - nets over the antenna ratio
+     - 217
+     - 95
+     - 95
+   * - slew pins over 0.75 ns at ss (worst)
+     - 1,235 (1.684 ns)
+     - 1,240 (1.705 ns)
+     - 1,240 (1.705 ns)
+   * - capacitance pins at ss; slew pins at tt
+     - 5; 31
+     - 5; 32
+     - 5; 32
+   * - setup (ss), hold
+     - +0.123, +0.077 ns
+     - +0.122, +0.080 ns
+     - +0.122, +0.080 ns
+   * - recurrence, lane A and lane B
+     - 1.016, 1.079 ns (pass)
+     - 0.977, 1.080 ns (fail)
+     - 1.024, 1.111 ns (pass)
+   * - SRAM capture lead, worst of 18 ports
+     - 0.480 ns (pass)
+     - 0.496 ns (pass)
+     - 0.496 ns (pass)
+   * - targets, scan flush
+     - pass, pass
+     - pass, pass
+     - pass, pass
+   * - cell area
+     - 626,874 um2
+     - 628,039 um2
+     - 628,072 um2
+
+The third pass's final database has the SHA-256 12fcdb4bb611b304...; its
+picture is ``runs/final_timing_eco3.png``.

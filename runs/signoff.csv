@@ -28,11 +28,11 @@ weser_vr_b0,core_area_um2,3.52332e+06
 weser_vr_b0,die_area_um2,3.60946e+06
 weser_vr_b0,excepted_endpoints,5626
 weser_vr_b0,exceptions,8
-weser_vr_b0,hold_slack_ns,0.02013
+weser_vr_b0,hold_slack_ns,0.080223
 weser_vr_b0,max_delays_ns,25
 weser_vr_b0,period_ns,12.5
 weser_vr_b0,power_mw,127.423
-weser_vr_b0,setup_slack_ns,-1.21976
+weser_vr_b0,setup_slack_ns,-0.899126
 weser_vr_b0,synth_cells,59672
 weser_vr_b0,throughput_margin,0.0646
 weser_vr_b0,timed_endpoints,45878

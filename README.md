@@ -82,51 +82,58 @@ crossings). What is open: antennas, slew and capacitance, the recurrence
 margin of lane A, and in B0 its setup, the short and the li1 slivers.
 The flow since this release: placement and the clock-tree stage now
 repeat from session to session (run record "Placement that repeats"), and
-the final stage is the timing ECO's second pass (`make timing-eco2`). Its
+the final stage is the timing ECO's third pass (`make timing-eco3`). The
 first pass (`make timing-eco`) puts an antenna diode beside each gate pin
 over the ratio where a free site lies near it, sizes for setup on the
-rehang stage's extracted routes and routes the changed nets alone; the
-second sizes again on the first pass's extracted routes. The rehang stage
-also hangs each lane's `load_start` on the clock leaf of its worst
-recurrence endpoint where the timer shows a gain. From a clean checkout's
-routes (commit b2767ef, `make signoff` at 8 threads) and the stages of
-commit 1c5738f at 8 threads, A0's sign-off gives SIGNOFF OPEN with 27
-groups passing, setup +0.123 ns at ss and hold +0.077 ns at ff, and two open
-rows: antennas (217 nets, from 529) and slew (1,235 pins at ss, worst
-1.684 ns; 66 of them diodes' pins on nets already over the limit). Each
-lane's recurrence now meets 1.0 ns on the final extracted routes (lane A
-1.016 ns, lane B 1.079 ns; `make recurrence` passes), and the SRAM
-capture lead, targets and scan flush pass (run record "Repairs before
-detailed routing, diodes on the detailed routes and the recurrence start").
-Slew margins in the route stage's repair were tried and left global
-routing with overflow or with millimetre detours at the north edge, so the
-route stage is unchanged. The timing ECO's two passes and the final stage,
-run again from the committed scripts on the same rehang database, wrote
-the same final database (SHA-256 254dd477...); that the route stage
-repeats exactly is not shown (one run). B0 on that database misses setup at ss by 0.931 ns on
-lane A's recurrence (from 1.086 ns), leaves one met2 spacing between two
-nets in the bank[2]/bank[3] channel mouth that the ECO routed again, and
-differs from A0 in li1 in 3 places; its spare-gate target passes (run
-record of the B0 ECO, last section). The targets table above keeps the release's
-figures; `runs/final_timing_eco2.png` shows the new layout.
+rehang stage's extracted routes and routes the changed nets alone. The
+second (`make timing-eco2`) puts a buffer in front of each SRAM input and
+each cell input that a diode cannot bring under the ratio, more diodes
+where one reaches the limit (under the violating wire where no site near
+the gate is free), and sizes again; the third sizes again on the second's
+extracted routes, which time the new nets. The rehang stage also hangs
+each lane's `load_start` on the clock leaf of its worst recurrence
+endpoint where the timer shows a gain. From a clean checkout's routes
+(commit b2767ef, `make signoff` at 8 threads; the route stage is
+unchanged since, and a second clean checkout, of e57e34a at 8 threads,
+wrote the same route database, SHA-256 e76da15d70fb296d...), the rehang stage and first pass of commit de7bb90 and
+04a4333 at 8 threads (run record "Repairs before detailed routing, diodes
+on the detailed routes and the recurrence start") and the second and
+third passes of commit 96bec94 at 7 threads (run s6 of the run record
+"Antennas beyond a diode, and slew by sizing, on the detailed routes"),
+A0's sign-off gives SIGNOFF OPEN with 27 groups passing, setup +0.122 ns
+at ss and hold +0.080 ns at ff, and two open rows: antennas (95 nets,
+from 217 after the first pass and 529 before it) and slew (1,240 pins at
+ss, worst 1.705 ns). Each lane's recurrence meets 1.0 ns on the final
+extracted routes (lane A 1.024 ns, lane B 1.111 ns; `make recurrence`
+passes), and the SRAM capture lead (0.496 ns), targets and scan flush
+pass. Sizing the slew violators' drivers on the detailed routes left the
+router thousands of violations, and slew margins in the route stage's
+repair left global routing with overflow or with millimetre detours at
+the north edge, so slew stays open. B0 on that database misses setup at
+ss by 0.899 ns on lane A's recurrence and differs from A0 in li1 in 2
+places; its ECO's route left the same met2 spacing as before in the
+bank[2]/bank[3] channel mouth, which `make b0-eco` now routes again in a
+session of its own (`eco/b0_clean.tcl`) to 0 violations, so B0's routing,
+DRC and LVS pass; its spare-gate target passes (run record of the B0 ECO,
+last section). The targets table
+above keeps the release's figures; `runs/final_timing_eco3.png` shows the
+new layout.
 
-Targets whose figure differs on the flow's final database of commit
-1c5738f (run record "Repairs before detailed routing, diodes on the
-detailed routes and the recurrence start"; B0: run record of the B0 ECO,
-last section):
+Targets whose figure differs on the flow's final database (run s6 above;
+B0: run record of the B0 ECO, last section):
 
 | Target | A0 | B0 |
 |---|---|---|
-| Recurrence slack | 1.016 ns (lane A), 1.079 ns (lane B): passes | setup misses, see below |
-| Setup, func | passes (+0.123 ns at ss) | -0.931 ns, lane A `load_start` to `accumulator[0]` |
-| Hold, func and shift | passes (+0.077 ns at ff) | passes |
-| Clocks | passes (96.6 ps; 0.358 ns) | passes |
-| SRAM clock lead | 0.480 ns worst of 18 ports | clock tree frozen from A0 |
-| Routing and DRC | pass | 1 met2 spacing (`registers/_0217_` and `registers/net12415`) |
+| Recurrence slack | 1.024 ns (lane A), 1.111 ns (lane B): passes | setup misses, see below |
+| Setup, func | passes (+0.122 ns at ss) | -0.899 ns, lane A `load_start` to `accumulator[0]` |
+| Hold, func and shift | passes (+0.080 ns at ff) | passes |
+| Clocks | passes | passes |
+| SRAM clock lead | 0.496 ns worst of 18 ports | clock tree frozen from A0 |
+| Routing and DRC | pass | pass (after `eco/b0_clean.tcl`) |
 | LVS | passes | passes |
-| Antennas | 217 nets | 218 nets |
-| Electrical | 1,235 slew pins and 5 capacitance pins at ss | 1,259 and 7 |
-| B0 layers below mcon | | li1: 3 differences; the other 12 layers equal |
+| Antennas | 95 nets | 96 nets |
+| Electrical | 1,240 slew pins and 5 capacitance pins at ss | 1,267 and 7 |
+| B0 layers below mcon | | li1: 2 differences; the other 12 layers equal |
 
 ## Release 1.0
 
@@ -178,7 +185,7 @@ KLayout, and the sky130A PDK in `$PDK_ROOT`.
 | `make synth`, `floorplan`, `place` | synthesis (ORFS), then the project's own stages |
 | `make dft`, `cts`, `route`, `rehang`, `finish`, `gds` | scan chains and spares, clock trees, routing, clock pin moves on the routed database (port registers and each lane's `load_start`; metal only, the moved nets routed alone), fill and supply connections, streamed GDS of the final database |
 | `make timing-eco`, `timing-eco2` | the timing ECO's two passes, the second the final stage: antenna diodes on free sites beside the gate pins over the ratio (first pass; `ECO_DIODES=0` leaves them out), setup repaired by sizing on the previous stage's extracted routes, the changed cells' nets routed alone with guides from their own wires, then fill (`FINAL_STAGE=timing_eco` takes the first pass, `FINAL_STAGE=finish` the route stage's database with fill alone) |
-| `make eco`, `rebuffer`, `repair`, `repair-reroute`, `b0-clean`, `b0-variant` | experiments kept for their records, not in the flow: repairs on the extracted routes with a detailed route of the whole block (5,016 violations left); buffers without resizing routed alone (stopped with DRT-0300, since removed by clearing the database's access points); diodes, buffers and resized cells with 6,969 nets routed alone (600 violations left, 582 of them shorts with SRAM obstructions; 506 with guides from a global route of every net, stopped after 18 passes; 0 with 13,387 nets routed again, but with detours that fail setup by 5.0 ns) and those violations' nets routed again (stopped with DRT-0218); B0's short routed again in a session of its own (the same short); B0's ECO with another tap, spare or the global route's taken wires put back (a short at the same place each time); `FINAL_STAGE=eco` signs off the eco stage's database |
+| `make eco`, `rebuffer`, `repair`, `repair-reroute`, `b0-variant` | experiments kept for their records, not in the flow: repairs on the extracted routes with a detailed route of the whole block (5,016 violations left); buffers without resizing routed alone (stopped with DRT-0300, since removed by clearing the database's access points); diodes, buffers and resized cells with 6,969 nets routed alone (600 violations left, 582 of them shorts with SRAM obstructions; 506 with guides from a global route of every net, stopped after 18 passes; 0 with 13,387 nets routed again, but with detours that fail setup by 5.0 ns) and those violations' nets routed again (stopped with DRT-0218); B0's ECO with another tap, spare or the global route's taken wires put back (a short at the same place each time); `FINAL_STAGE=eco` signs off the eco stage's database |
 | `make signoff` | A0 and B0: every stage to GDS, the whole `signoff` run of each revision and the own scripts of each |
 | `make b0-eco`, `b0-gds` | revision B0: the metal-only ECO on A0's final database into `build/weser_vr_b0/`, and its GDS |
 | `make b0-spare-gates`, `b0-base-layers`, `b0-checks-selftest` | B0's own targets: spare gates a change (at most 30), layers below mcon equal to A0's, and both checks on inputs made bad on purpose |
