@@ -14,10 +14,13 @@ and the runs table) passed 27 groups and left two open: antenna (515 nets)
 and electrical (1,108 pins over the slew limit at ss). Revision B0 misses
 more, listed under Revisions A0 and B0. Every view is built again from the
 final database of each revision. The flow's final database has changed
-since (antenna diodes and a second timing ECO pass; run record "Repairs
-before detailed routing, diodes on the detailed routes and the recurrence
-start"): the figures below are the release database's, and no view has
-been built from the new one.
+since (antenna diodes, buffers in front of SRAM inputs and of cell inputs
+beyond a diode, and three timing ECO passes; run records "Repairs before
+detailed routing, diodes on the detailed routes and the recurrence start"
+and "Antennas beyond a diode, and slew by sizing, on the detailed
+routes"): the figures below are the release database's, and no view has
+been built from the new one. The new database adds 89 buffers on SRAM
+inputs and cell inputs inside the block; no port changes.
 
 Views
 -----

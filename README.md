@@ -184,7 +184,7 @@ KLayout, and the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis (ORFS), then the project's own stages |
 | `make dft`, `cts`, `route`, `rehang`, `finish`, `gds` | scan chains and spares, clock trees, routing, clock pin moves on the routed database (port registers and each lane's `load_start`; metal only, the moved nets routed alone), fill and supply connections, streamed GDS of the final database |
-| `make timing-eco`, `timing-eco2` | the timing ECO's two passes, the second the final stage: antenna diodes on free sites beside the gate pins over the ratio (first pass; `ECO_DIODES=0` leaves them out), setup repaired by sizing on the previous stage's extracted routes, the changed cells' nets routed alone with guides from their own wires, then fill (`FINAL_STAGE=timing_eco` takes the first pass, `FINAL_STAGE=finish` the route stage's database with fill alone) |
+| `make timing-eco`, `timing-eco2`, `timing-eco3` | the timing ECO's three passes, the third the final stage: antenna diodes on free sites beside the gate pins over the ratio (first pass), buffers in front of SRAM inputs and of cell inputs beyond a diode and more diodes (second pass; `ECO_DIODES=0` leaves out both passes' diodes and buffers), setup repaired by sizing on the previous stage's extracted routes in each pass, the changed cells' nets routed alone with guides from their own wires, then fill (`FINAL_STAGE=timing_eco` or `timing_eco2` takes the earlier passes, `FINAL_STAGE=finish` the route stage's database with fill alone; `ECO_SLEW=1` adds the slew sizing experiment, which did not route clean) |
 | `make eco`, `rebuffer`, `repair`, `repair-reroute`, `b0-variant` | experiments kept for their records, not in the flow: repairs on the extracted routes with a detailed route of the whole block (5,016 violations left); buffers without resizing routed alone (stopped with DRT-0300, since removed by clearing the database's access points); diodes, buffers and resized cells with 6,969 nets routed alone (600 violations left, 582 of them shorts with SRAM obstructions; 506 with guides from a global route of every net, stopped after 18 passes; 0 with 13,387 nets routed again, but with detours that fail setup by 5.0 ns) and those violations' nets routed again (stopped with DRT-0218); B0's ECO with another tap, spare or the global route's taken wires put back (a short at the same place each time); `FINAL_STAGE=eco` signs off the eco stage's database |
 | `make signoff` | A0 and B0: every stage to GDS, the whole `signoff` run of each revision and the own scripts of each |
 | `make b0-eco`, `b0-gds` | revision B0: the metal-only ECO on A0's final database into `build/weser_vr_b0/`, and its GDS |
