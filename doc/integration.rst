@@ -9,18 +9,21 @@ VDD and VSS straps on met5, and it takes two clocks whose rising edges are
 aligned.
 
 The database behind the figures below is not signed off. Its whole
-sign-off run (Third routed run, section Changes on the routed database,
-and the runs table) passed 27 groups and left two open: antenna (515 nets)
-and electrical (1,108 pins over the slew limit at ss). Revision B0 misses
-more, listed under Revisions A0 and B0. Every view is built again from the
-final database of each revision. The flow's final database has changed
-since (antenna diodes, buffers in front of SRAM inputs and of cell inputs
-beyond a diode, and three timing ECO passes; run records "Repairs before
-detailed routing, diodes on the detailed routes and the recurrence start"
-and "Antennas beyond a diode, and slew by sizing, on the detailed
-routes"): the figures below are the release database's, and no view has
-been built from the new one. The new database adds 89 buffers on SRAM
-inputs and cell inputs inside the block; no port changes.
+sign-off run (Sign-off from a clean checkout, section Clean checkout of
+e57e34a, continued at 56b466a) ended SIGNOFF OPEN with 27 groups passed
+and two open: antenna (95 nets) and electrical (1,240 pins over the slew
+limit at ss). Revision B0 misses more, listed under Revisions A0 and B0.
+Every view is built again from the final database of each revision.
+
+The views of A0 and the tables marked D1 come from the flow's final
+database of three timing ECO passes, which adds antenna diodes and buffers
+in front of SRAM inputs and of cell inputs beyond a diode (run records
+"Repairs before detailed routing, diodes on the detailed routes and the
+recurrence start" and "Antennas beyond a diode, and slew by sizing, on the
+detailed routes"). Against the release database it adds 89 buffers on
+SRAM inputs and cell inputs inside the block and changes no port. The
+views of B0 were not rebuilt from the new B0 database and are the
+release's.
 
 Views
 -----
@@ -79,15 +82,21 @@ of the tree.
 Database of the figures
 -----------------------
 
-Tables marked D1 come from A0's final database of the third routed run
-(route stage, the clock pin move of the rehang stage, fill), the database
-of its whole sign-off (``final.odb`` with SHA-256
-373511cd75fda6ac09ece7d846ad09d05bac6e0aef0f8d5bab3b9f634f21e491). Its
-views were built with ``make handoff``, and the rows of the D1 tables were
-printed by ``make handoff-figures``, which reads the database and the
-models. These figures change with the final database and are refreshed by
-running both targets on it. Power and IR drop come from the whole sign-off
-run of the same database.
+Tables marked D1 come from A0's final database of the flow's three
+timing ECO passes, built by ``make signoff`` from a clean checkout
+(Sign-off from a clean checkout, section Clean checkout of e57e34a,
+continued at 56b466a). This is ``final.odb`` with SHA-256
+12fcdb4bb611b3043d1511d77a060cb8bcc67300eaa430446f2c83292c8914c6, the
+database of that run's whole sign-off. Its views were rebuilt with
+``make handoff``, and the rows of the D1 tables were printed by
+``make handoff-figures``, which reads the database and the models. These
+figures change with the final database and are refreshed by running both
+targets on it. Power, IR drop and the clock arrival at the port registers
+come from the whole sign-off run of the same database.
+
+Against the release database (SHA-256 373511cd75fda6ac...), the pins,
+supply straps and scan chains are the same. The insertion delay, the
+clock pin capacitance and the port timing of the models differ.
 
 Outline and pins
 ----------------
@@ -371,43 +380,42 @@ at the root of the ``axil_clk`` tree brings its mean to that of ``clk``.
    * - ``clk``
      - ss_100C_1v60
      - 7953
-     - 3.119
-     - 2.594
-     - 4.091
+     - 3.184
+     - 2.664
+     - 4.249
    * - ``clk``
      - tt_025C_1v80
      - 7953
-     - 1.762
-     - 1.458
-     - 2.299
+     - 1.805
+     - 1.505
+     - 2.428
    * - ``clk``
      - ff_n40C_1v95
      - 7953
-     - 1.176
-     - 0.972
-     - 1.511
+     - 1.200
+     - 0.999
+     - 1.583
    * - ``axil_clk``
      - ss_100C_1v60
      - 104
-     - 3.866
-     - 3.660
-     - 4.065
+     - 3.880
+     - 3.674
+     - 4.080
    * - ``axil_clk``
      - tt_025C_1v80
      - 104
-     - 2.122
-     - 2.008
-     - 2.233
+     - 2.132
+     - 2.017
+     - 2.243
    * - ``axil_clk``
      - ff_n40C_1v95
      - 104
-     - 1.417
-     - 1.340
-     - 1.491
+     - 1.423
+     - 1.346
+     - 1.498
 
-The spread of the ``clk`` tree is one of the open clock items of the
-sign-off and will change with the final tree. The ``clk`` pin is a large
-load for the SoC's clock driver.
+The spread of the ``clk`` tree changes with the final database. The
+``clk`` pin is a large load for the SoC's clock driver.
 
 .. list-table:: Clock pin capacitance in the models (D1)
    :header-rows: 1
@@ -417,19 +425,20 @@ load for the SoC's clock driver.
      - tt_025C_1v80 (pF)
      - ff_n40C_1v95 (pF)
    * - ``clk``
-     - 0.2097
-     - 0.1975
-     - 0.1804
+     - 0.2087
+     - 0.1962
+     - 0.1796
    * - ``axil_clk``
-     - 0.0080
-     - 0.0074
-     - 0.0071
+     - 0.0079
+     - 0.0072
+     - 0.0070
 
 With a ``sky130_fd_sc_hd__buf_4`` driving each clock port, as the sign-off
 SDC assumes for every input, the sign-off reports a mean arrival at the
-registers on ports of 4.088 ns on ``clk`` (313 registers) and 3.929 ns on
-``axil_clk`` (93 registers) at ss_100C_1v60 on the same database. The drive of the ``clk`` pin is therefore part of the
-balance between the two clocks at the chip level.
+registers on ports of 4.136 ns on ``clk`` (313 registers) and 3.943 ns
+on ``axil_clk`` (93 registers) at ss_100C_1v60 on the same database. The
+drive of the ``clk`` pin is therefore part of the balance between the two
+clocks at the chip level.
 
 Port budgets
 ------------
@@ -512,91 +521,91 @@ makes from the 5.0 ns bound.
      - Clock-to-output, most (ns)
    * - voxel
      - ss_100C_1v60
-     - 2.223
-     - 2.121
-     - 4.492
-     - 4.600
+     - 2.194
+     - 2.179
+     - 4.579
+     - 4.681
    * - pixel
      - ss_100C_1v60
-     - 1.646
-     - 1.630
-     - 4.200
-     - 5.100
+     - 1.905
+     - 0.775
+     - 4.220
+     - 5.009
    * - axi-lite
      - ss_100C_1v60
-     - 2.060
-     - 2.764
-     - 4.938
-     - 8.157
+     - 0.203
+     - 2.741
+     - 4.988
+     - 10.636
    * - scan
      - ss_100C_1v60
-     - -0.626
-     - 2.488
-     - 5.095
-     - 7.070
+     - -0.674
+     - 2.250
+     - 5.205
+     - 7.270
    * - resets
      - ss_100C_1v60
-     - -3.310
+     - -3.421
      -
      -
      -
    * - voxel
      - tt_025C_1v80
-     - 0.894
-     - 1.249
-     - 2.462
-     - 2.489
+     - 0.864
+     - 1.286
+     - 2.517
+     - 2.541
    * - pixel
      - tt_025C_1v80
-     - 0.644
-     - 1.025
-     - 2.314
-     - 2.755
+     - 0.775
+     - 0.629
+     - 2.332
+     - 2.742
    * - axi-lite
      - tt_025C_1v80
-     - 0.917
-     - 1.557
-     - 2.667
-     - 4.332
+     - -0.085
+     - 1.550
+     - 2.691
+     - 5.712
    * - scan
      - tt_025C_1v80
-     - -0.518
-     - 1.381
-     - 2.804
-     - 3.818
+     - -0.545
+     - 1.275
+     - 2.877
+     - 3.940
    * - resets
      - tt_025C_1v80
-     - -1.849
+     - -1.918
      -
      -
      -
    * - voxel
      - ff_n40C_1v95
-     - 0.509
-     - 0.852
-     - 1.623
-     - 1.644
+     - 0.493
+     - 0.873
+     - 1.654
+     - 1.674
    * - pixel
      - ff_n40C_1v95
-     - 0.319
-     - 0.725
-     - 1.535
-     - 1.801
+     - 0.434
+     - 0.453
+     - 1.544
+     - 1.803
    * - axi-lite
      - ff_n40C_1v95
-     - 0.380
-     - 1.058
-     - 1.762
-     - 2.730
+     - -0.175
+     - 1.055
+     - 1.776
+     - 3.693
    * - scan
      - ff_n40C_1v95
-     - -0.396
-     - 0.943
-     - 1.841
-     - 2.493
+     - -0.402
+     - 0.882
+     - 1.881
+     - 2.572
    * - resets
      - ff_n40C_1v95
-     - -1.218
+     - -1.259
      -
      -
      -
@@ -831,9 +840,10 @@ Revisions A0 and B0
 B0 keeps every cell of A0, its pins, outline and clock tree (the sign-off's
 frozen check passes). Its two changes are built from spare cells with at
 most 30 gates each: none for the rounding, six for the status bit. Its
-li1 differs from A0's in 8 slivers where the ECO moved the mcon via of a
-pin connection, so as routed it is not a change of mcon and the layers
-above alone; the other layers below mcon are equal.
+li1 differs from A0's in 2 places (8 slivers on the release's B0) where
+the ECO moved the mcon via of a pin connection, so as routed it is not a
+change of mcon and the layers above alone. The other layers below mcon
+are equal.
 
 .. list-table::
    :header-rows: 1
@@ -853,13 +863,18 @@ above alone; the other layers below mcon are equal.
 
 B0 changes no port, so the outline, the pins and the supply straps above
 apply to both revisions. The layout, netlists, models, SPEF and SDCs of
-each revision are built from its own database; both sets were built from
-the databases of the figures above. B0 is not signed off: besides A0's
-open antenna and electrical items it misses setup at ss_100C_1v60 by
-1.220 ns on lane A's opacity recurrence (the rounding carry from bit 7
-of the product), and one met3 short between two nets that the ECO routed
-again remains. B0's port timing models were built and checked when
-written, but not compared with A0's.
+each revision are built from its own database. A0's set was built from
+the database of the figures above, and B0's set is still the one built
+from the release's B0 database. B0 is not signed off. Besides A0's open
+antenna and electrical items it misses setup at ss_100C_1v60 by 0.899 ns
+on lane A's opacity recurrence (the rounding carry from bit 7 of the
+product). This and the li1 count above are figures of the B0 database
+built on the final A0 database (run record "Revision B0: the metal-only
+ECO on A0's final database", last section). There its routing, DRC and LVS
+pass, because the B0 flow's second route session routes again the two
+nets of the one met2 spacing that the ECO's route leaves. B0's port
+timing models were built and checked when written, but not compared with
+A0's.
 
 Spare-cell map
 ~~~~~~~~~~~~~~
