@@ -22,8 +22,8 @@ in front of SRAM inputs and of cell inputs beyond a diode (run records
 recurrence start" and "Antennas beyond a diode, and slew by sizing, on the
 detailed routes"). Against the release database it adds 89 buffers on
 SRAM inputs and cell inputs inside the block and changes no port. The
-views of B0 were not rebuilt from the new B0 database and are the
-release's.
+views of B0 were rebuilt from the B0 database built on it (``make
+handoff-b0``).
 
 Views
 -----
@@ -864,8 +864,8 @@ are equal.
 B0 changes no port, so the outline, the pins and the supply straps above
 apply to both revisions. The layout, netlists, models, SPEF and SDCs of
 each revision are built from its own database. A0's set was built from
-the database of the figures above, and B0's set is still the one built
-from the release's B0 database. B0 is not signed off. Besides A0's open
+the database of the figures above, and B0's set from the B0 database
+built on it in the same clean checkout. B0 is not signed off. Besides A0's open
 antenna and electrical items it misses setup at ss_100C_1v60 by 0.899 ns
 on lane A's opacity recurrence (the rounding carry from bit 7 of the
 product). This and the li1 count above are figures of the B0 database

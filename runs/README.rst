@@ -534,6 +534,18 @@ and :doc:`placement_repeat`), and the timing ECO on its rehang database
      -
      - passes (router 0 after 36 passes)
      -
+   * - the same clone at 56b466a, ``make signoff NUM_CORES=14``
+       (:doc:`clean_checkout_signoff`, last section)
+     - GDS; A0 SIGNOFF OPEN (27 pass; open: antenna 95, electrical
+       1,240), the same final database as s6; B0 SIGNOFF OPEN (27 pass;
+       open: antenna 96, slack, electrical 1,267); own scripts pass but
+       ``b0-base-layers`` (li1, 2 places)
+     - +0.122 (B0 -0.899)
+     -
+     - +0.080
+     -
+     - passes, B0 too
+     - 628,072
    * - timing ECO second pass, slew sizing (:doc:`eco_antennas`, s1, s2,
        s4)
      - stopped in the route of the changed nets: 6,030, 5,023 and 6,635

@@ -360,3 +360,12 @@ with ``-j 5`` and the three B0 scripts):
   ss, worst 1.974 ns at ``spare_19_11/A1``; 7 capacitance pins).
 * Spare gates pass, ``b0-base-layers`` fails with 2 li1 differences, the
   self-test passes.
+
+B0's recorded slack figures were then renewed from that trial
+(``signoff run signoff/weser_vr_b0.toml --only slack --record``: setup
+-0.899 ns, hold +0.080 ns in ``runs/signoff.csv``). The clean checkout's
+``make signoff`` (:doc:`clean_checkout_signoff`, last section) built the
+same B0 database (SHA-256 a7f18f3852cc31e7...), and its sign-off gave
+SIGNOFF OPEN with 27 groups passing (routing, DRC, LVS and record among
+them); open: antenna (96 nets), slack (setup -0.899 ns) and electrical
+(1,267 slew pins at ss).

@@ -227,3 +227,79 @@ open: routing (A0's met1 spacing), antenna, slack (setup -1.235 ns at ss,
 lane A ``load_start`` to ``accumulator[0]``, 3 endpoints), electrical.
 Spare gates pass (rounding 0, status bit 6 of 2,132 spares);
 ``b0-base-layers`` finds li1 differences in 4 places (release: 8).
+
+Clean checkout of e57e34a, continued at 56b466a
+-----------------------------------------------
+
+A fresh clone of e57e34a with ``build/`` a link to an empty folder ran
+``make signoff NUM_CORES=8`` from 18:12:23 UTC. Once its route stage had
+written its database (21:21:25), that make was stopped in the route's
+extraction, the clone was brought to 56b466a (the timing ECO's second
+pass with antenna buffers, the third pass, B0's second route session;
+no script of the stages up to the route differs between the two
+commits), and ``make signoff NUM_CORES=14`` ran from 21:21:46 UTC. That
+make found the stages up to the route current by the content of their
+inputs and built the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended (UTC)
+     - Result
+   * - synthesis, floorplan
+     - 18:13
+     -
+   * - place, dft, cts
+     - 18:23, 18:23, 18:27
+     -
+   * - route (8 threads, beside other runs)
+     - 21:21
+     - the same database as the clean checkout of b2767ef (SHA-256
+       e76da15d70fb296d...): the route stage repeats exactly
+   * - rehang (14 threads)
+     - 21:24
+     - the same database as in :doc:`route_repair` run 4 (SHA-256
+       a33f682732008ebd...)
+   * - timing ECO, first pass
+     - 21:35
+     - the same database as run 4's first pass (85a01426cd39238c...)
+   * - second and third passes, final, GDS
+     - 21:43, 21:47, 21:47
+     - the same final database as run s6 of :doc:`eco_antennas`
+       (12fcdb4bb611b304...), which ran its passes at 7 threads
+   * - A0's sign-off (``-j 14``)
+     - 22:05
+     - SIGNOFF OPEN, 27 groups pass; open: antenna (95 nets), electrical
+       (1,240 slew pins at ss, worst 1.705 ns; 5 capacitance pins); setup
+       +0.122 ns, hold +0.080 ns; lock not applicable (the clone has no
+       copy of the locked limits' source beside it)
+   * - own scripts
+     - 22:11
+     - four-state, scan flush, SRAM capture skew (0.496 ns worst of 18
+       ports), recurrence (lane A 1.024 ns, lane B 1.111 ns), targets and
+       the internal checks pass
+   * - B0: ECO, second route session, GDS, synthesis, sign-off (``-j 14``)
+     - 22:39
+     - the ECO's route left the met2 spacing between
+       ``registers/_0217_`` and ``registers/net12415``;
+       ``eco/b0_clean.tcl`` routed their nets again to 0 violations; the
+       same B0 database as the trial in :doc:`b0_eco` (SHA-256
+       a7f18f3852cc31e7...). SIGNOFF OPEN, 27 groups pass (routing, DRC,
+       LVS and record among them); open: antenna (96 nets), slack (setup
+       -0.899 ns at ss, lane A's recurrence), electrical (1,267 slew pins
+       at ss)
+   * - B0 scripts
+     - 22:40
+     - spare gates pass (rounding 0, status bit 6), the checks'
+       self-test passes, ``b0-base-layers`` fails (li1 differs in 2
+       places), so ``make signoff`` ended with an error (exit 2)
+
+The first make ran 3 h 9 min to the end of the route stage, beside the
+experiments of :doc:`eco_antennas` on the other cores; the second ran
+1 h 18 min at 14 threads. The same stages at 8 and 7 threads in the
+scratch runs gave byte-identical databases from the rehang stage to B0's
+final one, so these stages repeat across those thread counts as well as
+from session to session. Afterwards ``make handoff`` and ``make
+handoff`` with ``HANDOFF_BUILD=build/weser_vr_b0`` rebuilt the views of
+both revisions from these databases (each view checked when written).

@@ -92,35 +92,37 @@ where one reaches the limit (under the violating wire where no site near
 the gate is free), and sizes again; the third sizes again on the second's
 extracted routes, which time the new nets. The rehang stage also hangs
 each lane's `load_start` on the clock leaf of its worst recurrence
-endpoint where the timer shows a gain. From a clean checkout's routes
-(commit b2767ef, `make signoff` at 8 threads; the route stage is
-unchanged since, and a second clean checkout, of e57e34a at 8 threads,
-wrote the same route database, SHA-256 e76da15d70fb296d...), the rehang stage and first pass of commit de7bb90 and
-04a4333 at 8 threads (run record "Repairs before detailed routing, diodes
-on the detailed routes and the recurrence start") and the second and
-third passes of commit 96bec94 at 7 threads (run s6 of the run record
-"Antennas beyond a diode, and slew by sizing, on the detailed routes"),
-A0's sign-off gives SIGNOFF OPEN with 27 groups passing, setup +0.122 ns
-at ss and hold +0.080 ns at ff, and two open rows: antennas (95 nets,
-from 217 after the first pass and 529 before it) and slew (1,240 pins at
-ss, worst 1.705 ns). Each lane's recurrence meets 1.0 ns on the final
-extracted routes (lane A 1.024 ns, lane B 1.111 ns; `make recurrence`
-passes), and the SRAM capture lead (0.496 ns), targets and scan flush
-pass. Sizing the slew violators' drivers on the detailed routes left the
-router thousands of violations, and slew margins in the route stage's
-repair left global routing with overflow or with millimetre detours at
-the north edge, so slew stays open. B0 on that database misses setup at
-ss by 0.899 ns on lane A's recurrence and differs from A0 in li1 in 2
-places; its ECO's route left the same met2 spacing as before in the
-bank[2]/bank[3] channel mouth, which `make b0-eco` now routes again in a
-session of its own (`eco/b0_clean.tcl`) to 0 violations, so B0's routing,
-DRC and LVS pass; its spare-gate target passes (run record of the B0 ECO,
-last section). The targets table
-above keeps the release's figures; `runs/final_timing_eco3.png` shows the
-new layout.
+endpoint where the timer shows a gain. `make signoff` from a clean
+checkout (run record "Sign-off from a clean checkout", last section: the
+route stage from a clone of e57e34a at 8 threads, the same database as
+the clean checkout of b2767ef, SHA-256 e76da15d70fb296d..., then the same
+clone at 56b466a at 14 threads) gives for A0 SIGNOFF OPEN with 27 groups
+passing, setup +0.122 ns at ss and hold +0.080 ns at ff, and two open
+rows: antennas (95 nets, from 217 after the first pass and 529 before it)
+and slew (1,240 pins at ss, worst 1.705 ns). Each lane's recurrence meets
+1.0 ns on the final extracted routes (lane A 1.024 ns, lane B 1.111 ns),
+and the SRAM capture lead (0.496 ns), targets, scan flush, four-state and
+internal checks pass. The final database (SHA-256 12fcdb4bb611b304...)
+equals that of the scratch run s6 at 7 threads (run record "Antennas
+beyond a diode, and slew by sizing, on the detailed routes"). Sizing the
+slew violators' drivers on the detailed routes left the router thousands
+of violations, and slew margins in the route stage's repair left global
+routing with overflow or with millimetre detours at the north edge, so
+slew stays open. B0 on that database gives SIGNOFF OPEN with 27 groups
+passing: routing, DRC and LVS pass, since the met2 spacing that its ECO's
+route leaves in the bank[2]/bank[3] channel mouth is now routed again in
+a session of its own (`eco/b0_clean.tcl`, part of `make b0-eco`), and
+record passes with B0's slack figures renewed (`--only slack --record`);
+open are antennas (96 nets), slew (1,267 pins) and setup at ss (-0.899 ns
+on lane A's recurrence). Its spare-gate target passes, and its li1
+differs from A0's in 2 places (`make b0-base-layers` fails, so `make
+signoff` exits with an error). The views of both revisions were rebuilt
+from these databases (`make handoff`, `make handoff-b0`), and the
+integration notes' D1 tables from A0's. The targets table above keeps
+the release's figures; `runs/final_timing_eco3.png` shows the new layout.
 
-Targets whose figure differs on the flow's final database (run s6 above;
-B0: run record of the B0 ECO, last section):
+Targets whose figure differs on the flow's final database (the clean
+checkout above):
 
 | Target | A0 | B0 |
 |---|---|---|
