@@ -230,3 +230,20 @@ listed. The first column repeats :doc:`route_repair`'s final database.
 
 The third pass's final database has the SHA-256 12fcdb4bb611b304...; its
 picture is ``runs/final_timing_eco3.png``.
+
+What is left
+------------
+
+On the final database (the clean checkout's, the same as s6's), the 95
+nets over the antenna ratio are 55 on cell inputs with no diffusion on
+the violating part of the net, 26 on cell inputs already joined to
+diffusion, and 14 on SRAM inputs (the 17 SRAM pins and 20 cell pins that
+found no free site for a buffer, and gates in the stepper's dense window
+among them); met3 69 entries, met4 24, met1 6, met2 1. None is on a
+buffer's input. A wider search for a buffer's site (its input wire
+lengthens with the distance), a buffer or diode in the dense window, and
+a fourth pass for the nets that the second and third passes routed again
+were not tried.
+
+Slew: the sizing runs did not route clean; which held wires blocked the
+resized cells' nets was not read.
