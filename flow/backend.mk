@@ -108,6 +108,17 @@ $(BUILD)/timing_eco3.hash: $(BUILD)/timing_eco2.odb $(BUILD)/timing_eco2.parasit
 $(BUILD)/timing_eco3.odb: $(BUILD)/timing_eco3.hash
 	$(call STAGE,timing_eco3)
 
+# the fourth pass: antenna diodes on sites that other nets' met1 crosses
+# with two met1 tracks free over the diode, sizing and hold again on the
+# third pass's extracted routes (FINAL_STAGE=timing_eco4)
+timing-eco4: $(BUILD)/timing_eco4.odb
+$(BUILD)/timing_eco4.hash: $(BUILD)/timing_eco3.odb $(BUILD)/timing_eco3.parasitics flow/timing_eco4.tcl flow/timing_eco.tcl \
+		flow/route_alone.tcl flow/cell_record.tcl flow/kept_cells.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl \
+		flow/run_stage.tcl constraints/func.sdc FORCE
+	$(call stamp,ECO_DIODES=$(ECO_DIODES) ECO_SLEW=$(ECO_SLEW) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT))
+$(BUILD)/timing_eco4.odb: $(BUILD)/timing_eco4.hash
+	$(call STAGE,timing_eco4)
+
 # fill and supply connections on the routes, without the eco repairs
 finish: $(BUILD)/finish.odb
 $(BUILD)/finish.hash: $(BUILD)/rehang.odb flow/finish.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl FORCE

@@ -217,7 +217,12 @@ proc insert_diodes {pins prefix} {
     set width [$master getWidth]
     set height [$master getHeight]
     set taken [site_map_cells]
-    set wired [site_map_wires]
+    if {$::diode_met1_tracks > 0} {
+        set wired [site_map_wires {li1 mcon}]
+        set ::site_met1 [site_map_wires {met1} 0]
+    } else {
+        set wired [site_map_wires]
+    }
     set rows [site_rows]
     set diodes {}
     set index 0
@@ -359,11 +364,11 @@ proc site_map_cells {} {
     }
     return $map
 }
-# every signal wire's shapes on li1, mcon and met1, grown by 0.2 um, with
+# every signal wire's shapes on li1, mcon and met1 (or the layers given,
+# a via by its bottom layer), grown by 0.2 um (or the dbu given), with
 # their net's name
-proc site_map_wires {} {
+proc site_map_wires {{layers {li1 mcon met1}} {grow 200}} {
     set map [dict create]
-    set grow 200
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set piece [odb::dbWirePathShape]
@@ -382,7 +387,7 @@ proc site_map_wires {} {
                 } else {
                     set layer [[$shape getTechLayer] getName]
                 }
-                if {$layer ni {li1 mcon met1}} continue
+                if {$layer ni $layers} continue
                 site_map_add map [expr {[$shape xMin] - $grow}] [expr {[$shape yMin] - $grow}] \
                     [expr {[$shape xMax] + $grow}] [expr {[$shape yMax] + $grow}] $name
             }
@@ -419,9 +424,27 @@ proc free_diode_site {rows taken wired net x y width height {row_reach 6} {reach
         lassign $candidate d sx sy orient
         if {[site_map_hits $taken $sx $sy [expr {$sx + $width}] [expr {$sy + $height}]]} continue
         if {[site_map_hits $wired $sx $sy [expr {$sx + $width}] [expr {$sy + $height}] $name]} continue
+        if {$::diode_met1_tracks > 0 && [info exists ::site_met1] && [met1_tracks_free $sx $sy $width $name] < $::diode_met1_tracks} continue
         return [list $sx $sy $orient]
     }
     return {}
+}
+
+# With ::diode_met1_tracks above 0, insert_diodes lets other nets' met1
+# cross a diode's site (li1 and mcon of other nets still block it) where
+# at least that many of the row's six inner met1 tracks (0.51 to 2.21 um
+# above the row's edge, pitch 0.34 um) stay free over the diode: room for
+# an mcon via onto its li1 pin with the met1 pad's half width (0.145 um)
+# and spacing (0.14 um) to the crossing wires (::site_met1, the met1
+# shapes and vias of every signal net, not grown).
+if {![info exists ::diode_met1_tracks]} { set ::diode_met1_tracks 0 }
+proc met1_tracks_free {sx sy width name} {
+    set free 0
+    for {set track 510} {$track <= 2210} {incr track 340} {
+        if {![site_map_hits $::site_met1 [expr {$sx - 140}] [expr {$sy + $track - 285}] \
+                [expr {$sx + $width + 140}] [expr {$sy + $track + 285}] $name]} { incr free }
+    }
+    return $free
 }
 
 # signal nets of two pins or more that have no wire

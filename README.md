@@ -139,8 +139,7 @@ checkout above):
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this README, tagged `release-1.0`.
-Its sign-off figures are those of the runs above: A0's whole sign-off with
+Release 1.0 is commit 3a63041 (tag `release-1.0`). Its sign-off figures are those of the runs above: A0's whole sign-off with
 `--record` on its final database, and B0's on the ECO of that database
 (both in `runs/signoff.csv`, and in the runs table of `runs/README.rst`).
 Those databases were built stage by stage in one build folder, each stage
