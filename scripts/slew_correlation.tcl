@@ -54,10 +54,23 @@ proc wire_cap {net} {
     return [expr {$cap * 1e15}]
 }
 
+# the long sides of the wire's segments, vias left out
 proc route_length {dbnet} {
     set wire [$dbnet getWire]
     if {$wire eq "NULL"} { return 0 }
-    return [expr {[$wire getLength] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set length 0
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[$shape isVia]} continue
+            incr length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+        }
+    }
+    return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
 proc pin_box {dbnet} {
@@ -110,7 +123,8 @@ puts $out "# net driver fanout box_um route_um extracted_fF grt_fF placement_fF 
 set sum_ext 0; set sum_grt 0; set sum_place 0; set sum_route 0; set sum_box 0
 foreach name [dict keys $nets] {
     set dbnet [$block findNet $name]
-    if {$dbnet eq "NULL"} { set dbnet [$block findNet [string map {\\ {}} $name]] }
+    if {$dbnet eq "NULL"} { set dbnet [$block findNet [string map {[ \\[ ] \\]} $name]] }
+    if {$dbnet eq "NULL"} { set dbnet [sta::sta_to_db_net [get_nets $name]] }
     if {$dbnet eq "NULL"} { error "net $name not in the database" }
     set driver ?
     set fanout 0
