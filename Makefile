@@ -64,9 +64,11 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
 
 # placement: timing-driven global placement, repair and legalisation
 place: $(BUILD)/place.odb
+PLACE_SLEW_MARGIN ?= 0
+export PLACE_SLEW_MARGIN
 $(BUILD)/place.hash: $(BUILD)/floorplan.odb flow/place.tcl flow/mirror.tcl flow/setup.tcl flow/run_stage.tcl \
 		constraints/func.sdc FORCE
-	$(call stamp,)
+	$(call stamp,$(if $(filter-out 0,$(PLACE_SLEW_MARGIN)),PLACE_SLEW_MARGIN=$(PLACE_SLEW_MARGIN)))
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(call STAGE,place)
 

@@ -108,7 +108,20 @@ foreach bterm [$block getBTerms] {
 puts "$port_buffers port buffers"
 
 # repair and legalisation
-repair_design
+# PLACE_SLEW_MARGIN (percent, 0 unless given) makes the repair meet the
+# slew and capacitance limits less that margin on placement parasitics.
+# On the final databases 1,240 pins on about 354 nets miss the 0.75 ns
+# slew limit at ss on extracted routes while the route stage's repair on
+# global-route parasitics finds none over it; on this stage's estimate no
+# pin is over 0.75 ns and 394 nets have a pin over 0.525 ns (30% less).
+# Repairs after global routing with margins disturbed the global routes
+# (runs/route_repair.rst), so the buffers are planned here, before them.
+set slew_margin [expr {[info exists ::env(PLACE_SLEW_MARGIN)] ? $::env(PLACE_SLEW_MARGIN) : 0}]
+if {$slew_margin > 0} {
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+} else {
+    repair_design
+}
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 # mirroring in a fixed order: the placer's optimize_mirroring does not
