@@ -153,7 +153,23 @@ proc eco_nets {changed} {
     }
     set own [dict size $touched]
     set crossing 0
-    foreach net [nets_over $changed] {
+    # With ::diode_met1_tracks above 0 a new diode may lie under other
+    # nets' met1 (insert_diodes), which leaves it room for its via; only
+    # their li1 and mcon make those nets route again. In the fourth pass's
+    # second run, 92 nets crossed the changed cells, among them
+    # ray_busy[227] through the stepper's dense window, whose new route
+    # kept six violations there (runs/eco_antennas.rst).
+    set cells $changed
+    set over {}
+    if {$::diode_met1_tracks > 0} {
+        set diodes {}
+        set cells {}
+        foreach inst $changed {
+            if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { lappend diodes $inst } else { lappend cells $inst }
+        }
+        if {[llength $diodes]} { set over [nets_over $diodes {li1 mcon}] }
+    }
+    foreach net [concat [nets_over $cells] $over] {
         if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
         dict set touched [$net getName] $net
         incr crossing
@@ -242,11 +258,27 @@ proc insert_diodes {pins prefix} {
             incr ::diodes_beyond
             continue
         }
+        # With ::diode_skip_window_nets set, a net whose wire enters a
+        # window of ::diode_keepout gets no diode: its whole net is routed
+        # again, and in the fourth pass's first run six nets routed again
+        # through the stepper's dense window kept met2 shorts and met3
+        # spacings there, and the retry stopped with DRT-0218
+        # (runs/eco_antennas.rst)
+        if {$::diode_skip_window_nets && [net_in_keepout $net]} {
+            lappend ::diodes_left_out "$inst_name/$pin_name"
+            continue
+        }
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set spot {}
         if {![diode_kept_out [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
             set spot [free_diode_site $rows $taken $wired $net $x $y $width $height]
+            # a site inside a window is not taken either where nets may
+            # cross the diode (::diode_met1_tracks)
+            if {$spot ne {} && $::diode_met1_tracks > 0} {
+                lassign $spot sx sy
+                if {[diode_kept_out $sx $sy [expr {$sx + $width}] [expr {$sy + $height}]]} { set spot {} }
+            }
         }
         if {$spot eq {} && $::diode_along_wire && [dict exists $::antenna_pin_layers $item]} {
             set spot [diode_site_along_wire $rows $taken $wired $net $x $y $width $height \
@@ -272,6 +304,23 @@ proc insert_diodes {pins prefix} {
     return $diodes
 }
 
+if {![info exists ::diode_skip_window_nets]} { set ::diode_skip_window_nets 0 }
+# a net with a wire segment or via in a window of ::diode_keepout
+proc net_in_keepout {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {[diode_kept_out [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} { return 1 }
+        }
+    }
+    return 0
+}
 # a box (dbu) that meets a window of ::diode_keepout
 proc diode_kept_out {x0 y0 x1 y1} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -494,7 +494,7 @@ proc route_alone_clear_access {} {
 # Nets whose wires on li1, mcon or met1 cross one of the given cells: a
 # wire left there would block the pins of a new or resized cell, so the
 # caller routes those nets again too.
-proc nets_over {insts} {
+proc nets_over {insts {layers {li1 mcon met1}}} {
     set bin 20000
     set boxes [dict create]
     foreach inst $insts {
@@ -525,7 +525,7 @@ proc nets_over {insts} {
                 } else {
                     set layer [[$shape getTechLayer] getName]
                 }
-                if {$layer ni {li1 mcon met1}} continue
+                if {$layer ni $layers} continue
                 set x0 [$shape xMin]; set y0 [$shape yMin]; set x1 [$shape xMax]; set y1 [$shape yMax]
                 for {set kx [expr {$x0 / $bin}]} {!$hit && $kx <= $x1 / $bin} {incr kx} {
                     for {set ky [expr {$y0 / $bin}]} {!$hit && $ky <= $y1 / $bin} {incr ky} {

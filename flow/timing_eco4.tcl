@@ -20,4 +20,9 @@ set eco_antenna_buffers 0
 set ::diode_along_wire 1
 set ::diode_skip_guarded 1
 set ::diode_met1_tracks 2
+# nets whose wire enters the stepper's dense window are left out: the
+# first run of this pass put diodes on two such nets (ray_busy[225] and
+# [227]), whose new routes kept six violations there and stopped the
+# retry with DRT-0218 (runs/eco_antennas.rst)
+set ::diode_skip_window_nets 1
 source flow/timing_eco.tcl

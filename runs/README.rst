@@ -595,6 +595,46 @@ and :doc:`placement_repeat`), and the timing ECO on its rehang database
      -
      - 1 met2 spacing (``registers/_0217_``), m2.2
      -
+   * - rebuild of 456e1e1 from synthesis, 8 threads, to the third pass
+       (:doc:`eco_antennas`, fourth pass)
+     - route (SHA-256 e76da15d..., as the clean checkout's), rehang and
+       three timing ECO passes; antennas 95 nets
+     -
+     -
+     -
+     -
+     - passes
+     -
+   * - slew against the estimates on that route database
+       (:doc:`slew_estimates`)
+     - measurement: 1,125 slew pins on 337 nets at ss extracted, 77 on
+       the global-route estimate, 0 on the placement estimate
+     - -1.087 (route database, clk)
+     -
+     -
+     -
+     -
+     -
+   * - placement repair with a 30% slew margin (:doc:`slew_estimates`)
+     - route stage; slew on extracted routes not measured (database lost
+       to a rebuild)
+     - -1.009 (global route)
+     - -12.425
+     - -0.045
+     - 0
+     - passes (router 0)
+     -
+   * - timing ECO fourth pass, runs 1 to 3 (:doc:`eco_antennas`, fourth
+       pass)
+     - runs 1 and 2 stopped in the route of the changed nets (6
+       violations in the stepper's window); run 3 routed clean, antennas
+       66 nets; no sign-off run
+     - +0.083 (flow's timing)
+     -
+     - +0.080
+     -
+     - run 3 passes (router 0 after 11 passes on 106 nets)
+     -
 The route-stage runs with a slew margin (:doc:`route_repair`, r4 to r9)
 started from the clean checkout's clock-tree database and stopped at or
 before the start of detailed routing:

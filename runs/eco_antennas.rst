@@ -247,3 +247,95 @@ were not tried.
 
 Slew: the sizing runs did not route clean; which held wires blocked the
 resized cells' nets was not read.
+
+Fourth pass: diodes under other nets' met1
+------------------------------------------
+
+Of the 95 nets that the third pass leaves, 55 end on a cell input with no
+diffusion on the violating part, where one diode brings the ratio under
+the limit; the second pass found no site for them because its search
+refused any site with another net's wire on li1, mcon or met1 within
+0.2 um, and met1 carries most signal routes over the rows.
+``flow/timing_eco4.tcl`` (``make timing-eco4``; not the final stage)
+takes the antennas again on the third pass's routes: a site may lie under
+other nets' met1 where two of the row's six inner met1 tracks stay free
+over the diode (``met1_tracks_free`` in ``flow/cell_record.tcl``; their
+li1 and mcon still block it), then sizing and hold as in the other passes.
+Runs on the third pass's database of a rebuild of 456e1e1 (route
+database e76da15d..., as in the clean checkout; the third pass again
+left 95 nets), 8 threads, in the build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Diodes
+     - Nets routed again
+     - Router
+   * - 1: as above
+     - 58 (16 under the violating wire), 5 pins without a site, 37
+       beyond a diode skipped
+     - 222 (95 of changed cells, 127 crossing them)
+     - 6 violations left after the first route (met2 shorts and met3
+       spacings of ``ray_busy[227]`` and ``ray_busy[225]`` in the
+       stepper's dense window); the retry stopped with DRT-0218 on
+       ``stepper/net6845``; stage failed
+   * - 2: nets whose wire enters the dense window get no diode
+       (``::diode_skip_window_nets``)
+     - 38, 25 pins without
+     - 168 (92 crossing)
+     - the same 6 violations of ``ray_busy[227]``, which crossed a new
+       diode on met1 and was routed again through the window; stopped
+       by hand in its retry
+   * - 3: a diode makes only nets crossing it on li1 or mcon route
+       again (``eco_nets``; a met1 wire over it leaves its via room by
+       the rule above), and no diode site inside the window
+     - 38, 25 pins without, 37 beyond a diode skipped
+     - 106 (30 crossing)
+     - clean after 11 passes; 66 nets over the antenna ratio (from 95)
+
+Run 3's figures on its extracted routes are in the next section.
+
+Run 3's database, read on its extracted routes (the flow's extraction at
+three corners; ``report_check_types`` and ``report_worst_slack`` in the
+flow's timing, and the own scripts on ``timing_eco4.odb``); no sign-off
+run was made on it and no GDS was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third pass (the flow's final)
+     - Fourth pass, run 3
+   * - nets over the antenna ratio (the flow's check)
+     - 95
+     - 66
+   * - pins over the slew or capacitance limit
+     - sign-off: 1,240 slew and 5 capacitance at ss, 32 and 4 at tt
+     - flow's timing, slew and capacitance together: 1,250 at ss, 5 at
+       ff, 35 at tt (worst slew ``ray_states/_3502_/S`` 1.70 ns)
+   * - setup at ss, hold (the flow's timing)
+     - +0.122, +0.080 ns (sign-off)
+     - +0.083, +0.080 ns
+   * - recurrence, lane A and lane B (``scripts/recurrence_slack.tcl``)
+     - 1.024, 1.111 ns
+     - 1.032, 1.077 ns (pass)
+   * - SRAM capture lead, worst of 18 ports
+     - 0.496 ns
+     - 0.496 ns (pass)
+   * - cells changed
+     -
+     - 38 diodes, 2 resized, 11 rewired
+
+The fourth pass is not the final stage: its database has no sign-off run,
+and its setup margin is 0.04 ns less in the flow's timing.
+
+A weakness seen while reading these runs: the second pass names each
+antenna buffer's output net after the buffer (``ANTENNA_BUF_58`` is both),
+and the timer reading the flow's SPEF takes that net's internal nodes
+(``ANTENNA_BUF_58:14``) for pins of the cell and drops them (STA-1652, more
+than 1,000 lines at each corner). The own scripts' figures on the flow's
+final databases since the second pass (recurrence, SRAM capture lead)
+therefore lack part of the wire parasitics of those 89 short nets; the
+sign-off command extracts on its own and was not looked at for this.
+Naming the nets apart needs the second pass run again.
