@@ -628,7 +628,7 @@ and :doc:`placement_repeat`), and the timing ECO on its rehang database
        pass)
      - runs 1 and 2 stopped in the route of the changed nets (6
        violations in the stepper's window); run 3 routed clean, antennas
-       66 nets; no sign-off run
+       66 nets (sign-off antenna group alone: OPEN, 66)
      - +0.083 (flow's timing)
      -
      - +0.080

@@ -298,8 +298,8 @@ Run 3's figures on its extracted routes are in the next section.
 
 Run 3's database, read on its extracted routes (the flow's extraction at
 three corners; ``report_check_types`` and ``report_worst_slack`` in the
-flow's timing, and the own scripts on ``timing_eco4.odb``); no sign-off
-run was made on it and no GDS was written:
+flow's timing, and the own scripts); of sign-off only the antenna group
+was run on it, and no GDS was written:
 
 .. list-table::
    :header-rows: 1
@@ -327,15 +327,18 @@ run was made on it and no GDS was written:
      -
      - 38 diodes, 2 resized, 11 rewired
 
-The fourth pass is not the final stage: its database has no sign-off run,
-and its setup margin is 0.04 ns less in the flow's timing.
+The fourth pass is not the final stage: its database has no whole
+sign-off run, and its setup margin is 0.04 ns less in the flow's timing.
 
-A weakness seen while reading these runs: the second pass names each
-antenna buffer's output net after the buffer (``ANTENNA_BUF_58`` is both),
-and the timer reading the flow's SPEF takes that net's internal nodes
-(``ANTENNA_BUF_58:14``) for pins of the cell and drops them (STA-1652, more
-than 1,000 lines at each corner). The own scripts' figures on the flow's
-final databases since the second pass (recurrence, SRAM capture lead)
-therefore lack part of the wire parasitics of those 89 short nets; the
-sign-off command extracts on its own and was not looked at for this.
-Naming the nets apart needs the second pass run again.
+Read on ``timing_eco4.odb`` itself, the timer drops more than 1,000 SPEF
+nodes at each corner (STA-1652, e.g. ``ANTENNA_BUF_58:14``): the second
+pass names each antenna buffer's output net after the buffer, and the
+reader takes the net's internal nodes for pins of the cell. The final
+stage (``flow/final.tcl``) renames such cells apart from their nets, so
+the flow's final database and its extraction, which the own scripts and
+sign-off read, do not have this. Read again on a final database written
+from the fourth pass (``FINAL_STAGE=timing_eco4``, extracted at three
+corners): no STA-1652, and every figure in the table above the same.
+Sign-off's antenna group on that database (``signoff run
+signoff/weser_vr.toml --only antenna``) gives OPEN with 66 nets, worst
+``bank[7].memory/net10374`` on met1 (ratio 1,553.7 against 400).

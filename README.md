@@ -139,9 +139,9 @@ checkout above):
 
 Since that run (none of it is in the final database or signed off):
 
-- Slew: on the route stage's database, the global-route estimate gives
-  the violating nets' wires a median 1.22 times less capacitance than
-  the extraction at ss, and 298 of the 337 nets miss the limit by less
+- Slew: on the route stage's database, the extraction at ss gives the
+  violating nets' wires a median 1.22 times the capacitance of the
+  global-route estimate, and 298 of the 337 nets miss the limit by less
   than 0.15 ns (run record "Slew on the routes against the flow's
   estimates"; `scripts/slew_correlation.tcl`). Layer values for the slow
   corner are the next step. A placement repair with a 30% margin
@@ -150,13 +150,10 @@ Since that run (none of it is in the final database or signed off):
 - Antennas: a fourth timing ECO pass (`make timing-eco4`) puts diodes on
   sites under other nets' met1 and leaves 66 nets over the ratio (from
   95). It routes clean, lane A's recurrence is 1.032 ns and setup is
-  +0.083 ns in the flow's timing (run record "Antennas beyond a diode,
-  and slew by sizing, on the detailed routes", fourth pass). No sign-off
-  run has been made on it, so it is not the final stage.
-- The own scripts' recurrence and SRAM-lead figures since the second
-  pass lack part of the parasitics of the 89 antenna buffers' output
-  nets. Each net has its buffer's name, and the timer drops the net's
-  SPEF nodes (STA-1652). The same record lists this.
+  +0.083 ns in the flow's timing, and sign-off's antenna group alone
+  agrees (OPEN, 66 nets; run record "Antennas beyond a diode, and slew
+  by sizing, on the detailed routes", fourth pass). No whole sign-off
+  has been run on it, so it is not the final stage.
 
 ## Release 1.0
 
