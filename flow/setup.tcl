@@ -44,6 +44,38 @@ proc parasitics_setup {} {
     source $::platform/setRC.tcl
     set_wire_rc -signal -layer met2
     set_wire_rc -clock -layer met3
+    slow_corner_rc
+}
+
+# EST_SLOW_RC=1 (0 unless given) gives the slow corner its own layer values
+# in the estimates, so that the repairs before detailed routing see the
+# wires as the extraction at ss does (the kit's calibre maximum rules).
+# The platform's values are one set for every corner. Capacitance: on the
+# route stage's database the extracted wire capacitance of the 337 nets
+# with a pin over the slew limit at ss is 1.108, 1.156, 1.221, 1.290 and
+# 1.371 times the global-route estimate at the tenth, 25th, 50th, 75th and
+# 90th percentiles (runs/slew_estimates.rst); the third quartile is taken.
+# Resistance: the maximum rules give every routing layer 1.33 to 1.36
+# times the nominal rules' resistance (1.28 on met5); 1.35 is taken. The
+# typical and fast corners keep the platform's values.
+set slow_rc_scale {capacitance 1.29 resistance 1.35}
+proc slow_corner_rc {} {
+    if {![info exists ::env(EST_SLOW_RC)] || $::env(EST_SLOW_RC) eq "0"} return
+    if {$::env(EST_SLOW_RC) ne "1"} { error "EST_SLOW_RC must be 0 or 1, not $::env(EST_SLOW_RC)" }
+    set c [dict get $::slow_rc_scale capacitance]
+    set r [dict get $::slow_rc_scale resistance]
+    set layers 0
+    set fh [open $::platform/setRC.tcl]
+    foreach line [split [read $fh] "\n"] {
+        if {![regexp {^set_layer_rc -layer (\S+) -capacitance (\S+) -resistance (\S+)$} $line -> layer cap res]} continue
+        set_layer_rc -corner slow -layer $layer -capacitance [expr {$cap * $c}] -resistance [expr {$res * $r}]
+        incr layers
+    }
+    close $fh
+    if {$layers != 6} { error "slow corner values: $layers routing layers read from setRC.tcl, 6 expected" }
+    set_wire_rc -corner slow -signal -layer met2
+    set_wire_rc -corner slow -clock -layer met3
+    puts "slow corner estimates: capacitance x$c, resistance x$r on $layers layers"
 }
 
 # Flow-only margin on each lane's opacity recurrence, the path from the
