@@ -110,7 +110,7 @@ $(BUILD)/timing_eco3.odb: $(BUILD)/timing_eco3.hash
 
 # the fourth pass: antenna diodes on sites that other nets' met1 crosses
 # with two met1 tracks free over the diode, sizing and hold again on the
-# third pass's extracted routes (FINAL_STAGE=timing_eco4)
+# third pass's extracted routes (the final stage)
 timing-eco4: $(BUILD)/timing_eco4.odb
 $(BUILD)/timing_eco4.hash: $(BUILD)/timing_eco3.odb $(BUILD)/timing_eco3.parasitics flow/timing_eco4.tcl flow/timing_eco.tcl \
 		flow/route_alone.tcl flow/cell_record.tcl flow/kept_cells.tcl flow/setup.tcl flow/routed.tcl flow/names.tcl \
@@ -126,18 +126,20 @@ $(BUILD)/finish.hash: $(BUILD)/rehang.odb flow/finish.tcl flow/setup.tcl flow/ro
 $(BUILD)/finish.odb: $(BUILD)/finish.hash
 	$(call STAGE,finish)
 
-# The final database is the timing ECO's third pass: the first puts in
+# The final database is the timing ECO's fourth pass: the first puts in
 # antenna diodes and sizes on the rehang stage's extracted routes, the
 # second puts buffers in front of gates beyond a diode and more diodes on
-# the first's, and sizes; the third sizes again on the second's. On the
-# clean checkout's routes the three passes gave 95 nets over the antenna
-# ratio (from 529) and lane A's recurrence 1.024 ns (runs/eco_antennas.rst).
-# FINAL_STAGE=timing_eco or timing_eco2 takes the first passes alone,
+# the first's, and sizes; the third sizes again on the second's; the
+# fourth puts diodes on sites under other nets' met1 and sizes again. On
+# the rebuild of the clean checkout's routes the third pass left 95 nets
+# over the antenna ratio (from 529) and the fourth 66, with lane A's
+# recurrence at 1.032 ns (runs/eco_antennas.rst).
+# FINAL_STAGE=timing_eco, timing_eco2 or timing_eco3 takes the first passes alone,
 # FINAL_STAGE=finish the route stage's database with fill alone. The eco
 # stage stays a target: its detailed route reroutes the whole block, and
 # on the third routed run it ended with 5,016 violations
 # (runs/eco_stage.rst), so FINAL_STAGE=eco is for experiments only.
-FINAL_STAGE ?= timing_eco3
+FINAL_STAGE ?= timing_eco4
 final: $(BUILD)/final.odb
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_STAGE).odb flow/final.tcl
 	cd $(CURDIR) && BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) FINAL_STAGE=$(FINAL_STAGE) \
