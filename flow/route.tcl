@@ -27,6 +27,21 @@ estimate_parasitics -global_routing
 # port buffers stay, so no buffer is removed
 with_kept_cells_released {
     repair_design
+    # With EST_SLOW_RC=1 the slew repair sees the slow corner's own wire
+    # values and the setup repair the platform's, as without the option:
+    # with both on the slow corner's values, the setup repair resized
+    # 1,320 cells (447 without the option), and the incremental global
+    # route then stopped with GRT-0232 beside the south-east SRAM, where
+    # the pixel unit's cells fill the strip to the core's edge
+    # (runs/slew_estimates.rst). The extracted routes time setup in the
+    # timing ECO passes.
+    if {[info exists ::env(EST_SLOW_RC)] && $::env(EST_SLOW_RC) eq "1"} {
+        source $::platform/setRC.tcl
+        set_wire_rc -signal -layer met2
+        set_wire_rc -clock -layer met3
+        estimate_parasitics -global_routing
+        puts "setup repair on the platform's wire values"
+    }
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 }
 repair_hold 0.08
