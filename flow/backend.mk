@@ -14,8 +14,10 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(call STAGE,cts)
 
 route: $(BUILD)/route.odb
+ROUTE_NEW_GR ?= 0
+export ROUTE_NEW_GR
 $(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/setup.tcl flow/routed.tcl flow/kept_cells.tcl flow/run_stage.tcl constraints/func.sdc FORCE
-	$(call stamp,)
+	$(call stamp,$(if $(filter-out 0,$(ROUTE_NEW_GR)),ROUTE_NEW_GR=$(ROUTE_NEW_GR)))
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call STAGE,route)
 

@@ -45,10 +45,20 @@ with_kept_cells_released {
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 }
 repair_hold 0.08
-global_route -start_incremental
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+# ROUTE_NEW_GR=1 (0 unless given; an experiment) routes every net globally
+# again after the repairs in place of the incremental route, which stopped
+# with GRT-0232 after the repairs on the slow corner's values
+# (runs/slew_estimates.rst).
+if {[info exists ::env(ROUTE_NEW_GR)] && $::env(ROUTE_NEW_GR) eq "1"} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion_repair.rpt -verbose
+} else {
+    global_route -start_incremental
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
+}
 
 check_placement -verbose
 
