@@ -635,6 +635,52 @@ and :doc:`placement_repeat`), and the timing ECO on its rehang database
      -
      - run 3 passes (router 0 after 11 passes on 106 nets)
      -
+   * - fourth pass as the final stage, whole sign-off at 170b7a5
+       (:doc:`eco_antennas`, "Whole sign-off of the fourth pass")
+     - sign-off: SIGNOFF OPEN, 28 groups pass; open antenna (66 nets) and
+       electrical (1,245 slew and 5 capacitance pins at ss); B0 on it
+       below
+     - +0.122 (sign-off)
+     -
+     - +0.080
+     -
+     - passes
+     - 628,172
+   * - slow corner's layer values, V1 (:doc:`slew_estimates`, last
+       section)
+     - route stage: the first global route stopped with GRT-0116
+     - -0.218 (clock tree, slow corner's values)
+     - -0.535
+     - +0.121
+     - 5
+     - not run
+     -
+   * - slow corner's values and a 30% placement margin, V2, first
+       route stage
+     - route stage: the incremental global route after the repairs
+       stopped with GRT-0232
+     - -0.503 (global route, against the recurrence bound)
+     -
+     - +0.082
+     - GRT-0232
+     - not run
+     -
+   * - V2, second route stage (setup repair on the platform's values)
+     - as the first
+     - -0.124 (global route, against the recurrence bound)
+     -
+     - +0.085
+     - GRT-0232
+     - not run
+     -
+   * - V2, third route stage (a new global route after the repairs)
+     - route stage: GRT-0116 after 50 congestion iterations
+     -
+     -
+     -
+     - 42
+     - not run
+     -
 The route-stage runs with a slew margin (:doc:`route_repair`, r4 to r9)
 started from the clean checkout's clock-tree database and stopped at or
 before the start of detailed routing:

@@ -327,8 +327,9 @@ was run on it, and no GDS was written:
      -
      - 38 diodes, 2 resized, 11 rewired
 
-The fourth pass is not the final stage: its database has no whole
-sign-off run, and its setup margin is 0.04 ns less in the flow's timing.
+When first recorded, the fourth pass was not the final stage: its
+database had no whole sign-off run, and its setup margin is 0.04 ns less
+in the flow's timing. The whole sign-off below made it the final stage.
 
 Read on ``timing_eco4.odb`` itself, the timer drops more than 1,000 SPEF
 nodes at each corner (STA-1652, e.g. ``ANTENNA_BUF_58:14``): the second
@@ -342,3 +343,59 @@ corners): no STA-1652, and every figure in the table above the same.
 Sign-off's antenna group on that database (``signoff run
 signoff/weser_vr.toml --only antenna``) gives OPEN with 66 nets, worst
 ``bank[7].memory/net10374`` on met1 (ratio 1,553.7 against 400).
+
+Whole sign-off of the fourth pass (the final stage since)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=1`` in the main build folder at commit 170b7a5
+(``FINAL_STAGE`` now defaults to ``timing_eco4``), on the run 3 databases
+above: route SHA-256 e76da15d70fb296d..., fourth pass ecf5387809607679...,
+final database f59007fda9ceffad.... The flow changes after those stages
+ran (the ``PLACE_SLEW_MARGIN`` and ``EST_SLOW_RC`` options, both off by
+default) leave the code that
+runs with the defaults as it was, so the stages' stamps were written
+again by hand and the stages were not run again; the final stage, GDS,
+sign-off and the own scripts ran from the committed files. A clean
+checkout rebuilds every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0 (fourth pass)
+     - A0 before (third pass, clean checkout)
+   * - verdict
+     - SIGNOFF OPEN, 28 groups pass; open: antenna, electrical
+     - SIGNOFF OPEN, 27 groups pass; open: antenna, electrical
+   * - antenna
+     - 66 nets (38 on met3, 24 on met4, 4 on met1 in the flow's report;
+       worst ``bank[7].memory/net10374`` on met1, 1,553.7 against 400)
+     - 95 nets
+   * - slew and capacitance at ss
+     - 1,245 slew pins (worst ``ray_states/_3502_/S`` 1.704 ns), 5
+       capacitance pins (worst ``bank[2].memory/u_macro/dout1[4]``
+       45.41 fF)
+     - 1,240 and 5
+   * - slew and capacitance at tt, ff
+     - 32 and 3 at tt, 3 and 2 at ff (worst slew at the diode pins
+       ``ANTENNA_ECO_616`` and ``ANTENNA_ECO_537``)
+     - 32 and 4 at tt
+   * - setup at ss, hold
+     - +0.122 ns, +0.080 ns
+     - +0.122 ns, +0.080 ns
+   * - DRC, LVS, routing, clocks, IR drop, power, equivalence, gate
+       simulation, record
+     - pass (power 127.48 mW, estimate)
+     - pass
+   * - own scripts: four-state, scan flush, SRAM lead, recurrence,
+       targets, internal checks
+     - all pass; SRAM lead 0.496 ns; recurrence lane A 1.032 ns, lane B
+       1.077 ns; cell area 628,172 um2, 55.3% of the core less macros and
+       halos; spares 3.21%, farthest point 93.0 um; 11 internal runs
+     - all pass; lane A 1.024 ns, lane B 1.111 ns
+
+The 66 nets left are long runs on met3 and met4 into gates with no free
+site for a diode or buffer near them (13 of them SRAM inputs, 9
+``buf_4`` and 9 ``nand3b_1`` inputs); met4 is the top signal layer, so
+no jumper to a layer above can shorten them.
+

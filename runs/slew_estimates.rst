@@ -113,3 +113,110 @@ reading of the design, so it is not used. What the run shows: the margin
 more than doubles the buffers at placement, the routes are no longer,
 detailed routing converges (in fewer passes), and setup at global route
 is 0.28 ns worse, on a path that the flow's run meets.
+
+Slow-corner layer values in the estimates (experiment)
+------------------------------------------------------
+
+``EST_SLOW_RC=1`` (``slow_corner_rc`` in ``flow/setup.tcl``, off by
+default) gives the slow corner its own layer values in every stage's
+estimates: the platform's capacitance times 1.29, the third quartile of
+the extracted over global-route ratio measured above, and its resistance
+times 1.35, the ratio of the kit's maximum to nominal extraction rules on
+met1 to met4 (1.33 to 1.36; read from the rules files, ``RESOVER``
+tables). The typical and fast corners keep the platform's values. Runs
+in worktrees of f8782b2, synthesis and floorplan copied from the main
+build folder (the rebuild of 456e1e1; the floorplan stage ran again and
+took the same inputs), 7 threads each, side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Flow (run of 456e1e1)
+     - ``EST_SLOW_RC=1`` (V1)
+     - with ``PLACE_SLEW_MARGIN=30`` (V2)
+   * - placement repair: slew and capacitance violations; resized;
+       buffers
+     - 42, 15; 14; 65 on 57 nets
+     - 82, 11; 53; 82 on 93 nets
+     - 440, 21; 342; 234 on 200 nets
+   * - design area after placement, after the clock tree (um2)
+     - 2,764,853; 2,830,217
+     - 2,776,194; 2,842,362
+     - 2,778,863; 2,845,248
+   * - setup after the clock tree (slow corner's own values in V1, V2),
+       lane A / lane B recurrence against clk
+     - +0.056 ns; 1.156 / 1.166 ns
+     - -0.218 ns; 1.080 / 0.882 ns
+     - -0.136 ns; 1.092 / 0.964 ns
+   * - first global route
+     - 0 overflow, 3,936,436 um
+     - stopped with GRT-0116: 5 overflow after 50 congestion iterations,
+       on ``bank_read1_data[18]`` through a gcell of no capacity at an
+       SRAM pin, (1228.2, 1248.9) um; 4,095,984 um
+     - 0 overflow, 4,076,968 um
+   * - route stage's slew repair on global-route parasitics
+     - 415 slew, 25 capacitance; 335 resized; 373 buffers on 429 nets
+     -
+     - 417 slew, 32 capacitance; 360 resized; 456 buffers on 428 nets
+   * - route stage's setup repair
+     - -1.343 to -0.717 ns (against the recurrence bound); 447 resized,
+       25 buffers
+     -
+     - -2.118 to -0.503 ns; 1,320 resized, 108 buffers, 6 cloned
+   * - incremental global route after the repairs
+     - passes
+     -
+     - stopped with GRT-0232 after about 25 minutes
+
+V2's incremental global route overflowed beside the south-east SRAM: the
+congestion report names ``pixels/_1358_``, ``pixels/_0248_`` and
+``pixels/net14360`` in gcells of no capacity over the macro at x = 2,691
+to 2,711 um, y = 165 to 331 um. Their cells stand in the 32 um strip
+between the macro's east edge (x = 2,722 um) and the core's edge
+(x = 2,754.48 um), which the pixel unit fills, so their routes were sent
+over the macro. The setup repair on the slow corner's values resized three
+times as many cells as the flow's, which the legaliser pushed into that
+strip (largest move 93.7 um). The route stage was then changed
+(3a65b4d): with ``EST_SLOW_RC=1`` the slew repair keeps the slow corner's
+own values and the setup repair goes back to the platform's, as in the
+flow, since the timing ECO passes time setup on extracted routes after it.
+V2's route stage ran again with that change from its own clock-tree
+database (10 threads):
+
+- the same slew repair (417 slew and 32 capacitance violations; 360
+  resized, 456 buffers);
+- setup repair on the platform's values from -0.970 to -0.124 ns against
+  the recurrence bound (6 endpoints left), 779 resized, 68 buffers, 2
+  cloned; 23 hold buffers; largest legalisation move 93.7 um again;
+- the incremental global route stopped with GRT-0232 after about 35
+  minutes, as before.
+
+So the slow corner's values at placement and in the route stage's slew
+repair leave the incremental global route with overflow also with the
+setup repair on the platform's values. The route stage's repairs changed
+1,139 cells and added 547 buffers there, against 782 and 408 in the flow,
+whose incremental route passes; the placement margin alone (previous
+section) passed it too. The placement with the slow corner's values and
+the margin is also 4% longer in wire at the first global route (4,076,968
+um against 3,936,436). Not measured: where the second run's incremental
+route overflowed (its report is written only when it completes), and the
+slew on extracted routes, since no run reached detailed routing.
+
+A third route stage from V2's clock-tree database (12 threads, commit
+7a9a113, ``ROUTE_NEW_GR=1``, an experiment off by default) routed every
+net globally again after the same repairs, in place of the incremental
+route. After 50 congestion iterations it stopped with GRT-0116: 42
+overflow (4 horizontal and 3 vertical at most in one gcell), 4,200,954 um
+of wire against 4,076,968 um before the repairs. Of the 25 congested
+gcells in its report, 20 lie in the south-east corner (x = 2,600 to
+2,800 um, y = 100 to 400 um) and the others near (1,200 to 1,300, 1,200)
+um at the north edge; 128 of the 141 nets named belong to the pixel unit,
+and 16 of the gcells have no capacity (over the macro).
+
+Reading: the pixel unit's strip east of the south-east SRAM has no room
+for the buffers and larger cells that a slew repair on the slow corner's
+own values adds, whichever way the block is then routed globally. A
+floorplan change there (more width for the pixel unit, or a blockage that
+keeps other logic out of the strip) would come before these values. V1
+was not run again. The option stays off in the flow.
