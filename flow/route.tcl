@@ -20,7 +20,13 @@ set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
+# ROUTE_ALLOW_CONGESTION=1 (0 unless given; an experiment) lets the first
+# global route end with overflow and leaves it to the detailed router
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) eq "1"} {
+    global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose -allow_congestion
+} else {
+    global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
+}
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
