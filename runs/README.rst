@@ -638,13 +638,22 @@ and :doc:`placement_repeat`), and the timing ECO on its rehang database
    * - fourth pass as the final stage, whole sign-off at 170b7a5
        (:doc:`eco_antennas`, "Whole sign-off of the fourth pass")
      - sign-off: SIGNOFF OPEN, 28 groups pass; open antenna (66 nets) and
-       electrical (1,245 slew and 5 capacitance pins at ss); B0 on it
-       below
+       electrical (1,245 slew and 5 capacitance pins at ss)
      - +0.122 (sign-off)
      -
      - +0.080
      -
      - passes
+     - 628,172
+   * - B0 on that database, same ``make signoff`` (:doc:`b0_eco`, last
+       section)
+     - sign-off: SIGNOFF OPEN, 28 groups pass; open antenna (67), slack,
+       electrical (1,270 and 7); li1 differs from A0's in 3 places
+     - -0.862 (sign-off, lane A recurrence)
+     - -1.413
+     - +0.080
+     -
+     - passes (after ``eco/b0_clean.tcl``)
      - 628,172
    * - slow corner's layer values, V1 (:doc:`slew_estimates`, last
        section)

@@ -369,3 +369,36 @@ same B0 database (SHA-256 a7f18f3852cc31e7...), and its sign-off gave
 SIGNOFF OPEN with 27 groups passing (routing, DRC, LVS and record among
 them); open: antenna (96 nets), slack (setup -0.899 ns) and electrical
 (1,267 slew pins at ss).
+
+B0 on the fourth timing ECO pass's final database
+-------------------------------------------------
+
+``make signoff NUM_CORES=1`` at commit 170b7a5 (see "Whole sign-off of
+the fourth pass" in :doc:`eco_antennas`) ran ``signoff-b0`` after A0's
+sign-off: the B0 ECO (``eco/b0_eco.tcl`` and ``eco/b0_clean.tcl``, 1
+thread) on A0's final database f59007fda9ceffad..., B0's GDS and
+synthesis, B0's sign-off with ``-j 1`` and its three scripts. B0's final
+database is 4c96fae201acd9a4....
+
+* The same 6 spares for the status bit (``spare_17_1`` sdfrtp_1,
+  ``spare_17_12`` inv_2, ``spare_17_11``, ``spare_15_11`` and
+  ``spare_19_11`` o21ai_1, ``spare_17_6`` nand2_1) and none for the
+  rounding; 23 nets routed. The ECO's route left the met2 spacing
+  between ``registers/_0217_`` and ``registers/net12415`` at (1498.38,
+  806.04) um again, and ``eco/b0_clean.tcl`` routed those two nets again
+  to 0 violations.
+* Sign-off: SIGNOFF OPEN, 28 groups pass (frozen, equivalence, routing,
+  DRC, LVS and record among them); open: antenna (67 nets; A0 66), slack
+  (setup -0.862 ns at ss from lane A's ``load_start`` to
+  ``accumulator[0]``, 2 endpoints, 1.413 ns in all; hold +0.080 ns) and
+  electrical (1,270 slew pins at ss, worst 1.967 ns at ``spare_19_11/A1``;
+  7 capacitance pins, worst ``registers/_1827_/Y`` 160.5 fF against
+  115.4).
+* Spare gates pass (rounding 0, status bit 6); ``b0-base-layers`` fails
+  with 3 li1 differences, at (1201.720, 792.965), (1202.715, 792.725) and
+  (1982.745, 705.925) um, the largest 0.115 x 0.025 um; the other 12
+  layers below mcon are equal. The checks' self-test passes.
+
+Setup is 0.037 ns better than on the third pass's database (-0.899 ns),
+as lane A's recurrence in A0 is (1.032 against 1.024 ns); the miss stays
+in the carry path that the rounding adds.
