@@ -758,3 +758,10 @@ buffers and 66 more diodes.
 
 .. image:: final_timing_eco3.png
    :width: 700
+
+The fifth shows the final database of four timing ECO passes, the flow's
+final stage since (fourth pass, run 3 of :doc:`eco_antennas`; SHA-256
+f59007fda9ceffad...), with 38 more diodes.
+
+.. image:: final_timing_eco4.png
+   :width: 700

@@ -7,47 +7,103 @@ SRAMs and two ray-state SRAMs, in sky130hd at 80 MHz. Voxels arrive on a 64-bit
 AXI4-Stream (west edge), pixels leave on a 64-bit AXI4-Stream (east edge), and a
 32-bit AXI4-Lite port on a 40 MHz divided clock sets the view (north edge).
 
-![routed block, A0 final database](runs/final.png)
+![routed block, A0 final database of the fourth timing ECO pass](runs/final_timing_eco4.png)
 
-**Neither revision is signed off.** Release 1.0 hands over both revisions
-with the misses listed below and in `signoff/pending`.
+**Neither revision is signed off.** Release 1.0 (below) hands over both
+revisions with the misses listed here and in `signoff/pending`.
 
-- **A0**: the whole sign-off of the final database of the third routed run
-  (route stage, one clock pin moved metal-only, fill; run record "Third routed run")
-  passes 27 groups, among them DRC, LVS, routing, taps, setup and hold at
-  every corner in both modes, clocks, power, IR drop, equivalence and gate
-  simulation. Antenna (515 nets) and electrical (1,108 pins over the slew
-  limit at ss, 14 over capacitance) stay open, and so does the own
-  recurrence target (lane A 0.622 ns against 1.0 ns). The eco stage that
-  was to repair slew and antennas rerouted the whole block and ended with
-  5,016 routing violations (run record "Eco stage on the third routed run"), so the final stage is
-  `finish`. A later repair stage on the routed database (1,950 diodes,
-  85 buffers, 1,135 resized cells, 6,969 nets routed alone with every
-  other net held) left 600 routing violations, and 506 when its nets took
-  their guides from a global route of every net, most of them in one dense
-  window of the stepper, and 221 (still falling when stopped for time) with
-  that window's nets routed again too (run record "Repair stage on the
-  routed database");
-  it is not in the flow either.
-- **B0**: the metal-only ECO on that database (run record "Revision B0") takes 6
-  spare cells for the status bit and none for the rounding, and its netlist
-  is equivalent to B0's RTL. Its sign-off passes 25 groups. It misses setup
-  at ss by 1.220 ns on lane A's recurrence (lane B meets), leaves one met3
-  short between two rerouted nets (routing and LVS), and its li1 differs
-  from A0's in 8 slivers where moved mcon vias land (the own base-layer
-  target), besides A0's antenna and electrical items.
+## State of the flow's final database
+
+The final stage is the timing ECO's fourth pass (`make timing-eco4`). The
+figures below come from one `make signoff` of both revisions at commit
+170b7a5 (run record "Antennas beyond a diode, and slew by sizing, on the
+detailed routes", section "Whole sign-off of the fourth pass"). Its route
+database is the clean checkout's (SHA-256 e76da15d70fb296d..., from a
+rebuild of 456e1e1 at 8 threads); A0's final database is f59007fda9ceffad...
+and B0's 4c96fae201acd9a4.... The stages up to the fourth pass were not run
+again at that commit: the flow's changes since them are options that are
+off by default, so their stamps were written again by hand. A clean
+checkout rebuilds every stage; the last `make signoff` from one was of the
+third pass (run record "Sign-off from a clean checkout", last section).
+
+- **A0**: SIGNOFF OPEN with 28 groups passing, DRC, LVS, routing, taps,
+  setup and hold at every corner in both modes, clocks, IR drop, power,
+  equivalence and gate simulation among them. Open: antennas (66 nets) and
+  electrical (1,245 pins over the slew limit at ss, 5 over capacitance).
+  Every own script passes.
+- **B0**: the metal-only ECO on A0's final database takes 6 spare cells for
+  the status bit and none for the rounding, and its netlist is equivalent
+  to B0's RTL. Its sign-off is SIGNOFF OPEN with 28 groups passing (frozen, routing,
+  DRC, LVS and record among them). Open: setup at ss (-0.862 ns on lane A's
+  recurrence, 2 endpoints), antennas (67 nets) and electrical (1,270 slew
+  and 7 capacitance pins at ss). Its spare-gate target passes; its li1
+  differs from A0's in 3 places, so `make b0-base-layers`, and with it
+  `make signoff`, fails.
 
 SRAM timing, power and IR drop rest on the kit's typical-only SRAM views
 and are estimates.
+
+| Target | Requirement | A0 | B0 | Run |
+|---|---|---|---|---|
+| Function | every bench run passes | 14 of 14 sign-off runs; 11 of 11 probe runs | 15 of 15 sign-off runs (B0 bench) | sign-off `bench`; `make internal-checks` |
+| Throughput | samples per cycle >= 0.7 x lanes + 0.3 (1.7 with 2 lanes) | 1.7646 with 2 lanes | as A0 | bench `+test=workload` |
+| Coverage and mutants | 90% of lines and branches; 26 of 30, 14 of 20 in control | pass | pass | sign-off `coverage`, `mutants` |
+| Outline | about twice as wide as tall, 46% starting utilization | core 2,744.36 x 1,283.84 um, 45.93%, aspect 2.138 | the same outline (frozen) | floorplan; B0 sign-off `frozen` |
+| Recurrence slack | at least 1.0 ns in A0 | lane A 1.032 ns, lane B 1.077 ns: passes | setup misses, see below | `make recurrence` |
+| Setup, func | no negative slack at ss_100C_1v60 | passes (+0.122 ns) | -0.862 ns, lane A `load_start` to `accumulator[0]` (2 endpoints) | sign-off `slack` |
+| Hold, func and shift | no negative slack at ss, tt, ff | passes (+0.080 ns) | passes (+0.080 ns) | sign-off `slack` |
+| Clocks | pin slew 150 ps at tt, port registers within 0.5 ns | passes | passes | sign-off `clocks` |
+| SRAM clock lead | at most 0.5 ns over the capture registers | 0.496 ns worst of 18 ports | clock tree frozen from A0 | `make sram-skew` |
+| Routing, DRC, LVS | no violation, match | pass | pass (after `eco/b0_clean.tcl`) | sign-off `routing`, `drc`, `lvs` |
+| Antennas | none | 66 nets | 67 nets | sign-off `antenna` |
+| Electrical | slew 0.75 ns, capacitance by Liberty | 1,245 slew and 5 capacitance pins at ss (worst 1.704 ns, 45.41 fF) | 1,270 and 7 (worst 1.967 ns at a spare gate, 160.5 fF) | sign-off `electrical` |
+| Utilization | 46% starting | 55.3% of the core less macros and halos | as A0 | `make targets` |
+| Spares | about 3% of cell area, a cluster within 100 um | 3.21%, farthest point 93.0 um | 6 of 2,132 wired | `make targets`, `make b0-spare-gates` |
+| B0 gates a change | at most 30 | | rounding 0, status bit 6 | `make b0-spare-gates` |
+| B0 layers below mcon | equal to A0's | | li1: 3 differences (largest 0.115 x 0.025 um); the other 12 layers equal | `make b0-base-layers` |
+| Scan | 8 chains, chain 7 the `axil_clk` registers alone | 0011 flush through 8 chains passes (longest 1,137) | chains of A0 | `make scan-flush` |
+| Static IR drop | at most 3% on each rail | passes, estimate | passes, estimate | sign-off `ir` |
+| Power | with 3 mW a bank, 2 mW a ray-state macro | 127.48 mW, estimate | 127.44 mW, estimate | sign-off `power` |
+
+What is closed in A0: function, throughput, coverage and mutants, the
+outline, routing, DRC, LVS and taps, setup and hold, the recurrence
+margin, the clock tree's slew and port-register skew, the SRAM capture
+lead, IR drop, power, scan and spares, and the netlist checks. What is
+open in A0: antennas and slew. What is open in B0 besides: setup at ss and the li1 differences.
+
+Where the open items stand (each with its attempts in `signoff/pending`):
+
+- Antennas: the route stage puts jumpers in on the global routes; the
+  four timing ECO passes put diodes beside the gates (first pass),
+  buffers in front of SRAM inputs and of gates that one diode cannot
+  bring under the ratio (second), and diodes on sites under other nets'
+  met1 (fourth), routing only the touched nets. 66 nets are left: long
+  met3 and met4 runs into gates with no free site near them, 13 of them
+  SRAM inputs.
+- Slew: the extraction at ss gives the violating nets' wires a median
+  1.22 times the capacitance of the global-route estimate on which the
+  route stage's repair meets the limit (run record "Slew on the routes
+  against the flow's estimates"). Giving the slow corner its own layer
+  values in the estimates (`EST_SLOW_RC=1`, off by default) made the
+  route stage's global route overflow each time it was tried (first
+  route with 5 overflow; the incremental route after the repairs stopped
+  with GRT-0232 twice; a new route of every net ended with 42 overflow),
+  most of it in the pixel unit's strip east of the south-east ray-state
+  SRAM. A floorplan change there comes before those values.
 
 **RTL freeze** is declared at commit c7378fa. Measured outline: die 2,764.60 x
 1,305.60 um (core 2,744.36 x 1,283.84 um), starting utilization 45.93%, aspect
 2.138. Later RTL changes need a reason from a report, a review or a failing
 test.
 
-Figures of A0 come from its final database of the third routed run, signed
-off at commit d775c2c (`runs/signoff.csv`); figures of B0 from the ECO on
-that database, signed off at the same commit (`runs/signoff.csv`, rows `weser_vr_b0`).
+## Release 1.0
+
+Release 1.0 is commit 3a63041 (tag `release-1.0`, which a new checkout
+may not carry). Its figures come from A0's final database of the third
+routed run (the final stage was then `finish`), signed off at commit
+d775c2c, and from the B0 ECO on that database, signed off at the same
+commit (run record "Third routed run" and "Revision B0"). `runs/signoff.csv`
+held them then; its B0 slack rows were renewed since from the flow's B0.
 
 | Target | Requirement | A0 | B0 | Run |
 |---|---|---|---|---|
@@ -80,86 +136,10 @@ and port-register skew, the SRAM capture lead, IR drop, power, scan and
 spares, and the netlist checks (equivalence, gate simulation, structure,
 crossings). What is open: antennas, slew and capacitance, the recurrence
 margin of lane A, and in B0 its setup, the short and the li1 slivers.
-The flow since this release: placement and the clock-tree stage now
-repeat from session to session (run record "Placement that repeats"), and
-the final stage is the timing ECO's third pass (`make timing-eco3`). The
-first pass (`make timing-eco`) puts an antenna diode beside each gate pin
-over the ratio where a free site lies near it, sizes for setup on the
-rehang stage's extracted routes and routes the changed nets alone. The
-second (`make timing-eco2`) puts a buffer in front of each SRAM input and
-each cell input that a diode cannot bring under the ratio, more diodes
-where one reaches the limit (under the violating wire where no site near
-the gate is free), and sizes again; the third sizes again on the second's
-extracted routes, which time the new nets. The rehang stage also hangs
-each lane's `load_start` on the clock leaf of its worst recurrence
-endpoint where the timer shows a gain. `make signoff` from a clean
-checkout (run record "Sign-off from a clean checkout", last section: the
-route stage from a clone of e57e34a at 8 threads, the same database as
-the clean checkout of b2767ef, SHA-256 e76da15d70fb296d..., then the same
-clone at 56b466a at 14 threads) gives for A0 SIGNOFF OPEN with 27 groups
-passing, setup +0.122 ns at ss and hold +0.080 ns at ff, and two open
-rows: antennas (95 nets, from 217 after the first pass and 529 before it)
-and slew (1,240 pins at ss, worst 1.705 ns). Each lane's recurrence meets
-1.0 ns on the final extracted routes (lane A 1.024 ns, lane B 1.111 ns),
-and the SRAM capture lead (0.496 ns), targets, scan flush, four-state and
-internal checks pass. The final database (SHA-256 12fcdb4bb611b304...)
-equals that of the scratch run s6 at 7 threads (run record "Antennas
-beyond a diode, and slew by sizing, on the detailed routes"). Sizing the
-slew violators' drivers on the detailed routes left the router thousands
-of violations, and slew margins in the route stage's repair left global
-routing with overflow or with millimetre detours at the north edge, so
-slew stays open. B0 on that database gives SIGNOFF OPEN with 27 groups
-passing: routing, DRC and LVS pass, since the met2 spacing that its ECO's
-route leaves in the bank[2]/bank[3] channel mouth is now routed again in
-a session of its own (`eco/b0_clean.tcl`, part of `make b0-eco`), and
-record passes with B0's slack figures renewed (`--only slack --record`);
-open are antennas (96 nets), slew (1,267 pins) and setup at ss (-0.899 ns
-on lane A's recurrence). Its spare-gate target passes, and its li1
-differs from A0's in 2 places (`make b0-base-layers` fails, so `make
-signoff` exits with an error). The views of both revisions were rebuilt
-from these databases (`make handoff`, `make handoff-b0`), and the
-integration notes' D1 tables from A0's. The targets table above keeps
-the release's figures; `runs/final_timing_eco3.png` shows the new layout.
 
-Targets whose figure differs on the flow's final database (the clean
-checkout above):
-
-| Target | A0 | B0 |
-|---|---|---|
-| Recurrence slack | 1.024 ns (lane A), 1.111 ns (lane B): passes | setup misses, see below |
-| Setup, func | passes (+0.122 ns at ss) | -0.899 ns, lane A `load_start` to `accumulator[0]` |
-| Hold, func and shift | passes (+0.080 ns at ff) | passes |
-| Clocks | passes | passes |
-| SRAM clock lead | 0.496 ns worst of 18 ports | clock tree frozen from A0 |
-| Routing and DRC | pass | pass (after `eco/b0_clean.tcl`) |
-| LVS | passes | passes |
-| Antennas | 95 nets | 96 nets |
-| Electrical | 1,240 slew pins and 5 capacitance pins at ss | 1,267 and 7 |
-| B0 layers below mcon | | li1: 2 differences; the other 12 layers equal |
-
-Since that run (none of it is in the final database or signed off):
-
-- Slew: on the route stage's database, the extraction at ss gives the
-  violating nets' wires a median 1.22 times the capacitance of the
-  global-route estimate, and 298 of the 337 nets miss the limit by less
-  than 0.15 ns (run record "Slew on the routes against the flow's
-  estimates"; `scripts/slew_correlation.tcl`). Layer values for the slow
-  corner are the next step. A placement repair with a 30% margin
-  (`PLACE_SLEW_MARGIN=30`) routed clean but was not measured on its
-  extracted routes.
-- Antennas: a fourth timing ECO pass (`make timing-eco4`) puts diodes on
-  sites under other nets' met1 and leaves 66 nets over the ratio (from
-  95). It routes clean, lane A's recurrence is 1.032 ns and setup is
-  +0.083 ns in the flow's timing, and sign-off's antenna group alone
-  agrees (OPEN, 66 nets; run record "Antennas beyond a diode, and slew
-  by sizing, on the detailed routes", fourth pass). No whole sign-off
-  has been run on it, so it is not the final stage.
-
-## Release 1.0
-
-Release 1.0 is commit 3a63041 (tag `release-1.0`). Its sign-off figures are those of the runs above: A0's whole sign-off with
-`--record` on its final database, and B0's on the ECO of that database
-(both in `runs/signoff.csv`, and in the runs table of `runs/README.rst`).
+The release's sign-off figures are those of A0's whole sign-off with
+`--record` on its final database, and of B0's on the ECO of that database
+(in the runs table of `runs/README.rst`).
 Those databases were built stage by stage in one build folder, each stage
 rebuilt when the content of its inputs changed. After the last change to
 the stage scripts, the rehang stage was run again from the committed files
@@ -180,7 +160,7 @@ release. The release figures are therefore one sample of a flow that did
 not repeat exactly. A second `make signoff` from a clean checkout of
 b2767ef, whose placement repeats, gave A0 23 passing groups with setup
 -1.087 ns and one met1 spacing (run record "Sign-off from a clean
-checkout"); both are closed by the timing ECO and the patch fix above.
+checkout"); both were closed later by the timing ECO passes.
 The release's databases are not rebuilt by the flow since then. `signoff run --release` needs nothing open and so
 cannot pass on either revision.
 
@@ -203,7 +183,8 @@ KLayout, and the sky130A PDK in `$PDK_ROOT`.
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis (ORFS), then the project's own stages |
 | `make dft`, `cts`, `route`, `rehang`, `finish`, `gds` | scan chains and spares, clock trees, routing, clock pin moves on the routed database (port registers and each lane's `load_start`; metal only, the moved nets routed alone), fill and supply connections, streamed GDS of the final database |
-| `make timing-eco`, `timing-eco2`, `timing-eco3` | the timing ECO's three passes, the third the final stage: antenna diodes on free sites beside the gate pins over the ratio (first pass), buffers in front of SRAM inputs and of cell inputs beyond a diode and more diodes (second pass; `ECO_DIODES=0` leaves out both passes' diodes and buffers), setup repaired by sizing on the previous stage's extracted routes in each pass, the changed cells' nets routed alone with guides from their own wires, then fill (`FINAL_STAGE=timing_eco` or `timing_eco2` takes the earlier passes, `FINAL_STAGE=finish` the route stage's database with fill alone; `ECO_SLEW=1` adds the slew sizing experiment, which did not route clean) |
+| `make timing-eco`, `timing-eco2`, `timing-eco3`, `timing-eco4` | the timing ECO's four passes, the fourth the final stage (diodes on sites under other nets' met1 where two met1 tracks stay free, sizing again): antenna diodes on free sites beside the gate pins over the ratio (first pass), buffers in front of SRAM inputs and of cell inputs beyond a diode and more diodes (second pass; `ECO_DIODES=0` leaves out both passes' diodes and buffers), setup repaired by sizing on the previous stage's extracted routes in each pass, the changed cells' nets routed alone with guides from their own wires, then fill (`FINAL_STAGE=timing_eco`, `timing_eco2` or `timing_eco3` takes the earlier passes, `FINAL_STAGE=finish` the route stage's database with fill alone; `ECO_SLEW=1` adds the slew sizing experiment, which did not route clean) |
+| `PLACE_SLEW_MARGIN=30`, `EST_SLOW_RC=1`, `ROUTE_NEW_GR=1`, `ROUTE_ALLOW_CONGESTION=1` | experiments, off by default (run record "Slew on the routes against the flow's estimates"): a slew margin in the placement repair; the slow corner's own layer values in the estimates (capacitance x1.29, resistance x1.35); a new global route of every net after the route stage's repairs; a first global route allowed to end with overflow |
 | `make eco`, `rebuffer`, `repair`, `repair-reroute`, `b0-variant` | experiments kept for their records, not in the flow: repairs on the extracted routes with a detailed route of the whole block (5,016 violations left); buffers without resizing routed alone (stopped with DRT-0300, since removed by clearing the database's access points); diodes, buffers and resized cells with 6,969 nets routed alone (600 violations left, 582 of them shorts with SRAM obstructions; 506 with guides from a global route of every net, stopped after 18 passes; 0 with 13,387 nets routed again, but with detours that fail setup by 5.0 ns) and those violations' nets routed again (stopped with DRT-0218); B0's ECO with another tap, spare or the global route's taken wires put back (a short at the same place each time); `FINAL_STAGE=eco` signs off the eco stage's database |
 | `make signoff` | A0 and B0: every stage to GDS, the whole `signoff` run of each revision and the own scripts of each |
 | `make b0-eco`, `b0-gds` | revision B0: the metal-only ECO on A0's final database into `build/weser_vr_b0/`, and its GDS |
