@@ -402,3 +402,25 @@ database is 4c96fae201acd9a4....
 Setup is 0.037 ns better than on the third pass's database (-0.899 ns),
 as lane A's recurrence in A0 is (1.032 against 1.024 ns); the miss stays
 in the carry path that the rounding adds.
+
+The three li1 differences were read in the two final DEFs (the
+``L1M1_PR_MR`` vias of routed nets within 0.5 um of each; the via's li1
+is the 0.17 um square of its cut):
+
+* (1201.720, 792.965) to (1201.835, 792.990) um and (1202.715, 792.725)
+  to (1202.755, 792.795) um: the tie net ``spare_17_low`` reaches an input
+  of ``spare_17_2`` (a ``fa_1`` spare that B0 does not use, whose inputs
+  stay on that net) through a via at (1201.75, 793.05) um in A0 and at
+  (1202.67, 792.71) um in B0. The ECO routes the whole tie net again once
+  it loses the loads that B0 takes, and the new route reaches the
+  unchanged pin at another access point; the parts of the two vias'
+  squares outside the pin's li1 are the differences.
+* (1982.745, 705.925) to (1982.750, 706.095) um: B0's via of
+  ``sample_path[1].sampler/product[7]`` at (1982.83, 706.01) um, on the
+  output of ``u_product/_1742_`` (``buf_4``, the product bit's buffered
+  copy), which has no wire in A0 and takes the lane's carry-in in B0; its
+  square reaches 0.005 um past the pin.
+
+Keeping A0's li1 needs the ECO to leave the wire of a net that only loses
+loads as it is but for the branches to those pins, and to place each new
+via where its square lies inside the pin; neither is done yet.
