@@ -9,14 +9,15 @@ VDD and VSS straps on met5, and it takes two clocks whose rising edges are
 aligned.
 
 The database behind the figures below is not signed off. Its whole
-sign-off run (Sign-off from a clean checkout, section Clean checkout of
-e57e34a, continued at 56b466a) ended SIGNOFF OPEN with 27 groups passed
-and two open: antenna (95 nets) and electrical (1,240 pins over the slew
-limit at ss). Revision B0 misses more, listed under Revisions A0 and B0.
+sign-off run (Antennas beyond a diode, and slew by sizing, on the detailed
+routes, section Whole sign-off of the fourth pass) ended SIGNOFF OPEN
+with 28 groups passed and two open: antenna (66 nets) and electrical
+(1,245 pins over the slew limit at ss). Revision B0 misses more, listed
+under Revisions A0 and B0.
 Every view is built again from the final database of each revision.
 
 The views of A0 and the tables marked D1 come from the flow's final
-database of three timing ECO passes, which adds antenna diodes and buffers
+database of four timing ECO passes, which adds antenna diodes and buffers
 in front of SRAM inputs and of cell inputs beyond a diode (run records
 "Repairs before detailed routing, diodes on the detailed routes and the
 recurrence start" and "Antennas beyond a diode, and slew by sizing, on the
@@ -82,11 +83,12 @@ of the tree.
 Database of the figures
 -----------------------
 
-Tables marked D1 come from A0's final database of the flow's three
-timing ECO passes, built by ``make signoff`` from a clean checkout
-(Sign-off from a clean checkout, section Clean checkout of e57e34a,
-continued at 56b466a). This is ``final.odb`` with SHA-256
-12fcdb4bb611b3043d1511d77a060cb8bcc67300eaa430446f2c83292c8914c6, the
+Tables marked D1 come from A0's final database of the flow's four
+timing ECO passes, signed off by ``make signoff`` at commit 170b7a5 on
+the clean checkout's route database (Antennas beyond a diode, and slew by
+sizing, on the detailed routes, section Whole sign-off of the fourth
+pass). This is ``final.odb`` with SHA-256
+f59007fda9ceffad06849fd37f18af1e191dba35d47a1237766818f2112efd61, the
 database of that run's whole sign-off. Its views were rebuilt with
 ``make handoff``, and the rows of the D1 tables were printed by
 ``make handoff-figures``, which reads the database and the models. These
@@ -96,7 +98,10 @@ come from the whole sign-off run of the same database.
 
 Against the release database (SHA-256 373511cd75fda6ac...), the pins,
 supply straps and scan chains are the same. The insertion delay, the
-clock pin capacitance and the port timing of the models differ.
+clock pin capacitance and the port timing of the models differ. Against
+the third pass's database (SHA-256 12fcdb4bb611b304...), which these
+tables held before, the pins, supply straps and scan chains are the same,
+and the other rows differ by at most 0.006 ns and 0.5 fF.
 
 Outline and pins
 ----------------
@@ -398,19 +403,19 @@ at the root of the ``axil_clk`` tree brings its mean to that of ``clk``.
    * - ``axil_clk``
      - ss_100C_1v60
      - 104
-     - 3.880
+     - 3.881
      - 3.674
-     - 4.080
+     - 4.081
    * - ``axil_clk``
      - tt_025C_1v80
      - 104
      - 2.132
      - 2.017
-     - 2.243
+     - 2.244
    * - ``axil_clk``
      - ff_n40C_1v95
      - 104
-     - 1.423
+     - 1.424
      - 1.346
      - 1.498
 
@@ -425,9 +430,9 @@ The spread of the ``clk`` tree changes with the final database. The
      - tt_025C_1v80 (pF)
      - ff_n40C_1v95 (pF)
    * - ``clk``
-     - 0.2087
-     - 0.1962
-     - 0.1796
+     - 0.2082
+     - 0.1957
+     - 0.1792
    * - ``axil_clk``
      - 0.0079
      - 0.0072
@@ -435,7 +440,7 @@ The spread of the ``clk`` tree changes with the final database. The
 
 With a ``sky130_fd_sc_hd__buf_4`` driving each clock port, as the sign-off
 SDC assumes for every input, the sign-off reports a mean arrival at the
-registers on ports of 4.136 ns on ``clk`` (313 registers) and 3.943 ns
+registers on ports of 4.134 ns on ``clk`` (313 registers) and 3.943 ns
 on ``axil_clk`` (93 registers) at ss_100C_1v60 on the same database. The
 drive of the ``clk`` pin is therefore part of the balance between the two
 clocks at the chip level.
@@ -533,14 +538,14 @@ makes from the 5.0 ns bound.
      - 5.009
    * - axi-lite
      - ss_100C_1v60
-     - 0.203
-     - 2.741
-     - 4.988
-     - 10.636
+     - 0.209
+     - 2.742
+     - 4.989
+     - 10.635
    * - scan
      - ss_100C_1v60
      - -0.674
-     - 2.250
+     - 2.251
      - 5.205
      - 7.270
    * - resets
@@ -563,10 +568,10 @@ makes from the 5.0 ns bound.
      - 2.742
    * - axi-lite
      - tt_025C_1v80
-     - -0.085
+     - -0.083
      - 1.550
      - 2.691
-     - 5.712
+     - 5.711
    * - scan
      - tt_025C_1v80
      - -0.545
@@ -589,18 +594,18 @@ makes from the 5.0 ns bound.
      - ff_n40C_1v95
      - 0.434
      - 0.453
-     - 1.544
+     - 1.543
      - 1.803
    * - axi-lite
      - ff_n40C_1v95
-     - -0.175
+     - -0.174
      - 1.055
-     - 1.776
+     - 1.777
      - 3.693
    * - scan
      - ff_n40C_1v95
      - -0.402
-     - 0.882
+     - 0.883
      - 1.881
      - 2.572
    * - resets
@@ -840,9 +845,9 @@ Revisions A0 and B0
 B0 keeps every cell of A0, its pins, outline and clock tree (the sign-off's
 frozen check passes). Its two changes are built from spare cells with at
 most 30 gates each: none for the rounding, six for the status bit. Its
-li1 differs from A0's in 2 places (8 slivers on the release's B0) where
-the ECO moved the mcon via of a pin connection, so as routed it is not a
-change of mcon and the layers above alone. The other layers below mcon
+li1 differs from A0's in 3 places (8 slivers on the release's B0) where
+the ECO moved or added the mcon via of a pin connection, so as routed it
+is not a change of mcon and the layers above alone. The other layers below mcon
 are equal.
 
 .. list-table::
@@ -866,11 +871,12 @@ apply to both revisions. The layout, netlists, models, SPEF and SDCs of
 each revision are built from its own database. A0's set was built from
 the database of the figures above, and B0's set from the B0 database
 built on it in the same clean checkout. B0 is not signed off. Besides A0's open
-antenna and electrical items it misses setup at ss_100C_1v60 by 0.899 ns
+antenna and electrical items it misses setup at ss_100C_1v60 by 0.862 ns
 on lane A's opacity recurrence (the rounding carry from bit 7 of the
 product). This and the li1 count above are figures of the B0 database
 built on the final A0 database (run record "Revision B0: the metal-only
-ECO on A0's final database", last section). There its routing, DRC and LVS
+ECO on A0's final database", section B0 on the fourth timing ECO pass's
+final database). There its routing, DRC and LVS
 pass, because the B0 flow's second route session routes again the two
 nets of the one met2 spacing that the ECO's route leaves. B0's port
 timing models were built and checked when written, but not compared with

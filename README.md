@@ -165,9 +165,11 @@ The release's databases are not rebuilt by the flow since then. `signoff run --r
 cannot pass on either revision.
 
 The hand-off views of both revisions (`make handoff`, `make handoff-b0`)
-were built from the release databases and checked when written; none is
+were built from the release databases and checked when written, and again
+from each later final database, last from the fourth pass's databases of
+the state above (every view's check passed when written); none is
 committed. The integration notes (`doc/integration.rst`) give A0's figures
-from them.
+from that last set (`make handoff-figures`).
 
 ## Using the repository
 
