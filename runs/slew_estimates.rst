@@ -220,3 +220,31 @@ own values adds, whichever way the block is then routed globally. A
 floorplan change there (more width for the pixel unit, or a blockage that
 keeps other logic out of the strip) would come before these values. V1
 was not run again. The option stays off in the flow.
+
+Two more route stages were started from clock-tree databases at
+de55e55:
+
+- V1 again with ``ROUTE_ALLOW_CONGESTION=1`` (its first global route
+  allowed to end with its 5 overflow; 6 threads): the slew repair on the
+  slow corner's values found 620 slew and 57 capacitance violations
+  (510 resized, 676 buffers on 650 nets), the setup repair went from
+  -0.901 to -0.073 ns (667 resized, 51 buffers), 21 hold buffers. Its
+  incremental global route then took the non-default rules off clock
+  nets to reduce congestion (GRT-0273, ``clknet_0_axil_clk`` among them)
+  and had not ended after about 25 minutes; it was stopped, since a
+  clock tree without its rules is not one to keep.
+- V3: the flow's own clock-tree database (the main build folder's, the
+  rebuild of 456e1e1; placement and tree on the platform's values) and
+  the route stage with ``EST_SLOW_RC=1``, so that only the route stage's
+  slew repair sees the slow corner's values (run as
+  ``EST_SLOW_RC=1 ... flow/run_stage.tcl`` with ``STAGE=route``, not by
+  make, so that the placement stamp stays). At 6 threads: the slew repair
+  found 1,027 slew and 37 capacitance violations (the flow: 415 and 25)
+  and resized 858 cells and put 725 buffers on 1,038 nets (the flow: 335
+  and 373 on 429); the setup repair went from -1.339 to -0.671 ns against
+  the recurrence bound (523 resized, 32 buffers; the flow: -1.343 to
+  -0.717 ns); 11 hold buffers. The incremental global route passed, and
+  setup after it is -0.773 ns against the bound (lane A 0.327 ns against
+  the clock, lane B 0.839 ns), hold +0.062 ns. That run was stopped at the
+  start of detailed routing and started again at 14 threads, to finish
+  sooner.
