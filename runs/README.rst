@@ -690,6 +690,27 @@ and :doc:`placement_repeat`), and the timing ECO on its rehang database
      - 42
      - not run
      -
+   * - V1 again, its first global route's overflow allowed
+     - route stage: stopped in the incremental global route, which took
+       the clock nets' non-default rules off (GRT-0273)
+     - -0.073 (global route, against the recurrence bound, after the
+       setup repair)
+     -
+     - +0.083
+     - 5 (first route)
+     - not run
+     -
+   * - V3: the flow's placement, the slow corner's values in the route
+       stage's slew repair alone (:doc:`slew_estimates`, last section)
+     - route stage, 14 threads: routed clean (0 after 33 passes); on its
+       extracted routes 275 slew pins at ss (the flow's route: 1,125),
+       worst 9.71 ns; 504 antenna nets
+     - -0.773 (global route, against the recurrence bound)
+     - -3.116
+     - +0.062
+     - 0
+     - passes (router 0)
+     -
 The route-stage runs with a slew margin (:doc:`route_repair`, r4 to r9)
 started from the clean checkout's clock-tree database and stopped at or
 before the start of detailed routing:

@@ -248,3 +248,44 @@ de55e55:
   the clock, lane B 0.839 ns), hold +0.062 ns. That run was stopped at the
   start of detailed routing and started again at 14 threads, to finish
   sooner.
+
+V3 at 14 threads (the same repairs and global-route figures as at 6
+threads) routed clean: the detailed router went from 64,289 violations
+in its first pass to 0 in its 33rd (the flow's route: 62,165 in its
+first). 504 nets are over the antenna ratio on its detailed routes (the
+flow's route stage: 530). The route database (SHA-256 ccaad34d6591b61c...)
+was extracted at each corner with ``flow/extract.tcl`` and timed on the
+SPEF (``report_check_types -max_slew -max_capacitance -violators`` at
+each corner, without the flow's recurrence bound):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure on the route stage's extracted routes
+     - Flow (rebuild of 456e1e1)
+     - V3
+   * - pins over the 0.75 ns slew limit at ss
+     - 1,125 (on 337 nets), worst 3.41 ns
+     - 275: 142 up to 0.9 ns, 45 from 0.9 to 1.0 ns, 53 from 1 to 2 ns,
+       35 over 2 ns (worst 9.71 ns at the port buffer ``output11414/A``,
+       7.31 ns at ``axil/_459_/B``)
+   * - capacitance pins at ss; slew and capacitance at tt, ff
+     -
+     - 11; 78 and 8; 55 and 5
+   * - setup at ss against the clock, hold
+     - -1.087 ns
+     - +0.362 ns, +0.148 ns
+   * - detailed route wire length
+     -
+     - 2,951,660 um
+
+So the slow corner's values in the route stage's slew repair take the
+violators on the extracted routes from 1,125 to 275, on the flow's own
+placement and with the flow's setup repair, while global and detailed
+routing still converge. What is left is a few dozen nets with slews of
+several nanoseconds, which the flow's route does not have (its worst is
+3.41 ns), most likely long routes of nets that the slew repair's buffers
+moved; they were not read yet. Not run: the rehang stage and the timing
+ECO passes on this database, and a sign-off. The next run is the whole
+flow with the route stage's slew repair on the slow corner's values,
+and the long nets read first.

@@ -89,7 +89,12 @@ Where the open items stand (each with its attempts in `signoff/pending`):
   route with 5 overflow; the incremental route after the repairs stopped
   with GRT-0232 twice; a new route of every net ended with 42 overflow),
   most of it in the pixel unit's strip east of the south-east ray-state
-  SRAM. A floorplan change there comes before those values.
+  SRAM. With the flow's own placement and those values in the route
+  stage's slew repair alone, the block routed clean and the route stage's
+  extracted routes have 275 pins over the slew limit at ss against the
+  flow's 1,125, but a few dozen nets reach several nanoseconds (worst
+  9.71 ns). That route stage has not been carried through the timing ECO
+  passes or signed off, so it is not in the flow yet.
 
 **RTL freeze** is declared at commit c7378fa. Measured outline: die 2,764.60 x
 1,305.60 um (core 2,744.36 x 1,283.84 um), starting utilization 45.93%, aspect
