@@ -64,15 +64,9 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.hash
 
 # placement: timing-driven global placement, repair and legalisation
 place: $(BUILD)/place.odb
-PLACE_SLEW_MARGIN ?= 0
-export PLACE_SLEW_MARGIN
-# EST_SLOW_RC=1: the slow corner's own layer values in every stage's
-# estimates (flow/setup.tcl); placement is the first stage that reads them
-EST_SLOW_RC ?= 0
-export EST_SLOW_RC
 $(BUILD)/place.hash: $(BUILD)/floorplan.odb flow/place.tcl flow/mirror.tcl flow/setup.tcl flow/run_stage.tcl \
 		constraints/func.sdc FORCE
-	$(call stamp,$(if $(filter-out 0,$(PLACE_SLEW_MARGIN)),PLACE_SLEW_MARGIN=$(PLACE_SLEW_MARGIN))$(if $(filter-out 0,$(EST_SLOW_RC)), EST_SLOW_RC=$(EST_SLOW_RC)))
+	$(call stamp,)
 $(BUILD)/place.odb: $(BUILD)/place.hash
 	$(call STAGE,place)
 

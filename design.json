@@ -14,6 +14,7 @@
     "rtl/bank_reader.sv",
     "rtl/lerp.sv",
     "rtl/opacity_product.sv",
+    "rtl/carry_select.sv",
     "rtl/sample_lane.sv",
     "rtl/ray_stepper.sv",
     "rtl/ray_state.sv",

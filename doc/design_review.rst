@@ -333,3 +333,52 @@ was worked through against the cases above.
        in the last brick, and the drain re-initialises each slot, which
        the pixel-pending bit protects.
      - Case ``tiles`` with the pixel stream held off.
+
+Review of the carry-select recurrence
+-------------------------------------
+
+B0's sign-off timed the rounding carry at -0.862 ns at ss, because A0's
+synthesis took the tied carry-in as an early input and put it at the start
+of the termination compare's deepest chain. The recurrence was then formed
+for both carry values and selected by the carry in ``carry_select``. The
+change was reviewed against the requirements and the specification's
+sections on the recurrence and revision B0 alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Point
+     - Finding
+     - Action
+   * - Function
+     - An exhaustive simulation of the new lines over ``A`` 0 to 256,
+       ``w`` 0 to 255, ``OPACITY_THRESHOLD`` 0 to 511 and both carry values
+       (67,371,008 cases) matched ``A' = A + w + c`` and
+       ``A' >= OPACITY_THRESHOLD`` in every case. The 10-bit margins keep
+       a true sign bit, and the rounded sum wraps only where ``w`` is 0.
+     - None.
+   * - Metal-only B0
+     - B0's patch still applies, ``p[7]`` is an existing kept net, and the
+       tie cell stays without a load.
+     - None.
+   * - Kept hierarchy
+     - The select stays the last gate only while synthesis keeps the
+       module, which the flow's hierarchy setting gave alone.
+     - ``carry_select`` carries ``keep_hierarchy``.
+   * - A0 timing
+     - Every recurrence path now ends in the select. The trial mapping put
+       a 0.6 ns ``mux2_1`` there at ss, and ``w`` drives two adders and
+       two compares.
+     - The flow's synthesis maps the select to two ``nand2`` gates (0.24
+       ns on lane A's path at placement). The 1.0 ns requirement is
+       checked on the final database (``make recurrence``).
+   * - Test
+     - A0's tie holds the select at 0, so the rounded adder and compare
+       are not observable in A0. Their mutants survive A0's bench and
+       their stuck-at faults are not testable by scan.
+     - B0's function sign-off and the probe run ``b0_rounding`` exercise
+       them. The scan gap stays, as it did for the earlier margin select.
+   * - Specification
+     - The recurrence section still named an adder with carry-in.
+     - Rewritten, and ``carry_select`` added to the module table.

@@ -83,9 +83,9 @@ diff -ru a/rtl/sample_lane.sv b/rtl/sample_lane.sv
    output logic            terminate_valid,
    output logic [7:0]      terminate_ray,
    output logic            writeback_valid,
-@@ -139,10 +138,11 @@
+@@ -142,10 +141,11 @@
+   logic [9:0]   margin;
    logic [9:0]   margin_less_one;
-   logic [9:0]   margin_needed;
  
 -  // only bits 15:8 are read, and revision B0 wires bit 7 to the carry-in in metal
 +  // bits 15:8 give the increment, and bit 7 rounds the opacity update alone
@@ -96,14 +96,14 @@ diff -ru a/rtl/sample_lane.sv b/rtl/sample_lane.sv
  
    assign head = incoming[0];
    assign current = load_start ? head.accumulator : accumulator;
-@@ -155,6 +155,7 @@
+@@ -158,6 +158,7 @@
    );
  
    assign increment = product[15:8];
 +  assign carry_in = product[7];
-   assign opacity_next = current.opacity + {1'b0, increment} + {8'd0, carry_in};
  
-   // The threshold compare is taken against threshold - A - c, which is formed
+   // Update and termination compare for both carry values, selected by the
+   // carry last, so that B0's late p[7] passes one gate. The compare is taken
 diff -ru a/rtl/weser_vr.sv b/rtl/weser_vr.sv
 --- a/rtl/weser_vr.sv
 +++ b/rtl/weser_vr.sv

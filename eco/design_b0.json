@@ -14,6 +14,7 @@
     "build/weser_vr_b0/rtl/bank_reader.sv",
     "build/weser_vr_b0/rtl/lerp.sv",
     "build/weser_vr_b0/rtl/opacity_product.sv",
+    "build/weser_vr_b0/rtl/carry_select.sv",
     "build/weser_vr_b0/rtl/sample_lane.sv",
     "build/weser_vr_b0/rtl/ray_stepper.sv",
     "build/weser_vr_b0/rtl/ray_state.sv",

@@ -14,12 +14,8 @@ $(BUILD)/cts.odb: $(BUILD)/cts.hash
 	$(call STAGE,cts)
 
 route: $(BUILD)/route.odb
-ROUTE_NEW_GR ?= 0
-export ROUTE_NEW_GR
-ROUTE_ALLOW_CONGESTION ?= 0
-export ROUTE_ALLOW_CONGESTION
 $(BUILD)/route.hash: $(BUILD)/cts.odb flow/route.tcl flow/setup.tcl flow/routed.tcl flow/kept_cells.tcl flow/run_stage.tcl constraints/func.sdc FORCE
-	$(call stamp,$(if $(filter-out 0,$(ROUTE_NEW_GR)),ROUTE_NEW_GR=$(ROUTE_NEW_GR))$(if $(filter-out 0,$(ROUTE_ALLOW_CONGESTION)), ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION)))
+	$(call stamp,)
 $(BUILD)/route.odb: $(BUILD)/route.hash
 	$(call STAGE,route)
 

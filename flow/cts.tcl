@@ -123,9 +123,12 @@ proc port_registers {inst port} {
             if {![string match $pattern [[$iterm getMTerm] getName]]} continue
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
-            foreach other [$net getITerms] {
-                set register [$other getInst]
-                if {$register eq $inst || ![[$register getMaster] isSequential]} continue
+            if {[$iterm isOutputSignal]} {
+                set registers [loads_through_buffers $net]
+            } else {
+                set registers [driver_through_buffers $net]
+            }
+            foreach register $registers {
                 if {[$register findITerm CLK] eq "NULL"} continue
                 lappend found $register
             }

@@ -15,9 +15,9 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Registers fed by a voxel bank's dout, and lane A's address registers
-# beside addr1, go next to their macro pins, just outside the keep-out, and
-# stay there through global placement. The capture registers must lie within
+# Registers fed by an SRAM's dout, and lane A's address registers beside
+# addr1, go next to their macro pins, just outside the keep-out, and stay
+# there through global placement. The capture registers must lie within
 # 100 um of dout, which drives at most 27.6 fF.
 set halo 10.0
 proc outside_pin {iterm} {
@@ -53,16 +53,33 @@ proc registers_on {iterm} {
     return $found
 }
 
+proc macro_signal_pins {} {
+    set pins {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ni $::sram_macros} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+            if {[string match clk* [[$iterm getMTerm] getName]]} continue
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
 # An address register that serves several banks is left where the placer put it.
 set targets [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_8x1024_8"} continue
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![string match dout* $pin] && ![string match addr1* $pin]} continue
-        foreach register [registers_on $iterm] {
-            dict lappend targets $register [list $inst {*}[outside_pin $iterm]]
-        }
+foreach iterm [macro_signal_pins] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match dout* $pin] && [llength [[$iterm getNet] getITerms]] == 2} {
+        set registers [registers_on $iterm]
+    } elseif {[string match addr1* $pin] && [[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_8x1024_8"} {
+        set registers [registers_on $iterm]
+    } else {
+        continue
+    }
+    foreach register $registers {
+        dict lappend targets $register [list $inst {*}[outside_pin $iterm]]
     }
 }
 set moved 0
@@ -76,7 +93,44 @@ dict for {register points} $targets {
     lappend pinned $register
     incr moved
 }
-puts "$moved of [dict size $targets] registers moved to their voxel bank pins"
+puts "$moved of [dict size $targets] registers moved to their SRAM pins"
+
+# Every other SRAM signal pin gets a buffer beside it, so that the wire on
+# the macro pin is short. Long met3 and met4 runs into SRAM inputs missed
+# the antenna ratio where the keep-out left no site for a diode, and long
+# dout wires missed the pin's capacitance limit.
+set sram_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set sram_buffers {}
+foreach iterm [macro_signal_pins] {
+    set net [$iterm getNet]
+    set others [lmap other [$net getITerms] {expr {$other eq $iterm ? [continue] : $other}}]
+    if {[llength $others] == 1 && [[lindex $others 0] getInst] in $pinned} continue
+    set drivers [lmap other $others {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
+    if {[llength $drivers] && [[[lindex $drivers 0] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} continue
+    if {![llength $others] && [llength [$net getBTerms]] == 0} continue
+
+    set name sram_buffer_[llength $sram_buffers]
+    set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+    set buffered [odb::dbNet_create $block ${name}_net]
+    if {[$iterm isOutputSignal]} {
+        foreach other $others {
+            $other disconnect
+            $other connect $buffered
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+    } else {
+        $iterm disconnect
+        $iterm connect $buffered
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+    }
+    lassign [outside_pin $iterm] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus FIRM
+    lappend sram_buffers $buffer
+}
+puts "[llength $sram_buffers] SRAM pins buffered"
 
 # global placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -84,9 +138,15 @@ global_placement -timing_driven -density 0.65
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
-# the pinned registers may now be resized and legalised
+# The pinned registers may now be resized and legalised. The SRAM buffers
+# are kept through the repairs, as the port buffers are, and keep two sites
+# free beside them for a diode.
 foreach register $pinned {
     $register setPlacementStatus PLACED
+}
+foreach buffer $sram_buffers {
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 }
 
 # Every switching port gets a buffer beside its pin, so that port timing does
@@ -108,21 +168,9 @@ foreach bterm [$block getBTerms] {
 puts "$port_buffers port buffers"
 
 # repair and legalisation
-# PLACE_SLEW_MARGIN (percent, 0 unless given) makes the repair meet the
-# slew and capacitance limits less that margin on placement parasitics.
-# On the final databases 1,240 pins on about 354 nets miss the 0.75 ns
-# slew limit at ss on extracted routes while the route stage's repair on
-# global-route parasitics finds none over it; on this stage's estimate no
-# pin is over 0.75 ns and 394 nets have a pin over 0.525 ns (30% less).
-# Repairs after global routing with margins disturbed the global routes
-# (runs/route_repair.rst), so the buffers are planned here, before them.
-set slew_margin [expr {[info exists ::env(PLACE_SLEW_MARGIN)] ? $::env(PLACE_SLEW_MARGIN) : 0}]
-if {$slew_margin > 0} {
-    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-} else {
-    repair_design
-}
+repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -instances [get_cells [lmap buffer $sram_buffers {$buffer getName}]] -right 2
 detailed_placement
 # mirroring in a fixed order: the placer's optimize_mirroring does not
 # repeat from one session to the next (flow/mirror.tcl)

@@ -20,51 +20,28 @@ set_global_routing_layer_adjustment met2 0.20
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 pin_access
-# ROUTE_ALLOW_CONGESTION=1 (0 unless given; an experiment) lets the first
-# global route end with overflow and leaves it to the detailed router
-if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) eq "1"} {
-    global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose -allow_congestion
-} else {
-    global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
-}
+global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
 
-# repair on global-route parasitics
-estimate_parasitics -global_routing
-# port buffers stay, so no buffer is removed
+# Repair on global-route parasitics. The slew and capacitance repair sees
+# the slow corner's own wire values, which the extraction at ss confirms
+# better than the platform's (runs/slew_estimates.rst). The setup repair
+# sees the platform's: with the slow corner's values it resized 1,320
+# cells against 447 and the incremental global route then stopped with
+# GRT-0232 beside the south-east SRAM. The port and SRAM buffers stay, so
+# no buffer is removed.
 with_kept_cells_released {
+    slow_corner_rc
+    estimate_parasitics -global_routing
     repair_design
-    # With EST_SLOW_RC=1 the slew repair sees the slow corner's own wire
-    # values and the setup repair the platform's, as without the option:
-    # with both on the slow corner's values, the setup repair resized
-    # 1,320 cells (447 without the option), and the incremental global
-    # route then stopped with GRT-0232 beside the south-east SRAM, where
-    # the pixel unit's cells fill the strip to the core's edge
-    # (runs/slew_estimates.rst). The extracted routes time setup in the
-    # timing ECO passes.
-    if {[info exists ::env(EST_SLOW_RC)] && $::env(EST_SLOW_RC) eq "1"} {
-        source $::platform/setRC.tcl
-        set_wire_rc -signal -layer met2
-        set_wire_rc -clock -layer met3
-        estimate_parasitics -global_routing
-        puts "setup repair on the platform's wire values"
-    }
+    parasitics_setup
+    estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 }
 repair_hold 0.08
-# ROUTE_NEW_GR=1 (0 unless given; an experiment) routes every net globally
-# again after the repairs in place of the incremental route, which stopped
-# with GRT-0232 after the repairs on the slow corner's values
-# (runs/slew_estimates.rst).
-if {[info exists ::env(ROUTE_NEW_GR)] && $::env(ROUTE_NEW_GR) eq "1"} {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion_repair.rpt -verbose
-} else {
-    global_route -start_incremental
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
-}
+global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
 
 check_placement -verbose
 

@@ -44,24 +44,19 @@ proc parasitics_setup {} {
     source $::platform/setRC.tcl
     set_wire_rc -signal -layer met2
     set_wire_rc -clock -layer met3
-    slow_corner_rc
 }
 
-# EST_SLOW_RC=1 (0 unless given) gives the slow corner its own layer values
-# in the estimates, so that the repairs before detailed routing see the
-# wires as the extraction at ss does (the kit's calibre maximum rules).
-# The platform's values are one set for every corner. Capacitance: on the
-# route stage's database the extracted wire capacitance of the 337 nets
-# with a pin over the slew limit at ss is 1.108, 1.156, 1.221, 1.290 and
-# 1.371 times the global-route estimate at the tenth, 25th, 50th, 75th and
-# 90th percentiles (runs/slew_estimates.rst); the third quartile is taken.
-# Resistance: the maximum rules give every routing layer 1.33 to 1.36
-# times the nominal rules' resistance (1.28 on met5); 1.35 is taken. The
-# typical and fast corners keep the platform's values.
+# The platform's wire values are one set for every corner, and the slow
+# corner's extraction gives more. The route stage's slew repair takes the
+# slow corner's own values. Capacitance: on the route stage's database the
+# extracted wire capacitance of the 337 nets with a pin over the slew limit
+# at ss is 1.108, 1.156, 1.221, 1.290 and 1.371 times the global-route
+# estimate at the tenth, 25th, 50th, 75th and 90th percentiles
+# (runs/slew_estimates.rst), and the third quartile is taken. Resistance:
+# the maximum rules give every routing layer 1.33 to 1.36 times the
+# nominal rules' resistance (1.28 on met5), and 1.35 is taken.
 set slow_rc_scale {capacitance 1.29 resistance 1.35}
 proc slow_corner_rc {} {
-    if {![info exists ::env(EST_SLOW_RC)] || $::env(EST_SLOW_RC) eq "0"} return
-    if {$::env(EST_SLOW_RC) ne "1"} { error "EST_SLOW_RC must be 0 or 1, not $::env(EST_SLOW_RC)" }
     set c [dict get $::slow_rc_scale capacitance]
     set r [dict get $::slow_rc_scale resistance]
     set layers 0
@@ -115,6 +110,42 @@ proc report_recurrence {report} {
             $lane $slack [expr {$slack + 12.5 - 11.4}]]
         report_checks -path_delay max -corner slow -through $through -to $ends -digits 3 >> $report
     }
+}
+
+# registers behind an SRAM pin, through the buffers beside the pin and the
+# repair's buffers
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]
+}
+proc loads_through_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            lappend found $inst
+        } elseif {[is_buffer $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[loads_through_buffers [$output getNet]]
+                }
+            }
+        }
+    }
+    return $found
+}
+proc driver_through_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq {}} { return {} }
+        if {[[$driver getMaster] isSequential]} { return $driver }
+        if {![is_buffer $driver]} { return {} }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
 }
 
 proc save_stage {stage} {

@@ -134,10 +134,13 @@ module sample_lane
   logic         counted;
   logic [7:0]   increment;
   logic [8:0]   opacity_next;
+  logic [8:0]   opacity_plain;
+  logic [8:0]   opacity_rounded;
   logic         reached;
+  logic         reached_plain;
+  logic         reached_rounded;
   logic [9:0]   margin;
   logic [9:0]   margin_less_one;
-  logic [9:0]   margin_needed;
 
   // only bits 15:8 are read, and revision B0 wires bit 7 to the carry-in in metal
   /* verilator lint_off UNUSEDSIGNAL */
@@ -155,15 +158,23 @@ module sample_lane
   );
 
   assign increment = product[15:8];
-  assign opacity_next = current.opacity + {1'b0, increment} + {8'd0, carry_in};
 
-  // The threshold compare is taken against threshold - A - c, which is formed
-  // beside the product, so the loop through the product ends in a compare and
-  // not in an adder followed by a compare.
+  // Update and termination compare for both carry values, selected by the
+  // carry last, so that B0's late p[7] passes one gate. The compare is taken
+  // against threshold - A - c, formed beside the product.
+  assign opacity_plain = current.opacity + {1'b0, increment};
+  assign opacity_rounded = current.opacity + {1'b0, increment} + 9'd1;
   assign margin = {1'b0, opacity_threshold} - {1'b0, current.opacity};
   assign margin_less_one = margin - 10'd1;
-  assign margin_needed = carry_in ? margin_less_one : margin;
-  assign reached = margin_needed[9] | ({2'b00, increment} >= margin_needed);
+  assign reached_plain = margin[9] | ({2'b00, increment} >= margin);
+  assign reached_rounded = margin_less_one[9] | ({2'b00, increment} >= margin_less_one);
+
+  carry_select u_carry (
+    .carry    (carry_in),
+    .plain    ({reached_plain, opacity_plain}),
+    .rounded  ({reached_rounded, opacity_rounded}),
+    .selected ({reached, opacity_next})
+  );
 
   always_comb begin
     updated = current;

@@ -36,9 +36,7 @@ foreach inst [$block getInsts] {
             if {![string match dout$port* [[$iterm getMTerm] getName]]} continue
             set net [$iterm getNet]
             if {$net eq "NULL"} continue
-            foreach load [$net getITerms] {
-                set register [$load getInst]
-                if {$register eq $inst || ![[$register getMaster] isSequential]} continue
+            foreach register [loads_through_buffers $net] {
                 set capture_pin [get_pins [$register getName]/CLK]
                 set register_lead [expr {max([get_property $capture_pin arrival_max_rise] - $sram_late,
                                              [get_property $capture_pin arrival_min_rise] - $sram_early)}]
