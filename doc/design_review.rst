@@ -342,7 +342,9 @@ synthesis took the tied carry-in as an early input and put it at the start
 of the termination compare's deepest chain. The recurrence was then formed
 for both carry values and selected by the carry in ``carry_select``. The
 change was reviewed against the requirements and the specification's
-sections on the recurrence and revision B0 alone.
+sections on the recurrence and revision B0 alone. After the review the
+select of a sample that is not counted moved into ``carry_select`` as
+well, to take a gate off every recurrence path (see A0 timing below).
 
 .. list-table::
    :header-rows: 1
@@ -370,9 +372,11 @@ sections on the recurrence and revision B0 alone.
      - Every recurrence path now ends in the select. The trial mapping put
        a 0.6 ns ``mux2_1`` there at ss, and ``w`` drives two adders and
        two compares.
-     - The flow's synthesis maps the select to two ``nand2`` gates (0.24
-       ns on lane A's path at placement). The 1.0 ns requirement is
-       checked on the final database (``make recurrence``).
+     - The flow's synthesis mapped the carry's select to two ``nand2``
+       gates (0.24 ns on lane A's path at placement), followed by three
+       gates of the count's select (0.89 ns). Both selects now form one
+       module, which synthesis maps to two or three gates a bit. The 1.0 ns
+       requirement is checked on the final database (``make recurrence``).
    * - Test
      - A0's tie holds the select at 0, so the rounded adder and compare
        are not observable in A0. Their mutants survive A0's bench and

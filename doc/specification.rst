@@ -478,8 +478,9 @@ lanes before scan insertion.
      - ``(256 - A) * alpha`` as nets, inside ``sample_lane``
    * - ``carry_select``
      - ``clk``
-     - the carry-in's select of the opacity update and the termination
-       bit, inside ``sample_lane``, kept through synthesis
+     - the last select of the opacity update and the terminated bit, by
+       the carry-in and the sample's count, inside ``sample_lane``, kept
+       through synthesis
    * - ``ray_state``
      - ``clk``
      - ray-state port arbitration, set-up reads, write-back, scoreboard,
@@ -887,12 +888,13 @@ Recurrence
   9x8 product, the 9-bit adder and the termination compare, taken as
   ``w >= OPACITY_THRESHOLD - A - c``, whose right side is formed beside the
   product, so the compare does not follow the adder. The adder and the
-  compare are formed for both values of ``c``, and ``c`` selects between
-  them in ``carry_select``, a module that synthesis keeps, so the carry-in
-  passes one gate to the accumulator registers whatever its arrival. In B0
-  ``p[7]`` then arrives ahead of ``p[15:8]`` plus the adder. A0 must keep
-  at least 1.0 ns of setup slack on the recurrence at ss, which holds
-  B0's extra load on ``p[7]`` and the select's input from it.
+  compare are formed for both values of ``c``. ``carry_select``, a module
+  that synthesis keeps, selects between them by ``c`` and holds the opacity
+  and terminated bit of a sample that is not counted, so the carry-in
+  passes at most two gates to the accumulator registers whatever its
+  arrival. In B0 ``p[7]`` then arrives well ahead of ``p[15:8]`` plus the
+  adder. A0 must keep at least 1.0 ns of setup slack on the recurrence at
+  ss, which holds B0's extra load on ``p[7]``.
 
 Ports
   Every stream input is registered at the port and every stream output is

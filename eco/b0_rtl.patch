@@ -103,7 +103,7 @@ diff -ru a/rtl/sample_lane.sv b/rtl/sample_lane.sv
 +  assign carry_in = product[7];
  
    // Update and termination compare for both carry values, selected by the
-   // carry last, so that B0's late p[7] passes one gate. The compare is taken
+   // carry and the sample's count at the end, so that B0's late p[7] passes
 diff -ru a/rtl/weser_vr.sv b/rtl/weser_vr.sv
 --- a/rtl/weser_vr.sv
 +++ b/rtl/weser_vr.sv

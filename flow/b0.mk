@@ -69,16 +69,3 @@ signoff-b0: $(B0_BUILD)/final.gds b0-synth
 	  $(MAKE) --no-print-directory $$target || { failed=1; echo "FAILED: $$target"; }; \
 	done; \
 	test $$failed -eq 0
-
-# Experiments on the ECO's short, each in a folder of its own and not in
-# the flow (runs/b0_eco.rst), e.g.
-#   make b0-variant B0_VARIANT=keep B0_VARIANT_ENV="B0_KEEP_WIRES=1"
-# with B0_KEEP_WIRES, B0_READ_IDLE_NET and B0_CAPTURE_RANK as eco/b0_eco.tcl
-# reads them.
-B0_VARIANT ?= variant
-B0_VARIANT_ENV ?=
-.PHONY: b0-variant
-b0-variant: $(BUILD)/final.odb
-	mkdir -p build/$(DESIGN)_b0_$(B0_VARIANT)
-	cd $(CURDIR) && env $(B0_VARIANT_ENV) BUILD=build/$(DESIGN)_b0_$(B0_VARIANT) A0_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit eco/b0_eco.tcl 2>&1 | tee build/$(DESIGN)_b0_$(B0_VARIANT)/eco.log | tail -3

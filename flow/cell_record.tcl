@@ -304,6 +304,48 @@ proc insert_diodes {pins prefix} {
     return $diodes
 }
 
+# Windows where the held wires leave no room for a diode and its new
+# route: 25 um bins whose signal wires on met1 to met3 fill more than 60%
+# of the tracks, on average over the three layers. On the fourth pass's
+# database of the first flow with diodes these were 87 bins, 30 of them in
+# the stepper's east end, where the repair stage's violations gathered
+# (median 55% there against 27% over the block). Returns {x0 y0 x1 y1} in um.
+proc dense_windows {{fill 0.6} {bin 25.0}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set pitches {met1 0.34 met2 0.46 met3 0.68}
+    set used [dict create]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} continue
+                set layer [[$shape getTechLayer] getName]
+                if {![dict exists $pitches $layer]} continue
+                set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) / double($dbu)}]
+                set key [list [expr {int(([$shape xMin] + [$shape xMax]) / 2.0 / $dbu / $bin)}] \
+                    [expr {int(([$shape yMin] + [$shape yMax]) / 2.0 / $dbu / $bin)}]]
+                if {![dict exists $used $key]} { dict set used $key 0.0 }
+                dict set used $key [expr {[dict get $used $key] + $length * [dict get $pitches $layer]}]
+            }
+        }
+    }
+    set windows {}
+    dict for {key tracks} $used {
+        if {$tracks / (3.0 * $bin * $bin) <= $fill} continue
+        lassign $key x y
+        lappend windows [list [expr {$x * $bin}] [expr {$y * $bin}] [expr {($x + 1) * $bin}] [expr {($y + 1) * $bin}]]
+    }
+    return $windows
+}
+
 if {![info exists ::diode_skip_window_nets]} { set ::diode_skip_window_nets 0 }
 # a net with a wire segment or via in a window of ::diode_keepout
 proc net_in_keepout {net} {
@@ -504,145 +546,6 @@ proc open_nets {} {
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open $net }
     }
     return $open
-}
-
-# Slew and capacitance on the extracted routes by sizing alone: the driver
-# of each net with a pin over a limit gets the next larger cell of its own
-# family (same name up to the drive suffix: buf_2 to buf_4, nand2_1 to
-# nand2_2, sdfxtp_1 to sdfxtp_2), for up to $rounds rounds, with the
-# design's transition limit lowered to $slew_limit (ns) while it runs.
-# Drivers left out and counted: ports and macro pins, dont_touch cells,
-# clock nets, and cells already at the largest size. No buffer is added,
-# so every net keeps its wire and is routed again in its corridor.
-# On the flow's final database most pins over the limit were loads of
-# repair buffers (buf_2, buf_4) and small gates on nets of 150 to 700 um,
-# sized on global-route parasitics (runs/eco_antennas.rst).
-proc size_family_next {master} {
-    if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} { return "" }
-    set best ""
-    set best_size 0
-    foreach cell [get_lib_cells -quiet */${base}_*] {
-        set name [get_name $cell]
-        if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" $name -> other]} continue
-        if {$other <= $size || [dict exists $::size_dont_use $name]} continue
-        if {[[ord::get_db] findMaster $name] eq "NULL"} continue
-        if {$best eq "" || $other < $best_size} {
-            set best $name
-            set best_size $other
-        }
-    }
-    return $best
-}
-
-proc slew_sizing {slew_limit rounds report} {
-    set block [ord::get_db_block]
-    # every cell's box, to keep each larger cell where it stands
-    set taken [site_map_cells]
-    set rows [site_rows]
-    set no_room 0
-    set ::size_dont_use [dict create]
-    foreach pattern $::dont_use_cells {
-        foreach cell [get_lib_cells -quiet */$pattern] { dict set ::size_dont_use [get_name $cell] 1 }
-    }
-    set f [open $::sdc_file]
-    set sdc [read $f]
-    close $f
-    if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $sdc -> design_limit]} {
-        error "no design transition limit in $::sdc_file"
-    }
-    set_max_transition $slew_limit [current_design]
-    set resized [dict create]
-    for {set round 1} {$round <= $rounds} {incr round} {
-        report_check_types -max_slew -max_capacitance -violators > $report
-        set f [open $report]
-        set lines [split [read $f] \n]
-        close $f
-        set drivers [dict create]
-        set pins 0
-        set left [dict create port 0 macro 0 dont_touch 0 clock 0 largest 0 no_room 0]
-        foreach line $lines {
-            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-                if {[string match *VIOLATED* $line]} { error "unparsed line in $report: $line" }
-                continue
-            }
-            incr pins
-            set pin [get_pins -quiet $name]
-            if {$pin eq ""} {
-                if {[get_ports -quiet $name] eq ""} { error "$name of $report is neither a pin nor a port" }
-                dict incr left port
-                continue
-            }
-            set iterm [sta::sta_to_db_pin $pin]
-            if {$iterm eq "NULL"} { error "pin $name of $report not found in the database" }
-            set net [$iterm getNet]
-            if {$net eq "NULL"} { error "pin $name over a limit has no net" }
-            set drivers_here {}
-            foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} { lappend drivers_here $other }
-            }
-            if {[llength $drivers_here] != 1} {
-                if {[llength $drivers_here] || ![llength [$net getBTerms]]} { error "net [$net getName] has [llength $drivers_here] drivers" }
-                dict incr left port
-                continue
-            }
-            set driver [lindex $drivers_here 0]
-            set inst [$driver getInst]
-            if {[dict exists $drivers [$inst getName]]} continue
-            if {[[$inst getMaster] isBlock]} { dict incr left macro; continue }
-            if {[$inst isDoNotTouch]} { dict incr left dont_touch; continue }
-            if {[$net getSigType] eq "CLOCK"} { dict incr left clock; continue }
-            set next [size_family_next [[$inst getMaster] getName]]
-            if {$next eq ""} { dict incr left largest; continue }
-            set origin [size_in_place $inst $next $taken $rows]
-            if {$origin eq {}} { incr no_room; dict incr left no_room; continue }
-            site_map_add taken [lindex $origin 0] [lindex $origin 1] \
-                [expr {[lindex $origin 0] + [[[ord::get_db] findMaster $next] getWidth]}] \
-                [expr {[lindex $origin 1] + [[$inst getMaster] getHeight]}] [$inst getName]
-            dict set drivers [$inst getName] [list $inst $next $origin]
-        }
-        puts "slew sizing round $round: $pins pins over the limits, [dict size $drivers] drivers to size; left: $left"
-        if {![dict size $drivers]} break
-        dict for {name item} $drivers {
-            lassign $item inst next origin
-            $inst setLocation {*}$origin
-            if {![replace_cell $name [lindex [get_lib_cells */$next] 0]]} {
-                error "$name: $next has other ports than [[$inst getMaster] getName]"
-            }
-            dict set resized $name $next
-        }
-    }
-    set_max_transition $design_limit [current_design]
-    puts "slew sizing: [dict size $resized] cells resized"
-    return $resized
-}
-
-# The place (lower left) at which $inst, as cell $next, fits in its row without
-# touching another cell: where it stands, or shifted left by whole sites
-# as far as it grows; {} if there is no such room. Each resized cell thus
-# keeps its place and moves no other cell, so that its nets' wires stay
-# near their pins (a first try left resized cells to the legaliser and
-# routed 2,515 nets again; 6,030 violations were left after 11 passes).
-proc size_in_place {inst next taken rows} {
-    set master [[ord::get_db] findMaster $next]
-    if {$master eq "NULL"} { error "no cell $next" }
-    set width [$master getWidth]
-    lassign [$inst getLocation] x y
-    set height [[$inst getMaster] getHeight]
-    set grow [expr {$width - [[$inst getMaster] getWidth]}]
-    set row {}
-    foreach candidate $rows {
-        lassign $candidate ry rx0 rx1 site
-        if {$ry == $y && $x >= $rx0 && $x < $rx1} { set row $candidate; break }
-    }
-    if {$row eq {}} { error "[$inst getName] stands on no row" }
-    lassign $row ry rx0 rx1 site
-    for {set shift 0} {$shift <= $grow} {incr shift $site} {
-        set sx [expr {$x - $shift}]
-        if {$sx < $rx0 || $sx + $width > $rx1} continue
-        if {[site_map_hits $taken $sx $y [expr {$sx + $width}] [expr {$y + $height}] [$inst getName]]} continue
-        return [list $sx $y]
-    }
-    return {}
 }
 
 # A buffer in front of each listed gate over the antenna ratio that a

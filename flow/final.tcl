@@ -3,7 +3,7 @@ source flow/setup.tcl
 # The database of the last stage, as signed off. Verilog takes no cell and
 # wire of one name, and the tree stage gave each SRAM clock buffer the name
 # of its net, so such cells get a suffix.
-read_db $build/$::env(FINAL_STAGE).odb
+read_db $build/met1_diodes.odb
 set block [ord::get_db_block]
 set renamed 0
 foreach inst [$block getInsts] {

@@ -95,8 +95,8 @@ dict for {register points} $targets {
 }
 puts "$moved of [dict size $targets] registers moved to their SRAM pins"
 
-# Every other SRAM signal pin gets a buffer beside it, so that the wire on
-# the macro pin is short. Long met3 and met4 runs into SRAM inputs missed
+# Every other SRAM signal pin gets a buffer beside it, with two sites free
+# beside it for a diode, so that the wire on the macro pin is short. Long met3 and met4 runs into SRAM inputs missed
 # the antenna ratio where the keep-out left no site for a diode, and long
 # dout wires missed the pin's capacitance limit.
 set sram_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
@@ -138,15 +138,12 @@ global_placement -timing_driven -density 0.65
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 
-# The pinned registers may now be resized and legalised. The SRAM buffers
-# are kept through the repairs, as the port buffers are, and keep two sites
-# free beside them for a diode.
+# the pinned registers and buffers may now be resized and legalised
 foreach register $pinned {
     $register setPlacementStatus PLACED
 }
 foreach buffer $sram_buffers {
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
 }
 
 # Every switching port gets a buffer beside its pin, so that port timing does
@@ -176,6 +173,13 @@ detailed_placement
 # repeat from one session to the next (flow/mirror.tcl)
 mirror_for_wirelength
 check_placement -verbose
+
+# The SRAM buffers are kept from here on, as the port buffers are, once the
+# repair has buffered the nets that drive them: the repair cannot split a
+# net with a kept load (RSZ-3006 on lane_read_address[5]).
+foreach buffer $sram_buffers {
+    $buffer setDoNotTouch 1
+}
 
 # reports, setup at the slow corner
 estimate_parasitics -placement

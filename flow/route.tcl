@@ -43,6 +43,20 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
 
+# The incremental route takes some repaired nets round whole macros, out of
+# the strips beside them, and a net 8 to 22 times its pins' half perimeter
+# reached 9.7 ns at ss (runs/slew_estimates.rst). The slew repair therefore
+# runs again on the new routes, and their new nets are routed incrementally.
+with_kept_cells_released {
+    slow_corner_rc
+    estimate_parasitics -global_routing
+    repair_design
+    parasitics_setup
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/route_congestion_repair2.rpt
+
 check_placement -verbose
 
 # Antennas are repaired on the global routes by jumpers to the layer above,
@@ -53,6 +67,10 @@ check_placement -verbose
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -ratio_margin 10 -jumper_only
 check_placement -verbose
 
+slow_corner_rc
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $build/route_electrical_grt.rpt
+parasitics_setup
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_tns -digits 3

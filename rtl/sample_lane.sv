@@ -133,10 +133,10 @@ module sample_lane
   logic         load_start;
   logic         counted;
   logic [7:0]   increment;
-  logic [8:0]   opacity_next;
   logic [8:0]   opacity_plain;
   logic [8:0]   opacity_rounded;
-  logic         reached;
+  logic [8:0]   opacity_updated;
+  logic         terminated_updated;
   logic         reached_plain;
   logic         reached_rounded;
   logic [9:0]   margin;
@@ -160,8 +160,9 @@ module sample_lane
   assign increment = product[15:8];
 
   // Update and termination compare for both carry values, selected by the
-  // carry last, so that B0's late p[7] passes one gate. The compare is taken
-  // against threshold - A - c, formed beside the product.
+  // carry and the sample's count at the end, so that B0's late p[7] passes
+  // two gates. The compare is taken against threshold - A - c, formed
+  // beside the product.
   assign opacity_plain = current.opacity + {1'b0, increment};
   assign opacity_rounded = current.opacity + {1'b0, increment} + 9'd1;
   assign margin = {1'b0, opacity_threshold} - {1'b0, current.opacity};
@@ -171,16 +172,18 @@ module sample_lane
 
   carry_select u_carry (
     .carry    (carry_in),
+    .counted  (counted),
     .plain    ({reached_plain, opacity_plain}),
     .rounded  ({reached_rounded, opacity_rounded}),
-    .selected ({reached, opacity_next})
+    .held     ({current.terminated, current.opacity}),
+    .selected ({terminated_updated, opacity_updated})
   );
 
   always_comb begin
     updated = current;
+    updated.opacity = opacity_updated;
+    updated.terminated = terminated_updated;
     if (counted) begin
-      updated.opacity = opacity_next;
-      updated.terminated = reached;
       if (value[8] > current.maximum) begin
         updated.maximum = value[8];
         updated.maximum_depth = tag[8].depth;
@@ -223,7 +226,7 @@ module sample_lane
       // a register of its own, so the select of the opacity loop starts at a flop
       load_start <= valid[7] & tag[7].first;
       final_push <= valid[8] & tag[8].last;
-      terminate_valid <= counted & reached;
+      terminate_valid <= counted & terminated_updated;
     end
   end
 

@@ -1,13 +1,20 @@
 Runs
 ====
 
-The first table holds the early runs, a row each, which stopped at
-placement with ideal clocks and placement parasitics. Each later table is one
-routed run, a row for each stage it reached, and says which parasitics its
-figures use. Setup figures are at ss_100C_1v60 with 5% OCV (10% on the SRAMs) and
-0.375 ns of uncertainty, hold at ff_n40C_1v95 with 0.05 ns. SRAM timing
-rests on the kit's typical view and is an estimate. Area is the standard-cell area, taps and repair buffers
-included.
+Each row is one run, with the figures of the furthest stage it reached on
+that stage's parasitics: placement parasitics at placement and the clock
+tree, global-route parasitics at global route, and the extracted routes
+(calibre maximum rules at ss) at sign-off. A figure from an earlier stage
+names that stage. Setup is at ss_100C_1v60 with 5% OCV (10% on the SRAMs)
+and 0.375 ns of uncertainty, and hold at ff_n40C_1v95 with 0.05 ns in the
+flow, at every corner in sign-off. "Bound" marks a flow figure against the
+recurrence bound of 11.4 ns, under which a lane's slack against the clock
+is 1.1 ns more. SRAM timing rests on the kit's typical view and is an
+estimate. Area is the standard-cell area, taps and repair buffers
+included. DRC gives the router's violations or the sign-off result. "Not
+run" means the run did not reach the stage that gives the figure, and "not
+read" that the record gives none. The commit is the one whose flow ran, as
+the record names it, or else the commit that recorded the run.
 
 .. list-table::
    :header-rows: 1
@@ -20,769 +27,591 @@ included.
      - Overflow
      - DRC
      - Area (um2)
+     - Commit
    * - :doc:`synthesis_lane_count`
      - synthesis, both lane counts
-     -
-     -
-     -
-     -
-     -
-     - 452,270 (2 lanes, before scan)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 452,270 (2 lanes, before scan); 453,300 at the RTL freeze
+     - recorded at aeb9fce; c7378fa
    * - :doc:`placement_legalisation`, first
      - detailed placement failed (DPL-0036)
-     - -1.164 (global)
-     -
-     -
+     - -1.164 (global placement)
+     - not read
+     - not read
      - not run
      - not run
-     -
+     - not read
+     - recorded at aeb9fce
    * - :doc:`placement_legalisation`, second
      - placement
      - -0.378
      - -1.485
-     - 0.070
+     - +0.070
      - not run
      - not run
      - 565,340
+     - recorded at aeb9fce
    * - :doc:`placement_timing`
      - placement
      - -0.376
      - -1.215
-     - 0.064
+     - +0.064
      - not run
      - not run
      - 565,329
-
-The first routed run takes the RTL with the reworked threshold compare and
-AXI-Lite readies through every stage (``make route``; global and detailed
-routing in a scratch build from the same clock-tree database, see
-:doc:`global_route`). Placement figures use placement parasitics, clock-tree
-figures propagated clocks on placement parasitics.
-
-.. list-table::
-   :header-rows: 1
-
-   * - First routed run
-     - Stage reached
-     - WNS (ns)
-     - TNS (ns)
-     - Hold (ns)
-     - Overflow
-     - DRC
-     - Area (um2)
-   * - place
-     - placement
-     - +0.556
+     - recorded at aeb9fce
+   * - First routed run (:doc:`clock_tree`, :doc:`global_route`)
+     - detailed route, stopped in its optimization passes
+     - -0.163 (global route)
+     - -0.542 (global route)
+     - -0.071 (global route)
      - 0
-     - 0.059
-     - not run
-     - not run
-     -
-   * - dft (164 spare clusters, 8 chains)
-     - scan and spares
-     -
-     -
-     -
-     - not run
-     - not run
-     -
-   * - :doc:`clock_tree`
-     - clock tree
-     - +0.119
-     - 0
-     - +0.121
-     - not run
-     - not run
-     - 606,857
-   * - :doc:`global_route`, first adjustments
-     - global route, stopped
-     -
-     -
-     -
-     - not resolved after 25 min
-     - not run
-     -
-   * - :doc:`global_route`
-     - global route and repair
-     - -0.163
-     - -0.542
-     - -0.071
-     - 0
-     - not run
-     -
-   * - :doc:`global_route`, detailed routing
-     - detailed route, optimization passes (not finished)
-     -
-     -
-     -
-     - 0
-     - 44,327 after the first pass
-     -
-
-The second routed run takes the RTL of c7378fa through every stage with
-the flow of 355ba62 (see :doc:`second_routed_run` and
-:doc:`macro_pin_alignment`). Global-route figures use global-route
-parasitics, detailed-route figures the platform's extraction, and the last
-row the sign-off run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Second routed run
-     - Stage reached
-     - WNS (ns)
-     - TNS (ns)
-     - Hold (ns)
-     - Overflow
-     - DRC
-     - Area (um2)
-   * - place
-     - placement
-     - +0.571
-     - 0
-     - +0.065
-     - not run
-     - not run
-     -
-   * - cts
-     - clock tree
-     - +0.226
-     - 0
-     - +0.120
-     - not run
-     - not run
-     -
-   * - route, global
-     - global route and repair
-     - -0.346
-     - -2.067
-     - -0.164
-     - 0
-     - not run
-     -
-   * - route, detailed
-     - detailed route
-     - -0.033
-     - -0.040
-     - -0.279
-     - 0
-     - 0 router violations
-     -
-   * - eco
-     - stopped, DRT-1231
-     -
-     -
-     -
-     -
-     - 23,264 in its first pass
-     -
-   * - finish, sign-off
-     - GDS, whole sign-off
+     - 44,327 router violations after the first pass
+     - 606,857 (clock tree)
+     - recorded at 6e84d85
+   * - :doc:`second_routed_run` (with :doc:`macro_pin_alignment`)
+     - GDS of the finish stage, whole sign-off
      - -0.491
-     -
+     - not read
      - -0.274
      - 0
      - deck passes
      - 608,756
-
-``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
---record`` (and ``signoff/weser_vr_b0.toml`` for B0). It now holds the
-final database of the third routed run, below.
-
-The third routed run keeps the RTL of c7378fa and changes the tree, ports,
-corners and repairs (see :doc:`third_routed_run`). Placement and tree
-figures use placement parasitics, global-route figures global-route
-parasitics; setup figures include the flow's recurrence bound.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Third routed run
-     - Stage reached
-     - WNS (ns)
-     - TNS (ns)
-     - Hold (ns)
-     - Overflow
-     - DRC
-     - Area (um2)
-   * - place
-     - placement
-     - -0.541
-     - -2.491
-     - +0.117
-     - not run
-     - not run
-     - 569,590
-   * - cts
-     - clock tree
-     - +0.036
-     - 0
-     - +0.120
-     - not run
-     - not run
-     - 635,404
-   * - route, global
-     - global route and repair
-     - -1.007
-     - -3.061
-     - -0.029
-     - 0
-     - not run
-     -
-   * - route, detailed
-     - detailed route
-     -
-     -
-     -
-     - 0
-     - 0 router violations after 36 passes
-     -
-   * - finish, sign-off
-     - whole sign-off of the route stage's database
-     - passes
-     -
-     - +0.018
-     - 0
-     - deck passes
-     - 624,750
-   * - :doc:`eco_stage`
-     - detailed route of the whole block, completed in 6 h; not the
-       final stage
-     -
-     -
-     -
-     -
-     - 5,016 router violations after 65 passes
-     -
-   * - rehang (clock pin moves, routed alone)
-     - 2 leaf nets routed again
-     -
-     -
-     -
-     - 0
-     - 0 router violations after 4 passes
-     -
-   * - final (rehang and fill), sign-off with ``--record``
-     - whole sign-off: 27 groups pass; antenna and electrical open
+     - 355ba62 (RTL c7378fa)
+   * - :doc:`third_routed_run`, release 1.0's A0
+     - final (rehang and fill), sign-off with ``--record``: 27 groups
+       pass; antenna and electrical open
      - +0.054
-     -
+     - not read
      - +0.019
      - 0
      - deck passes
      - 624,748
-   * - :doc:`b0_eco`, sign-off with ``--record``
-     - B0's whole sign-off: 25 groups pass; setup, one short (routing and
-       LVS), antenna and electrical fail
+     - d775c2c
+   * - :doc:`eco_stage`
+     - detailed route of the whole block, completed in 6 h
+     - not read
+     - not read
+     - not read
+     - not read
+     - 5,016 router violations after 65 passes
+     - not read
+     - c98f880
+   * - :doc:`b0_eco`, release 1.0's B0
+     - B0 sign-off with ``--record``: 25 groups pass; setup, the short,
+       antenna and electrical fail
      - -1.220
-     -
+     - not read
      - +0.020
      - 0
-     - deck passes; 1 short in the routing check
+     - 1 met3 short (routing, LVS); deck passes
      - 624,748
-   * - :doc:`repair_stage` (diodes, buffers and resized cells on the
-       rehang database, 6,969 nets routed alone); an experiment, not in
-       the flow
-     - route with 64 passes completed
-     -
-     -
-     -
-     -
-     - 600 router violations after 64 passes
-     -
+     - d775c2c
+   * - :doc:`b0_eco`, ``make b0-clean``
+     - the short's two nets routed again alone
+     - not run
+     - not run
+     - not run
+     - not read
+     - the same met3 short after 8 passes
+     - not read
+     - recorded at ee23dc1
+   * - :doc:`b0_eco`, ``make b0-variant`` (five variants)
+     - route completed, each
+     - not run
+     - not run
+     - not run
+     - not read
+     - 1 to 3 violations each, always a met3 short within 2 um of (1501,
+       803.5) um
+     - not read
+     - 980ef2b
+   * - :doc:`repair_stage`, seventh try (6,969 nets routed alone)
+     - route completed, 65 passes
+     - not run
+     - not run
+     - not run
+     - 4,095 (GRT-0115, in a probe of its global route)
+     - 600 router violations
+     - not read
+     - recorded at ee23dc1
    * - :doc:`repair_stage`, eighth try (guides from a global route of
-       every net, its wires taken off for it); an experiment, not in the
-       flow
-     - route stopped after 18 passes, not converging
-     -
-     -
-     -
-     - 0 (global route of every net)
+       every net)
+     - route stopped after 18 passes
+     - not run
+     - not run
+     - not run
+     - 0
      - 506 router violations after 16 passes, 436 in one window of the
        stepper
-     -
-   * - :doc:`repair_stage`, ninth try (also the held nets of one dense
-       window of the stepper routed again, 10,416 nets)
+     - not read
+     - recorded at ecb38ff
+   * - :doc:`repair_stage`, ninth try (10,416 nets)
      - route stopped after 18 passes for lack of session time
-     -
-     -
-     -
-     - 0 (global route of every net)
-     - 221 router violations after 17 passes, 184 in that window
-     -
-   * - :doc:`repair_stage`, tenth try (13,387 nets, the held nets of a
-       400 x 400 um window of the stepper routed again)
-     - route completed, final database signed off in part (stopped
-       before DRC)
-     - -5.000
-     -
-     - -0.485
-     - 0 (global route of every net)
-     - 0 router violations after 49 passes; sign-off: 15 met1 and 21
-       met3 spacings; antennas 230, 794 slew pins
-     -
-   * - :doc:`timing_eco`, tries 1 to 6 (release database)
-     - route of the changed nets; 1 to 2 violations left each time
-     - +0.014 (resizer, against the recurrence bound)
-     -
-     -
-     -
-     - 1 to 2 router violations (one met3 short in the bank[2]/bank[3]
-       channel mouth)
-     -
-   * - repair_reroute (the nets of those violations routed again alone in
-       a session of their own)
-     - stopped before the first pass with DRT-0218 (a guide that does
-       not reach an SRAM pin)
-     -
-     -
-     -
-     -
-     - not routed
-     -
-   * - :doc:`b0_eco`, ``make b0-clean`` (the short's two nets routed again
-       alone in a session of their own)
-     - route completed
-     -
-     -
-     -
-     -
-     - the same met3 short after 8 passes
-     -
-   * - :doc:`b0_eco`, ``make b0-variant`` (five variants: another copy
-       of ``read_idle``, the second-nearest spare, the global route's
-       taken wires put back, and pairs)
-     - route completed, each
-     -
-     -
-     -
-     -
-     - 1 to 3 violations each, always a met3 short within 2 um of
-       (1501, 803.5) um
-     -
-
-The sign-off from a clean checkout (:doc:`clean_checkout_signoff`) ran
-every stage again from the committed files of f11259a with 8 threads. Its
-placement mirrored one cell differently from the release build, so its
-databases differ from the release's; its figures are on extracted routes
-at sign-off.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clean checkout
-     - Stage reached
-     - WNS (ns)
-     - TNS (ns)
-     - Hold (ns)
-     - Overflow
-     - DRC
-     - Area (um2)
-   * - route (global-route repair)
-     - global route
-     - -0.796
-     - -4.398
-     - +0.039
-     - 0
      - not run
-     -
-   * - A0 sign-off
-     - GDS, SIGNOFF FAIL (22 pass; fail: routing, drc, slack, clocks,
-       record; open: antenna 510, electrical 1,078)
+     - not run
+     - not run
+     - 0
+     - 221 router violations after 17 passes, 184 in that window
+     - not read
+     - recorded at 13d70c5
+   * - :doc:`repair_stage`, tenth try (13,387 nets)
+     - route completed; sign-off stopped before DRC
+     - -5.000
+     - not read
+     - -0.485
+     - 0
+     - 0 router violations after 49 passes; sign-off 15 met1 and 21 met3
+       spacings
+     - not read
+     - recorded at dc1cf3c
+   * - :doc:`repair_stage`, ``make repair-reroute``
+     - stopped before the first pass with DRT-0218
+     - not run
+     - not run
+     - not run
+     - GRT-0115
+     - not routed
+     - not read
+     - recorded at ee23dc1
+   * - :doc:`timing_eco`, tries 1 to 6 (release rehang database)
+     - route of the changed nets
+     - +0.014 (resizer, bound)
+     - not read
+     - met (resizer)
+     - not read
+     - 1 to 2 router violations (a met3 short in the bank[2]/bank[3]
+       channel mouth)
+     - not read
+     - 839d16e
+   * - :doc:`clean_checkout_signoff`, f11259a, A0
+     - GDS, SIGNOFF FAIL: 22 groups pass; routing, drc, slack, clocks and
+       record fail; antenna 510, electrical 1,078
      - -0.756
-     -
+     - not read
      - +0.039
-     -
+     - not read
      - 1 met1 spacing
      - 626,290
-   * - B0 sign-off
-     - GDS, SIGNOFF FAIL (22 pass; fail: drc, clocks, record; open:
-       routing, lvs, antenna 511, electrical 1,095, slack)
+     - f11259a
+   * - :doc:`clean_checkout_signoff`, f11259a, B0
+     - GDS, SIGNOFF FAIL: 22 groups pass; drc, clocks and record fail;
+       routing, lvs, antenna 511, electrical 1,095 and slack open
      - -1.541
-     -
+     - not read
      - +0.039
-     -
+     - not read
      - 1 met1 and 2 met3 spacings; met3 shorts in routing and LVS
      - 626,290
-
-The second sign-off from a clean checkout (commit b2767ef, placement and
-clock tree that repeat; :doc:`clean_checkout_signoff`, second section,
-and :doc:`placement_repeat`), and the timing ECO on its rehang database
-(:doc:`timing_eco`, try 7). Figures on extracted routes at sign-off.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clean checkout of b2767ef
-     - Stage reached
-     - WNS (ns)
-     - TNS (ns)
-     - Hold (ns)
-     - Overflow
-     - DRC
-     - Area (um2)
-   * - route (global-route repair)
-     - global route
-     - -0.734 (against the recurrence bound)
-     - -3.235
-     - +0.085
-     - 0
-     - not run
-     -
-   * - A0 sign-off
-     - GDS, SIGNOFF FAIL (23 pass; fail: routing, drc, slack, record;
-       open: antenna 530, electrical 1,145)
+     - f11259a
+   * - :doc:`clean_checkout_signoff`, b2767ef, A0
+     - GDS, SIGNOFF FAIL: 23 groups pass; routing, drc, slack and record
+       fail; antenna 530, electrical 1,145
      - -1.087
-     -
+     - not read
      - +0.093
-     -
+     - not read
      - 1 met1 spacing
      - 625,217
-   * - B0 sign-off
-     - GDS, SIGNOFF FAIL (24 pass; fail: drc, lvs (a pending row with
-       nothing under it); open: routing, antenna, slack, electrical)
+     - b2767ef
+   * - :doc:`clean_checkout_signoff`, b2767ef, B0
+     - GDS, SIGNOFF FAIL: 24 groups pass; drc and lvs fail (lvs on a
+       pending row with nothing under it)
      - -1.235
-     -
-     -
-     -
+     - not read
+     - not read
+     - not read
      - A0's met1 spacing
-     -
-   * - timing ECO (try 7), A0 sign-off
-     - GDS, SIGNOFF FAIL (24 pass, slack and clocks among them; fail:
-       routing, drc, lvs; open: antenna 529, electrical 1,147)
+     - not read
+     - b2767ef
+   * - :doc:`timing_eco`, try 7 (b2767ef's rehang database)
+     - GDS, SIGNOFF FAIL: 24 groups pass, slack and clocks among them;
+       routing, drc and lvs fail; antenna 529, electrical 1,147
      - passes
-     -
+     - not read
      - passes
-     -
-     - 4 routing violations that the router did not report; m1.2 and
-       m3.2 in the deck; 1 short in LVS
-     -
-   * - timing ECO (try 8, patches copied; the flow's final stage), A0
-       sign-off
-     - GDS, SIGNOFF OPEN (27 pass; open: antenna 529, electrical 1,146)
+     - not read
+     - 4 routing violations that the router did not report; 1 short in
+       LVS
+     - not read
+     - recorded at 397a9ba
+   * - :doc:`timing_eco`, try 8
+     - GDS, SIGNOFF OPEN: 27 groups pass; antenna 529, electrical 1,146
      - +0.159
-     -
+     - not read
      - +0.093
-     -
-     - passes (router 0 after 9 passes; sign-off routing, DRC and LVS
-       pass)
+     - not read
+     - passes (router 0 after 9 passes)
      - 625,630
-   * - B0 on that database (:doc:`b0_eco`, last section)
-     - GDS, SIGNOFF FAIL (24 pass; fail: drc, lvs (a pending row with
-       nothing under it); open: routing, antenna 529, slack, electrical)
+     - efde95b
+   * - :doc:`b0_eco`, B0 on try 8's database
+     - GDS, SIGNOFF FAIL: 24 groups pass; drc and lvs fail; antenna 529,
+       slack, electrical
      - -1.086
-     -
-     -
-     -
+     - not read
+     - not read
+     - not read
      - 1 met1 spacing (``product[7]``), m1.2
-     -
-   * - rehang with the recurrence start and timing ECO with diodes
-       (:doc:`route_repair`, runs 1 to 3)
-     - timing ECO failed: 6, 2 and 1 routing violations left, the last
-       two retries stopped with DRT-0053
-     -
-     -
-     -
-     -
-     - 6, 2, 1
-     -
-   * - timing ECO without diodes (:doc:`route_repair`, run 5,
-       ``ECO_DIODES=0``), A0 sign-off
-     - GDS, SIGNOFF OPEN (27 pass; open: antenna 528, electrical 1,146);
-       recurrence passes (1.025, 1.118 ns)
+     - not read
+     - efde95b
+   * - :doc:`route_repair`, r4 (slew margin 30)
+     - route stage: global route after the repair failed (GRT-0232)
+     - -0.717 (repair, bound)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - 3524a52
+   * - :doc:`route_repair`, r5 (margin 30, new global route)
+     - route stage: global route failed (GRT-0116)
+     - -0.717 (repair, bound)
+     - not read
+     - not read
+     - 19
+     - not run
+     - not read
+     - 3524a52
+   * - :doc:`route_repair`, r6 (margin 20, new global route, diodes)
+     - route stage: global route after the diodes failed (GRT-0232)
+     - -0.717 (repair, bound)
+     - not read
+     - not read
+     - 0 before the diodes
+     - not run
+     - not read
+     - 3524a52
+   * - :doc:`route_repair`, r7 (margin 20, new global route)
+     - route stage, stopped at the start of detailed routing
+     - -5.539 (global route)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - 3524a52
+   * - :doc:`route_repair`, r8 (margin 20, incremental global route)
+     - route stage, detailed route stopped early
+     - -0.761 (global route, bound)
+     - not read
+     - -0.013
+     - 0
+     - not run
+     - not read
+     - recorded at 1c5738f
+   * - :doc:`route_repair`, r9 (r8 with a north-strip region adjustment)
+     - route stage: first global route failed (GRT-0116)
+     - not run
+     - not run
+     - not run
+     - 127
+     - not run
+     - not read
+     - recorded at 1c5738f
+   * - :doc:`route_repair`, run 1
+     - timing ECO stopped: 15 nets without a wire
+     - not run
+     - not run
+     - not run
+     - not read
+     - 6 router violations after 64 passes
+     - not read
+     - 3524a52
+   * - :doc:`route_repair`, run 2
+     - timing ECO stopped: retry with DRT-0053
+     - not run
+     - not run
+     - not run
+     - not read
+     - 2 router violations after 64 passes
+     - not read
+     - de7bb90
+   * - :doc:`route_repair`, run 3
+     - timing ECO stopped: retry with DRT-0053
+     - not run
+     - not run
+     - not run
+     - not read
+     - 1 router violation after 64 passes
+     - not read
+     - a9edd29
+   * - :doc:`route_repair`, run 5 (``ECO_DIODES=0``)
+     - GDS, SIGNOFF OPEN: 27 groups pass; antenna 528, electrical 1,146;
+       recurrence 1.025 and 1.118 ns
      - +0.160
-     -
+     - not read
      - +0.093
-     -
+     - not read
      - passes (router 0 after 8 passes)
      - 625,455
-   * - timing ECO with diodes, first pass (:doc:`route_repair`, run 4),
-       A0 sign-off
-     - GDS, SIGNOFF OPEN (27 pass; open: antenna 217, electrical 1,235);
-       recurrence fails (0.962 ns, lane A)
+     - a9edd29
+   * - :doc:`route_repair`, run 4 and the second pass
+     - GDS, SIGNOFF OPEN: 27 groups pass; antenna 217, electrical 1,235;
+       recurrence 1.016 and 1.079 ns
      - +0.123
-     -
+     - not read
      - +0.077
-     -
-     - passes (router 0 after 28 passes)
-     - 626,839
-   * - timing ECO second pass (:doc:`route_repair`; the flow's final
-       stage), A0 sign-off
-     - GDS, SIGNOFF OPEN (27 pass; open: antenna 217, electrical 1,235);
-       recurrence passes (1.016, 1.079 ns)
-     - +0.123
-     -
-     - +0.077
-     -
+     - not read
      - passes (router 0 on 113 nets)
      - 626,874
-   * - B0 on that database
-     - GDS, SIGNOFF FAIL (24 pass; fail: drc, record; open: routing,
-       antenna 218, slack, electrical 1,259) (:doc:`b0_eco`, section on
-       the second pass)
+     - 04a4333, second pass 1c5738f
+   * - :doc:`b0_eco`, B0 on the second pass's database
+     - GDS, SIGNOFF FAIL: 24 groups pass; drc and record fail; antenna
+       218, slack, electrical 1,259
      - -0.931
-     -
-     -
-     -
+     - not read
+     - not read
+     - not read
      - 1 met2 spacing (``registers/_0217_``), m2.2
-     -
-   * - clean checkout of e57e34a, route stage (8 threads; the rest
-       stopped after it)
-     - route; the same database as b2767ef's (SHA-256 e76da15d...)
-     -
-     -
-     -
-     -
-     - passes (router 0 after 36 passes)
-     -
-   * - the same clone at 56b466a, ``make signoff NUM_CORES=14``
-       (:doc:`clean_checkout_signoff`, last section)
-     - GDS; A0 SIGNOFF OPEN (27 pass; open: antenna 95, electrical
-       1,240), the same final database as s6; B0 SIGNOFF OPEN (27 pass;
-       open: antenna 96, slack, electrical 1,267); own scripts pass but
-       ``b0-base-layers`` (li1, 2 places)
-     - +0.122 (B0 -0.899)
-     -
-     - +0.080
-     -
-     - passes, B0 too
-     - 628,072
-   * - timing ECO second pass, slew sizing (:doc:`eco_antennas`, s1, s2,
-       s4)
-     - stopped in the route of the changed nets: 6,030, 5,023 and 6,635
-       violations left
-     -
-     -
-     -
-     -
-     - 6,030, 5,023, 6,635
-     -
-   * - timing ECO second pass, diodes and buffers (:doc:`eco_antennas`,
-       s3, s5, s6)
-     - second pass routed clean; antennas 174, 141, 95 nets
-     -
-     -
-     -
-     -
-     - passes (router 0 after 18, 17, 18 passes)
-     -
-   * - s6, second pass, A0 sign-off
-     - GDS, SIGNOFF FAIL (23 pass; gate simulation, size, equivalence and
-       record lacked the synthesis netlist in the scratch folder; open:
-       antenna 95, electrical 1,240); recurrence fails (0.977 ns, lane A)
+     - not read
+     - 1c5738f
+   * - :doc:`eco_antennas`, s1 (slew sizing)
+     - second pass stopped in the route of the changed nets
+     - not run
+     - not run
+     - not run
+     - not read
+     - 6,030 after 11 passes
+     - not read
+     - recorded at 97adc49
+   * - :doc:`eco_antennas`, s2 (slew sizing in place)
+     - as s1
+     - not run
+     - not run
+     - not run
+     - not read
+     - 5,023 after 5 passes
+     - not read
+     - recorded at 97adc49
+   * - :doc:`eco_antennas`, s4 (slew sizing in place, 0.74 ns)
+     - as s1
+     - not run
+     - not run
+     - not run
+     - not read
+     - 6,635 after 3 passes
+     - not read
+     - recorded at 97adc49
+   * - :doc:`eco_antennas`, s3 (diodes)
+     - second pass routed; antennas 174 nets
+     - not read
+     - not read
+     - not read
+     - not read
+     - passes (router 0 after 18 passes)
+     - not read
+     - recorded at 97adc49
+   * - :doc:`eco_antennas`, s5 (SRAM input buffers, diodes)
+     - second pass routed; antennas 141 nets
+     - not read
+     - not read
+     - not read
+     - not read
+     - passes (router 0 after 17 passes)
+     - not read
+     - recorded at 97adc49
+   * - :doc:`eco_antennas`, s6 (buffers, diodes, third pass)
+     - GDS, SIGNOFF OPEN: 27 groups pass; antenna 95, electrical 1,240;
+       recurrence 1.024 and 1.111 ns
      - +0.122
-     -
+     - not read
      - +0.080
-     -
-     - passes
-     - 628,039
-   * - s6, third pass (:doc:`eco_antennas`; the flow's final stage), A0
-       sign-off
-     - GDS, SIGNOFF OPEN (27 pass; open: antenna 95, electrical 1,240);
-       recurrence passes (1.024, 1.111 ns)
-     - +0.122
-     -
-     - +0.080
-     -
+     - not read
      - passes (router 0 after 4 passes on 135 nets)
      - 628,072
-   * - B0 on that database, the ECO's route alone (:doc:`b0_eco`, last
-       section)
-     - GDS, SIGNOFF FAIL (24 pass; fail: drc, record; open: routing,
-       antenna 96, slack, electrical 1,267)
+     - recorded at 97adc49
+   * - :doc:`b0_eco`, B0 on s6's database
+     - GDS, SIGNOFF FAIL: 25 groups pass; routing (a pending row with
+       nothing under it) and record fail; antenna 96, slack, electrical
+       1,267
      - -0.899
-     -
-     -
-     -
-     - 1 met2 spacing (``registers/_0217_``), m2.2
-     -
-   * - rebuild of 456e1e1 from synthesis, 8 threads, to the third pass
-       (:doc:`eco_antennas`, fourth pass)
-     - route (SHA-256 e76da15d..., as the clean checkout's), rehang and
-       three timing ECO passes; antennas 95 nets
-     -
-     -
-     -
-     -
+     - not read
+     - +0.080
+     - not read
+     - passes (0 after ``eco/b0_clean.tcl``)
+     - not read
+     - 56b466a
+   * - :doc:`clean_checkout_signoff`, e57e34a to the route stage, then
+       56b466a, A0
+     - GDS, SIGNOFF OPEN: 27 groups pass; antenna 95, electrical 1,240;
+       the same final database as s6
+     - +0.122
+     - not read
+     - +0.080
+     - not read
      - passes
-     -
-   * - slew against the estimates on that route database
-       (:doc:`slew_estimates`)
-     - measurement: 1,125 slew pins on 337 nets at ss extracted, 77 on
-       the global-route estimate, 0 on the placement estimate
+     - 628,072
+     - 56b466a (route at e57e34a)
+   * - :doc:`clean_checkout_signoff`, the same clone, B0
+     - GDS, SIGNOFF OPEN: 27 groups pass; antenna 96, slack, electrical
+       1,267; ``b0-base-layers`` fails (li1, 2 places)
+     - -0.899
+     - not read
+     - +0.080
+     - not read
+     - passes
+     - not read
+     - 56b466a
+   * - :doc:`slew_estimates`, measurement on the route database of a
+       rebuild of 456e1e1
+     - 1,125 slew pins on 337 nets at ss on extracted routes, 77 on the
+       global-route estimate, 0 on the placement estimate
      - -1.087 (route database, clk)
-     -
-     -
-     -
-     -
-     -
-   * - placement repair with a 30% slew margin (:doc:`slew_estimates`)
-     - route stage; slew on extracted routes not measured (database lost
-       to a rebuild)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - recorded at ae5443e
+   * - :doc:`slew_estimates`, placement repair with a 30% slew margin
+     - route stage; slew on extracted routes not measured
      - -1.009 (global route)
      - -12.425
      - -0.045
      - 0
      - passes (router 0)
-     -
-   * - timing ECO fourth pass, runs 1 to 3 (:doc:`eco_antennas`, fourth
-       pass)
-     - runs 1 and 2 stopped in the route of the changed nets (6
-       violations in the stepper's window); run 3 routed clean, antennas
-       66 nets (sign-off antenna group alone: OPEN, 66)
-     - +0.083 (flow's timing)
-     -
+     - not read
+     - dbfb618
+   * - :doc:`eco_antennas`, fourth pass run 1
+     - stopped in the route of the changed nets; retry with DRT-0218
+     - not run
+     - not run
+     - not run
+     - not read
+     - 6 violations in the stepper's window
+     - not read
+     - recorded at ae5443e
+   * - :doc:`eco_antennas`, fourth pass run 2
+     - stopped by hand in the retry
+     - not run
+     - not run
+     - not run
+     - not read
+     - the same 6 violations
+     - not read
+     - recorded at ae5443e
+   * - :doc:`eco_antennas`, rebuild of 456e1e1 with fourth pass run 3,
+       whole sign-off
+     - GDS, SIGNOFF OPEN: 28 groups pass; antenna 66, electrical 1,245
+       slew and 5 capacitance pins at ss
+     - +0.122
+     - not read
      - +0.080
-     -
-     - run 3 passes (router 0 after 11 passes on 106 nets)
-     -
-   * - fourth pass as the final stage, whole sign-off at 170b7a5
-       (:doc:`eco_antennas`, "Whole sign-off of the fourth pass")
-     - sign-off: SIGNOFF OPEN, 28 groups pass; open antenna (66 nets) and
-       electrical (1,245 slew and 5 capacitance pins at ss)
-     - +0.122 (sign-off)
-     -
-     - +0.080
-     -
-     - passes
+     - not read
+     - passes (router 0 after 11 passes on 106 nets)
      - 628,172
-   * - B0 on that database, same ``make signoff`` (:doc:`b0_eco`, last
-       section)
-     - sign-off: SIGNOFF OPEN, 28 groups pass; open antenna (67), slack,
-       electrical (1,270 and 7); li1 differs from A0's in 3 places
-     - -0.862 (sign-off, lane A recurrence)
+     - 170b7a5
+   * - :doc:`b0_eco`, B0 in the same ``make signoff``
+     - GDS, SIGNOFF OPEN: 28 groups pass; antenna 67, slack, electrical
+       1,270 and 7; li1 differs in 3 places
+     - -0.862 (lane A's recurrence)
      - -1.413
      - +0.080
-     -
+     - not read
      - passes (after ``eco/b0_clean.tcl``)
      - 628,172
-   * - slow corner's layer values, V1 (:doc:`slew_estimates`, last
-       section)
+     - 170b7a5
+   * - :doc:`slew_estimates`, V1 (slow corner's layer values)
      - route stage: the first global route stopped with GRT-0116
      - -0.218 (clock tree, slow corner's values)
      - -0.535
      - +0.121
      - 5
      - not run
-     -
-   * - slow corner's values and a 30% placement margin, V2, first
+     - not read
+     - f8782b2
+   * - :doc:`slew_estimates`, V2 (V1 with a 30% placement margin), first
        route stage
-     - route stage: the incremental global route after the repairs
-       stopped with GRT-0232
-     - -0.503 (global route, against the recurrence bound)
-     -
+     - route stage: the incremental global route stopped with GRT-0232
+     - -0.503 (global route, bound)
+     - not read
      - +0.082
-     - GRT-0232
+     - stopped (GRT-0232)
      - not run
-     -
-   * - V2, second route stage (setup repair on the platform's values)
+     - not read
+     - f8782b2
+   * - :doc:`slew_estimates`, V2, second route stage (setup repair on the
+       platform's values)
      - as the first
-     - -0.124 (global route, against the recurrence bound)
-     -
+     - -0.124 (global route, bound)
+     - not read
      - +0.085
-     - GRT-0232
+     - stopped (GRT-0232)
      - not run
-     -
-   * - V2, third route stage (a new global route after the repairs)
+     - not read
+     - 3a65b4d
+   * - :doc:`slew_estimates`, V2, third route stage (a new global route
+       after the repairs)
      - route stage: GRT-0116 after 50 congestion iterations
-     -
-     -
-     -
+     - not read
+     - not read
+     - not read
      - 42
      - not run
-     -
-   * - V1 again, its first global route's overflow allowed
+     - not read
+     - 7a9a113
+   * - :doc:`slew_estimates`, V1 again, its first global route's overflow
+       allowed
      - route stage: stopped in the incremental global route, which took
        the clock nets' non-default rules off (GRT-0273)
-     - -0.073 (global route, against the recurrence bound, after the
-       setup repair)
-     -
+     - -0.073 (global route, bound)
+     - not read
      - +0.083
      - 5 (first route)
      - not run
-     -
-   * - V3: the flow's placement, the slow corner's values in the route
-       stage's slew repair alone (:doc:`slew_estimates`, last section)
-     - route stage, 14 threads: routed clean (0 after 33 passes); on its
-       extracted routes 275 slew pins at ss (the flow's route: 1,125),
-       worst 9.71 ns; 504 antenna nets
-     - -0.773 (global route, against the recurrence bound)
+     - not read
+     - de55e55
+   * - :doc:`slew_estimates`, V3 (the slow corner's values in the route
+       stage's slew repair alone)
+     - route stage routed clean (0 after 33 passes); 275 slew pins at ss
+       on its extracted routes, worst 9.71 ns; 504 antenna nets
+     - -0.773 (global route, bound)
      - -3.116
      - +0.062
      - 0
      - passes (router 0)
-     -
-The route-stage runs with a slew margin (:doc:`route_repair`, r4 to r9)
-started from the clean checkout's clock-tree database and stopped at or
-before the start of detailed routing:
+     - not read
+     - de55e55
 
-.. list-table::
-   :header-rows: 1
+``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
+--record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's
+figures, with B0's slack rows renewed from the B0 on s6's database (setup
+-0.899 ns, hold +0.080 ns). Release 1.0 and the clean checkouts that did
+not rebuild its databases are summed up in :doc:`release_history`.
 
-   * - Run
-     - Stage reached
-     - WNS (ns)
-     - Overflow
-   * - r4 (margin 30, incremental global route)
-     - global route after the repair failed (GRT-0232)
-     - -0.717 (repair's figure)
-     - not reported
-   * - r5 (margin 30, new global route)
-     - global route failed (GRT-0116)
-     - -0.717 (repair's figure)
-     - 19
-   * - r6 (margin 20, new global route, diodes)
-     - global route after the diodes failed (GRT-0232)
-     - -0.717 (repair's figure)
-     - 0 before the diodes
-   * - r7 (margin 20, new global route)
-     - global route; stopped at the start of detailed routing
-     - -5.539 (millimetre detours at the north edge)
-     - 0
-   * - r8 (margin 20, incremental global route)
-     - global route, database saved; detailed route stopped early
-     - -0.761 (slew 7.29 ns on a detoured net)
-     - 0
-   * - r9 (as r8, region adjustment on the north strip)
-     - first global route failed (GRT-0116)
-     -
-     - 127
+Other records
+-------------
 
-The figures of the B0 sign-off row are in ``runs/signoff.csv``. The B0 ECO on that
-database is recorded in :doc:`b0_eco`.
+- :doc:`bench_and_mutants`: the testbench, its throughput window and the
+  surviving mutants
+- :doc:`own_checks`: each own check on a passing and a failing input
+- :doc:`b0_trial`: the trial of both B0 changes on the second routed
+  run's database
+- :doc:`placement_repeat`: the flow's own mirroring pass, and whether the
+  scan and clock-tree stages repeat from session to session
+- :doc:`release_history`: release 1.0's figures and the flows that did not
+  repeat
 
-The picture shows met1 to met5 of A0's final database of the third routed
-run (``flow/layout_picture.py`` on ``build/weser_vr/final.gds``): the eight
-voxel banks in two rows, the ray-state macros at the east end, and the
-standard cells and their wiring in the central channel, the strips and the
-gaps.
+Pictures
+--------
 
-.. image:: final.png
-   :width: 700
+Each picture shows met1 to met5 of a final A0 database
+(``flow/layout_picture.py`` on its ``final.gds``). The eight voxel banks
+stand in two rows, the ray-state macros at the east end, and the standard
+cells fill the central channel, the strips and the gaps.
 
-The second picture shows the same layers of the flow's final database
-since the timing ECO (try 8 in :doc:`timing_eco`; ``flow/layout_picture.py``
-on its ``final.gds``, SHA-256 of the database bc4be68c764fc781...).
-
-.. image:: final_timing_eco.png
-   :width: 700
-
-The third shows the flow's final database since the timing ECO's second
-pass (:doc:`route_repair`; SHA-256 of the database 254dd477761f6ae6...),
-with 553 antenna diodes among the cells.
-
-.. image:: final_timing_eco2.png
-   :width: 700
-
-The fourth shows the final database of three timing ECO passes (run s6 of
-:doc:`eco_antennas`; SHA-256 12fcdb4bb611b304...), with 89 antenna
-buffers and 66 more diodes.
-
-.. image:: final_timing_eco3.png
-   :width: 700
-
-The fifth shows the final database of four timing ECO passes, the flow's
-final stage since (fourth pass, run 3 of :doc:`eco_antennas`; SHA-256
-f59007fda9ceffad...), with 38 more diodes.
+``final.png`` is of the third routed run (release 1.0),
+``final_timing_eco.png`` of timing ECO try 8 (SHA-256 of the database
+bc4be68c764fc781...), ``final_timing_eco2.png`` of the second pass of
+:doc:`route_repair` (254dd477761f6ae6..., with 553 antenna diodes),
+``final_timing_eco3.png`` of run s6 of :doc:`eco_antennas` (three passes,
+12fcdb4bb611b304..., with 89 antenna buffers and 66 more diodes), and
+``final_timing_eco4.png``, below, of the fourth pass signed off at 170b7a5
+(f59007fda9ceffad..., with 38 more diodes).
 
 .. image:: final_timing_eco4.png
    :width: 700

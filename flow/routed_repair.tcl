@@ -5,34 +5,18 @@ source flow/route_alone.tcl
 source flow/cell_record.tcl
 source flow/kept_cells.tcl
 
-# Timing ECO on the routed database, the flow's final stage, on the
-# extracted routes of the rehang stage: the setup paths that the repairs on global-route parasitics left
-# short are repaired by sizing alone (larger cells, pin swaps), hold by
-# buffers where needed, with the recurrence bound of the other repairs.
-# Cells present before the stage stay locked while the changed ones are
-# legalised, and only the nets of changed cells and the nets whose wires
-# cross them on met1 or below are routed again (route_alone); every other
-# net keeps its wire. Then fill and supply connections, as in the finish
-# stage, so that it can be the final stage.
-#
-# Sizing only keeps the number of changed cells small: the repair stage's
-# 2,035 new and 1,135 resized cells left the router hundreds of
-# violations among the held wires (runs/repair_stage.rst), while the
-# rehang stage's two nets routed clean.
-# The second pass (flow/timing_eco2.tcl) sets these before sourcing this
-# script: it starts from the first pass's database and its extraction.
-if {![info exists eco_from]} {
-    set eco_from rehang
-    set eco_stage timing_eco
-    set eco_diodes [expr {![info exists ::env(ECO_DIODES)] || $::env(ECO_DIODES) ne "0"}]
-}
+# One repair pass on the routed database, on the extracted routes of the
+# stage before it ($eco_from, set by the stage that sources this file): antenna
+# diodes and buffers where the stage asks for them, setup by sizing alone
+# (larger cells, pin swaps), hold by buffers where needed, with the
+# recurrence bound of the other repairs. Cells present before the pass stay
+# locked while the changed ones are legalised, and only the nets of changed
+# cells and the nets whose wires cross them on met1 or below are routed
+# again (route_alone), every other net keeping its wire. Fill and supply
+# connections close the pass. Sizing alone keeps the number of changed
+# cells small: a repair with 2,035 new and 1,135 resized cells left the
+# router hundreds of violations among the held wires (runs/repair_stage.rst).
 if {![info exists eco_antenna_buffers]} { set eco_antenna_buffers 0 }
-# ECO_SLEW=1 adds the slew sizing below, to ECO_SLEW_LIMIT (ns, 0.74 unless
-# given); it is not in the flow (runs/eco_antennas.rst)
-if {![info exists eco_slew]} {
-    set eco_slew [expr {[info exists ::env(ECO_SLEW)] && $::env(ECO_SLEW) eq "1"}]
-}
-set eco_slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 0.74}]
 read_db $build/$eco_from.odb
 # fill of a finished pass is taken out, and put in again at the end
 remove_fillers
@@ -62,15 +46,15 @@ set before [eco_cells]
 # repair_antennas put 1,984 diodes on 609 nets (a diode for every gate of a
 # violating wire, and a ratio margin of 10) and took the wires off those
 # nets (runs/route_repair.rst).
-# ECO_DIODES=0 leaves the diodes out (the stage as it was before them).
-# No diode goes into the stepper's dense window, where the held wires
-# leave no room: the repair stage's violations gathered there
+# No diode goes where the held wires leave no room (dense_windows): the
+# repair stage's violations gathered in the stepper's east end
 # (runs/repair_stage.rst), and with diodes only on free sites the flow's
 # third run with them kept one met3 spacing there, at (1500.14, 696.93) um,
 # on a diode's net, after 64 passes, and the router stopped on the retry
 # with DRT-0053 although pin access was computed again
 # (runs/route_repair.rst).
-set ::diode_keepout {{1400 500 1600 800}}
+set ::diode_keepout [dense_windows]
+puts "[llength $::diode_keepout] dense windows kept free of diodes"
 check_antennas -report_file $build/${eco_stage}_antenna_before.rpt
 set eco_extra_nets {}
 set eco_buffered [dict create]
@@ -100,18 +84,6 @@ if {$eco_diodes} {
 # is never closed: closing it took the wires off the nets of swapped pins,
 # and the touched nets take their guides from their wires below.
 global_route -start_incremental
-# Slew and capacitance by sizing drivers alone (slew_sizing in
-# flow/cell_record.tcl), each larger cell kept where it stands, before the
-# setup repair, which then sees the new cells. Not in the flow: on the
-# first pass's database, 203 cells sized to a limit of 0.74 ns left the
-# router of 1,056 nets 7,020 violations after two passes, and legalised
-# resized cells (505, limit 0.70 ns) 6,030 after eleven
-# (runs/eco_antennas.rst).
-if {$eco_slew} {
-    slew_sizing $eco_slew_limit 4 $build/${eco_stage}_slew.rpt
-} else {
-    puts "no slew sizing in this pass"
-}
 with_kept_cells_released {
     repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffer_removal -verbose
 }
