@@ -1,7 +1,7 @@
 # B0's rounding carry on A0's placed database: each lane's carry-in loads
 # moved from the tie cell to the product's bit 7, timed at ss on placement
 # estimates. The database is not written.
-# usage: BUILD=<A0 build> NUM_CORES=n openroad -exit eco/b0_carry_trial.tcl
+# usage: make b0-carry-trial
 
 source flow/setup.tcl
 

@@ -5,9 +5,9 @@ source flow/cell_record.tcl
 # B0's final database from the ECO's route (eco/b0_eco.tcl, eco_route.odb).
 # Violations that the ECO's route left between a net that it routed again
 # and a held one are routed again here, in a session of their own: the
-# nets of each violation, alone, with pin access computed again and guides
-# from each net's own wire (route_alone's "wire" mode, as in the timing
-# ECO's retries), every other net held. The ECO's route has left one such
+# nets of each violation, alone, with the access points that the ECO chose
+# and guides from each net's own wire (route_alone's "wire" mode, as in the
+# timing ECO's retries), every other net held. The ECO's route has left one such
 # violation at the same place on every B0 since the first flow with the
 # timing ECO, a met2 spacing between registers/_0217_ and
 # registers/net12415 at (1498.38, 806.04) um in the bank[2]/bank[3]
@@ -30,7 +30,9 @@ if {[file size $build/b0_drc.rpt] == 0} {
 } else {
     set touched [report_signal_nets $build/b0_drc.rpt]
     puts "nets of the violations routed again: [dict keys $touched]"
-    set violations [route_alone $touched $build/b0_clean_drc.rpt 1 wire]
+    # Pin access is kept: computed again, it would move the vias that the
+    # ECO placed inside the pins' li1.
+    set violations [route_alone $touched $build/b0_clean_drc.rpt 0 wire]
     puts "[check_antennas -report_file $build/b0_antenna.rpt] nets over the antenna ratio"
 }
 

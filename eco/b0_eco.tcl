@@ -79,30 +79,31 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc take_spare {kind point} {
-    set best {}
-    foreach inst [dict get $::spares $kind] {
-        set d [distance [centre $inst] $point]
-        if {$best eq {} || $d < [lindex $best 1]} { set best [list $inst $d] }
-    }
-    if {$best eq {}} { error "no free $kind spare left" }
-    lassign $best inst d
+proc take_spare {inst} {
+    set kind [family [$inst getMaster]]
     dict set ::spares $kind [lsearch -all -inline -not -exact [dict get $::spares $kind] $inst]
     return $inst
 }
 
-# A net and the copies that non-inverting buffers make of it. A new load
-# taps the copy that is nearest, counting 20 um for each load it has and
-# the half perimeter of its pins, since the whole tapped net is routed
-# again: a long copy between two repair buffers, tapped for the status
-# flop's reset, crossed SRAM pins and kept a short there.
-proc tap_cost {net point} {
-    set box [$net getTermBBox]
-    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double($::dbu)}]
-    return [expr {[distance [centre [[driver $net] getInst]] $point] + 20.0 * [llength [loads $net]] + $span}]
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
-proc nearest_copy {net point} {
-    set best [list $net [tap_cost $net $point]]
+
+# the wire that a new pin at point adds to a net: its distance to the
+# nearest pin already on the net
+proc added_wire {net point} {
+    set best {}
+    foreach iterm [$net getITerms] {
+        set d [distance [pin_centre $iterm] $point]
+        if {$best eq {} || $d < $best} { set best $d }
+    }
+    return $best
+}
+
+# a net and the copies that non-inverting buffers make of it
+proc copies {net} {
+    set found [list $net]
     set queue [list $net]
     while {[llength $queue]} {
         set queue [lassign $queue current]
@@ -110,11 +111,20 @@ proc nearest_copy {net point} {
             set inst [$iterm getInst]
             if {[family [$inst getMaster]] ne "buf"} continue
             set copy [[$inst findITerm X] getNet]
-            if {$copy eq "NULL"} continue
+            if {$copy eq "NULL" || $copy in $found} continue
+            lappend found $copy
             lappend queue $copy
-            set cost [tap_cost $copy $point]
-            if {$cost < [lindex $best 1]} { set best [list $copy $cost] }
         }
+    }
+    return $found
+}
+
+# the copy of a net that a new pin at point joins with the least wire
+proc nearest_copy {net point} {
+    set best {}
+    foreach copy [copies $net] {
+        set cost [added_wire $copy $point]
+        if {$best eq {} || $cost < [lindex $best 1]} { set best [list $copy $cost] }
     }
     return [lindex $best 0]
 }
@@ -124,14 +134,23 @@ proc touch {net} {
     dict set ::touched [$net getName] $net
 }
 
+# pins that leave and join each net, by net name
+set gone [dict create]
+set joined [dict create]
 proc rewire {iterm net} {
-    touch [$iterm getNet]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        dict lappend ::gone [$old getName] $iterm
+    }
     $iterm disconnect
     $iterm connect $net
     touch $net
+    dict lappend ::joined [$net getName] $iterm
 }
 
 source flow/route_alone.tcl
+source eco/b0_wires.tcl
 
 # spare gates are dont_touch, which odb enforces on their pins, so the
 # flag is lifted while they are wired and set again afterwards
@@ -200,88 +219,225 @@ set inverter [[driver [$capture getNet]] getInst]
 if {[family [$inverter getMaster]] ne "inv"} { error "acknowledge_data\[4\] is not loaded through an inverter" }
 set read_hold_n [[$inverter findITerm A] getNet]
 
-proc middle {points} {
-    set x 0.0
-    set y 0.0
-    foreach point $points {
-        set x [expr {$x + [lindex $point 0]}]
-        set y [expr {$y + [lindex $point 1]}]
-    }
-    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-set points [lmap net [list $status_clear_n $write_data $tile_inactive $brick_held] {centre [[driver $net] getInst]}]
-lappend points [centre [$capture getInst]]
-
-set flop [take_spare sdfrtp [middle $points]]
-use_spare $flop status_bit
-set status [[$flop findITerm Q] getNet]
-set here [centre $flop]
-rewire [$flop findITerm RESET_B] [nearest_copy $core_reset $here]
-
-# each gate: kind, name of its output, inputs by pin, and the register
-# beside which it is taken. The register file spreads over 540 um. The gate
-# that drives acknowledge_data[4] sits by that register, so that A0's read
-# path keeps its short wire, and every other gate by the new bit, so that the
-# STATUS decode (a nor2_1 that A0's status bits share) gets no long load.
+# Each gate: kind, output, inputs by pin. Every gate takes the free spare
+# that adds the least wire, summed over its inputs (to the nearest pin of
+# the nearest copy of each tapped net, or to the gate that drives it) and
+# its loads; three rounds let each choice see the others.
 set gates {
-    inv   write_data_n  {A write_data}                                    bit
-    o21ai status_keep_n {A1 status_clear_n A2 write_data_n B1 status}     bit
-    o21ai status_next   {A1 tile_inactive A2 brick_held B1 status_keep_n} bit
-    nand2 status_read_n {A status_address B status}                       bit
-    o21ai capture_next  {A1 read_idle A2 status_read_n B1 read_hold_n}   capture
+    sdfrtp status        {D status_next RESET_B core_reset}
+    inv    write_data_n  {A write_data}
+    o21ai  status_keep_n {A1 status_clear_n A2 write_data_n B1 status}
+    o21ai  status_next   {A1 tile_inactive A2 brick_held B1 status_keep_n}
+    nand2  status_read_n {A status_address B status}
+    o21ai  capture_next  {A1 read_idle A2 status_read_n B1 read_hold_n}
 }
-set nets [dict create write_data $write_data status_clear_n $status_clear_n status $status \
+set nets [dict create write_data $write_data status_clear_n $status_clear_n \
     tile_inactive $tile_inactive brick_held $brick_held status_address $status_address \
-    read_idle $read_idle read_hold_n $read_hold_n]
-set anchors [dict create bit $here capture [centre [$capture getInst]]]
-# Experiments on the short that the ECO leaves (runs/b0_eco.rst), unset in
-# the flow: B0_READ_IDLE_NET names a buffered copy of read_idle to tap in
-# place of the nearest one, and B0_CAPTURE_RANK takes the n-th nearest
-# spare for capture_next.
-set read_idle_net [expr {[info exists ::env(B0_READ_IDLE_NET)] ? $::env(B0_READ_IDLE_NET) : ""}]
-set capture_rank [expr {[info exists ::env(B0_CAPTURE_RANK)] ? $::env(B0_CAPTURE_RANK) : 1}]
-foreach {kind output inputs register} $gates {
-    set anchor [dict get $anchors $register]
-    if {$output eq "capture_next"} {
-        for {set rank 1} {$rank < $capture_rank} {incr rank} {
-            puts "capture_next: spare [[take_spare $kind $anchor] getName] passed over"
+    read_idle $read_idle read_hold_n $read_hold_n core_reset $core_reset]
+set tap_points [dict create]
+dict for {name net} $nets {
+    set points {}
+    foreach copy [copies $net] {
+        foreach iterm [$copy getITerms] { lappend points [pin_centre $iterm] }
+    }
+    dict set tap_points $name $points
+}
+set loads_of [dict create capture_next [list [pin_centre $capture]]]
+
+proc nearest_point {points point} {
+    set best {}
+    foreach other $points {
+        set d [distance $other $point]
+        if {$best eq {} || $d < $best} { set best $d }
+    }
+    return $best
+}
+proc gate_cost {output inputs point places} {
+    set cost 0.0
+    foreach {pin name} $inputs {
+        if {[dict exists $::tap_points $name]} {
+            set cost [expr {$cost + [nearest_point [dict get $::tap_points $name] $point]}]
+        } elseif {[dict exists $places $name]} {
+            set cost [expr {$cost + [distance [dict get $places $name] $point]}]
         }
     }
-    set gate [take_spare $kind $anchor]
-    use_spare $gate status_bit
-    foreach {pin name} $inputs {
-        if {$name eq "read_idle" && $read_idle_net ne ""} {
-            set copy [net_named $read_idle_net]
-            if {[source_name $copy] ne [$read_idle getName]} { error "$read_idle_net is not a copy of [$read_idle getName]" }
-        } else {
-            set copy [nearest_copy [dict get $nets $name] [centre $gate]]
+    foreach {kind other other_inputs} $::gates {
+        if {$other ne $output && [dict exists $places $other] && $output in $other_inputs} {
+            set cost [expr {$cost + [distance [dict get $places $other] $point]}]
         }
-        rewire [$gate findITerm $pin] $copy
+    }
+    if {[dict exists $::loads_of $output]} {
+        set cost [expr {$cost + [nearest_point [dict get $::loads_of $output] $point] * [llength [dict get $::loads_of $output]]}]
+    }
+    return $cost
+}
+set chosen [dict create]
+set places [dict create]
+set clear [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    foreach {kind output inputs} $gates {
+        set taken [lmap {other inst} $chosen {expr {$other ne $output ? $inst : [continue]}}]
+        set ranked {}
+        foreach inst [dict get $spares $kind] {
+            if {$inst in $taken} continue
+            lappend ranked [list $inst [gate_cost $output $inputs [centre $inst] $places]]
+        }
+        set best {}
+        foreach item [lsort -real -index 1 $ranked] {
+            set inst [lindex $item 0]
+            if {![dict exists $clear $inst]} { dict set clear $inst [spare_clear $inst] }
+            if {[dict get $clear $inst]} { set best $item; break }
+        }
+        if {$best eq {}} { error "no free $kind spare left" }
+        dict set chosen $output [lindex $best 0]
+        dict set places $output [centre [lindex $best 0]]
+        if {$round == 3} { puts [format "%-14s %-12s %7.1f um of wire" $output [[lindex $best 0] getName] [lindex $best 1]] }
+    }
+}
+puts "[llength [lmap {inst ok} $clear {expr {$ok ? [continue] : $inst}}]] spares passed over: their tie net runs over a pin"
+
+# outputs first, then inputs, each from the copy nearest to its pin
+foreach {kind output inputs} $gates {
+    set gate [take_spare [dict get $chosen $output]]
+    use_spare $gate status_bit
+    if {$kind eq "sdfrtp"} {
+        dict set nets $output [[$gate findITerm Q] getNet]
+        continue
     }
     set net [odb::dbNet_create $block b0_$output]
     [$gate findITerm [expr {$kind in {and2 or2 mux2 buf} ? "X" : "Y"}]] connect $net
     touch $net
     dict set nets $output $net
 }
-rewire [$flop findITerm D] [dict get $nets status_next]
+foreach {kind output inputs} $gates {
+    set gate [dict get $chosen $output]
+    foreach {pin name} $inputs {
+        set iterm [$gate findITerm $pin]
+        set net [dict get $nets $name]
+        if {[dict exists $tap_points $name]} {
+            set net [nearest_copy $net [pin_centre $iterm]]
+        }
+        rewire $iterm $net
+    }
+}
 rewire $capture [dict get $nets capture_next]
 foreach inst $guarded { $inst setDoNotTouch 1 }
 
-puts "[llength $used] spare cells used, [dict size $touched] nets to route"
-dict for {name net} $touched { puts "  $name: [llength [$net getITerms]] pins" }
+puts "[llength $used] spare cells used, [dict size $touched] nets touched"
+dict for {name net} $touched {
+    set in [expr {[dict exists $joined $name] ? [llength [dict get $joined $name]] : 0}]
+    set out [expr {[dict exists $gone $name] ? [llength [dict get $gone $name]] : 0}]
+    puts "  $name: [llength [$net getITerms]] pins, $in joined, $out left"
+}
 foreach entry $used { puts "  [join $entry]" }
-# B0_KEEP_WIRES=1 (an experiment, unset in the flow) puts back the wires
-# that the incremental global route takes from nets crossing its overflow.
-set keep_wires [expr {[info exists ::env(B0_KEEP_WIRES)] ? $::env(B0_KEEP_WIRES) : 0}]
-# Pin access is computed again: on the timing ECO's database, whose route
-# computed it afresh, the stored access points left pins outside their
-# guides (DRT-0215, then DRT-0218 on registers/net9273 and four more).
-set violations [route_alone $touched $build/b0_drc.rpt 1 0 $keep_wires]
+
+# Nets that only lose pins keep their wires less the branches to those
+# pins; the others are routed again alone.
+set routed [dict create]
+set pins {}
+dict for {name net} $touched {
+    if {[dict exists $joined $name]} {
+        dict set routed $name $net
+        lappend pins {*}[$net getITerms]
+    }
+}
+set a0_vias [pin_vias [dict values $touched] $pins]
+dict for {name net} $touched {
+    if {[dict exists $routed $name]} continue
+    set taken [trim_wire $net [dict get $gone $name]]
+    set wire [$net getWire]
+    puts "$name trimmed: [llength $taken] shapes off, [expr {$wire eq "NULL" ? 0 : [llength [wire_elements $wire]]}] kept"
+}
+
+# The router takes the preferred access points from the database. Each
+# pin that had a via in A0 keeps that place (a moved via whose li1 square
+# stood past the pin changed li1), and every other pin gets a place where
+# the via's li1 square lies inside the pin's li1.
+route_alone_clear_access
+set held {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $routed [$net getName]]} {
+        $net setSpecial
+        lappend held $net
+    }
+}
+pin_access
+foreach net $held { $net clearSpecial }
+set default_via [[ord::get_db_tech] findVia L1M1_PR_MR]
+set targets [dict create]
+set counts [dict create held 0 moved 0 shared 0 inside 0]
+foreach iterm $pins {
+    if {[[$iterm getInst] isBlock]} continue
+    if {[dict exists $a0_vias [$iterm getName]]} {
+        lassign [dict get $a0_vias [$iterm getName]] x y via
+        if {![catch {set_access $iterm $x $y $via} moved]} {
+            dict incr counts [expr {$moved ? "moved" : "held"}]
+            dict set targets [$iterm getName] [list $x $y]
+            continue
+        }
+        # Cells of one access pattern share the point; where another pin
+        # placed it already, it serves if both vias lie inside their pins.
+        lassign [access_place $iterm] px py
+        set rects [pin_rects $iterm li1]
+        if {![box_covered [via_box $via $x $y li1] $rects] || ![box_covered [via_box $via $px $py li1] $rects]} {
+            error "[$iterm getName]: the access point for A0's via at ($x, $y) is taken by another pin"
+        }
+        dict incr counts shared
+        dict set targets [$iterm getName] [list $px $py]
+        continue
+    }
+    if {![llength [$iterm getPrefAccessPoints]]} { error "[$iterm getName] has no access point" }
+    lassign [access_place $iterm] x y
+    if {![box_covered [via_box $default_via $x $y li1] [pin_rects $iterm li1]]} {
+        set point [point_inside_pin $iterm $default_via $x $y]
+        if {$point eq {}} { error "[$iterm getName]: no place for a via inside the pin" }
+        lassign $point x y
+        if {[catch {set_access $iterm $x $y $default_via}]} {
+            lassign [access_place $iterm] x y
+            if {![box_covered [via_box $default_via $x $y li1] [pin_rects $iterm li1]]} { error "[$iterm getName]: its access point is taken by another pin" }
+            dict incr counts shared
+        } else {
+            dict incr counts inside
+        }
+    }
+    dict set targets [$iterm getName] [list $x $y]
+}
+puts "access: [dict get $counts held] pins at A0's via as found, [dict get $counts moved] set back to A0's via, [dict get $counts shared] on a shared point inside the pin, [dict get $counts inside] set inside the pin"
+
+puts "[dict size $routed] nets to route"
+# The wires that the incremental global route takes are put back: it takes
+# those of the trimmed nets too, whose pins changed, and they would be
+# routed again.
+set violations [route_alone $routed $build/b0_drc.rpt 0 0 1]
 # A violation left here is routed again in a session of its own
 # (eco/b0_clean.tcl, run after this script): a second detailed route in
 # this session stopped with DRT-0053 on the net of the first one's
 # violation.
 puts "[check_antennas -report_file $build/b0_antenna.rpt] nets over the antenna ratio"
+
+# every via at a pin where it was set
+set off 0
+dict for {name net} $routed {
+    if {[$net getWire] eq "NULL"} continue
+    foreach element [wire_elements [$net getWire]] {
+        if {[lindex $element 0] ne "via" || [[[lindex $element 1] getBottomLayer] getName] ne "li1"} continue
+        lassign $element kind via x y
+        set pin {}
+        foreach iterm [$net getITerms] {
+            foreach rect [pin_rects $iterm li1] {
+                if {[boxes_touch [list $x $y $x $y] $rect]} { set pin $iterm }
+            }
+        }
+        if {$pin eq {}} {
+            puts "via at ($x, $y) of $name on no pin"
+            incr off
+        } elseif {[dict get $targets [$pin getName]] ne [list $x $y]} {
+            puts "via at ($x, $y) of $name, on [$pin getName], not at [dict get $targets [$pin getName]]"
+            incr off
+        }
+    }
+}
+puts "$off vias at pins away from their set place"
 
 # metal only
 foreach inst [$block getInsts] {

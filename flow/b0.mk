@@ -27,13 +27,19 @@ b0-function: b0-rtl
 	  --out build/signoff/$(DESIGN)_b0.function 2>&1 | tee build/signoff/$(DESIGN)_b0.function.log
 	! grep -q "^FAIL" build/signoff/$(DESIGN)_b0.function.log
 
+# B0's rounding carry timed on A0's placed database, each lane's carry-in
+# loads moved to p[7] on a copy in memory
+.PHONY: b0-carry-trial
+b0-carry-trial: $(BUILD)/place.odb
+	cd $(CURDIR) && BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -threads 2 -exit eco/b0_carry_trial.tcl
+
 # The metal-only ECO on A0's final database: spares rewired, the touched
 # nets routed again alone (eco/b0_eco.tcl), then the nets of any routing
 # violation left routed again in a session of their own (eco/b0_clean.tcl),
 # which writes B0's final database. It adds, moves or resizes no cell.
 .PHONY: b0-eco b0-gds b0-spare-gates b0-base-layers b0-checks-selftest signoff-b0
 b0-eco: $(B0_BUILD)/final.odb
-$(B0_BUILD)/eco.hash: $(BUILD)/final.odb eco/b0_eco.tcl eco/b0_clean.tcl flow/route_alone.tcl flow/cell_record.tcl \
+$(B0_BUILD)/eco.hash: $(BUILD)/final.odb eco/b0_eco.tcl eco/b0_clean.tcl eco/b0_wires.tcl flow/route_alone.tcl flow/cell_record.tcl \
 		flow/setup.tcl constraints/func.sdc FORCE
 	$(call stamp,)
 $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.hash

@@ -264,6 +264,9 @@ report_worst_slack -min -digits 3
 # Setup is repaired in functional mode. Hold is repaired with scan_en and
 # scan_mode free, so that the shift paths from Q to SCD are repaired too.
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" -verbose
+with_rounding_carry {
+    repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap" -verbose
+}
 repair_hold 0.12
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -36,6 +36,9 @@ with_kept_cells_released {
     parasitics_setup
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+    with_rounding_carry {
+        repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffer_removal
+    }
 }
 repair_hold 0.08
 global_route -start_incremental

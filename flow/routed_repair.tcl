@@ -86,6 +86,9 @@ if {$eco_diodes} {
 global_route -start_incremental
 with_kept_cells_released {
     repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffer_removal -verbose
+    with_rounding_carry {
+        repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffer_removal -verbose
+    }
 }
 # Hold only where it is missed: with a margin of 0.02 ns the first try put
 # a buffer on an address net of bank[2], where sign-off finds hold met

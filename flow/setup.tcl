@@ -101,14 +101,35 @@ proc recurrence_margin {} {
         set_max_delay 11.4 -through $through -to $ends
     }
 }
+# A0's tie holds each lane's carry-in at 0, and the timer propagates the
+# constant, so the rounded half of the recurrence that B0's carry turns on
+# is not timed. Commands run here see the carry-in at 1, which times that
+# half alone, as B0 will.
+proc carry_pins {} {
+    set pins [get_pins -of_objects [get_nets -hierarchical *carry_in] -filter "direction == input"]
+    if {![llength $pins]} { error "no carry-in loads found" }
+    return $pins
+}
+proc with_rounding_carry {commands} {
+    set pins [carry_pins]
+    set_case_analysis 1 $pins
+    catch {uplevel 1 $commands} result options
+    unset_case_analysis $pins
+    return -options $options $result
+}
+
 proc report_recurrence {report} {
-    foreach lane {0 1} {
-        lassign [recurrence_paths $lane] through ends
-        set path [find_timing_paths -path_delay max -corner slow -through $through -to $ends]
-        set slack [get_property $path slack]
-        puts [format "recurrence lane %d: slack %.3f ns against the bound, %.3f ns against clk" \
-            $lane $slack [expr {$slack + 12.5 - 11.4}]]
-        report_checks -path_delay max -corner slow -through $through -to $ends -digits 3 >> $report
+    foreach carry {0 1} {
+        foreach lane {0 1} {
+            lassign [recurrence_paths $lane] through ends
+            if {$carry} { set_case_analysis 1 [carry_pins] }
+            set path [find_timing_paths -path_delay max -corner slow -through $through -to $ends]
+            set slack [get_property $path slack]
+            puts [format "recurrence lane %d, carry-in %d: slack %.3f ns against the bound, %.3f ns against clk" \
+                $lane $carry $slack [expr {$slack + 12.5 - 11.4}]]
+            report_checks -path_delay max -corner slow -through $through -to $ends -digits 3 >> $report
+            if {$carry} { unset_case_analysis [carry_pins] }
+        }
     }
 }
 

@@ -161,10 +161,11 @@ module sample_lane
 
   // Update and termination compare for both carry values, selected by the
   // carry and the sample's count at the end, so that B0's late p[7] passes
-  // two gates. The compare is taken against threshold - A - c, formed
-  // beside the product.
+  // two gates. The rounded sum is one adder with its carry-in in the low
+  // bit, because a three-operand sum maps to a ripple chain. The compare is
+  // taken against threshold - A - c, formed beside the product.
   assign opacity_plain = current.opacity + {1'b0, increment};
-  assign opacity_rounded = current.opacity + {1'b0, increment} + 9'd1;
+  assign opacity_rounded = 9'(({current.opacity, 1'b1} + {1'b0, increment, 1'b1}) >> 1);
   assign margin = {1'b0, opacity_threshold} - {1'b0, current.opacity};
   assign margin_less_one = margin - 10'd1;
   assign reached_plain = margin[9] | ({2'b00, increment} >= margin);

@@ -122,7 +122,9 @@ Timing of the rounding swap
 ``eco/b0_trial.tcl`` made the swap on a scratch copy and routed it, then the
 flow's extraction (``flow/extract.tcl``, the kit's maximum rules at ss) and
 ``eco/b0_timing.tcl`` gave the slack. Both databases were extracted the same
-way. Setup is at ss_100C_1v60 with the SDC's derates.
+way. Setup is at ss_100C_1v60 with the SDC's derates. Both scripts were
+taken out of the repository after the carry moved to the last gates of
+the recurrence, and commit 972eadb holds them.
 
 .. list-table::
    :header-rows: 1

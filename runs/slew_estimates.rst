@@ -10,7 +10,8 @@ wire values.
 Measurement on the route stage's database
 -----------------------------------------
 
-``scripts/slew_correlation.tcl`` (a diagnosis, not a check) ran on the
+``scripts/slew_correlation.tcl`` (a diagnosis, not a check, which commit
+972eadb holds) ran on the
 route stage's database of a rebuild of 456e1e1 at 8 threads (the clean
 checkout's route database, SHA-256 e76da15d70fb296d...) with its extracted
 routes at three corners. It lists every net with a pin over the limit at
