@@ -36,6 +36,9 @@ if {[file size $build/b0_drc.rpt] == 0} {
     puts "[check_antennas -report_file $build/b0_antenna.rpt] nets over the antenna ratio"
 }
 
+# li1 vias of the new routes into their pins (eco/b0_vias.tcl)
+source eco/b0_vias.tcl
+
 cell_record_check $before
 save_stage final
 write_def $build/final.def

@@ -35,11 +35,12 @@ b0-carry-trial: $(BUILD)/place.odb
 
 # The metal-only ECO on A0's final database: spares rewired, the touched
 # nets routed again alone (eco/b0_eco.tcl), then the nets of any routing
-# violation left routed again in a session of their own (eco/b0_clean.tcl),
-# which writes B0's final database. It adds, moves or resizes no cell.
+# violation left routed again in a session of their own and every new li1
+# via moved inside its pin (eco/b0_clean.tcl, eco/b0_vias.tcl), which
+# writes B0's final database. It adds, moves or resizes no cell.
 .PHONY: b0-eco b0-gds b0-spare-gates b0-base-layers b0-checks-selftest signoff-b0
 b0-eco: $(B0_BUILD)/final.odb
-$(B0_BUILD)/eco.hash: $(BUILD)/final.odb eco/b0_eco.tcl eco/b0_clean.tcl eco/b0_wires.tcl flow/route_alone.tcl flow/cell_record.tcl \
+$(B0_BUILD)/eco.hash: $(BUILD)/final.odb eco/b0_eco.tcl eco/b0_clean.tcl eco/b0_wires.tcl eco/b0_vias.tcl flow/route_alone.tcl flow/cell_record.tcl \
 		flow/setup.tcl constraints/func.sdc FORCE
 	$(call stamp,)
 $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.hash
@@ -47,7 +48,7 @@ $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.hash
 	cd $(CURDIR) && BUILD=$(B0_BUILD) A0_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit eco/b0_eco.tcl 2>&1 | tee $(B0_BUILD)/eco.log
 	test -s $(B0_BUILD)/eco_route.odb
-	cd $(CURDIR) && BUILD=$(B0_BUILD) NUM_CORES=$(NUM_CORES) \
+	cd $(CURDIR) && BUILD=$(B0_BUILD) A0_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit eco/b0_clean.tcl 2>&1 | tee $(B0_BUILD)/b0_clean.log
 	test -s $(B0_BUILD)/final.odb
 

@@ -268,3 +268,50 @@ Keeping A0's li1 needs the ECO to leave the wire of a net that only loses
 loads as it is, and to place each new via where its 0.17 um li1 square
 lies inside the pin. Neither is done, so ``make b0-base-layers`` and with
 it ``make signoff`` fail. B0's setup miss was not worked on in these runs.
+
+Trimmed tie nets and spares by added wire
+-----------------------------------------
+
+The ECO was changed on the same A0 database (the fourth pass's final
+database of 170b7a5). A net that only loses pins keeps its wire: the
+shapes that served each removed pin are dropped back to the first piece
+still needed (``eco/b0_wires.tcl``), and the net is not routed again. A
+net left with one pin loses its whole wire, as each lane's carry-in net
+does. Before routing, every pin that had a via in A0 gets its access point
+set back to that via, and every other pin one whose li1 square lies
+inside the pin. Each status gate, the flop included, takes the free spare
+that adds the least wire over its input taps and its loads, in three
+rounds, and a spare is passed over where its tie net's trimmed met1 still
+runs over one of its pins. Two runs of the changed ECO, at 4 threads, gave
+the same spares and the same results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO at 170b7a5
+     - ECO with trimmed tie nets
+   * - li1 differences
+     - 3
+     - 2: ``registers/place9255/X`` at (1159.805, 656.965) um and
+       ``u_product/_1742_/X`` at (1982.745, 705.925) um
+   * - router violations after the ECO's route
+     - 0 after ``eco/b0_clean.tcl``
+     - 0 (nothing for ``eco/b0_clean.tcl`` to route)
+   * - spare gates
+     - rounding 0, status bit 6
+     - rounding 0, status bit 6 (``spare_16_1``, ``spare_16_12``,
+       ``spare_16_11``, ``spare_114_11``, ``spare_17_11``,
+       ``spare_19_6``)
+   * - worst slew on a touched net at ss
+     - 1.967 ns (``read_idle`` at ``spare_19_11/A1``, 160 fF)
+     - 1.240 ns (``registers/_0935_``); ``read_idle`` 0.371 ns
+   * - touched nets over 0.75 ns at ss
+     - 7
+     - 6
+
+The tie-net differences are gone. The two left are new vias on the
+outputs of cells whose nets gain loads: the router did not keep the
+access point that was set, and 18 vias in all landed away from their set
+points (those on untouched register inputs change no li1). Spare buffers
+on long new nets were not put in.
