@@ -58,8 +58,17 @@ set keepout_area 0.0
 foreach inst [concat $banks $ray_memories] {
     set keepout_area [expr {$keepout_area + ([width_um $inst] + 2 * $halo) * ([height_um $inst] + 2 * $halo)}]
 }
-set core_height [expr {($cell_area / $utilization + $keepout_area) / $core_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# The outline is frozen at release 1.0's, which the integration notes give:
+# 472 rows, the height that 46% starting utilization gave at the RTL
+# freeze. Sizing from a later netlist added a row, and the north macro row
+# then snapped a gcell higher, which narrowed the strip above it, where
+# the AXI-Lite unit lies, from 41.3 to 37.1 um; the first global route
+# ended with 20 overflow there.
+set core_height [expr {472 * $row_height}]
+set sized_height [expr {($cell_area / $utilization + $keepout_area) / $core_width}]
+if {abs($sized_height - $core_height) > 2 * $row_height} {
+    error [format "the netlist sizes the core at %.2f um, more than two rows from the frozen %.2f um" $sized_height $core_height]
+}
 set channel [expr {$core_height - 2 * ($spacing + $bank_height)}]
 if {$channel < 100.0} {
     error [format "central channel of %.1f um is too narrow" $channel]
