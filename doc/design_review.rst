@@ -383,6 +383,17 @@ well, to take a gate off every recurrence path (see A0 timing below).
        their stuck-at faults are not testable by scan.
      - B0's function sign-off and the probe run ``b0_rounding`` exercise
        them. The scan gap stays, as it did for the earlier margin select.
+   * - Rounded half in A0's timing
+     - B0's carry trial on A0's placed database (``make b0-carry-trial``)
+       timed the carry path with 3.1 ns to spare, but lane A's recurrence
+       fell from 0.669 to -0.037 ns against the clock: A0's tie is a
+       constant to the timer, so the rounded adder and compare were never
+       timed or repaired in A0, and the three-operand rounded sum had
+       mapped to a ripple chain.
+     - The rounded sum is one adder with its carry-in in the low bit. The
+       timing repairs of the clock-tree, route and routed stages run a
+       second time with the carry-in at 1, and the recurrence check and
+       each stage's report give both halves.
    * - Specification
      - The recurrence section still named an adder with carry-in.
      - Rewritten, and ``carry_select`` added to the module table.

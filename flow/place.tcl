@@ -15,10 +15,13 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Registers fed by an SRAM's dout, and lane A's address registers beside
-# addr1, go next to their macro pins, just outside the keep-out, and stay
-# there through global placement. The capture registers must lie within
-# 100 um of dout, which drives at most 27.6 fF.
+# Registers fed by a voxel bank's dout, and lane A's address registers
+# beside addr1, go next to their macro pins, just outside the keep-out, and
+# stay there through global placement. The capture registers must lie
+# within 100 um of dout, which drives at most 27.6 fF. The ray-state macros
+# are left to the placer: with their capture registers and buffers at
+# their pins, the first global route ended with 432 overflow in the strips
+# beside ray_memory[1], the pixel unit's among them.
 set halo 10.0
 proc outside_pin {iterm} {
     set macro [[$iterm getInst] getBBox]
@@ -56,7 +59,7 @@ proc registers_on {iterm} {
 proc macro_signal_pins {} {
     set pins {}
     foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] getName] ni $::sram_macros} continue
+        if {[[$inst getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_8x1024_8"} continue
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
             if {[string match clk* [[$iterm getMTerm] getName]]} continue
@@ -73,7 +76,7 @@ foreach iterm [macro_signal_pins] {
     set pin [[$iterm getMTerm] getName]
     if {[string match dout* $pin] && [llength [[$iterm getNet] getITerms]] == 2} {
         set registers [registers_on $iterm]
-    } elseif {[string match addr1* $pin] && [[$inst getMaster] getName] eq "sky130_sram_1kbyte_1rw1r_8x1024_8"} {
+    } elseif {[string match addr1* $pin]} {
         set registers [registers_on $iterm]
     } else {
         continue
@@ -93,10 +96,10 @@ dict for {register points} $targets {
     lappend pinned $register
     incr moved
 }
-puts "$moved of [dict size $targets] registers moved to their SRAM pins"
+puts "$moved of [dict size $targets] registers moved to their voxel bank pins"
 
-# Every other SRAM signal pin gets a buffer beside it, with two sites free
-# beside it for a diode, so that the wire on the macro pin is short. Long met3 and met4 runs into SRAM inputs missed
+# Every other voxel bank signal pin gets a buffer beside it, with two sites
+# free beside it for a diode, so that the wire on the macro pin is short. Long met3 and met4 runs into SRAM inputs missed
 # the antenna ratio where the keep-out left no site for a diode, and long
 # dout wires missed the pin's capacitance limit.
 set sram_buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
@@ -130,7 +133,7 @@ foreach iterm [macro_signal_pins] {
     $buffer setPlacementStatus FIRM
     lappend sram_buffers $buffer
 }
-puts "[llength $sram_buffers] SRAM pins buffered"
+puts "[llength $sram_buffers] voxel bank pins buffered"
 
 # global placement
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
