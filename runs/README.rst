@@ -576,6 +576,25 @@ the record names it, or else the commit that recorded the run.
      - passes (router 0)
      - not read
      - de55e55
+   * - :doc:`sram_pin_buffers`, first (registers and buffers at both
+       macro kinds' pins, outline sized from the netlist)
+     - first global route failed (GRT-0116)
+     - -0.413 (placement, bound)
+     - -1.048
+     - +0.085
+     - 20
+     - not run
+     - not read
+     - e9d5148
+   * - :doc:`sram_pin_buffers`, second (outline frozen)
+     - first global route failed (GRT-0116)
+     - -0.217 (placement, bound)
+     - -0.618
+     - +0.117
+     - 432
+     - not run
+     - not read
+     - f8a39dd
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's
