@@ -46,19 +46,13 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repair.rpt
 
-# The incremental route takes some repaired nets round whole macros, out of
-# the strips beside them, and a net 8 to 22 times its pins' half perimeter
-# reached 9.7 ns at ss (runs/slew_estimates.rst). The slew repair therefore
-# runs again on the new routes, and their new nets are routed incrementally.
-with_kept_cells_released {
-    slow_corner_rc
-    estimate_parasitics -global_routing
-    repair_design
-    parasitics_setup
-}
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/route_congestion_repair2.rpt
+# The incremental route takes some repaired nets round whole macros: on
+# V3's routes nine nets of 3.9 to 22 times their pins' half perimeter
+# reached 2 to 9.7 ns at ss (runs/slew_estimates.rst). A second slew
+# repair on the new global routes found 92 such violations, but the
+# incremental route of its 120 buffers then stopped with GRT-0232, so the
+# violators of the final global routes are only reported, before detailed
+# routing (route_electrical_grt.rpt).
 
 check_placement -verbose
 
