@@ -595,6 +595,17 @@ the record names it, or else the commit that recorded the run.
      - not run
      - not read
      - f8a39dd
+   * - :doc:`slew_estimates`, second slew repair after the incremental
+       global route (8908650's placement)
+     - route stage failed in the second incremental global route
+       (GRT-0232)
+     - -0.101 (global route, bound)
+     - not read
+     - +0.085
+     - 0 in the first global route
+     - not run
+     - not read
+     - 8908650
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

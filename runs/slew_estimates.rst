@@ -218,9 +218,18 @@ pixel unit's 42 um strip east of ``ray_memory[1]`` and the 41.5 um
 channels between macros. A larger driver does not help, since a buf_16 on
 3 mm still gives 2.2 ns at the far load.
 
-The route stage therefore runs its slew repair a second time on the
-global routes that the incremental route leaves, routes the new nets
-incrementally, and writes the slew and capacitance violators of its final
-global routes at ss (``route_electrical_grt.rpt``). Room in the strips
-themselves was not made, and why the repair left the three detoured nets
-alone was not found.
+A second slew repair on the global routes that the incremental route
+leaves was tried in the route stage of the whole run at f8a39dd's flow
+with 8908650's placement (14 threads on the clock-tree database). The
+first global route had no overflow, the first repair found 913 slew and
+30 capacitance violations (636 buffers, 815 cells resized), and the
+second found 92 slew violations on the detoured routes and put in 120
+buffers. The incremental global route of those then stopped with
+GRT-0232 (congestion too high) after about 30 minutes, having turned off
+the non-default rules of ``clk``, ``clknet_0_axil_clk`` and
+``delaynet_5_clk`` (GRT-0273). The second repair was taken out again
+(commit 973c59b), and the route stage now only writes the slew and
+capacitance violators of its final global routes at ss
+(``route_electrical_grt.rpt``). Room in the strips themselves was not
+made, and why the repair left the three detoured nets alone was not
+found.
