@@ -606,6 +606,15 @@ the record names it, or else the commit that recorded the run.
      - not run
      - not read
      - 8908650
+   * - :doc:`carry_select_run`
+     - route stage in detailed routing (global routes before it)
+     - -0.599 (global route, bound)
+     - -4.291
+     - -1.370
+     - 0
+     - not run
+     - not read
+     - 973c59b
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

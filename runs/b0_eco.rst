@@ -315,3 +315,17 @@ outputs of cells whose nets gain loads: the router did not keep the
 access point that was set, and 18 vias in all landed away from their set
 points (those on untouched register inputs change no li1). Spare buffers
 on long new nets were not put in.
+
+The two vias left were then moved inside their pins after the ECO's
+route (``eco/b0_vias.tcl``, sourced by ``eco/b0_clean.tcl``). The step
+reads A0's li1 vias beside B0's and moves every B0 via that A0 does not
+have and whose li1 square reaches past the li1 of its pin to the nearest
+place on the 5 nm grid, within 1 um, where the square lies inside the pin,
+with its met1 following and no other net's met1 within 0.14 um or mcon
+within 0.19 um. Of 228,966 li1 vias it moved two, each by 5 nm
+(``registers/place9255/X`` to (1159.895, 657.050) um and
+``u_product/_1742_/X`` to (1982.835, 706.010) um), and
+``scripts/b0_base_layers.sh`` then passed on all 13 layers. The kit's
+KLayout deck on 10 um clips round both vias gave the same items for A0,
+the earlier B0 and the new one, all on the clip borders. A whole DRC,
+LVS and sign-off of that B0 were not run.

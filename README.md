@@ -29,11 +29,18 @@ clean checkout was of the databases before the last repair stage (run
 record "Sign-off from a clean checkout", last section).
 
 The flow has changed since 170b7a5 (section Flow), and no run of the
-changed flow has finished. `signoff/pending` lists each open item with
-what was tried, and it holds no `tool:` row. SRAM timing, power and IR
-drop rest on the kit's typical-only SRAM views and are estimates. The RTL
-freeze is at commit c7378fa, and a later RTL change needs a reason from a
-report, a review or a failing test.
+changed flow has reached sign-off. The whole run from synthesis of the
+changed flow reached detailed routing (run record "Whole run with the
+carry select and the voxel-bank pin buffers"): on its global routes the
+recurrence keeps 0.501 ns on lane B with the carry-in at 0 and 0.394 ns
+with it at 1, against 1.0 ns required, and the north strip's AXI-Lite
+nets and a clock leaf net over `bank[2]` are detoured to 4 to 8 ns of
+slew. `signoff/pending` lists each open item with what was tried, and it
+holds no `tool:` row. SRAM timing, power and IR drop rest on the kit's
+typical-only SRAM views and are estimates. The RTL froze at commit
+c7378fa. The recurrence was changed after the freeze because B0's setup
+report showed the rounding carry at the start of the compare's deepest
+chain (design review, section Review of the carry-select recurrence).
 
 ## Targets
 
@@ -97,10 +104,10 @@ A failing stage writes `<stage>-failed.odb` and `.sdc` instead.
 |---|---|
 | `synth` | synthesis (Yosys through ORFS) |
 | `floorplan` | outline, macros, pins, scan replacement, taps and power grid |
-| `place` | timing-driven placement, repair, mirroring and legalisation, with a buffer beside every switching port and beside every SRAM signal pin that has no capture register beside it |
+| `place` | timing-driven placement, repair, mirroring and legalisation, with a buffer beside every switching port and beside every voxel-bank signal pin that has no capture register beside it |
 | `dft` | scan chains and spare clusters |
 | `cts` | clock trees, with a buffer of its own beside each SRAM clock pin |
-| `route` | global route, repair on global-route parasitics (the slew repair on the slow corner's wire values, again after the incremental route), jumpers for antennas, detailed route |
+| `route` | global route, repair on global-route parasitics (the slew repair on the slow corner's wire values), jumpers for antennas, detailed route |
 | `rehang` | clock pin moves on the routed database (port registers and each lane's `load_start`), the moved nets routed alone |
 | `diodes` | antenna diodes beside the gates over the ratio, then sizing and hold |
 | `antenna-buffers` | buffers in front of SRAM inputs and of gates beyond a diode, more diodes, then sizing |
@@ -115,13 +122,17 @@ changed cells and those whose wires cross them. The run records call
 them by their earlier names, the first to fourth timing ECO passes
 (`timing_eco`, `timing_eco2`, `timing_eco3` and `timing_eco4`).
 
-Three changes since 170b7a5 have no figures yet. Every SRAM signal pin
-without a capture register beside it gets a buffer beside the pin from
-placement on. The route stage's slew repair always takes the slow corner's
-wire values, and runs again on the routes of the incremental global route.
-In each lane the opacity update and the termination compare are formed
-for both values of the rounding carry, and the carry-in selects between
-them in the last gates (module `carry_select`).
+Four changes since 170b7a5 have no sign-off figures yet. Every voxel-bank
+signal pin without a capture register beside it gets a buffer beside the
+pin from placement on. The route stage's slew repair takes the slow
+corner's wire values. In each lane the opacity update and the termination
+compare are formed for both values of the rounding carry, and the carry-in
+and the sample's count select between them in the last gates (module
+`carry_select`); the timing repairs run a second time with the carry-in
+at 1, so that the rounded half that B0 turns on is timed in A0. B0's ECO
+keeps the trimmed wires of nets that only lose pins, takes spares by the
+wire they add, and moves every new li1 via inside its pin. The outline
+stays release 1.0's (472 rows).
 
 The experiments that failed or were superseded are no longer in the flow:
 `make eco`, `rebuffer`, `repair`, `repair-reroute` and `b0-variant`, and
@@ -157,11 +168,12 @@ rest.
 
 | Target | What it checks |
 |---|---|
+| `b0-carry-trial` | B0's carry swap on A0's placed database meets setup at ss on placement estimates |
 | `check-floorplan` | utilization, aspect, macro places and orientations, keep-outs, pin edges, routing layers, scan flops, capture registers at the SRAM `dout` pins |
 | `four-state` | no control output is unknown after reset, gate level in Icarus |
 | `scan-flush` | a 0011 flush through all 8 chains, gate level in Icarus |
 | `sram-skew` | each SRAM clock pin leads its capture registers by at most 0.5 ns |
-| `recurrence` | each lane's opacity recurrence has at least 1.0 ns of setup slack at ss on extracted routes |
+| `recurrence` | each lane's opacity recurrence has at least 1.0 ns of setup slack at ss on extracted routes, and its rounded half (the carry-in at 1, as B0 turns it on) meets setup |
 | `targets` | outline and aspect, utilization, spare share and spread, insertion delay and skew of each clock |
 | `internal-checks` | the bench with probes inside the design: scoreboard ownership, requests performed only when issued, performance counters, B0 rounding |
 | `b0-spare-gates` | B0 takes at most 30 spare gates a change and adds, removes or resizes no cell |
