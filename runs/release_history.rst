@@ -182,3 +182,16 @@ What was not done
 
 The release databases have not been rebuilt by the flow since. ``signoff
 run --release`` needs nothing open, so it cannot pass on either revision.
+
+Experiments taken out of the flow
+---------------------------------
+
+The targets and options of the experiments that failed or were
+superseded were taken out of the flow after commit 972eadb, which still
+holds them and their scripts: ``make eco``, ``rebuffer``, ``repair``,
+``repair-reroute`` and ``b0-variant``, and the options ``ECO_SLEW``,
+``ECO_DIODES``, ``PLACE_SLEW_MARGIN``, ``ROUTE_NEW_GR``,
+``ROUTE_ALLOW_CONGESTION``, ``FINAL_STAGE`` and ``EST_SLOW_RC`` (the last
+now the route stage's own slew repair). The stages ``timing_eco`` to
+``timing_eco4`` of the records are the repair stages ``diodes``,
+``antenna_buffers``, ``sizing`` and ``met1_diodes``.

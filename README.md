@@ -95,50 +95,26 @@ with it `make signoff`, fails.
 
 ## Flow
 
-Synthesis runs in OpenROAD-flow-scripts. Every later stage is a script of
-`flow/` run in OpenROAD, writes its database and SDC under
-`build/weser_vr/`, and runs again when the content of its inputs changes.
-A failing stage writes `<stage>-failed.odb` and `.sdc` instead.
+Synthesis runs in OpenROAD-flow-scripts, and every later stage is a
+script of `flow/` in OpenROAD that writes its database under
+`build/weser_vr/` and runs again when the content of its inputs changes.
+The stages, in order (`make <stage>`): `synth`, `floorplan`, `place`,
+`dft` (scan and spares), `cts`, `route`, `rehang` (clock pin moves), the
+repairs on the routed database `diodes`, `antenna-buffers`, `sizing` and
+`met1-diodes` (each on the extracted routes of the one before, its changed
+cells' nets routed alone), then `final` and `gds`, and for B0 `b0-eco` and
+`b0-gds`. Each script says what it changes. The run records before this
+layout of the flow call the repair stages the first to fourth timing ECO
+passes, and commit 972eadb still holds the experiments since taken out
+(run record "Release 1.0 and the flows that did not repeat").
 
-| Stage (`make`) | What it does |
-|---|---|
-| `synth` | synthesis (Yosys through ORFS) |
-| `floorplan` | outline, macros, pins, scan replacement, taps and power grid |
-| `place` | timing-driven placement, repair, mirroring and legalisation, with a buffer beside every switching port and beside every voxel-bank signal pin that has no capture register beside it |
-| `dft` | scan chains and spare clusters |
-| `cts` | clock trees, with a buffer of its own beside each SRAM clock pin |
-| `route` | global route, repair on global-route parasitics (the slew repair on the slow corner's wire values), jumpers for antennas, detailed route |
-| `rehang` | clock pin moves on the routed database (port registers and each lane's `load_start`), the moved nets routed alone |
-| `diodes` | antenna diodes beside the gates over the ratio, then sizing and hold |
-| `antenna-buffers` | buffers in front of SRAM inputs and of gates beyond a diode, more diodes, then sizing |
-| `sizing` | sizing and hold again |
-| `met1-diodes` | antenna diodes on sites that other nets' met1 crosses, then sizing and hold |
-| `final`, `gds` | the last repair stage's database with its cells named apart from their nets, and its streamed GDS |
-| `b0-eco`, `b0-gds` | B0: spares rewired on A0's final database, the touched nets routed alone, then a second route session for any violation left (`build/weser_vr_b0/`), and its GDS |
-
-Each repair stage works on the extracted routes of the stage before it,
-locks every cell present before it, and routes again only the nets of the
-changed cells and those whose wires cross them. The run records call
-them by their earlier names, the first to fourth timing ECO passes
-(`timing_eco`, `timing_eco2`, `timing_eco3` and `timing_eco4`).
-
-Four changes since 170b7a5 have no sign-off figures yet. Every voxel-bank
-signal pin without a capture register beside it gets a buffer beside the
-pin from placement on. The route stage's slew repair takes the slow
-corner's wire values. In each lane the opacity update and the termination
-compare are formed for both values of the rounding carry, and the carry-in
-and the sample's count select between them in the last gates (module
-`carry_select`); the timing repairs run a second time with the carry-in
-at 1, so that the rounded half that B0 turns on is timed in A0. B0's ECO
-keeps the trimmed wires of nets that only lose pins, takes spares by the
-wire they add, and moves every new li1 via inside its pin. The outline
-stays release 1.0's (472 rows).
-
-The experiments that failed or were superseded are no longer in the flow:
-`make eco`, `rebuffer`, `repair`, `repair-reroute` and `b0-variant`, and
-the options `ECO_SLEW`, `ECO_DIODES`, `PLACE_SLEW_MARGIN`, `ROUTE_NEW_GR`,
-`ROUTE_ALLOW_CONGESTION`, `FINAL_STAGE` and `EST_SLOW_RC`. Their run
-records stay, and commit 972eadb still holds them.
+Changes since 170b7a5 that no sign-off has judged yet: a buffer beside
+every voxel-bank signal pin without a capture register there, the slow
+corner's wire values in the route stage's slew repair, the recurrence
+formed for both carry values and selected last (`carry_select`) with the
+timing repairs run again with the carry-in at 1, the outline frozen at
+release 1.0's 472 rows, and a B0 ECO that keeps trimmed wires, takes
+spares by added wire and moves new li1 vias inside their pins.
 
 ## Using the repository
 
