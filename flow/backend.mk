@@ -1,6 +1,6 @@
 # scan chains and spares, clock trees, routing and the streamed layout
 
-.PHONY: dft cts route rehang diodes antenna-buffers sizing met1-diodes final gds
+.PHONY: dft cts route rehang diodes antenna-buffers sizing met1-diodes final gds final-picture
 dft: $(BUILD)/dft.odb
 $(BUILD)/dft.hash: $(BUILD)/place.odb flow/dft.tcl flow/setup.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
@@ -104,3 +104,8 @@ endef
 gds: $(BUILD)/final.gds
 $(BUILD)/final.gds: $(BUILD)/final.odb
 	$(call stream_gds,$(BUILD))
+
+# picture of the final layout, metals and power grid
+final-picture: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final.gds flow/layout_picture.py
+	klayout -zz -r flow/layout_picture.py -rd layout=$(abspath $<) -rd image=$(abspath $@)
