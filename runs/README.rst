@@ -607,12 +607,12 @@ the record names it, or else the commit that recorded the run.
      - not read
      - 8908650
    * - :doc:`carry_select_run`
-     - route stage in detailed routing (global routes before it)
-     - -0.599 (global route, bound)
-     - -4.291
-     - -1.370
+     - route stage (extracted routes)
+     - -0.316
+     - not read
+     - -1.838
      - 0
-     - not run
+     - 0 (router, 40 passes)
      - not read
      - 973c59b
 

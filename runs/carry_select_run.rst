@@ -89,5 +89,43 @@ worst removal check, from ``core_reset/stage2`` to
 of clock skew. These are the detours that the incremental global route
 makes after the repairs, now reaching the clock tree as well.
 
-Detailed routing started on these guides. Its result, the repair stages
+Detailed routing at 14 threads converged to 0 violations after 40
+passes (63,738 after the first, 109 from the 16th to the 18th, then 77,
+33, 19 and down to 0 at the 40th), as V3's did after 33. The route stage
+ended at 16:56 after 2 h 28 min, of it about 1 h 45 min of detailed
+routing, with 499 nets over the antenna ratio in its own check. Its
+database, extracted at each corner by the flow (``route.parasitics``),
+was timed with the flow's SDC and no recurrence bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the route stage, extracted routes
+     - V3 (flow's placement, 456e1e1)
+     - This run
+   * - setup at ss against the clock
+     - +0.362 ns
+     - -0.316 ns (``sample_path[0].sampler/value[2]``, 5 endpoints under 0)
+   * - hold at ff
+     - +0.148 ns
+     - -1.838 ns; removal -0.69 ns on ``registers/acknowledge_data``,
+       and -0.6 ns on ``bank[2]``'s ``din0``
+   * - recurrence, carry-in 0 (lane A / B)
+     - not read
+     - 1.060 / 0.876 ns
+   * - recurrence, carry-in 1 (lane A / B)
+     - not run
+     - 1.116 / 0.673 ns
+   * - pins over the slew limit (worst corner)
+     - 275 at ss, worst 9.71 ns
+     - about 320, worst 7.76 ns at
+       ``axil/request_data[11]$_DFFE_PN0P_/D``
+   * - antenna nets (route stage's check)
+     - 504
+     - 499
+
+The hold misses sit where the clock leaf net over ``bank[2]`` is detoured,
+so the capture clocks there arrive late. The repair stages on the routed
+database (``diodes`` to ``met1_diodes``) size for setup and buffer hold on
+these routes; they were started from this database, and their figures
 and the sign-off of both revisions are not part of this record.
