@@ -125,7 +125,25 @@ was timed with the flow's SDC and no recurrence bound:
      - 499
 
 The hold misses sit where the clock leaf net over ``bank[2]`` is detoured,
-so the capture clocks there arrive late. The repair stages on the routed
-database (``diodes`` to ``met1_diodes``) size for setup and buffer hold on
-these routes; they were started from this database, and their figures
-and the sign-off of both revisions are not part of this record.
+so the capture clocks there arrive late.
+
+Repair stages
+-------------
+
+``make gds`` at 14 threads took the route database on. The clock pin
+moves (``rehang``) routed their nets. The diode stage put 532 diodes
+beside gates over the antenna ratio, outside 90 dense windows, and sized
+22 and then 25 cells (the second pass with the carry-in at 1), which left
+the bound's worst slack at +0.009 and +0.022 ns on the rehang stage's
+extracted routes (recurrence before it: 1.054 / 0.886 ns with the
+carry-in at 0 and 1.116 / 0.717 ns with it at 1). Hold took 77 buffers
+and 31 resized cells for 104 endpoints, from -1.834 ns (TNS -97.1 ns) to
+0. The stage then routed 1,864 nets alone, 588 of them left without a
+wire by the repairs, against 65,112 held nets. The router went from
+21,587 violations after its first pass to between 156 and 255 from the
+45th pass on, where the fourth pass of 170b7a5 had routed about 300 nets
+clean in 18 passes. The many hold buffers that the bank[2] clock detour
+calls for are the likely reason. This stage, the three after it and the
+sign-off of both revisions had not finished when this record was
+written, so neither revision has figures of this run on its final
+database.
