@@ -607,7 +607,8 @@ the record names it, or else the commit that recorded the run.
      - not read
      - 8908650
    * - :doc:`carry_select_run`
-     - route stage (extracted routes)
+     - route stage (extracted routes); the diode stage after it failed
+       (133 violations, then DRT-0218)
      - -0.316
      - not read
      - -1.838

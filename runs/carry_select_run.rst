@@ -143,7 +143,10 @@ wire by the repairs, against 65,112 held nets. The router went from
 21,587 violations after its first pass to between 156 and 255 from the
 45th pass on, where the fourth pass of 170b7a5 had routed about 300 nets
 clean in 18 passes. The many hold buffers that the bank[2] clock detour
-calls for are the likely reason. This stage, the three after it and the
-sign-off of both revisions had not finished when this record was
-written, so neither revision has figures of this run on its final
-database.
+calls for are the likely reason. The first route ended with 133
+violations after its 64 passes, and the second try, on the 18 nets
+named in them, stopped with DRT-0218 (guide not connected to the design
+for ``stepper/net7880``, a pin of ``stepper/_27588_`` not covered by its
+guide), so the stage failed and wrote ``diodes-failed.odb``. The three
+repair stages after it and the sign-off of both revisions did not run,
+so neither revision has figures of this run on a final database.

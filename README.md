@@ -35,7 +35,9 @@ and the voxel-bank pin buffers"). On the route stage's extracted routes,
 before the repair stages, the recurrence keeps 0.876 ns on lane B with
 the carry-in at 0 and 0.673 ns with it at 1, against 1.0 ns required,
 setup is -0.316 ns and hold -1.838 ns, and the north strip's AXI-Lite nets
-and a clock leaf net over `bank[2]` are detoured to 4 to 8 ns of slew. `signoff/pending` lists each open item with what was tried, and it
+and a clock leaf net over `bank[2]` are detoured to 4 to 8 ns of slew.
+The first repair stage on it failed in its routing (133 violations, then
+DRT-0218), so the run has no final database. `signoff/pending` lists each open item with what was tried, and it
 holds no `tool:` row. SRAM timing, power and IR drop rest on the kit's
 typical-only SRAM views and are estimates. The RTL froze at commit
 c7378fa. The recurrence was changed after the freeze because B0's setup
