@@ -86,6 +86,8 @@ proc eco_lock_unchanged {before} {
 # stage's first try) gets its own cell and place back.
 proc eco_legalise {before} {
     set block [ord::get_db_block]
+    set origins [dict create]
+    foreach inst [$block getInsts] { dict set origins [$inst getName] [$inst getOrigin] }
     for {set try 1} {1} {incr try} {
         set locked [eco_lock_unchanged $before]
         set failed [catch {tee -variable ::placement_log detailed_placement} message]
@@ -102,6 +104,17 @@ proc eco_legalise {before} {
             $inst setOrigin $x $y
         }
         puts "placement try $try: [expr {[llength $names] / 2}] resized cells found no room and got their own cell back"
+    }
+    # cells that the legaliser took over 20 um from where the repair put them
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![dict exists $origins [$inst getName]]} continue
+        lassign [dict get $origins [$inst getName]] x0 y0
+        lassign [$inst getOrigin] x1 y1
+        set moved [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+        if {$moved > 20.0} {
+            puts [format "legalised %.1f um away: %s (%s) from (%.1f, %.1f)" $moved [$inst getName] [[$inst getMaster] getName] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+        }
     }
     check_placement -verbose
 }

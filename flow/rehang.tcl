@@ -2,6 +2,7 @@ source flow/setup.tcl
 source flow/names.tcl
 source flow/routed.tcl
 source flow/route_alone.tcl
+source flow/cell_record.tcl
 
 # Clock pins moved to other leaves of the built tree on the routed database,
 # metal only: no cell is added, moved or resized, and only the leaf nets that
@@ -172,8 +173,31 @@ foreach lane {0 1} {
     }
 }
 
+# Clock nets that the route stage's incremental global route sent round
+# the SRAMs: on the whole run of the carry select, clknet_6_13__leaf_clk_regs
+# (from below bank[2] to its two clock buffers and four leaf buffers in the
+# north strip) had 7,726 um of wire for a 979 um half perimeter, down to
+# the south edge and back up the west edge, and gave the leaves above
+# bank[2] 4.4 ns of slew and the hold misses there (-1.838 ns at ff).
+# A net of more than 2.5 times its pins' half perimeter and over 500 um
+# longer than it is routed again, with guides from a global route of every
+# net (route_alone's full_global): in a trial on that database the three
+# worst went from 7,726, 2,248 and 1,860 um to 2,171, 563 and 650 um
+# (runs/clock_detours.rst).
+set detoured {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set length [wire_length $net]
+    set half [pins_half_perimeter $net]
+    if {$length > 2.5 * $half && $length - $half > 500.0} {
+        lappend detoured $net
+        puts [format "clock net %s: %.0f um of wire for a %.0f um half perimeter, routed again" [$net getName] $length $half]
+    }
+}
+
 global_route -start_incremental
 set touched [dict create]
+foreach net $detoured { dict set touched [$net getName] $net }
 foreach move $moves {
     lassign $move inst leaf reason
     set pin [$inst findITerm CLK]
@@ -194,10 +218,23 @@ foreach move $moves {
 }
 if {![dict size $touched]} { error "no clock pin to move" }
 
-set violations [route_alone $touched $build/rehang_drc.rpt]
-if {$violations > 0} { error "$violations routing violations left, see $build/rehang_drc.rpt" }
-
+# the route stage's layer adjustments, with which the trial was run
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set ::route_alone_passes 20
+set violations [route_alone $touched $build/rehang_drc.rpt 0 [expr {[llength $detoured] > 0}]]
+foreach net $detoured {
+    puts [format "clock net %s: %.0f um of wire after routing" [$net getName] [wire_length $net]]
+}
+# The nets named in violations left, held ones among them, are routed again
+# in a new session (route_alone_retry): in this one the router stopped on
+# them with DRT-0218 or DRT-0053 (runs/clock_detours.rst).
+if {$violations > 0} {
+    route_alone_retry rehang $build/rehang_drc.rpt 1
+    return
+}
+rehang_finish
 # The moved pins' timing is read on the extracted final database (make
 # recurrence, the sign-off's clocks check).
-save_stage rehang
-write_def $build/rehang.def

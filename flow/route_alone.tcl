@@ -588,3 +588,100 @@ proc nets_in_window {window {layers {li1 mcon met1 via met2}}} {
     }
     return $found
 }
+
+# Length of a net's wire in um, vias left out
+proc wire_length {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0.0 }
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    set length 0
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {![$shape isVia]} { incr length [expr {max([$shape getDX], [$shape getDY])}] }
+        }
+    }
+    return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Half perimeter of the box round the centres of a net's cells, in um
+proc pins_half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# A copy of every signal net's wire, as {net copy ...}
+proc copy_wires {} {
+    set block [ord::get_db_block]
+    set copies {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set copy [odb::dbWire_create $block 0]
+        $copy append [$net getWire]
+        lappend copies $net $copy
+    }
+    return $copies
+}
+
+# Puts each copy back on its net if the net has no wire now, and deletes
+# the others; returns the number put back
+proc restore_wires {copies} {
+    set put_back 0
+    foreach {net copy} $copies {
+        if {[$net getWire] eq "NULL"} {
+            $copy attach $net
+            incr put_back
+        } else {
+            odb::dbWire_destroy $copy
+        }
+    }
+    return $put_back
+}
+
+# The end of a stage that routes: the rehang stage's, and a repair stage's
+# (antenna check, fill and supplies; timing after it is taken by the next
+# stage on extracted routes)
+proc rehang_finish {} {
+    save_stage rehang
+    write_def $::build/rehang.def
+}
+proc repair_finish {stage} {
+    check_antennas -report_file $::build/${stage}_antenna.rpt
+    fill_and_connect
+    save_stage $stage
+    write_def $::build/$stage.def
+    write_verilog $::build/$stage.v
+}
+
+# Routes the nets named in a violation report again, with every other net
+# held, in a new session (flow/route_retry.tcl), which also ends the stage.
+# A second detailed_route in one session stopped on such a retry with
+# DRT-0218 (pin access computed again, guides from the wires or from a new
+# global route) or DRT-0053 (the first call's pin access kept), while the
+# same calls passed as a session's first (runs/clock_detours.rst). The
+# database goes to the new session as ${stage}_retry$try.odb and .sdc.
+set route_alone_tries 3
+proc route_alone_retry {stage drc_report try} {
+    if {$try >= $::route_alone_tries} {
+        error "[drt::detailed_route_num_drvs] routing violations left after $try tries (see $drc_report)"
+    }
+    set base $::build/${stage}_retry$try
+    file copy -force $drc_report $base.rpt
+    write_db $base.odb
+    write_sdc -no_timestamp $base.sdc
+    puts "try [expr {$try + 1}]: [drt::detailed_route_num_drvs] violations left, their nets routed again in a new session"
+    exec env RETRY_STAGE=$stage RETRY_TRY=$try RETRY_PASSES=$::route_alone_passes \
+        openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/route_retry.tcl >@ stdout 2>@ stderr
+}

@@ -83,6 +83,15 @@ if {$eco_diodes} {
 # incremental global route open; the rebuffer stage opens one as well. It
 # is never closed: closing it took the wires off the nets of swapped pins,
 # and the touched nets take their guides from their wires below.
+# The repairs take the wires off nets whose cells they try and take back:
+# in the whole run of the carry select the diode stage found 588 nets
+# without a wire after sizing and hold (none after the diodes), which were
+# then routed with their pins' box as guide across the SRAMs, and the
+# router began with 21,587 violations, many of them shorts over bank[2]
+# (runs/clock_detours.rst). Every wire is copied here and put back on each
+# net left without one: an unchanged net keeps its route, and a changed
+# net takes its guides from its old wire.
+set wire_copies [copy_wires]
 global_route -start_incremental
 with_kept_cells_released {
     repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -skip_buffer_removal -verbose
@@ -96,6 +105,7 @@ with_kept_cells_released {
 repair_hold 0.0
 
 eco_legalise $before
+puts "[restore_wires $wire_copies] wires put back on nets that the repairs left without one"
 set changed {}
 foreach inst [eco_changed $before] {
     # a cell or macro whose input got a buffer, and is otherwise as it
@@ -127,24 +137,16 @@ if {[llength $changed]} {
     # with a held via there (runs/timing_eco.rst).
     set violations [route_alone $touched $build/${eco_stage}_drc.rpt 1 wire]
     # The nets named in violations left, held ones included, are routed
-    # again alone, each in the corridor of its wire, with every other net
-    # held.
-    for {set try 2} {$violations > 0 && $try <= 3} {incr try} {
-        file copy -force $build/${eco_stage}_drc.rpt $build/${eco_stage}_drc_[expr {$try - 1}].rpt
-        set named [report_signal_nets $build/${eco_stage}_drc.rpt]
-        puts "try $try: $violations violations left, their [dict size $named] nets routed again"
-        # with pin access computed again: without it the router stopped
-        # on the first retry with DRT-0053 (runs/route_repair.rst)
-        set violations [route_alone $named $build/${eco_stage}_drc.rpt 1 wire]
+    # again in a new session (route_alone_retry), with every other net held:
+    # in this one the whole run's diode stage stopped on the retry with
+    # DRT-0218 (a pin of stepper/net7880 not covered by its guide), and the
+    # rehang stage with DRT-0218 or DRT-0053 (runs/clock_detours.rst).
+    if {$violations > 0} {
+        route_alone_retry $eco_stage $build/${eco_stage}_drc.rpt 1
+        return
     }
-    if {$violations > 0} { error "$violations routing violations left (see $build/${eco_stage}_drc.rpt)" }
 } else {
     puts "no cell changed, no net routed again"
 }
 
-check_antennas -report_file $build/${eco_stage}_antenna.rpt
-fill_and_connect
-# timing after the ECO is taken by the final stage on extracted routes
-save_stage $eco_stage
-write_def $build/$eco_stage.def
-write_verilog $build/$eco_stage.v
+repair_finish $eco_stage

@@ -1,0 +1,34 @@
+# A retry of route_alone in a session of its own (route_alone_retry): the
+# nets named in the violations of the try before are routed again with
+# guides from a global route of every net, every other net held, and the
+# stage ends here (rehang_finish or repair_finish).
+source flow/setup.tcl
+source flow/names.tcl
+source flow/routed.tcl
+source flow/route_alone.tcl
+source flow/cell_record.tcl
+
+set stage $::env(RETRY_STAGE)
+set try $::env(RETRY_TRY)
+set base $build/${stage}_retry$try
+read_db $base.odb
+set ::clock_tree_built 1
+read_sdc $base.sdc
+parasitics_setup
+routing_layers
+# the route stage's layer adjustments
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set ::route_alone_passes $::env(RETRY_PASSES)
+set named [report_signal_nets $base.rpt]
+puts "try [expr {$try + 1}] of $stage: [dict size $named] nets named in the violations routed again"
+set violations [route_alone $named $build/${stage}_drc.rpt 0 1]
+if {$violations > 0} {
+    route_alone_retry $stage $build/${stage}_drc.rpt [expr {$try + 1}]
+} elseif {$stage eq "rehang"} {
+    rehang_finish
+} else {
+    repair_finish $stage
+}

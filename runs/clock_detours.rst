@@ -1,0 +1,99 @@
+Clock detours and wires lost in the repairs
+===========================================
+
+This record follows :doc:`carry_select_run` on the same route database
+(flow of 973c59b up to the route stage). It reads the two causes that the
+diode stage of that run ran into and the changes made for them.
+
+Clock nets round the SRAMs
+--------------------------
+
+On the route stage's database the clock nets were listed by their wire
+length against the half perimeter of their cells (a scratch query with the
+path iterator of ``route_alone``). Four stood out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Wire (um)
+     - Half perimeter (um)
+     - Where the wire runs
+   * - ``clknet_6_13__leaf_clk_regs``
+     - 7,726
+     - 979
+     - from its driver below ``bank[2]`` down to the south edge, along it,
+       up the west edge on met2 and east along the north strip on met3,
+       to ``bank[2]``'s two clock buffers and the leaf buffers
+       ``clkbuf_leaf_202`` to ``205`` in the north strip
+   * - ``clknet_4_8_0_clk_regs``
+     - 2,248
+     - 454
+     - round ``bank[6]`` by the south edge
+   * - ``clknet_6_43__leaf_clk_regs``
+     - 2,583
+     - 959
+     - along the south edge under ``ray_memory[1]``
+   * - ``clknet_6_16__leaf_clk_regs``
+     - 1,860
+     - 591
+     - round ``bank[4]``
+
+The first is the net whose leaves see 4.4 ns of slew and whose registers
+(``registers/acknowledge_data``) took their clock up to 7.04 ns at ss
+against a mean of about 4.2 ns: the hold and removal misses of the route
+stage's extraction (-1.838 ns at ff) and the 77 hold buffers of the diode
+stage come from it. No other clock net is over 2.5 times its half
+perimeter by more than 500 um.
+
+The rehang stage now routes such nets again, with every other net held
+and guides from a global route of every net (``route_alone``'s
+full_global, the route stage's layer adjustments). In a scratch trial on
+the route database, the three worst went to 2,171, 563 and 650 um, with
+two met1 shorts left after 20 passes at the mouth of the ``bank[2]`` /
+``bank[3]`` channel (``clknet_leaf_234_clk_regs`` and ``net12589``
+against the rerouted net).
+
+Retries in a session of their own
+---------------------------------
+
+In the rehang stage itself (8 threads, with the four pin moves of that
+stage), the two worst went from 7,726 to 2,172 um and from 2,248 to
+573 um; ``clknet_6_16__leaf_clk_regs`` (1,856 um) and
+``clknet_6_43__leaf_clk_regs`` (2,618 um) kept their routes round the
+macros, which the new global route gave them again. The first route of
+the touched nets left the same two shorts.
+
+The stage routed the named nets of those two shorts again in the same
+session, three ways, and each stopped the router:
+
+- guides from the nets' own wires, pin access computed again: DRT-0218
+  (``Pin clkload428/A not covered by guide``, guide not connected for
+  both nets), as the diode stage's retry had stopped on
+  ``stepper/net7880``;
+- guides from a new global route, the first call's pin access: DRT-0053
+  (``updateGCWorker cannot find frNet in DRWorker``);
+- guides from a new global route, pin access computed again: DRT-0218.
+
+Each of these ways had passed as the first ``detailed_route`` of a
+session. The retry (``route_alone_retry``) now writes the database and
+starts a new session (``flow/route_retry.tcl``), which routes the named
+nets with guides from a new global route and the database's pin access,
+and ends the stage. In the rehang stage the second session left one short
+(``net12589`` against ``stepper/open_rays[3]`` at the same mouth), and the
+third routed clean: the stage ended with 0 violations.
+
+Wires lost in the repairs
+-------------------------
+
+A scratch copy of the diode stage on the old rehang database counted the
+nets without a wire after each step: none after the diodes went in, none
+after the incremental global route was opened, 588 after the sizing and
+hold repairs. Those nets were then routed with their pins' box on met1 to
+met3 as guide, which crosses the SRAMs for a long net; the router began
+with 21,587 violations, and of the 133 left most were shorts with
+``bank[2]``'s obstructions or in the stepper east of it. The repair stages
+now copy every wire before the repairs and put it back on each net left
+without one: an unchanged net keeps its route, and a changed net takes its
+guides from its old wire. Cells that the legaliser takes over 20 um from
+where the repair put them are now listed (one went 156 um in that stage).
