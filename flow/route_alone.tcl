@@ -245,6 +245,9 @@ proc route_alone_box_gap {a b} {
 
 proc route_alone_set_guides {net guides} {
     $net clearGuides
+    route_alone_add_guides $net $guides
+}
+proc route_alone_add_guides {net guides} {
     foreach guide $guides {
         lassign $guide layer via_layer x0 y0 x1 y1
         set rect [odb::Rect]
@@ -288,7 +291,7 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
         # full_global "wire": every touched net takes its guides from its
         # own wire (route_alone_wire_guides), and no global route is run
         set own_guides [dict create]
-        if {$full_global eq "wire"} {
+        if {$full_global in {wire both}} {
             set dbu [[ord::get_db_block] getDbUnitsPerMicron]
             dict for {name net} $touched {
                 set guides [route_alone_wire_guides $net [expr {round($::route_alone_guide_margin * $dbu)}]]
@@ -308,7 +311,7 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
                 route_alone_set_guides [dict get $touched $name] $guides
             }
             puts "attempt $attempt: guides of [dict size $own_guides] nets from their own wires"
-        } elseif {$full_global} {
+        } elseif {$full_global in {1 both}} {
             # Every wire leaves its net for this global route, which
             # otherwise takes the routed nets' wires as obstructions: on the
             # repair stage's database it saw 230,425 met1 resources (410,977
@@ -327,6 +330,14 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
             }
             global_route -congestion_iterations 50 -allow_congestion -verbose
             foreach {net wire} $detached { $wire attach $net }
+            # full_global "both": each touched net takes the guides of its
+            # old wire as well
+            if {$full_global eq "both"} {
+                dict for {name guides} $own_guides {
+                    route_alone_add_guides [dict get $touched $name] $guides
+                }
+                puts "attempt $attempt: guides of [dict size $own_guides] nets from a new global route and their own wires"
+            }
         } else {
             set copies {}
             if {$keep_wires} {
@@ -673,7 +684,7 @@ proc repair_finish {stage} {
 # same calls passed as a session's first (runs/clock_detours.rst). The
 # database goes to the new session as ${stage}_retry$try.odb and .sdc.
 set route_alone_tries 3
-proc route_alone_retry {stage drc_report try} {
+proc route_alone_retry {stage drc_report try {fresh_access 0} {full_global 1}} {
     if {$try >= $::route_alone_tries} {
         error "[drt::detailed_route_num_drvs] routing violations left after $try tries (see $drc_report)"
     }
@@ -683,5 +694,6 @@ proc route_alone_retry {stage drc_report try} {
     write_sdc -no_timestamp $base.sdc
     puts "try [expr {$try + 1}]: [drt::detailed_route_num_drvs] violations left, their nets routed again in a new session"
     exec env RETRY_STAGE=$stage RETRY_TRY=$try RETRY_PASSES=$::route_alone_passes \
+        RETRY_FRESH_ACCESS=$fresh_access RETRY_GUIDES=$full_global \
         openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/route_retry.tcl >@ stdout 2>@ stderr
 }

@@ -1,7 +1,8 @@
 # A retry of route_alone in a session of its own (route_alone_retry): the
-# nets named in the violations of the try before are routed again with
-# guides from a global route of every net, every other net held, and the
-# stage ends here (rehang_finish or repair_finish).
+# nets named in the violations of the try before are routed again, every
+# other net held, with the pin access and guides that the stage asks for
+# (route_alone's fresh_access and full_global), and the stage ends here
+# (rehang_finish or repair_finish).
 source flow/setup.tcl
 source flow/names.tcl
 source flow/routed.tcl
@@ -24,9 +25,11 @@ set_global_routing_layer_adjustment met4 0.10
 set ::route_alone_passes $::env(RETRY_PASSES)
 set named [report_signal_nets $base.rpt]
 puts "try [expr {$try + 1}] of $stage: [dict size $named] nets named in the violations routed again"
-set violations [route_alone $named $build/${stage}_drc.rpt 0 1]
+set fresh_access $::env(RETRY_FRESH_ACCESS)
+set guides $::env(RETRY_GUIDES)
+set violations [route_alone $named $build/${stage}_drc.rpt $fresh_access $guides]
 if {$violations > 0} {
-    route_alone_retry $stage $build/${stage}_drc.rpt [expr {$try + 1}]
+    route_alone_retry $stage $build/${stage}_drc.rpt [expr {$try + 1}] $fresh_access $guides
 } elseif {$stage eq "rehang"} {
     rehang_finish
 } else {

@@ -140,9 +140,13 @@ if {[llength $changed]} {
     # again in a new session (route_alone_retry), with every other net held:
     # in this one the whole run's diode stage stopped on the retry with
     # DRT-0218 (a pin of stepper/net7880 not covered by its guide), and the
-    # rehang stage with DRT-0218 or DRT-0053 (runs/clock_detours.rst).
+    # rehang stage with DRT-0218 or DRT-0053 (runs/clock_detours.rst). In
+    # the new session, guides from a new global route alone stopped the
+    # router with DRT-0218 on five stepper nets (pins not covered), so the
+    # retry takes those and the nets' own wires' guides, with pin access
+    # computed again as in the first attempt.
     if {$violations > 0} {
-        route_alone_retry $eco_stage $build/${eco_stage}_drc.rpt 1
+        route_alone_retry $eco_stage $build/${eco_stage}_drc.rpt 1 1 both
         return
     }
 } else {

@@ -616,6 +616,15 @@ the record names it, or else the commit that recorded the run.
      - 0 (router, 40 passes)
      - not read
      - 973c59b
+   * - :doc:`clock_detours`
+     - rehang stage routed clean (third try); diode stage: see the record
+     - -0.374 (rehang stage's extracted routes, bound)
+     - -1.821
+     - +0.091
+     - not run
+     - rehang 0 (router); diode stage 7 after its first route
+     - not read
+     - c2c808e and after
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

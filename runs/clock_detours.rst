@@ -97,3 +97,52 @@ now copy every wire before the repairs and put it back on each net left
 without one: an unchanged net keeps its route, and a changed net takes its
 guides from its old wire. Cells that the legaliser takes over 20 um from
 where the repair put them are now listed (one went 156 um in that stage).
+
+The diode stage on the new rehang database
+------------------------------------------
+
+``make gds`` at 12 threads took the rehang database on (the rehang stage
+ran again at 12 threads, with the same pin moves and reroutes, and routed
+clean at its third try). On its extracted routes, before the diode
+stage's repairs (the stage's own report, against the recurrence bound):
+
+::
+
+  worst slack max -0.374
+  worst slack min 0.091
+  tns max -1.821
+  recurrence lane 0, carry-in 0: slack -0.046 ns against the bound, 1.054 ns against clk
+  recurrence lane 1, carry-in 0: slack -0.214 ns against the bound, 0.886 ns against clk
+  recurrence lane 0, carry-in 1: slack 0.016 ns against the bound, 1.116 ns against clk
+  recurrence lane 1, carry-in 1: slack -0.383 ns against the bound, 0.717 ns against clk
+
+Hold is met at ff (+0.091 ns, from -1.834 ns on the old rehang database),
+and hold repair found nothing to do. The stage put in 526 diodes, resized
+34 cells and swapped pins on 13; 111 wires were put back after the
+repairs, so no net was left without one, and 626 nets were routed (against
+1,864). The router went from 9,241 violations after its first pass to 7
+after 64 passes (133 before).
+
+Those 7 (shorts and spacings of stepper nets round (1490, 690) um,
+``terminate_ray[7]`` against a VSS via pad at (1488.7, 571.4) um) went to
+a second session. With guides from a new global route alone that session
+stopped with DRT-0218 on five stepper nets (``Pin stepper/_27015_/B2 not
+covered by guide``), so the retries take the guides of the new global
+route and of the nets' own wires together, with pin access computed again
+as in the first attempt: the second try left 2 violations, both
+``terminate_ray[7]`` against the same VSS pad. There the net drops from
+met3 to met2 and met1 beside the via stack of a met4 strap to pass east
+among the stepper's held wires; with the new global route's guides alone
+it kept the same spacing in a third try (a scratch trial at 3 threads).
+Routing the nets whose wires on met1 to met3 pass within 5 um of its
+violations with it (48 nets, in the stage's third try) left 6 violations
+after 36 minutes, with single-threaded passes of several minutes each, so
+that run was stopped, and neither change stayed in the flow.
+
+A query on the rehang database (``dense_windows``, 90 windows) puts all
+seven violations of the first route in dense windows, and every net named
+in them has wire in one. Those nets were routed again only because each
+got a diode. The diode stage now gives no diode to a net whose wire enters
+a dense window (``diode_skip_window_nets``, as the met1 diode stage did
+already), so that such a net keeps its wire and its antenna miss is left
+to the later stages.

@@ -101,10 +101,12 @@ Synthesis runs in OpenROAD-flow-scripts, and every later stage is a
 script of `flow/` in OpenROAD that writes its database under
 `build/weser_vr/` and runs again when the content of its inputs changes.
 The stages, in order (`make <stage>`): `synth`, `floorplan`, `place`,
-`dft` (scan and spares), `cts`, `route`, `rehang` (clock pin moves), the
+`dft` (scan and spares), `cts`, `route`, `rehang` (clock pin moves and
+clock nets detoured round the SRAMs routed again), the
 repairs on the routed database `diodes`, `antenna-buffers`, `sizing` and
 `met1-diodes` (each on the extracted routes of the one before, its changed
-cells' nets routed alone), then `final` and `gds`, and for B0 `b0-eco` and
+cells' nets routed alone, and the nets of violations left routed again
+in a session of their own), then `final` and `gds`, and for B0 `b0-eco` and
 `b0-gds`. Each script says what it changes. The run records before this
 layout of the flow call the repair stages the first to fourth timing ECO
 passes, and commit 972eadb still holds the experiments since taken out
@@ -115,8 +117,11 @@ every voxel-bank signal pin without a capture register there, the slow
 corner's wire values in the route stage's slew repair, the recurrence
 formed for both carry values and selected last (`carry_select`) with the
 timing repairs run again with the carry-in at 1, the outline frozen at
-release 1.0's 472 rows, and a B0 ECO that keeps trimmed wires, takes
-spares by added wire and moves new li1 vias inside their pins.
+release 1.0's 472 rows, a B0 ECO that keeps trimmed wires, takes
+spares by added wire and moves new li1 vias inside their pins, and the
+rehang stage's second route of detoured clock nets with the repair
+stages' wires put back after sizing (run record "Clock detours and wires
+lost in the repairs").
 
 ## Using the repository
 
