@@ -22,4 +22,6 @@ set eco_diodes 1
 set eco_antenna_buffers 1
 set ::diode_along_wire 1
 set ::diode_skip_guarded 1
+# nets with wire in a dense window get no buffer or diode (routed_repair)
+set ::diode_skip_window_nets 1
 source flow/routed_repair.tcl

@@ -60,6 +60,21 @@ set eco_extra_nets {}
 set eco_buffered [dict create]
 if {$eco_diodes} {
     set pins [antenna_pins $build/${eco_stage}_antenna_before.rpt]
+    # With ::diode_skip_window_nets set, a pin whose net's wire enters a
+    # dense window gets neither buffer nor diode: in the whole run of the
+    # carry select the antenna buffer stage left 2 violations among stepper
+    # nets there after three tries, as the diode stage had 7 before its
+    # diodes skipped those nets (runs/clock_detours.rst).
+    if {$::diode_skip_window_nets} {
+        set kept {}
+        set skipped 0
+        foreach item $pins {
+            set net [[[[ord::get_db_block] findInst [lindex $item 0]] findITerm [lindex $item 1]] getNet]
+            if {[net_in_keepout $net]} { incr skipped } else { lappend kept $item }
+        }
+        set pins $kept
+        puts "$skipped antenna pins on nets with wire in a dense window left without a buffer or diode"
+    }
     if {$eco_antenna_buffers} {
         lassign [buffer_antenna_pins $pins ANTENNA_BUF 0.4] buffers eco_extra_nets buffered
         set left {}

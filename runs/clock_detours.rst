@@ -146,3 +146,21 @@ got a diode. The diode stage now gives no diode to a net whose wire enters
 a dense window (``diode_skip_window_nets``, as the met1 diode stage did
 already), so that such a net keeps its wire and its antenna miss is left
 to the later stages.
+
+The diode stage with dense-window nets left out, at 12 threads: 232 diodes
+(against 526), 17 and then 17 cells resized with the carry-in at 0 and at
+1 (the bound's worst slack to +0.041 and +0.043 ns on the rehang stage's
+extracted routes), no hold violation, 419 nets routed, and the router at
+0 violations after 31 passes in its first attempt (3,267 after the first
+pass). The antenna check went from 496 nets (648 pins) to 343 nets (449
+pins). The stage took 13 minutes.
+
+The antenna buffer stage after it (12 threads) put in buffers and 337
+diodes along wires and routed 485 nets: 6 violations after 64 passes, 5
+after the second try and 2 after the third, all among stepper nets in the
+same dense windows (shorts of ``stepper/net6937`` with ``stepper/net7031``
+and ``stepper/net7298`` at (1485.0, 679.4) um on met2, spacings with
+``stepper/_05955_`` at (1501.6, 725.5) um), so the stage failed. The
+buffers of that stage did not honour ``diode_skip_window_nets``; now no
+antenna pin whose net has wire in a dense window gets a buffer or a diode
+in the repair stages that set it (diodes, antenna buffers, met1 diodes).
