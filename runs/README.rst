@@ -617,14 +617,16 @@ the record names it, or else the commit that recorded the run.
      - not read
      - 973c59b
    * - :doc:`clock_detours`
-     - rehang stage routed clean (third try); diode stage: see the record
-     - -0.374 (rehang stage's extracted routes, bound)
-     - -1.821
-     - +0.091
-     - not run
-     - rehang 0 (router); diode stage 7 after its first route
+     - sign-off of A0: SIGNOFF FAIL (clocks: port skew 0.603 ns; record);
+       antenna 296 nets, electrical 326 slew and 25 capacitance pins at
+       ss; B0 ECO stopped before routing
+     - +0.050
      - not read
-     - c2c808e and after
+     - +0.093
+     - 0
+     - passes
+     - 638,360
+     - aac53ff
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's
@@ -659,8 +661,10 @@ bc4be68c764fc781...), ``final_timing_eco2.png`` of the second pass of
 :doc:`route_repair` (254dd477761f6ae6..., with 553 antenna diodes),
 ``final_timing_eco3.png`` of run s6 of :doc:`eco_antennas` (three passes,
 12fcdb4bb611b304..., with 89 antenna buffers and 66 more diodes), and
-``final_timing_eco4.png``, below, of the fourth pass signed off at 170b7a5
-(f59007fda9ceffad..., with 38 more diodes).
+``final_timing_eco4.png`` of the fourth pass signed off at 170b7a5
+(f59007fda9ceffad..., with 38 more diodes), and ``final_clock_detours.png``,
+below, of the whole run of the carry select at aac53ff (9bfb69eb6df3a575...), the
+first final database of the carry-select RTL.
 
-.. image:: final_timing_eco4.png
+.. image:: final_clock_detours.png
    :width: 700

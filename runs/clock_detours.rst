@@ -164,3 +164,92 @@ and ``stepper/net7298`` at (1485.0, 679.4) um on met2, spacings with
 buffers of that stage did not honour ``diode_skip_window_nets``; now no
 antenna pin whose net has wire in a dense window gets a buffer or a diode
 in the repair stages that set it (diodes, antenna buffers, met1 diodes).
+
+The repair stages with dense-window nets left out
+-------------------------------------------------
+
+``make gds`` at 12 threads at commit aac53ff ran the diode stage again
+(the same 232 diodes; 385 antenna pins on nets with wire in a dense window
+left without one) and the later stages, each routed clean in its first
+attempt and no hold repair needed; the stages took 4 to 7 minutes each,
+from 22:04 to 22:23:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells new / resized / rewired
+     - Nets routed
+     - Router passes to 0
+     - Antenna nets after
+     - Bound's worst slack on the stage's input (ns)
+   * - diodes
+     - 232 / 34 / 13
+     - 419
+     - 31
+     - 343
+     - -0.374 (rehang)
+   * - antenna buffers
+     - 43 / 18 / 26 (21 buffers, 22 diodes)
+     - 210
+     - 10
+     - 310
+     - -0.275 (diodes)
+   * - sizing
+     - 0 / 16 / 15
+     - 160
+     - 14
+     - 308
+     - -0.227 (antenna buffers)
+   * - met1 diodes
+     - 16 / 12 / 19
+     - 178
+     - 10
+     - 296
+     - -0.208 (sizing)
+
+On the sizing stage's extracted routes the recurrence was 1.084 / 0.892 ns
+with the carry-in at 0 (lane A / B) and 1.128 / 0.707 ns with it at 1.
+Each stage's sizing brings the bound's slack to about +0.04 ns on the
+routes it starts from, and the new routes give back most of it, so lane
+B stays under the 1.0 ns that the recurrence check asks for. Antennas are
+worse than release 1.0's (66 nets at its sign-off): leaving the dense
+windows' nets out made the routes converge, but about 386 of their pins
+keep their misses. Diodes on the global routes, before detailed routing,
+as the route stage's repair, are the next step for them.
+
+Sign-off of A0 on this run
+--------------------------
+
+``signoff run signoff/weser_vr.toml -j 8`` on the final database of
+commit aac53ff (22:27 to 22:44) ended SIGNOFF FAIL, excerpt in
+``clock_detours_signoff.txt``:
+
+- slack passed at every corner and mode: setup +0.050 ns at ss, hold
+  +0.093 ns (paths through the SRAMs are estimates on their typical view);
+  drc, lvs, equiv, bench, gatesim, mutants, routing, power and ir passed;
+- clocks failed: port skew at ss 0.603 ns against 0.5 on
+  ``ray_states/read_capture[32]`` (clock at 4.708 ns, mean 4.105 ns),
+  whose leaf hangs on ``clknet_6_43__leaf_clk_regs``, the detour under
+  ``ray_memory[1]`` that the rehang stage's second route kept;
+- record failed: cell area and wire length differ from release 1.0's
+  figures in ``runs/signoff.csv`` (the design has changed since);
+- antenna open: 296 nets (release 1.0: 66);
+- electrical open: 326 slew pins at ss (release 1.0: 1,245), worst
+  7.864 ns on AXI-Lite nets of the north strip, and 25 capacitance pins
+  (release 1.0: 5), worst ``place11264/X`` 824.4 fF.
+
+The project's own scripts on this database: recurrence failed (lane A
+1.148 ns and lane B 0.885 ns with the carry-in at 0, against 1.0 ns; 1.140
+and 0.722 ns with it at 1, against 0), SRAM capture skew, targets, scan
+flush (8 chains, longest 1,137) and four-state passed; the internal checks
+ran in CI on 41500e8. These ran side by side with the sign-off, not as
+one ``make signoff``.
+
+B0 was not built: ``make signoff-b0`` stopped in the B0 ECO (b0_eco.tcl)
+before routing, since ``registers/place8278/X`` needs A0's via at
+(1160.350, 1268.370) um and its access point is shared by its access
+pattern with a pin that another cell placed elsewhere. B0's carry path
+on extracted routes is therefore not measured on this run.
+
+The layout picture of this final database is ``final_clock_detours.png``.

@@ -10,7 +10,7 @@ port on a 40 MHz divided clock (north edge) sets the view. Revision A0 is
 the block as built, and revision B0 is a metal-only change of A0's final
 database (the rounding of the opacity product and a status bit).
 
-![Routed block: met1 to met5 of A0's final database at 170b7a5](runs/final_timing_eco4.png)
+![Routed block: met1 to met5 of A0's final database at aac53ff](runs/final_clock_detours.png)
 
 ## State
 
@@ -28,16 +28,22 @@ as they were, so they were not run again. The last `make signoff` from a
 clean checkout was of the databases before the last repair stage (run
 record "Sign-off from a clean checkout", last section).
 
-The flow has changed since 170b7a5 (section Flow), and no run of the
-changed flow has reached sign-off. The whole run from synthesis of the
-changed flow routed clean (run record "Whole run with the carry select
-and the voxel-bank pin buffers"). On the route stage's extracted routes,
-before the repair stages, the recurrence keeps 0.876 ns on lane B with
-the carry-in at 0 and 0.673 ns with it at 1, against 1.0 ns required,
-setup is -0.316 ns and hold -1.838 ns, and the north strip's AXI-Lite nets
-and a clock leaf net over `bank[2]` are detoured to 4 to 8 ns of slew.
-The first repair stage on it failed in its routing (133 violations, then
-DRT-0218), so the run has no final database. `signoff/pending` lists each open item with what was tried, and it
+The flow has changed since 170b7a5 (section Flow). The whole run of the
+changed flow (carry-select RTL), with its clock nets that the route stage
+had sent round the SRAMs routed again and the repair stages' wires put
+back, reached a final A0 database at commit aac53ff (run record "Clock
+detours and wires lost in the repairs"). Its A0 sign-off ended SIGNOFF
+FAIL: slack, DRC, LVS, equivalence, bench and 21 more groups passed
+(setup +0.050 ns at ss, hold +0.093 ns), clocks failed on one port
+register's skew (0.603 ns against 0.5, behind a clock net still detoured
+under `ray_memory[1]`), record failed since the figures moved from release
+1.0's, and antenna (296 nets) and electrical (326 slew pins at ss, worst
+7.864 ns on AXI-Lite nets of the north strip, 25 capacitance pins) stayed
+open; the own recurrence check failed on lane B (0.885 ns with the
+carry-in at 0). Its B0 ECO stopped before routing on a shared pin access
+point, so B0 has no database of that run. The table below is still the
+170b7a5 run's.
+`signoff/pending` lists each open item with what was tried, and it
 holds no `tool:` row. SRAM timing, power and IR drop rest on the kit's
 typical-only SRAM views and are estimates. The RTL froze at commit
 c7378fa. The recurrence was changed after the freeze because B0's setup
@@ -72,7 +78,7 @@ The last column names the sign-off group or own target of the run at
 
 ## Closed and open
 
-Closed in A0: function, throughput, coverage and mutants, the outline,
+Closed in A0 at 170b7a5: function, throughput, coverage and mutants, the outline,
 routing, DRC, LVS and taps, setup and hold, the recurrence margin, the
 clock tree's slew and port-register skew, the SRAM capture lead, IR drop,
 power, scan, spares and the netlist checks (equivalence, gate simulation,
@@ -80,6 +86,10 @@ structure, crossings).
 
 Open in A0 and B0:
 
+- Clock skew on the aac53ff run: one port register 0.603 ns from the mean
+  (0.5 allowed), behind `clknet_6_43__leaf_clk_regs`, which keeps 2,618 um
+  of wire for a 959 um half perimeter after the rehang stage routed it
+  again.
 - Antennas. The 66 nets left are long met3 and met4 runs into gates with
   no free site for a diode or buffer near them, 13 of them SRAM inputs.
 - Slew at ss. The extraction at ss gives the violating wires a median 1.22
