@@ -30,9 +30,14 @@ if {[file size $build/b0_drc.rpt] == 0} {
 } else {
     set touched [report_signal_nets $build/b0_drc.rpt]
     puts "nets of the violations routed again: [dict keys $touched]"
-    # Pin access is kept: computed again, it would move the vias that the
-    # ECO placed inside the pins' li1.
-    set violations [route_alone $touched $build/b0_clean_drc.rpt 0 wire]
+    # Guides come from a new global route and from each net's own wire,
+    # with pin access computed again: on the whole run of the carry select
+    # the router stopped with DRT-0218 on three of the five nets with the
+    # kept pin access and the wire's guides, alone or with the new global
+    # route's (runs/clock_detours.rst). Computed again, pin access may move
+    # a via that the ECO placed inside its pin's li1; the li1 vias are
+    # moved into their pins below, and b0-base-layers judges the rest.
+    set violations [route_alone $touched $build/b0_clean_drc.rpt 1 both]
     puts "[check_antennas -report_file $build/b0_antenna.rpt] nets over the antenna ratio"
 }
 

@@ -365,7 +365,7 @@ pin_access
 foreach net $held { $net clearSpecial }
 set default_via [[ord::get_db_tech] findVia L1M1_PR_MR]
 set targets [dict create]
-set counts [dict create held 0 moved 0 shared 0 inside 0]
+set counts [dict create held 0 moved 0 shared 0 inside 0 off 0]
 foreach iterm $pins {
     if {[[$iterm getInst] isBlock]} continue
     if {[dict exists $a0_vias [$iterm getName]]} {
@@ -377,10 +377,18 @@ foreach iterm $pins {
         }
         # Cells of one access pattern share the point; where another pin
         # placed it already, it serves if both vias lie inside their pins.
+        # Where one of the two vias would stand past the pin, the pin
+        # takes the shared point all the same, and its via moves off A0's
+        # place, which b0-base-layers judges: on the whole run of the carry
+        # select one pin so stopped the ECO (registers/place8278/X, A0's via
+        # 30 nm above the point that its pattern shares; runs/clock_detours.rst).
         lassign [access_place $iterm] px py
         set rects [pin_rects $iterm li1]
         if {![box_covered [via_box $via $x $y li1] $rects] || ![box_covered [via_box $via $px $py li1] $rects]} {
-            error "[$iterm getName]: the access point for A0's via at ($x, $y) is taken by another pin"
+            puts "[$iterm getName]: the access point for A0's via at ($x, $y) is taken by another pin; the via goes to ($px, $py)"
+            dict incr counts off
+            dict set targets [$iterm getName] [list $px $py]
+            continue
         }
         dict incr counts shared
         dict set targets [$iterm getName] [list $px $py]
@@ -402,7 +410,7 @@ foreach iterm $pins {
     }
     dict set targets [$iterm getName] [list $x $y]
 }
-puts "access: [dict get $counts held] pins at A0's via as found, [dict get $counts moved] set back to A0's via, [dict get $counts shared] on a shared point inside the pin, [dict get $counts inside] set inside the pin"
+puts "access: [dict get $counts held] pins at A0's via as found, [dict get $counts moved] set back to A0's via, [dict get $counts shared] on a shared point inside the pin, [dict get $counts inside] set inside the pin, [dict get $counts off] off A0's via"
 
 puts "[dict size $routed] nets to route"
 # The wires that the incremental global route takes are put back: it takes

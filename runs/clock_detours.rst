@@ -246,10 +246,20 @@ flush (8 chains, longest 1,137) and four-state passed; the internal checks
 ran in CI on 41500e8. These ran side by side with the sign-off, not as
 one ``make signoff``.
 
-B0 was not built: ``make signoff-b0`` stopped in the B0 ECO (b0_eco.tcl)
+B0: the first ``make signoff-b0`` stopped in the B0 ECO (b0_eco.tcl)
 before routing, since ``registers/place8278/X`` needs A0's via at
 (1160.350, 1268.370) um and its access point is shared by its access
-pattern with a pin that another cell placed elsewhere. B0's carry path
-on extracted routes is therefore not measured on this run.
+pattern with a pin that another cell placed 30 nm lower in the master's
+frame; a scratch count found no other such pin. The ECO now gives such a
+pin the shared point and reports it ("off A0's via"), and
+``b0-base-layers`` judges the li1 that moves. The ECO then routed 16 nets
+and left 5 violations to ``eco/b0_clean.tcl``, whose session stopped
+with DRT-0218 on three of the five nets with the kept pin access and the
+wires' guides, alone or with a new global route's. With pin access
+computed again and both kinds of guides it routed them, leaving 1 short
+(``request_data[4]`` against ``sample_path[1].reader/capture[21]`` on met1
+at (1041.6, 809.6) um, the ``bank[1]``/``bank[2]`` channel mouth), which
+stays in the database for sign-off to judge; 3 new li1 vias were moved
+inside their pins.
 
 The layout picture of this final database is ``final_clock_detours.png``.
