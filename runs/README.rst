@@ -619,7 +619,8 @@ the record names it, or else the commit that recorded the run.
    * - :doc:`clock_detours`
      - sign-off of A0: SIGNOFF FAIL (clocks: port skew 0.603 ns; record);
        antenna 296 nets, electrical 326 slew and 25 capacitance pins at
-       ss; B0 ECO stopped before routing
+       ss; B0 (ECO at 4b79135): SIGNOFF FAIL, setup -0.740 ns on AXI-Lite
+       paths, an open tie net and a short
      - +0.050
      - not read
      - +0.093

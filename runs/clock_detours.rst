@@ -263,3 +263,30 @@ stays in the database for sign-off to judge; 3 new li1 vias were moved
 inside their pins.
 
 The layout picture of this final database is ``final_clock_detours.png``.
+
+Sign-off of B0 on this run
+--------------------------
+
+``make signoff-b0`` at 8 threads (commit 4b79135's ECO on the final A0
+database of aac53ff; 23:12 to 23:30) ended SIGNOFF FAIL, excerpt in
+``clock_detours_signoff_b0.txt``:
+
+- slack open: setup -0.740 ns at ss on 3 endpoints, none a recurrence
+  endpoint: from ``axil/request_address[4]`` through
+  ``registers/wire12485`` (buf_16 on 630 fF, 2.449 ns in the nor2_8 after
+  it) and the status bit's spare gates (``spare_16_11``, ``spare_15_11``,
+  slews 1.9 and 0.87 ns) to its new flop ``spare_14_1``, and to
+  ``registers/acknowledge_data[4]`` (-0.467 ns) and ``[0]`` (-0.352 ns).
+  B0's rounding carry is no longer among the setup misses (on the fourth
+  pass's B0 it was the worst path, -0.862 ns); hold passed;
+- routing, lvs and parasitics failed on two nets: ``spare_16_low``, a tie
+  net that the ECO trimmed, is open (its li1 at ``spare_16_10/A1`` does
+  not reach ``spare_16_7/A``), and the short that ``b0_clean`` left
+  (``request_data[4]`` against ``sample_path[1].reader/capture[21]``);
+- clocks failed as A0's (0.602 ns), record on the moved figures;
+- antenna 301 nets, electrical 363 slew and 29 capacitance pins at ss.
+
+B0's own checks: spare gates passed (rounding 0 gates, status bit 6),
+the selftest of both checks passed (4 bad inputs each failed), and
+``b0-base-layers`` failed with one li1 difference, a 0.005 x 0.170 um
+sliver at (1059.525, 771.205) um beside ``spare_15_11``.

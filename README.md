@@ -40,9 +40,12 @@ under `ray_memory[1]`), record failed since the figures moved from release
 1.0's, and antenna (296 nets) and electrical (326 slew pins at ss, worst
 7.864 ns on AXI-Lite nets of the north strip, 25 capacitance pins) stayed
 open; the own recurrence check failed on lane B (0.885 ns with the
-carry-in at 0). Its B0 ECO stopped before routing on a shared pin access
-point, so B0 has no database of that run. The table below is still the
-170b7a5 run's.
+carry-in at 0). Its B0 (ECO at 4b79135) ended SIGNOFF FAIL: the rounding
+carry is no longer among B0's setup misses, which are -0.740 ns on three
+AXI-Lite paths into the status bit's flop and `acknowledge_data`; a
+trimmed tie net (`spare_16_low`) is open and one short is left, which
+fail routing, LVS and parasitics; li1 differs in one 0.005 x 0.170 um
+sliver. The table below is still the 170b7a5 run's.
 `signoff/pending` lists each open item with what was tried, and it
 holds no `tool:` row. SRAM timing, power and IR drop rest on the kit's
 typical-only SRAM views and are estimates. The RTL froze at commit
