@@ -237,7 +237,10 @@ commit aac53ff (22:27 to 22:44) ended SIGNOFF FAIL, excerpt in
 - antenna open: 296 nets (release 1.0: 66);
 - electrical open: 326 slew pins at ss (release 1.0: 1,245), worst
   7.864 ns on AXI-Lite nets of the north strip, and 25 capacitance pins
-  (release 1.0: 5), worst ``place11264/X`` 824.4 fF.
+  (release 1.0: 5), worst ``place11264/X`` 824.4 fF; one of them is a
+  voxel-bank output, ``bank[2]``'s ``dout1[6]`` at 49.01 fF against 27.56,
+  despite the capture register or buffer beside every voxel-bank dout pin
+  (its wire was not read).
 
 The project's own scripts on this database: recurrence failed (lane A
 1.148 ns and lane B 0.885 ns with the carry-in at 0, against 1.0 ns; 1.140
