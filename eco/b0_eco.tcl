@@ -294,7 +294,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$round == 3} { puts [format "%-14s %-12s %7.1f um of wire" $output [[lindex $best 0] getName] [lindex $best 1]] }
     }
 }
-puts "[llength [lmap {inst ok} $clear {expr {$ok ? [continue] : $inst}}]] spares passed over: their tie net runs over a pin"
+puts "[llength [lmap {inst ok} $clear {expr {$ok ? [continue] : $inst}}]] spares passed over: their tie net runs over a pin, or would fall into pieces without it"
 
 # outputs first, then inputs, each from the copy nearest to its pin
 foreach {kind output inputs} $gates {
@@ -347,6 +347,7 @@ dict for {name net} $touched {
     set taken [trim_wire $net [dict get $gone $name]]
     set wire [$net getWire]
     puts "$name trimmed: [llength $taken] shapes off, [expr {$wire eq "NULL" ? 0 : [llength [wire_elements $wire]]}] kept"
+    if {$wire ne "NULL" && ![trim_connected $net [wire_elements $wire] {} {}]} { error "$name: its trimmed wire does not join its pins" }
 }
 
 # The router takes the preferred access points from the database. Each

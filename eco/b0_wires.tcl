@@ -305,9 +305,55 @@ proc trim_wire {net gone} {
     return $taken
 }
 
+# Whether the shapes of a wire that trim_plan keeps still join every pin
+# that stays on the net, with the pins in gone left out. A tie net may run
+# from one spare to another through a spare's own li1 pin: on B0 of the
+# whole run of the carry select spare_16_low ran through spare_16_11/A2,
+# and with that pin taken for the status bit the trimmed net fell into two
+# pieces (runs/b0_eco.rst).
+proc trim_connected {net elements removed gone} {
+    set nodes {}
+    set shapes [dict create]
+    for {set i 0} {$i < [llength $elements]} {incr i} {
+        if {[dict exists $removed $i]} continue
+        lappend nodes e$i
+        dict set shapes e$i [element_shapes [lindex $elements $i]]
+    }
+    set pins {}
+    foreach pin [net_pin_shapes $net] {
+        lassign $pin iterm layer rect
+        if {$iterm in $gone} continue
+        set node p[$iterm getName]
+        if {$node ni $pins} { lappend pins $node; lappend nodes $node }
+        dict lappend shapes $node [list $layer {*}$rect]
+    }
+    if {[llength $pins] < 2} { return 1 }
+    set reached [list [lindex $pins 0]]
+    set queue $reached
+    while {[llength $queue]} {
+        set queue [lassign $queue node]
+        foreach other $nodes {
+            if {$other in $reached} continue
+            set joined 0
+            foreach a [dict get $shapes $node] {
+                foreach b [dict get $shapes $other] {
+                    if {[lindex $a 0] eq [lindex $b 0] && [boxes_touch [lrange $a 1 4] [lrange $b 1 4]]} { set joined 1; break }
+                }
+                if {$joined} break
+            }
+            if {$joined} { lappend reached $other; lappend queue $other }
+        }
+    }
+    foreach pin $pins {
+        if {$pin ni $reached} { return 0 }
+    }
+    return 1
+}
+
 # Whether a spare's tied inputs come free of their tie nets' met1 once the
 # branches to them are trimmed: a tie net's route through a pin would
-# block the new via there.
+# block the new via there. A spare whose trim would leave its tie net in
+# pieces (trim_connected) is not clear either.
 proc spare_clear {inst} {
     set by_net [dict create]
     foreach iterm [$inst getITerms] {
@@ -319,6 +365,7 @@ proc spare_clear {inst} {
     dict for {name iterms} $by_net {
         set net [[ord::get_db_block] findNet $name]
         lassign [trim_plan $net $iterms] elements removed
+        if {![trim_connected $net $elements $removed $iterms]} { return 0 }
         for {set i 0} {$i < [llength $elements]} {incr i} {
             if {[dict exists $removed $i]} continue
             foreach shape [element_shapes [lindex $elements $i]] {

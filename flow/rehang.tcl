@@ -39,18 +39,6 @@ proc flop {inst} {
 proc buffer_cell {inst} {
     return [string match {sky130_fd_sc_hd__*buf_*} [[$inst getMaster] getName]]
 }
-proc port_side {net {depth 0}} {
-    if {[llength [$net getBTerms]]} { return 1 }
-    if {$depth >= 10} { return 0 }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![buffer_cell $inst]} continue
-        set other [$inst findITerm [expr {[$iterm isInputSignal] ? "X" : "A"}]]
-        if {$other eq "NULL" || [$other getNet] eq "NULL"} continue
-        if {[port_side [$other getNet] [expr {$depth + 1}]]} { return 1 }
-    }
-    return 0
-}
 # the first cell up the tree that is no buffer (a clock gate), or the port
 proc clock_source {net} {
     for {set depth 0} {$depth < 40} {incr depth} {
@@ -74,20 +62,26 @@ proc on_clk {inst} {
 # (register, new leaf net, reason) of every move
 set moves {}
 
-# Flip-flops at ports (D or Q on a port's net, or up to ten buffers
-# from it) whose clock arrives over 0.4 ns from their mean at ss move to the
-# nearest leaf within 300 um whose flops' arrival lies within 0.25 ns of
-# that mean. Clock gates are no such registers, and a leaf qualifies only if it
-# has the same source as the flop's own leaf (the same clock gate, or the
-# clock port through buffers alone), so that the flop's clock keeps its
-# gating.
+# Flip-flops at ports whose clock arrives over 0.4 ns from their mean at
+# ss move to the nearest leaf within 300 um whose flops' arrival lies
+# within 0.25 ns of that mean. The flops at ports are those on port paths,
+# as the sign-off's clock check counts them: the timer's endpoints of each
+# input's fanout and startpoints of each output's fanin, on clk. (A flop
+# with D or Q within ten buffers of a port, the earlier rule, found 79 of
+# them and left out the SRAM capture registers whose data reach an output:
+# ray_states/read_capture[32] failed the port skew at 0.603 ns on the
+# whole run of the carry select, runs/clock_detours.rst.) Clock gates are
+# no such registers, and a leaf qualifies only if it has the same source as
+# the flop's own leaf (the same clock gate, or the clock port through
+# buffers alone), so that the flop's clock keeps its gating.
+set port_cells [concat \
+    [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]]
 set port_registers {}
-foreach inst [$block getInsts] {
-    if {![flop $inst] || ![on_clk $inst]} continue
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] ni {D Q Q_N} || [$iterm getNet] eq "NULL"} continue
-        if {[port_side [$iterm getNet]]} { lappend port_registers $inst; break }
-    }
+foreach cell $port_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst in $port_registers || ![flop $inst] || ![on_clk $inst]} continue
+    lappend port_registers $inst
 }
 set total 0.0
 foreach inst $port_registers { set total [expr {$total + [late [$inst getName]/CLK]}] }
@@ -173,25 +167,50 @@ foreach lane {0 1} {
     }
 }
 
-# Clock nets that the route stage's incremental global route sent round
-# the SRAMs: on the whole run of the carry select, clknet_6_13__leaf_clk_regs
+# Nets that the route stage's incremental global route sent round the
+# SRAMs: on the whole run of the carry select, clknet_6_13__leaf_clk_regs
 # (from below bank[2] to its two clock buffers and four leaf buffers in the
 # north strip) had 7,726 um of wire for a 979 um half perimeter, down to
 # the south edge and back up the west edge, and gave the leaves above
-# bank[2] 4.4 ns of slew and the hold misses there (-1.838 ns at ff).
+# bank[2] 4.4 ns of slew and the hold misses there (-1.838 ns at ff); 63
+# signal nets were so detoured as well (registers/net11287: 4,661 um for
+# 406), among them the worst slew pins at ss.
 # A net of more than 2.5 times its pins' half perimeter and over 500 um
-# longer than it is routed again, with guides from a global route of every
-# net (route_alone's full_global): in a trial on that database the three
-# worst went from 7,726, 2,248 and 1,860 um to 2,171, 563 and 650 um
-# (runs/clock_detours.rst).
-set detoured {}
+# longer than it is a candidate. A global route of every net (route_alone's
+# full_global) gives each candidate its guides; one whose guides are under
+# 0.6 times its wire and over 300 um shorter is routed again with them, the
+# others keep their wires. In a trial on the rehang database of that run
+# the guides' length matched the routed wire within about 10% on all 65
+# candidates, and routing all of them again took the 35 that the rule
+# selects to about their half perimeters (4,661 to 431 um, 3,814 to 612),
+# while the new global route sent the north strip's AXI-Lite nets round
+# the SRAMs further (net11363: 1,939 to 6,783 um), which the rule keeps
+# (runs/detours.rst).
+set candidates {}
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set length [wire_length $net]
     set half [pins_half_perimeter $net]
-    if {$length > 2.5 * $half && $length - $half > 500.0} {
+    if {$length > 2.5 * $half && $length - $half > 500.0} { lappend candidates $net }
+}
+# the route stage's layer adjustments, with which the trial was run
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set guide_lengths [global_route_lengths $candidates]
+set detoured {}
+foreach net $candidates {
+    set length [wire_length $net]
+    set guide [dict get $guide_lengths [$net getName]]
+    set what [format "%s net %s: %.0f um of wire for a %.0f um half perimeter, %.0f um of guides" \
+        [string tolower [$net getSigType]] [$net getName] $length [pins_half_perimeter $net] $guide]
+    if {$guide < 0.6 * $length && $length - $guide > 300.0} {
         lappend detoured $net
-        puts [format "clock net %s: %.0f um of wire for a %.0f um half perimeter, routed again" [$net getName] $length $half]
+        puts "$what: routed again"
+    } else {
+        puts "$what: kept"
     }
 }
 
@@ -218,15 +237,10 @@ foreach move $moves {
 }
 if {![dict size $touched]} { error "no clock pin to move" }
 
-# the route stage's layer adjustments, with which the trial was run
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
 set ::route_alone_passes 20
 set violations [route_alone $touched $build/rehang_drc.rpt 0 [expr {[llength $detoured] > 0}]]
 foreach net $detoured {
-    puts [format "clock net %s: %.0f um of wire after routing" [$net getName] [wire_length $net]]
+    puts [format "net %s: %.0f um of wire after routing" [$net getName] [wire_length $net]]
 }
 # The nets named in violations left, held ones among them, are routed again
 # in a new session (route_alone_retry): in this one the router stopped on

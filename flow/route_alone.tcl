@@ -697,3 +697,35 @@ proc route_alone_retry {stage drc_report try {fresh_access 0} {full_global 1}} {
         RETRY_FRESH_ACCESS=$fresh_access RETRY_GUIDES=$full_global \
         openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/route_retry.tcl >@ stdout 2>@ stderr
 }
+
+# Length in um of each listed net's guides from a global route of every
+# net, with every wire detached for it as route_alone's full_global does:
+# the sum of each guide's longer side less one gcell, since neighbouring
+# guides overlap by a gcell. Returns a dict by net name. The guides are
+# left on the nets (route_alone's next global route replaces them).
+proc global_route_lengths {nets} {
+    set block [ord::get_db_block]
+    set detached {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $wire detach
+            lappend detached $net $wire
+        }
+    }
+    global_route -congestion_iterations 50 -allow_congestion -verbose
+    foreach {net wire} $detached { $wire attach $net }
+    set dbu [$block getDbUnitsPerMicron]
+    set lengths [dict create]
+    foreach net $nets {
+        set length 0.0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set side [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+            set length [expr {$length + $side / double($dbu)}]
+        }
+        dict set lengths [$net getName] $length
+    }
+    return $lengths
+}
