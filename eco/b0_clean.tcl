@@ -15,7 +15,14 @@ source flow/cell_record.tcl
 # the nets without wires, and pin access kept, stopped with DRT-0218;
 # with fresh access and wire guides it routed clean (runs/b0_eco.rst).
 # No cell is added, moved or resized.
-read_db $build/eco_route.odb
+# Violations left after a session are routed again in a new one, up to
+# three sessions (the second try of a session stopped the router, as in
+# route_alone_retry): on the whole run of the carry select the one session
+# left a met1 short of request_data[4] (runs/clock_detours.rst).
+set try [expr {[info exists ::env(B0_CLEAN_TRY)] ? $::env(B0_CLEAN_TRY) : 0}]
+set input [expr {$try ? "$build/b0_clean_retry$try" : "$build/eco_route"}]
+set drc_in [expr {$try ? "$build/b0_clean_retry$try.rpt" : "$build/b0_drc.rpt"}]
+read_db $input.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 parasitics_setup
@@ -23,13 +30,13 @@ routing_layers
 set block [ord::get_db_block]
 
 set before [cell_record]
-if {![file exists $build/b0_drc.rpt]} { error "no routing report $build/b0_drc.rpt of the ECO" }
-if {[file size $build/b0_drc.rpt] == 0} {
+if {![file exists $drc_in]} { error "no routing report $drc_in of the ECO" }
+if {[file size $drc_in] == 0} {
     puts "the ECO's route left no violation; nothing routed again"
     set violations 0
 } else {
-    set touched [report_signal_nets $build/b0_drc.rpt]
-    puts "nets of the violations routed again: [dict keys $touched]"
+    set touched [report_signal_nets $drc_in]
+    puts "try [expr {$try + 1}]: nets of the violations routed again: [dict keys $touched]"
     # Guides come from a new global route and from each net's own wire,
     # with pin access computed again: on the whole run of the carry select
     # the router stopped with DRT-0218 on three of the five nets with the
@@ -38,6 +45,15 @@ if {[file size $build/b0_drc.rpt] == 0} {
     # a via that the ECO placed inside its pin's li1; the li1 vias are
     # moved into their pins below, and b0-base-layers judges the rest.
     set violations [route_alone $touched $build/b0_clean_drc.rpt 1 both]
+    if {$violations > 0 && $try < 2} {
+        cell_record_check $before
+        set next [expr {$try + 1}]
+        write_db $build/b0_clean_retry$next.odb
+        file copy -force $build/b0_clean_drc.rpt $build/b0_clean_retry$next.rpt
+        puts "try [expr {$try + 1}]: $violations violations left, their nets routed again in a new session"
+        exec env B0_CLEAN_TRY=$next openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit eco/b0_clean.tcl >@ stdout 2>@ stderr
+        return
+    }
     puts "[check_antennas -report_file $build/b0_antenna.rpt] nets over the antenna ratio"
 }
 

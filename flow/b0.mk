@@ -44,7 +44,7 @@ $(B0_BUILD)/eco.hash: $(BUILD)/final.odb eco/b0_eco.tcl eco/b0_clean.tcl eco/b0_
 		flow/setup.tcl constraints/func.sdc FORCE
 	$(call stamp,)
 $(B0_BUILD)/final.odb: $(B0_BUILD)/eco.hash
-	rm -f $(B0_BUILD)/eco_route.odb $(B0_BUILD)/final.odb $(B0_BUILD)/b0_clean_drc.rpt
+	rm -f $(B0_BUILD)/eco_route.odb $(B0_BUILD)/final.odb $(B0_BUILD)/b0_clean_drc.rpt $(B0_BUILD)/b0_clean_retry*
 	cd $(CURDIR) && BUILD=$(B0_BUILD) A0_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_CORES) -exit eco/b0_eco.tcl 2>&1 | tee $(B0_BUILD)/eco.log
 	test -s $(B0_BUILD)/eco_route.odb

@@ -175,13 +175,15 @@ foreach lane {0 1} {
 # bank[2] 4.4 ns of slew and the hold misses there (-1.838 ns at ff); 63
 # signal nets were so detoured as well (registers/net11287: 4,661 um for
 # 406), among them the worst slew pins at ss.
-# A net of more than 2.5 times its pins' half perimeter and over 500 um
-# longer than it is a candidate. A global route of every net (route_alone's
+# A net of more than 2.5 times its pins' half perimeter and over 300 um
+# longer than it is a candidate (bank_read1_data[22], an SRAM output of a
+# 27.56 fF limit, ran 440 um for pins 17 um apart, and a diode put on its
+# detour left it at 49 fF on the final database; runs/detours.rst). A global route of every net (route_alone's
 # full_global) gives each candidate its guides; one whose guides are under
 # 0.6 times its wire and over 300 um shorter is routed again with them, the
 # others keep their wires. In a trial on the rehang database of that run
-# the guides' length matched the routed wire within about 10% on all 65
-# candidates, and routing all of them again took the 35 that the rule
+# (candidates then by the cells' centres and 500 um) the guides' length
+# matched the routed wire within about 10% on all 65 candidates, and routing all of them again took the 35 that the rule
 # selects to about their half perimeters (4,661 to 431 um, 3,814 to 612),
 # while the new global route sent the north strip's AXI-Lite nets round
 # the SRAMs further (net11363: 1,939 to 6,783 um), which the rule keeps
@@ -192,7 +194,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set length [wire_length $net]
     set half [pins_half_perimeter $net]
-    if {$length > 2.5 * $half && $length - $half > 500.0} { lappend candidates $net }
+    if {$length > 2.5 * $half && $length - $half > 300.0} { lappend candidates $net }
 }
 # the route stage's layer adjustments, with which the trial was run
 set_global_routing_layer_adjustment met1 0.25

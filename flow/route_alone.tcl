@@ -618,12 +618,20 @@ proc wire_length {net} {
     return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# Half perimeter of the box round the centres of a net's cells, in um
+# Half perimeter of the box round the centres of a net's pins, in um (the
+# pins' own shapes: a macro's centre lies hundreds of um from its pins, and
+# with cell centres a detour of 440 um on a 15 um SRAM output net,
+# bank_read1_data[22], was not seen; runs/detours.rst)
 proc pins_half_perimeter {net} {
     set xs {}
     set ys {}
     foreach iterm [$net getITerms] {
-        set box [[$iterm getInst] getBBox]
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
         lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
         lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
