@@ -167,58 +167,9 @@ foreach lane {0 1} {
     }
 }
 
-# Nets that the route stage's incremental global route sent round the
-# SRAMs: on the whole run of the carry select, clknet_6_13__leaf_clk_regs
-# (from below bank[2] to its two clock buffers and four leaf buffers in the
-# north strip) had 7,726 um of wire for a 979 um half perimeter, down to
-# the south edge and back up the west edge, and gave the leaves above
-# bank[2] 4.4 ns of slew and the hold misses there (-1.838 ns at ff); 63
-# signal nets were so detoured as well (registers/net11287: 4,661 um for
-# 406), among them the worst slew pins at ss.
-# A net of more than 2.5 times its pins' half perimeter and over 300 um
-# longer than it is a candidate (bank_read1_data[22], an SRAM output of a
-# 27.56 fF limit, ran 440 um for pins 17 um apart, and a diode put on its
-# detour left it at 49 fF on the final database; runs/detours.rst). A global route of every net (route_alone's
-# full_global) gives each candidate its guides; one whose guides are under
-# 0.6 times its wire and over 300 um shorter is routed again with them, the
-# others keep their wires. In a trial on the rehang database of that run
-# (candidates then by the cells' centres and 500 um) the guides' length
-# matched the routed wire within about 10% on all 65 candidates, and routing all of them again took the 35 that the rule
-# selects to about their half perimeters (4,661 to 431 um, 3,814 to 612),
-# while the new global route sent the north strip's AXI-Lite nets round
-# the SRAMs further (net11363: 1,939 to 6,783 um), which the rule keeps
-# (runs/detours.rst).
-set candidates {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set length [wire_length $net]
-    set half [pins_half_perimeter $net]
-    if {$length > 2.5 * $half && $length - $half > 300.0} { lappend candidates $net }
-}
-# the route stage's layer adjustments, with which the trial was run
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
-set guide_lengths [global_route_lengths $candidates]
-set detoured {}
-foreach net $candidates {
-    set length [wire_length $net]
-    set guide [dict get $guide_lengths [$net getName]]
-    set what [format "%s net %s: %.0f um of wire for a %.0f um half perimeter, %.0f um of guides" \
-        [string tolower [$net getSigType]] [$net getName] $length [pins_half_perimeter $net] $guide]
-    if {$guide < 0.6 * $length && $length - $guide > 300.0} {
-        lappend detoured $net
-        puts "$what: routed again"
-    } else {
-        puts "$what: kept"
-    }
-}
-
+# The clock pins move first, so that the global routes below see them.
 global_route -start_incremental
 set touched [dict create]
-foreach net $detoured { dict set touched [$net getName] $net }
 foreach move $moves {
     lassign $move inst leaf reason
     set pin [$inst findITerm CLK]
@@ -239,16 +190,85 @@ foreach move $moves {
 }
 if {![dict size $touched]} { error "no clock pin to move" }
 
+# Nets that the route stage's incremental global route sent round the
+# SRAMs: on the whole run of the carry select, clknet_6_13__leaf_clk_regs
+# (from below bank[2] to its two clock buffers and four leaf buffers in the
+# north strip) had 7,726 um of wire for a 979 um half perimeter, down to
+# the south edge and back up the west edge, and gave the leaves above
+# bank[2] 4.4 ns of slew and the hold misses there (-1.838 ns at ff); 63
+# signal nets were so detoured as well (registers/net11287: 4,661 um for
+# 406), among them the worst slew pins at ss.
+# A net of more than 2.5 times its pins' half perimeter and over 300 um
+# longer than it is a candidate (bank_read1_data[22], an SRAM output of a
+# 27.56 fF limit, ran 440 um for pins 17 um apart, and a diode put on its
+# detour left it at 49 fF on the final database; runs/detours.rst).
+# Three global routes of every net (route_alone's full_global, the second
+# and third with the capacities perturbed by 2%) give each candidate
+# guides, and it takes the shortest; a candidate whose guides are under
+# 0.8 times its wire and over 300 um shorter is routed again with exactly
+# those guides (route_alone's "given"), the others keep their wires. The
+# north strip's nets come out of each global route differently: in a
+# first try of this stage a second global route, run for the routing,
+# gave net11363 6,726 um where the first had given it 138 um of guides,
+# and kept clknet_6_13__leaf_clk_regs at 4,966 um, where an earlier run
+# had given it 2,172 (runs/detours.rst). The moved pins' leaves take the
+# first global route's guides.
+set candidates {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set length [wire_length $net]
+    set half [pins_half_perimeter $net]
+    if {$length > 2.5 * $half && $length - $half > 300.0} { lappend candidates $net }
+}
+# the route stage's layer adjustments
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.20
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set ::route_alone_given [dict create]
+set best [dict create]
+foreach seed {0 1 2} {
+    set routes [global_route_guides [concat $candidates [dict values $touched]] $seed]
+    if {$seed == 0} {
+        dict for {name net} $touched { dict set ::route_alone_given $name [lindex [dict get $routes $name] 1] }
+    }
+    foreach net $candidates {
+        set name [$net getName]
+        set route [dict get $routes $name]
+        if {![dict exists $best $name] || [lindex $route 0] < [lindex [dict get $best $name] 0]} {
+            dict set best $name [list {*}$route $seed]
+        }
+    }
+}
+set detoured {}
+foreach net $candidates {
+    set length [wire_length $net]
+    lassign [dict get $best [$net getName]] guide guides seed
+    set what [format "%s net %s: %.0f um of wire for a %.0f um half perimeter, %.0f um of guides (global route %d)" \
+        [string tolower [$net getSigType]] [$net getName] $length [pins_half_perimeter $net] $guide $seed]
+    if {$guide < 0.8 * $length && $length - $guide > 300.0} {
+        lappend detoured $net
+        dict set touched [$net getName] $net
+        dict set ::route_alone_given [$net getName] $guides
+        puts "$what: routed again"
+    } else {
+        puts "$what: kept"
+    }
+}
+
 set ::route_alone_passes 20
-set violations [route_alone $touched $build/rehang_drc.rpt 0 [expr {[llength $detoured] > 0}]]
+set violations [route_alone $touched $build/rehang_drc.rpt 0 given]
 foreach net $detoured {
     puts [format "net %s: %.0f um of wire after routing" [$net getName] [wire_length $net]]
 }
 # The nets named in violations left, held ones among them, are routed again
 # in a new session (route_alone_retry): in this one the router stopped on
-# them with DRT-0218 or DRT-0053 (runs/clock_detours.rst).
+# them with DRT-0218 or DRT-0053 (runs/clock_detours.rst). Their guides
+# come from a new global route and their own wires, so that a net routed
+# again above keeps the way it found.
 if {$violations > 0} {
-    route_alone_retry rehang $build/rehang_drc.rpt 1
+    route_alone_retry rehang $build/rehang_drc.rpt 1 0 both
     return
 }
 rehang_finish

@@ -311,6 +311,14 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
                 route_alone_set_guides [dict get $touched $name] $guides
             }
             puts "attempt $attempt: guides of [dict size $own_guides] nets from their own wires"
+        } elseif {$full_global eq "given"} {
+            # full_global "given": guides that the caller chose, by net name
+            # in ::route_alone_given (global_route_guides), and no global route
+            dict for {name net} $touched {
+                if {![dict exists $::route_alone_given $name]} { error "net $name to route has no given guides" }
+                route_alone_set_guides $net [dict get $::route_alone_given $name]
+            }
+            puts "attempt $attempt: given guides of [dict size $touched] nets"
         } elseif {$full_global in {1 both}} {
             # Every wire leaves its net for this global route, which
             # otherwise takes the routed nets' wires as obstructions: on the
@@ -706,12 +714,15 @@ proc route_alone_retry {stage drc_report try {fresh_access 0} {full_global 1}} {
         openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit flow/route_retry.tcl >@ stdout 2>@ stderr
 }
 
-# Length in um of each listed net's guides from a global route of every
-# net, with every wire detached for it as route_alone's full_global does:
-# the sum of each guide's longer side less one gcell, since neighbouring
-# guides overlap by a gcell. Returns a dict by net name. The guides are
-# left on the nets (route_alone's next global route replaces them).
-proc global_route_lengths {nets} {
+# Guides of each listed net from a global route of every net, with every
+# wire detached for it as route_alone's full_global does. Returns a dict by
+# net name of {length guides}: the length in um is the sum of each guide's
+# longer side less its shorter (neighbouring guides overlap by a gcell),
+# and the guides are route_alone_set_guides' {layer via_layer x0 y0 x1 y1}.
+# A seed other than 0 perturbs the global router's capacities by 2%
+# (set_global_routing_random), which gives another solution of the same
+# congestion.
+proc global_route_guides {nets {seed 0}} {
     set block [ord::get_db_block]
     set detached {}
     foreach net [$block getNets] {
@@ -722,18 +733,21 @@ proc global_route_lengths {nets} {
             lappend detached $net $wire
         }
     }
+    if {$seed} { set_global_routing_random -seed $seed -capacities_perturbation_percentage 2 -perturbation_amount 1 }
     global_route -congestion_iterations 50 -allow_congestion -verbose
     foreach {net wire} $detached { $wire attach $net }
     set dbu [$block getDbUnitsPerMicron]
-    set lengths [dict create]
+    set result [dict create]
     foreach net $nets {
         set length 0.0
+        set guides {}
         foreach guide [$net getGuides] {
             set box [$guide getBox]
             set side [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
             set length [expr {$length + $side / double($dbu)}]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
-        dict set lengths [$net getName] $length
+        dict set result [$net getName] [list $length $guides]
     }
-    return $lengths
+    return $result
 }
