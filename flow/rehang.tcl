@@ -202,9 +202,9 @@ if {![dict size $touched]} { error "no clock pin to move" }
 # longer than it is a candidate (bank_read1_data[22], an SRAM output of a
 # 27.56 fF limit, ran 440 um for pins 17 um apart, and a diode put on its
 # detour left it at 49 fF on the final database; runs/detours.rst).
-# Three global routes of every net (route_alone's full_global, the second
-# and third with the capacities perturbed by 2%) give each candidate
-# guides, and it takes the shortest; a candidate whose guides are under
+# Three global routes of every net (as route_alone's full_global), with
+# the route stage's layer adjustments and with those less and more by
+# 0.05, give each candidate guides, and it takes the shortest; a candidate whose guides are under
 # 0.8 times its wire and over 300 um shorter is routed again with exactly
 # those guides (route_alone's "given"), the others keep their wires. The
 # north strip's nets come out of each global route differently: in a
@@ -221,32 +221,34 @@ foreach net [$block getNets] {
     set half [pins_half_perimeter $net]
     if {$length > 2.5 * $half && $length - $half > 300.0} { lappend candidates $net }
 }
-# the route stage's layer adjustments
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
 set ::route_alone_given [dict create]
 set best [dict create]
-foreach seed {0 1 2} {
-    set routes [global_route_guides [concat $candidates [dict values $touched]] $seed]
-    if {$seed == 0} {
+foreach variant {0 1 2} {
+    set step [lindex {0.0 -0.05 0.05} $variant]
+    foreach {layer value} {met1 0.25 met2 0.20 met3 0.10 met4 0.10} {
+        set_global_routing_layer_adjustment $layer [expr {$value + $step}]
+    }
+    set routes [global_route_guides [concat $candidates [dict values $touched]]]
+    if {$variant == 0} {
         dict for {name net} $touched { dict set ::route_alone_given $name [lindex [dict get $routes $name] 1] }
     }
     foreach net $candidates {
         set name [$net getName]
         set route [dict get $routes $name]
         if {![dict exists $best $name] || [lindex $route 0] < [lindex [dict get $best $name] 0]} {
-            dict set best $name [list {*}$route $seed]
+            dict set best $name [list {*}$route $variant]
         }
     }
+}
+foreach {layer value} {met1 0.25 met2 0.20 met3 0.10 met4 0.10} {
+    set_global_routing_layer_adjustment $layer $value
 }
 set detoured {}
 foreach net $candidates {
     set length [wire_length $net]
-    lassign [dict get $best [$net getName]] guide guides seed
+    lassign [dict get $best [$net getName]] guide guides variant
     set what [format "%s net %s: %.0f um of wire for a %.0f um half perimeter, %.0f um of guides (global route %d)" \
-        [string tolower [$net getSigType]] [$net getName] $length [pins_half_perimeter $net] $guide $seed]
+        [string tolower [$net getSigType]] [$net getName] $length [pins_half_perimeter $net] $guide $variant]
     if {$guide < 0.8 * $length && $length - $guide > 300.0} {
         lappend detoured $net
         dict set touched [$net getName] $net

@@ -719,10 +719,11 @@ proc route_alone_retry {stage drc_report try {fresh_access 0} {full_global 1}} {
 # net name of {length guides}: the length in um is the sum of each guide's
 # longer side less its shorter (neighbouring guides overlap by a gcell),
 # and the guides are route_alone_set_guides' {layer via_layer x0 y0 x1 y1}.
-# A seed other than 0 perturbs the global router's capacities by 2%
-# (set_global_routing_random), which gives another solution of the same
-# congestion.
-proc global_route_guides {nets {seed 0}} {
+# The caller sets the layer adjustments; other adjustments give another
+# solution of about the same congestion. (Perturbed capacities,
+# set_global_routing_random, stopped the router with an assertion in
+# GlobalRouter::perturbCapacities on this design.)
+proc global_route_guides {nets} {
     set block [ord::get_db_block]
     set detached {}
     foreach net [$block getNets] {
@@ -733,7 +734,6 @@ proc global_route_guides {nets {seed 0}} {
             lappend detached $net $wire
         }
     }
-    if {$seed} { set_global_routing_random -seed $seed -capacities_perturbation_percentage 2 -perturbation_amount 1 }
     global_route -congestion_iterations 50 -allow_congestion -verbose
     foreach {net wire} $detached { $wire attach $net }
     set dbu [$block getDbUnitsPerMicron]
