@@ -203,8 +203,10 @@ if {![dict size $touched]} { error "no clock pin to move" }
 # 27.56 fF limit, ran 440 um for pins 17 um apart, and a diode put on its
 # detour left it at 49 fF on the final database; runs/detours.rst).
 # Three global routes of every net (as route_alone's full_global), with
-# the route stage's layer adjustments and with those less and more by
-# 0.05, give each candidate guides, and it takes the shortest; a candidate whose guides are under
+# the route stage's layer adjustments and with those less by 0.05 and by
+# 0.10, give each candidate guides, and it takes the shortest (with them
+# more by 0.05 the global router was still removing overflow after 40
+# minutes, one clock rule after another turned off); a candidate whose guides are under
 # 0.8 times its wire and over 300 um shorter is routed again with exactly
 # those guides (route_alone's "given"), the others keep their wires. The
 # north strip's nets come out of each global route differently: in a
@@ -224,7 +226,7 @@ foreach net [$block getNets] {
 set ::route_alone_given [dict create]
 set best [dict create]
 foreach variant {0 1 2} {
-    set step [lindex {0.0 -0.05 0.05} $variant]
+    set step [lindex {0.0 -0.05 -0.10} $variant]
     foreach {layer value} {met1 0.25 met2 0.20 met3 0.10 met4 0.10} {
         set_global_routing_layer_adjustment $layer [expr {$value + $step}]
     }
