@@ -106,17 +106,6 @@ if {$eco_diodes} {
 # (runs/clock_detours.rst). Every wire is copied here and put back on each
 # net left without one: an unchanged net keeps its route, and a changed
 # net takes its guides from its old wire.
-# The sizing below sees the recurrence against a bound 0.2 ns tighter than
-# the flow's (11.2 ns, 1.3 ns under the clock): on the whole run of the
-# carry select each repair stage's sizing brought the bound's slack to
-# about +0.04 ns on the routes it started from, the stage's new routes gave
-# most of it back, and lane B ended at 0.885 ns against the clock with the
-# carry-in at 0, under the 1.0 ns that the recurrence check asks for
-# (runs/clock_detours.rst). The reports above stay against 11.4 ns.
-foreach lane {0 1} {
-    lassign [recurrence_paths $lane] through ends
-    set_max_delay 11.2 -through $through -to $ends
-}
 set wire_copies [copy_wires]
 global_route -start_incremental
 with_kept_cells_released {
