@@ -628,6 +628,18 @@ the record names it, or else the commit that recorded the run.
      - passes
      - 638,360
      - aac53ff
+   * - :doc:`detours`
+     - sign-off of A0: SIGNOFF OPEN after the clocks row's removal
+       (antenna 288 nets, electrical 178 slew and 4 capacitance pins at
+       ss, record); B0: SIGNOFF OPEN after the removal of four rows
+       (setup -0.176 ns, antenna 290, electrical 212 / 10, record)
+     - +0.112
+     - not read
+     - +0.107
+     - 0
+     - passes
+     - 638,340
+     - 31929d8
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's
@@ -661,11 +673,13 @@ cells fill the central channel, the strips and the gaps.
 bc4be68c764fc781...), ``final_timing_eco2.png`` of the second pass of
 :doc:`route_repair` (254dd477761f6ae6..., with 553 antenna diodes),
 ``final_timing_eco3.png`` of run s6 of :doc:`eco_antennas` (three passes,
-12fcdb4bb611b304..., with 89 antenna buffers and 66 more diodes), and
+12fcdb4bb611b304..., with 89 antenna buffers and 66 more diodes),
 ``final_timing_eco4.png`` of the fourth pass signed off at 170b7a5
-(f59007fda9ceffad..., with 38 more diodes), and ``final_clock_detours.png``,
-below, of the whole run of the carry select at aac53ff (9bfb69eb6df3a575...), the
-first final database of the carry-select RTL.
+(f59007fda9ceffad..., with 38 more diodes), ``final_clock_detours.png``
+of the whole run of the carry select at aac53ff (9bfb69eb6df3a575...), the
+first final database of the carry-select RTL, and ``final_detours.png``,
+below, of the run with the detoured nets routed again at 31929d8
+(e683b1c068adb984...).
 
-.. image:: final_clock_detours.png
+.. image:: final_detours.png
    :width: 700

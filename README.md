@@ -10,7 +10,7 @@ port on a 40 MHz divided clock (north edge) sets the view. Revision A0 is
 the block as built, and revision B0 is a metal-only change of A0's final
 database (the rounding of the opacity product and a status bit).
 
-![Routed block: met1 to met5 of A0's final database at aac53ff](runs/final_clock_detours.png)
+![Routed block: met1 to met5 of A0's final database at 31929d8](runs/final_detours.png)
 
 ## State
 
@@ -28,24 +28,24 @@ as they were, so they were not run again. The last `make signoff` from a
 clean checkout was of the databases before the last repair stage (run
 record "Sign-off from a clean checkout", last section).
 
-The flow has changed since 170b7a5 (section Flow). The whole run of the
-changed flow (carry-select RTL), with its clock nets that the route stage
-had sent round the SRAMs routed again and the repair stages' wires put
-back, reached a final A0 database at commit aac53ff (run record "Clock
-detours and wires lost in the repairs"). Its A0 sign-off ended SIGNOFF
-FAIL: slack, DRC, LVS, equivalence, bench and 21 more groups passed
-(setup +0.050 ns at ss, hold +0.093 ns), clocks failed on one port
-register's skew (0.603 ns against 0.5, behind a clock net still detoured
-under `ray_memory[1]`), record failed since the figures moved from release
-1.0's, and antenna (296 nets) and electrical (326 slew pins at ss, worst
-7.864 ns on AXI-Lite nets of the north strip, 25 capacitance pins) stayed
-open; the own recurrence check failed on lane B (0.885 ns with the
-carry-in at 0). Its B0 (ECO at 4b79135) ended SIGNOFF FAIL: the rounding
-carry is no longer among B0's setup misses, which are -0.740 ns on three
-AXI-Lite paths into the status bit's flop and `acknowledge_data`; a
-trimmed tie net (`spare_16_low`) is open and one short is left, which
-fail routing, LVS and parasitics; li1 differs in one 0.005 x 0.170 um
-sliver. The table below is still the 170b7a5 run's.
+The flow has changed since 170b7a5 (section Flow). The latest run of the
+changed flow (carry-select RTL) routes again, in its rehang stage, 63
+nets that the route stage's incremental global route had sent round the
+SRAMs, each with the shortest guides of three global routes (151,388 to
+40,887 um of wire), and moves the clock pins of port registers counted as
+the sign-off counts them (run record "Detours routed again, port
+registers, and B0's tie nets"). One `make signoff` in the working
+checkout (not a clean one) at commit 31929d8 gave, once the pending rows
+that had nothing left to cover were removed: A0 SIGNOFF OPEN with 26
+groups passing (setup +0.112 ns at ss, hold +0.107 ns, clocks with port
+skew 0.379 ns, DRC, LVS, equivalence and bench among them), open on
+antenna (288 nets), electrical (178 slew pins at ss, worst 3.169 ns on a
+north-strip AXI-Lite net; 4 capacitance pins, no SRAM pin) and record
+(cell area moved from release 1.0's); the own recurrence check fails on
+lane B (0.771 ns with the carry-in at 0, 1.0 asked). B0 SIGNOFF OPEN,
+with routing, LVS, parasitics and clocks passing and li1 equal to A0's,
+open on setup (-0.176 ns at ss through the status bit's spares), antenna
+(290), electrical (212 / 10) and record. The table below is still the 170b7a5 run's.
 `signoff/pending` lists each open item with what was tried, and it
 holds no `tool:` row. SRAM timing, power and IR drop rest on the kit's
 typical-only SRAM views and are estimates. The RTL froze at commit
@@ -89,24 +89,27 @@ structure, crossings).
 
 Open in A0 and B0:
 
-- Clock skew on the aac53ff run: one port register 0.603 ns from the mean
-  (0.5 allowed), behind `clknet_6_43__leaf_clk_regs`, which keeps 2,618 um
-  of wire for a 959 um half perimeter after the rehang stage routed it
-  again.
 - Antennas. The 66 nets left are long met3 and met4 runs into gates with
   no free site for a diode or buffer near them, 13 of them SRAM inputs.
+  On the 31929d8 run 288 nets, most with wire in the stepper's dense
+  windows, where the repair stages place no diode.
 - Slew at ss. The extraction at ss gives the violating wires a median 1.22
   times the capacitance of the global-route estimate on which the route
   stage's repair met the limit (run record "Slew on the routes against the
   flow's estimates"). The route stage's slew repair now takes the slow
   corner's own wire values. In experiment V3 of that record this took the
   route stage's slew pins at ss from 1,125 to 275, with the worst at
-  9.71 ns, and it has not yet been run through the later stages.
+  9.71 ns. On the 31929d8 run, through every stage: 178 slew pins at ss,
+  worst 3.169 ns on AXI-Lite nets of the north strip above the north
+  macro row, which no global route takes round their detours.
 
-Open in B0 besides: setup at ss on lane A's recurrence, where the rounding
-carry from `p[7]` entered the threshold compare at the start of its
-deepest chain, and the 3 li1 differences, so `make b0-base-layers`, and
-with it `make signoff`, fails.
+Open in B0 besides: setup at ss. At 170b7a5 it was lane A's recurrence,
+where the rounding carry from `p[7]` entered the threshold compare at the
+start of its deepest chain; on the 31929d8 run (carry-select RTL) it is
+-0.176 ns through the status bit's x1 spares on long new wires. The li1
+differences of 170b7a5 are gone on the 31929d8 run (`make
+b0-base-layers` passes); `make signoff` still fails on A0's recurrence
+check.
 
 ## Flow
 
@@ -114,8 +117,9 @@ Synthesis runs in OpenROAD-flow-scripts, and every later stage is a
 script of `flow/` in OpenROAD that writes its database under
 `build/weser_vr/` and runs again when the content of its inputs changes.
 The stages, in order (`make <stage>`): `synth`, `floorplan`, `place`,
-`dft` (scan and spares), `cts`, `route`, `rehang` (clock pin moves and
-clock nets detoured round the SRAMs routed again), the
+`dft` (scan and spares), `cts`, `route`, `rehang` (clock pin moves of
+port registers and recurrence starts, and nets detoured round the SRAMs
+routed again with the shortest guides of three global routes), the
 repairs on the routed database `diodes`, `antenna-buffers`, `sizing` and
 `met1-diodes` (each on the extracted routes of the one before, its changed
 cells' nets routed alone, and the nets of violations left routed again
@@ -134,7 +138,11 @@ release 1.0's 472 rows, a B0 ECO that keeps trimmed wires, takes
 spares by added wire and moves new li1 vias inside their pins, and the
 rehang stage's second route of detoured clock nets with the repair
 stages' wires put back after sizing (run record "Clock detours and wires
-lost in the repairs").
+lost in the repairs"). Judged since, on the 31929d8 run (not from a clean
+checkout): the rehang stage's reroute of detoured signal and clock nets,
+its port registers as the sign-off counts them, and a B0 ECO that passes
+over spares whose trimmed tie nets would fall apart (run record "Detours
+routed again, port registers, and B0's tie nets").
 
 ## Using the repository
 
