@@ -223,14 +223,24 @@ set read_hold_n [[$inverter findITerm A] getNet]
 # that adds the least wire, summed over its inputs (to the nearest pin of
 # the nearest copy of each tapped net, or to the gate that drives it) and
 # its loads; three rounds let each choice see the others.
+# The two o21ai_1 spares of the status bit's next-state chain each drive
+# a spare buf_2 that drives the long new net: on B0 of the run of
+# runs/detours.rst they drove 66 and 56 fF of new wire themselves (2.27 and
+# 1.68 ns at ss), on the path that missed setup by 0.176 ns into the
+# status flop. A buffer's input wire counts four times in its cost, so
+# that it stands by the weak gate that drives it.
 set gates {
-    sdfrtp status        {D status_next RESET_B core_reset}
+    sdfrtp status        {D status_next_b RESET_B core_reset}
     inv    write_data_n  {A write_data}
     o21ai  status_keep_n {A1 status_clear_n A2 write_data_n B1 status}
-    o21ai  status_next   {A1 tile_inactive A2 brick_held B1 status_keep_n}
+    buf    status_keep_b {A status_keep_n}
+    o21ai  status_next   {A1 tile_inactive A2 brick_held B1 status_keep_b}
+    buf    status_next_b {A status_next}
     nand2  status_read_n {A status_address B status}
     o21ai  capture_next  {A1 read_idle A2 status_read_n B1 read_hold_n}
 }
+set gate_kind [dict create]
+foreach {kind output inputs} $gates { dict set gate_kind $output $kind }
 set nets [dict create write_data $write_data status_clear_n $status_clear_n \
     tile_inactive $tile_inactive brick_held $brick_held status_address $status_address \
     read_idle $read_idle read_hold_n $read_hold_n core_reset $core_reset]
@@ -254,16 +264,18 @@ proc nearest_point {points point} {
 }
 proc gate_cost {output inputs point places} {
     set cost 0.0
+    set weight [expr {[dict get $::gate_kind $output] eq "buf" ? 4.0 : 1.0}]
     foreach {pin name} $inputs {
         if {[dict exists $::tap_points $name]} {
-            set cost [expr {$cost + [nearest_point [dict get $::tap_points $name] $point]}]
+            set cost [expr {$cost + $weight * [nearest_point [dict get $::tap_points $name] $point]}]
         } elseif {[dict exists $places $name]} {
-            set cost [expr {$cost + [distance [dict get $places $name] $point]}]
+            set cost [expr {$cost + $weight * [distance [dict get $places $name] $point]}]
         }
     }
     foreach {kind other other_inputs} $::gates {
         if {$other ne $output && [dict exists $places $other] && $output in $other_inputs} {
-            set cost [expr {$cost + [distance [dict get $places $other] $point]}]
+            set load_weight [expr {$kind eq "buf" ? 4.0 : 1.0}]
+            set cost [expr {$cost + $load_weight * [distance [dict get $places $other] $point]}]
         }
     }
     if {[dict exists $::loads_of $output]} {
