@@ -632,7 +632,9 @@ the record names it, or else the commit that recorded the run.
      - sign-off of A0: SIGNOFF OPEN after the clocks row's removal
        (antenna 288 nets, electrical 178 slew and 4 capacitance pins at
        ss, record); B0: SIGNOFF OPEN after the removal of four rows
-       (setup -0.176 ns, antenna 290, electrical 212 / 10, record)
+       (setup -0.176 ns, antenna 290, electrical 212 / 10, record), and
+       with the status bit's spare buffers (ECO at a9c1ab8) SIGNOFF OPEN
+       with setup -0.014 ns on lane B's rounded half
      - +0.112
      - not read
      - +0.107

@@ -293,6 +293,32 @@ against release 1.0's -0.899 ns). Hold +0.107 ns. B0's own checks passed:
 spare gates, base layers (13 layers equal; one li1 sliver on
 :doc:`clock_detours`) and the checks' selftest.
 
+B0 with spare buffers on the status bit's long nets
+---------------------------------------------------
+
+The status bit's next-state chain now has a spare ``buf_2`` after each of
+its two ``o21ai_1`` gates, which drives the long new net, and a buffer's
+input wire counts four times in the choice of spares, so that it stands
+by the weak gate (commit a9c1ab8). On the same A0 database the ECO took
+``spare_15_13`` beside ``spare_15_11`` and ``spare_12_13`` beside
+``spare_12_11`` (8 spare cells for the status bit), left 3 violations
+after its route, and ``b0_clean`` routed their nets clean in its first
+session. ``signoff run signoff/weser_vr_b0.toml -j 6`` (04:10 to 04:29)
+ended SIGNOFF OPEN with 27 groups passing; excerpt in
+``detours_signoff_b0_buffers.txt``:
+
+- slack open: setup -0.014 ns at ss on 1 endpoint, lane B's rounded half
+  from ``sample_path[1].sampler/load_start`` to ``terminate_valid``; the
+  status bit's path is no longer among the misses (-0.176 ns before the
+  buffers); hold +0.107 ns;
+- electrical open: 203 slew and 9 capacitance pins at ss (212 and 10
+  before), worst A0's ``output11527/A`` at 3.178 ns;
+- antenna open: 292 nets; record open (cell area, setup);
+- routing, LVS, parasitics, clocks, DRC and 22 more groups passed.
+
+B0's own checks passed: spare gates (status bit 8 cells), base layers
+(13 layers equal) and the checks' selftest (4 bad inputs each failed).
+
 What is left
 ------------
 
@@ -304,5 +330,5 @@ What is left
 - Antennas: about 370 pins on nets with wire in a dense window; diodes on
   the global routes in the route stage are still to be tried again.
 - Lane B's recurrence: 0.771 ns on the final database against 1.0 ns.
-- B0's status bit: x1 spares on long new wires; a spare buffer on the
-  long nets, or spares chosen for the chain's delay.
+- B0's setup: lane B's rounded half, -0.014 ns at ss, which rests on
+  A0's lane B recurrence.

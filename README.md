@@ -45,7 +45,10 @@ north-strip AXI-Lite net; 4 capacitance pins, no SRAM pin) and record
 lane B (0.771 ns with the carry-in at 0, 1.0 asked). B0 SIGNOFF OPEN,
 with routing, LVS, parasitics and clocks passing and li1 equal to A0's,
 open on setup (-0.176 ns at ss through the status bit's spares), antenna
-(290), electrical (212 / 10) and record. The table below is still the 170b7a5 run's.
+(290), electrical (212 / 10) and record. With a spare buffer after each of
+the status bit's two long-wire gates (B0 ECO at a9c1ab8, on the same A0
+database) B0 ended SIGNOFF OPEN with 27 groups passing, setup -0.014 ns
+at ss on lane B's rounded half, antenna 292 and electrical 203 / 9. The table below is still the 170b7a5 run's.
 `signoff/pending` lists each open item with what was tried, and it
 holds no `tool:` row. SRAM timing, power and IR drop rest on the kit's
 typical-only SRAM views and are estimates. The RTL froze at commit
@@ -105,8 +108,10 @@ Open in A0 and B0:
 
 Open in B0 besides: setup at ss. At 170b7a5 it was lane A's recurrence,
 where the rounding carry from `p[7]` entered the threshold compare at the
-start of its deepest chain; on the 31929d8 run (carry-select RTL) it is
--0.176 ns through the status bit's x1 spares on long new wires. The li1
+start of its deepest chain; on the 31929d8 run (carry-select RTL) it was
+-0.176 ns through the status bit's x1 spares on long new wires, and with
+spare buffers on those wires (a9c1ab8) -0.014 ns on lane B's rounded
+half. The li1
 differences of 170b7a5 are gone on the 31929d8 run (`make
 b0-base-layers` passes); `make signoff` still fails on A0's recurrence
 check.
