@@ -196,7 +196,7 @@ this run's rehang database it made lane B worse at every stage (carry-in
 The diode stage routed 864 nets against 419 in :doc:`clock_detours` with
 the 11.4 ns bound: the sizing's own estimate of the changed nets is too
 low, and more resizing means more nets routed anew. The run was stopped
-before the last repair stage, the bound went back to 11.4 ns (commit
+in the last repair stage, the bound went back to 11.4 ns (commit
 31929d8), and the repair stages ran again from the same rehang database.
 
 Repair stages with the 11.4 ns bound
