@@ -28,12 +28,11 @@ module axil_interface (
   output logic [5:0]  request_address,
   output logic [31:0] request_data,
   output logic [3:0]  request_strobe,
-  output logic        axil_active,
+  output logic        core_active,
   input  logic        acknowledge_toggle,
   input  logic [31:0] acknowledge_data,
-  input  logic        core_active,
-  input  logic        interrupt,
-  input  logic        scan_mode
+  input  logic        core_reset_n,
+  input  logic        interrupt
 );
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -49,7 +48,11 @@ module axil_interface (
   logic       write_address_open;
   logic       write_data_open;
   logic       read_address_open;
-  logic       ready_reset_n;
+  logic       core_seen_stage1;
+  logic [1:0] acknowledge_seen;
+  logic       write_reset_met;
+  logic       read_reset_met;
+  logic       selected_reset_met;
 
   logic       write_address_accept;
   logic       write_data_accept;
@@ -73,35 +76,43 @@ module axil_interface (
 
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
-      axil_active <= 1'b0;
       irq <= 1'b0;
     end else begin
-      axil_active <= 1'b1;
       irq <= interrupt;
     end
   end
 
+  // The clk domain's reset reaches this domain only through a two-stage
+  // synchronizer on axil_clk: core_active is 1 while the clk domain is seen
+  // out of reset. axil_rst_n does not reset it, so a reset of this domain
+  // alone leaves the hand-off as it is.
+  // The acknowledge toggle passes two axil_clk registers as well. The clk
+  // domain's registers that this domain reads change only at clk edges, and
+  // an acknowledge given after rst_n is asserted reaches acknowledge_seen[1]
+  // no earlier than the reset reaches core_active, so it is answered SLVERR.
+  always_ff @(posedge axil_clk) begin
+    core_seen_stage1 <= core_reset_n;
+    core_active <= core_seen_stage1;
+    acknowledge_seen <= {acknowledge_seen[0], acknowledge_toggle};
+  end
+
   // channel acceptance
-  // The readies are also reset by core_active, which falls as soon as rst_n is
-  // asserted, so no request is taken while the clk domain is in reset. A clk
-  // register cannot drive them through logic, because the 11 ns outside leave
-  // only 1.5 ns after a clk edge.
-  // core_active is a clk register in a chain, so in test mode it must not
-  // reach these resets, or shifting through it would clear chain 7
-  assign ready_reset_n = axil_rst_n & (core_active | scan_mode);
+  // The readies fall at the axil_clk edge after core_active falls, and change
+  // only at axil_clk edges under rst_n alone. A request taken until then is
+  // answered SLVERR.
   assign s_axil_awready = write_address_open;
   assign s_axil_wready = write_data_open;
   assign s_axil_arready = read_address_open;
 
-  always_ff @(posedge axil_clk or negedge ready_reset_n) begin
-    if (!ready_reset_n) begin
+  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
+    if (!axil_rst_n) begin
       write_address_open <= 1'b0;
       write_data_open <= 1'b0;
       read_address_open <= 1'b0;
     end else begin
-      write_address_open <= ~write_address_held_next;
-      write_data_open <= ~write_data_held_next;
-      read_address_open <= ~read_address_held_next;
+      write_address_open <= ~write_address_held_next & core_active;
+      write_data_open <= ~write_data_held_next & core_active;
+      read_address_open <= ~read_address_held_next & core_active;
     end
   end
 
@@ -113,8 +124,6 @@ module axil_interface (
     if (!axil_rst_n) begin
       write_address <= 6'd0;
       read_address <= 6'd0;
-      request_data <= 32'h0000_0000;
-      request_strobe <= 4'h0;
     end else begin
       if (write_address_accept) begin
         write_address <= s_axil_awaddr[7:2];
@@ -122,12 +131,17 @@ module axil_interface (
       if (read_address_accept) begin
         read_address <= s_axil_araddr[7:2];
       end
-      // the held write data are the request data, and wready stays low until the
-      // request is answered, so they cannot change under an outstanding write
-      if (write_data_accept) begin
-        request_data <= s_axil_wdata;
-        request_strobe <= s_axil_wstrb;
-      end
+    end
+  end
+
+  // The held write data are the request data, and wready stays low until the
+  // request is answered, so they cannot change under an outstanding write.
+  // The clk domain reads them, so axil_rst_n does not clear them, and they
+  // change only at an acceptance.
+  always_ff @(posedge axil_clk) begin
+    if (write_data_accept) begin
+      request_data <= s_axil_wdata;
+      request_strobe <= s_axil_wstrb;
     end
   end
 
@@ -138,16 +152,18 @@ module axil_interface (
   assign select_read = read_address_held & (read_first | ~write_complete);
   assign select_write = write_complete & ~select_read;
   assign start = ~pending & ((select_read & ~s_axil_rvalid) | (select_write & ~s_axil_bvalid));
-  assign issue = start & core_active;
+  assign selected_reset_met = select_write ? write_reset_met : read_reset_met;
+  assign issue = start & core_active & ~selected_reset_met;
 
-  // a request is answered with SLVERR when the core domain is in reset, whether
-  // or not it had been handed over
-  assign abandon = ~core_active & (pending | start);
-  assign acknowledged = pending & core_active & (acknowledge_toggle == request_toggle);
+  // A request is answered with SLVERR when the clk domain is in reset, whether
+  // or not it had been handed over, and so is a held request that a reset of
+  // the clk domain met while it waited for its response channel.
+  assign abandon = (pending & ~core_active) | (start & (~core_active | selected_reset_met));
+  assign acknowledged = pending & core_active & (acknowledge_seen[1] == request_toggle);
   assign finish = abandon | acknowledged;
   assign finish_write = finish & (pending ? request_write : select_write);
   assign finish_read = finish & ~(pending ? request_write : select_write);
-  assign finish_error = ~core_active;
+  assign finish_error = ~core_active | (~pending & selected_reset_met);
 
   assign write_address_held_next = (write_address_held & ~finish_write) | write_address_accept;
   assign write_data_held_next = (write_data_held & ~finish_write) | write_data_accept;
@@ -160,7 +176,13 @@ module axil_interface (
       write_data_held <= 1'b0;
       read_address_held <= 1'b0;
       read_first <= 1'b0;
+      write_reset_met <= 1'b0;
+      read_reset_met <= 1'b0;
     end else begin
+      // a channel's flag: the clk domain was in reset while the channel held
+      // its request, in part or whole; cleared when that request is answered
+      write_reset_met <= (write_reset_met | (~core_active & (write_address_held | write_data_held))) & ~finish_write;
+      read_reset_met <= (read_reset_met | (~core_active & read_address_held)) & ~finish_read;
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
       read_address_held <= read_address_held_next;
@@ -172,22 +194,24 @@ module axil_interface (
     end
   end
 
-  // hand-off to the core domain
+  // hand-off to the clk domain
+  // The clk domain reads the request, so axil_rst_n does not clear it: it
+  // changes only at an issue, and the toggle returns to 0 while the clk
+  // domain is seen in reset, when the clk domain acts on no request.
+  always_ff @(posedge axil_clk) begin
+    if (issue) begin
+      request_toggle <= ~request_toggle;
+      request_write <= select_write;
+      request_address <= select_write ? write_address : read_address;
+    end else if (!core_active) begin
+      request_toggle <= 1'b0;
+    end
+  end
+
   always_ff @(posedge axil_clk or negedge axil_rst_n) begin
     if (!axil_rst_n) begin
-      request_toggle <= 1'b0;
-      request_write <= 1'b0;
-      request_address <= 6'd0;
       pending <= 1'b0;
     end else begin
-      if (issue) begin
-        request_toggle <= ~request_toggle;
-        request_write <= select_write;
-        request_address <= select_write ? write_address : read_address;
-      end else if (!core_active) begin
-        // the core domain reset its acknowledge toggle, so follow it
-        request_toggle <= acknowledge_toggle;
-      end
       if (issue) begin
         pending <= 1'b1;
       end else if (finish) begin

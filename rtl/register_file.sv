@@ -11,10 +11,9 @@ module register_file #(
   input  logic [31:0] request_data,
   input  logic [3:0]  request_strobe,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        axil_active,
+  input  logic        core_active,
   output logic        acknowledge_toggle,
   output logic [31:0] acknowledge_data,
-  output logic        core_active,
   output logic        interrupt,
   input  logic        tile_start,
   input  logic        tile_done,
@@ -102,31 +101,23 @@ module register_file #(
   logic [31:0] perf_cycles;
   logic [31:0] perf_elapsed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_active <= 1'b0;
-    end else begin
-      core_active <= 1'b1;
-    end
-  end
-
   // request hand-off
-  // a toggle that differs from the acknowledged one is a new request. While the
-  // interface is in reset the toggle is only copied, so its return to 0 is not
-  // taken for a request.
-  assign perform = axil_active & (request_toggle ^ acknowledge_toggle);
+  // A toggle that differs from the acknowledged one is a new request.
+  // core_active is the AXI-Lite side's view of this domain's reset, taken
+  // through its synchronizer: while it is low the toggle is only copied, so
+  // its return to 0 in a reset is not taken for a request.
+  // The axil_clk domain reads the acknowledge registers and the interrupt,
+  // so rst_n does not clear them and they change only at clk edges. In reset
+  // the toggle follows the request toggle, which is then 0, and the
+  // interrupt follows the cleared status.
+  assign perform = core_active & (request_toggle ^ acknowledge_toggle);
   assign perform_write = perform & request_write;
   assign perform_read = perform & ~request_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acknowledge_toggle <= 1'b0;
-      acknowledge_data <= 32'h0000_0000;
-    end else begin
-      acknowledge_toggle <= request_toggle;
-      if (perform_read) begin
-        acknowledge_data <= read_value;
-      end
+  always_ff @(posedge clk) begin
+    acknowledge_toggle <= request_toggle;
+    if (perform_read) begin
+      acknowledge_data <= read_value;
     end
   end
 
@@ -229,13 +220,15 @@ module register_file #(
       status_tile_done <= 1'b0;
       status_stream_error <= 1'b0;
       interrupt_enable <= 2'b00;
-      interrupt <= 1'b0;
     end else begin
       status_tile_done <= status_tile_done_next;
       status_stream_error <= status_stream_error_next;
       interrupt_enable <= interrupt_enable_next;
-      interrupt <= |({status_stream_error_next, status_tile_done_next} & interrupt_enable_next);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    interrupt <= |({status_stream_error_next, status_tile_done_next} & interrupt_enable_next);
   end
 
   // performance counters

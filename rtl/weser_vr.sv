@@ -52,7 +52,6 @@ module weser_vr
   logic [5:0]  request_address;
   logic [31:0] request_data;
   logic [3:0]  request_strobe;
-  logic        axil_active;
   logic        acknowledge_toggle;
   logic [31:0] acknowledge_data;
   logic        core_active;
@@ -193,12 +192,11 @@ module weser_vr
     .request_address(request_address),
     .request_data(request_data),
     .request_strobe(request_strobe),
-    .axil_active(axil_active),
+    .core_active(core_active),
     .acknowledge_toggle(acknowledge_toggle),
     .acknowledge_data(acknowledge_data),
-    .core_active(core_active),
-    .interrupt(interrupt),
-    .scan_mode(scan_mode)
+    .core_reset_n(core_reset_n),
+    .interrupt(interrupt)
   );
 
   assign status_busy = loader_busy | stepper_busy | drain_busy | pixel_busy;
@@ -214,10 +212,9 @@ module weser_vr
     .request_address(request_address),
     .request_data(request_data),
     .request_strobe(request_strobe),
-    .axil_active(axil_active),
+    .core_active(core_active),
     .acknowledge_toggle(acknowledge_toggle),
     .acknowledge_data(acknowledge_data),
-    .core_active(core_active),
     .interrupt(interrupt),
     .tile_start(tile_start),
     .tile_done(tile_done),
