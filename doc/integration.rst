@@ -660,22 +660,25 @@ assertion has no hold relation to either clock.
    * - ``rst_n``
      - 8 ``clk`` cycles (100 ns)
      - at the second ``clk`` edge after ``rst_n`` rises, with
-       ``s_axis_voxel_tready`` rising at the third
+       ``s_axis_voxel_tready`` rising at the third ``clk`` edge and the
+       AXI4-Lite readies at the third ``axil_clk`` edge after the release
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles (100 ns)
-     - at the second ``axil_clk`` edge after ``axil_rst_n`` rises
+     - at the second ``axil_clk`` edge after ``axil_rst_n`` rises, with
+       the AXI4-Lite readies rising at the third
    * - both
      - the longer of the two
-     - as each alone
+     - as each alone, the readies at the later of the two edges
 
-The minimum lengths come from the request handshake between the domains.
-``rst_n`` must last long enough for the AXI4-Lite interface to see the
-``clk`` domain in reset on an ``axil_clk`` edge, and ``axil_rst_n`` long
-enough for the ``clk`` domain to see the ``axil_clk`` domain in reset. The
-AXI4-Lite readies rise at the first ``axil_clk`` edge at which both domains
-have been released for at least one edge of their own clock. After
-``rst_n`` is released, ray-state memory is initialised in 512 cycles,
-during which a brick can already be loaded.
+The ``axil_clk`` domain sees ``rst_n`` only through a two-stage
+synchronizer on ``axil_clk``. The AXI4-Lite readies therefore stay high
+until the third ``axil_clk`` edge after ``rst_n`` falls (the fourth when it
+falls within a setup time of the first), and a request accepted until then
+is answered ``SLVERR``. The interface gives the responses in full (section
+Resets). ``rst_n`` must last until the readies have fallen and the request
+handshake has returned to rest, at most four ``axil_clk`` edges, which 8
+``clk`` cycles cover. After ``rst_n`` is released, ray-state memory is
+initialised in 512 cycles, during which a brick can already be loaded.
 
 With ``scan_mode`` at 1 each synchronizer passes its reset port straight
 to its registers, so the tester must hold both resets high while the

@@ -296,7 +296,7 @@ Registers
 ---------
 
 32-bit registers at byte addresses on the AXI4-Lite port. Every access
-gets ``OKAY``. Unmapped addresses read 0 and ignore writes, and so do the
+gets ``OKAY`` outside a reset of the ``clk`` domain (section Resets). Unmapped addresses read 0 and ignore writes, and so do the
 unused bits of a register. Writes honour ``wstrb``. Parameter registers
 are the working set: reads return what was written, and rendering uses the
 shadow copy taken when the first brick of a tile starts.
@@ -317,7 +317,7 @@ shadow copy taken when the first brick of a tile starts.
    * - 0x04
      - ``STATUS``
      - RO, W1C
-     - 0
+     - 0; ``busy`` is 1 during the initialisation after ``rst_n``
      - ``[0] busy`` (RO), ``[1] tile_done`` (W1C), ``[2] stream_error``
        (W1C), ``[4] brick_wait`` (W1C, revision B0; reads 0 in A0)
    * - 0x08
@@ -382,11 +382,13 @@ shadow copy taken when the first brick of a tile starts.
      - 0
      - ``[7:0]`` depth weight slope
 
-``STATUS.busy`` is high while the block holds or loads a brick, renders,
-initialises ray-state memory after reset, or has pixels left to send. ``tile_done`` is set when the last pixel of a
-tile moves, ``stream_error`` when a brick's ``tlast`` is misplaced.
-``irq`` is high while ``STATUS[2:1] & INT_ENABLE[2:1]`` is not 0, one
-``axil_clk`` cycle after the status changes.
+``STATUS.busy`` is high from the start of a tile's first brick until its
+last pixel has been sent, and while ray-state memory is initialised after
+``rst_n`` (512 cycles). ``tile_done`` is set when the last pixel of a tile
+moves, ``stream_error`` when a brick's ``tlast`` is misplaced. ``irq`` is
+high while ``STATUS[2:1] & INT_ENABLE[2:1]`` is not 0. It changes at the
+first ``axil_clk`` edge after the ``clk`` edge at which ``STATUS`` or
+``INT_ENABLE`` changes, and is 0 while the ``axil_clk`` domain is in reset.
 
 ``STATUS.brick_wait`` exists in revision B0 only. It is set in every
 ``clk`` cycle in which a tile is in progress and the block holds none of
@@ -419,10 +421,14 @@ Order and outcome where requests meet
    * - Set-up of a ray and its previous write-back
      - Set-up waits until the write-back is written, so it reads the
        updated state.
-   * - AXI-Lite write and read presented in the same ``axil_clk`` cycle
-     - The write is performed first; the read returns the written value.
+   * - AXI-Lite write and read accepted in the same ``axil_clk`` cycle
+     - The write is performed first.
    * - AXI-Lite write and read of one register in successive requests
-     - Requests are performed one at a time in the order accepted.
+     - Requests are performed one at a time in the order accepted. A write
+       counts as accepted when both its address and its data have been
+       accepted, so a read accepted before the second half is performed
+       first. A read can be accepted while an earlier write holds the
+       write channels.
    * - A hardware set of a ``STATUS`` bit and a write-one-to-clear of it in
        the same ``clk`` cycle
      - The set wins; the bit stays 1.
@@ -439,10 +445,12 @@ Order and outcome where requests meet
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset:
+No port accepts a transfer while the logic behind it is in reset.
 ``s_axis_voxel_tready`` and ``m_axis_pixel_tvalid`` are low while the
-``clk`` domain is in reset, and ``s_axil_awready``, ``s_axil_wready`` and
-``s_axil_arready`` are low while either domain is in reset.
+``clk`` domain is in reset. The AXI-Lite readies are low while the
+``axil_clk`` domain is in reset, and from shortly after ``rst_n`` is
+asserted until shortly after the ``clk`` domain is released. They change
+only at ``axil_clk`` edges, except when ``axil_rst_n`` is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -456,9 +464,8 @@ No port accepts a transfer while the logic behind it is in reset:
        status, counters, the tile in progress, buffered bricks and queued
        pixels are lost. A brick in transfer must be sent again from its
        first beat. After release, ray-state memory is initialised in 512
-       cycles, during which a brick can already be loaded. An AXI-Lite
-       request that the ``clk`` domain had not acknowledged completes with
-       ``SLVERR`` (read data 0). ``irq`` falls.
+       cycles, during which a brick can already be loaded. ``irq`` falls.
+       AXI-Lite requests complete as given below.
    * - ``axil_rst_n`` alone
      - 4 ``axil_clk`` cycles
      - The AXI-Lite channels return to idle and drop any response not yet
@@ -469,9 +476,38 @@ No port accepts a transfer while the logic behind it is in reset:
      - As ``rst_n``, with the channels idle.
 
 The synchronizers release a domain at the second edge of its clock after
-its reset port rises. Each ready is a register, so it rises one edge later:
-``s_axis_voxel_tready`` at the third ``clk`` edge after ``rst_n`` rises,
-and the AXI-Lite readies at the first ``axil_clk`` edge at which both
-domains have been released for at least one edge of their own clock. A
-transfer offered at the release is accepted at the next edge after its
-ready rises.
+its reset port rises. ``s_axis_voxel_tready`` rises one ``clk`` edge
+later, at the third ``clk`` edge after ``rst_n`` rises. The AXI-Lite
+readies fall and rise at these ``axil_clk`` edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - AXI-Lite readies
+   * - ``rst_n`` asserted
+     - low from the third ``axil_clk`` edge after ``rst_n`` falls, or the
+       fourth when ``rst_n`` falls within a setup time of the first
+   * - ``rst_n`` released alone
+     - high from the third ``axil_clk`` edge after the ``clk`` domain's
+       release
+   * - ``axil_rst_n`` asserted
+     - low at once
+   * - ``axil_rst_n`` released alone
+     - high from the third ``axil_clk`` edge after ``axil_rst_n`` rises
+   * - both released
+     - high from the later of the two edges above
+
+A ready whose channel still holds a request accepted before the reset
+rises only once that request has been answered. A transfer offered at the
+release is accepted at the next edge after its ready rises.
+
+Under ``rst_n`` a request completes with ``OKAY`` only if the ``clk``
+domain performed it before ``rst_n`` was asserted, and then a read
+returns the value it had then. Every other request held or accepted from
+the assertion until the readies rise again completes with ``SLVERR``
+(read data 0) once its response channel is free, and is not performed.
+This includes the requests accepted at the edges before the readies fall,
+and a request that waits behind a response not yet taken until after the
+release. A request performed before the assertion and answered after it
+can complete with either response.

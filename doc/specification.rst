@@ -72,13 +72,14 @@ mapping. At the RTL freeze, the two-lane design synthesizes as follows
    * - area script with the kit's full-adder cells
      - 39,768
      - 397,155
-   * - delay script, Kogge-Stone carry chains, no full-adder cells
-       (the implementation)
+   * - area script (``abc_area.script``), Kogge-Stone carry chains, no
+       full-adder cells (the implementation)
      - 59,733
      - 453,300
 
-The implementation uses the delay mapping, because the full-adder chains of
-the area mapping miss 12.5 ns at ss_100C_1v60. Its extra cells are mostly
+Both use ABC's area script. The implementation maps sums to Kogge-Stone
+carry chains without full-adder cells, because the full-adder chains of the
+other mapping miss 12.5 ns at ss_100C_1v60. Its extra cells are mostly
 NAND2 and NAND3 gates of the carry trees, and they add about 14% to the
 area. The function is the same in both, so two lanes are kept, as the
 throughput requirement assumes.
@@ -728,11 +729,12 @@ The AXI4-Lite channel registers are in ``axil_interface`` on
 ``axil_clk``. A complete request (write address and data, or read address)
 is held in registers with a request toggle that flips once per request.
 The ``clk`` domain acts on a request when the toggle differs from the last
-one it acted on, performs the access in one ``clk`` cycle, and flips an
-acknowledge toggle with the read data held beside it. ``axil_interface``
-then raises ``bvalid`` or ``rvalid``. Because every ``axil_clk`` edge
-coincides with a ``clk`` edge, these paths are timed as ordinary
-synchronous paths between the two clocks, 12.5 ns long at least.
+one it acted on, performs the access in one ``clk`` cycle, and copies the
+toggle into an acknowledge toggle, with the read data held beside it. The
+acknowledge toggle passes two ``axil_clk`` registers, and
+``axil_interface`` then raises ``bvalid`` or ``rvalid``. Because every
+``axil_clk`` edge coincides with a ``clk`` edge, these paths are timed as
+ordinary synchronous paths between the two clocks, 12.5 ns long at least.
 
 .. list-table::
    :header-rows: 1
@@ -744,28 +746,41 @@ synchronous paths between the two clocks, 12.5 ns long at least.
        ``request_data[31:0]``, ``request_strobe[3:0]``
      - axil to clk
      - held from the toggle flip until the acknowledge
+   * - ``core_active``
+     - axil to clk
+     - the ``clk`` domain seen out of reset through the synchronizer on
+       ``axil_clk``
    * - ``acknowledge_toggle``, ``acknowledge_data[31:0]``
      - clk to axil
      - the access is done
-   * - ``axil_active``
-     - axil to clk
-     - the ``axil_clk`` domain is out of reset
-   * - ``core_active``
+   * - ``core_reset_n``
      - clk to axil
-     - the ``clk`` domain is out of reset
+     - the ``clk`` domain's reset, into the synchronizer
    * - ``interrupt``
      - clk to axil
      - enabled status bits, registered into ``irq`` on ``axil_clk``
 
-While ``axil_active`` is low, the ``clk`` domain copies the request toggle
-into its last-acted value, so the toggle's return to 0 in a reset is never
-taken for a request. While ``core_active`` is low, ``axil_interface`` answers
-a held request with ``SLVERR`` and copies the acknowledge toggle into the
-request toggle. A request held across an ``rst_n`` alone is therefore
-neither performed again after the release nor left without a response.
-After a reset of either domain the request toggle is 0, and every request
-answered with ``OKAY`` has changed it once, so its level follows from the
-responses at the port.
+The registers that the other domain reads change only at edges of their
+own clock. Neither reset clears them: the request registers are loaded
+only at an acceptance or an issue, and the acknowledge registers and
+``interrupt`` follow their inputs at every ``clk`` edge. The ``clk``
+domain's reset reaches ``axil_interface`` only through a two-stage
+synchronizer on ``axil_clk`` (``core_active``). ``axil_rst_n`` reaches no
+``clk`` register, so a reset of the ``axil_clk`` domain alone leaves a
+request in flight to be performed once or not at all.
+
+While ``core_active`` is low, ``axil_interface`` answers every held
+request with ``SLVERR`` (read data 0) as soon as its response channel is
+free, the readies fall at the next ``axil_clk`` edge, and the request
+toggle returns to 0, while the ``clk`` domain copies it without acting on
+it. A request that the ``clk`` domain acknowledges after ``rst_n`` is
+asserted reaches the second acknowledge register no earlier than the reset
+reaches ``core_active``, so it is answered ``SLVERR`` too. Each channel
+also keeps a flag, set while ``core_active`` is low and the channel holds
+a request in part or whole, and cleared when that request is answered.
+A flagged request is answered ``SLVERR`` when its turn comes and is never
+issued, so a request that waited behind a response not yet taken is not
+performed after the release.
 
 Clocks, modes and resets
 ------------------------
@@ -825,12 +840,14 @@ never resets the chains.
      - Reason
    * - ``rst_n``
      - 8 ``clk`` cycles (100 ns)
-     - ``axil_interface`` must see ``core_active`` low on an ``axil_clk``
-       edge to abandon a request; 2 ``axil_clk`` cycles plus margin
+     - ``axil_interface`` sees the reset through its synchronizer, lowers
+       the readies and returns the request toggle to 0 within four
+       ``axil_clk`` edges of the assertion (75 ns and a setup time), and
+       the ``clk`` domain copies the toggle one ``clk`` edge later
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles (100 ns)
-     - the ``clk`` domain must see ``axil_active`` low to re-align its
-       toggle; 8 ``clk`` cycles
+     - the ``clk`` domain performs a request issued before the reset
+       within one ``clk`` cycle, and the channel registers clear at once
 
 What each reset does alone is specified in the interface document.
 

@@ -20,8 +20,9 @@ SRAM_MACROS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/$(macro)_TT_1p8V_25C.lib)
 
-# fast arithmetic: the delay-mapping ABC script, Kogge-Stone carry chains and
-# no full-adder cells, which map sums to slow ripple chains at the slow corner
+# fast arithmetic: ABC's area script (abc_area.script), with Kogge-Stone carry
+# chains and no full-adder cells, which map sums to slow ripple chains at the
+# slow corner
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc

@@ -15,7 +15,8 @@ floorplan. Areas are standard cells only.
      - Lanes
      - Cells
      - Area (um2)
-   * - flow/config.mk (delay script, no adder cells, ``-noabc``)
+   * - flow/config.mk (area script ``abc_area.script``, no adder cells,
+       ``-noabc``)
      - 2
      - 59,256
      - 452,270
