@@ -100,7 +100,7 @@ include flow/b0.mk flow/handoff.mk
 
 # the project's own checks
 CASES := $(notdir $(wildcard tests/cases/*/))
-.PHONY: ci ci-model ci-function ci-four-state four-state scan-flush sram-skew recurrence targets internal-checks signoff
+.PHONY: ci ci-model ci-function ci-four-state four-state reset-crossing scan-flush sram-skew recurrence targets internal-checks signoff
 ci-model:
 	python3 model/test_model.py
 	for case in $(CASES); do python3 model/weser_vr_model.py --case tests/cases/$$case || exit 1; done
@@ -113,6 +113,11 @@ ci-function:
 ci-four-state four-state: $(BUILD)/synth.v
 	scripts/four_state.sh $(BUILD)/synth.v
 
+# the hand-off between clk and axil_clk with each reset's effect skewed by a
+# fraction of a nanosecond
+reset-crossing:
+	scripts/reset_crossing.sh
+
 scan-flush: $(BUILD)/final.odb
 	scripts/scan_flush.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt
 
@@ -123,7 +128,7 @@ recurrence: $(BUILD)/final.parasitics
 	DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final BUILD=$(BUILD) NUM_CORES=2 $(OPENROAD) -no_init -no_splash -exit scripts/recurrence_slack.tcl
 
 # continuous integration: function, model, flow through placement, own checks
-CI_TARGETS := ci-model ci-function ci-flow ci-four-state internal-checks
+CI_TARGETS := ci-model ci-function ci-flow ci-four-state reset-crossing internal-checks
 ci:
 	@mkdir -p build; passed=0; failed=0; \
 	for target in $(CI_TARGETS); do \
@@ -140,7 +145,7 @@ targets: $(BUILD)/final.odb
 
 # The whole sign-off: every stage to GDS, the command, and the own scripts.
 # Every own script runs even when the command or another script fails.
-OWN_CHECKS := four-state scan-flush sram-skew recurrence targets internal-checks
+OWN_CHECKS := four-state reset-crossing scan-flush sram-skew recurrence targets internal-checks
 # Both revisions: A0, then B0 on A0's final database.
 signoff: $(BUILD)/final.gds
 	@failed=0; \
