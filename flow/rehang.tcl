@@ -203,8 +203,8 @@ if {![dict size $touched]} { error "no clock pin to move" }
 # 27.56 fF limit, ran 440 um for pins 17 um apart, and a diode put on its
 # detour left it at 49 fF on the final database; runs/detours.rst).
 # Three global routes of every net (as route_alone's full_global), with
-# the route stage's layer adjustments and with those less by 0.05 and by
-# 0.10, give each candidate guides, and it takes the shortest (with them
+# layer adjustments of 0.25, 0.20, 0.10 and 0.10 on met1 to met4 and with
+# those less by 0.05 and by 0.10, give each candidate guides, and it takes the shortest (with them
 # more by 0.05 the global router was still removing overflow after 40
 # minutes, one clock rule after another turned off); a candidate whose guides are under
 # 0.8 times its wire and over 300 um shorter is routed again with exactly
