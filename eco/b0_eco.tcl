@@ -205,19 +205,16 @@ proc tap {name kind {inputs {}}} {
     }
     return $net
 }
-set status_address [tap registers/_0935_ nor2]
-set status_clear_n [tap registers/_0936_ nand3 [list [$status_address getName]]]
-set read_idle [tap registers/_0217_ inv [list registers/_0216_]]
-set tile_inactive [tap stepper/_05298_ inv [list stepper/tile_active]]
-set brick_held [tap stepper/_05295_ nand2 [list stepper/_05293_ stepper/_05294_]]
-tap stepper/_05293_ inv [list stepper/held\\\[0\\\]]
-tap stepper/_05294_ inv [list stepper/held\\\[1\\\]]
-set write_data [tap request_data\\\[4\\\] sdfrbp]
+set status_address [tap registers/_0893_ nor2]
+set status_clear_n [tap registers/_1006_ nand3 [list [$status_address getName]]]
+set tile_inactive [tap stepper/_05283_ inv [list stepper/tile_active]]
+set held_first [tap stepper/held\\\[0\\\] sdfrbp]
+set held_second [tap stepper/held\\\[1\\\] sdfrbp]
+set write_data [tap request_data\\\[4\\\] sedfxbp]
 set core_reset [net_named core_reset_n]
-set capture [[$block findInst registers/acknowledge_data\\\[4\\\]\$_DFFE_PN0P_] findITerm D]
-set inverter [[driver [$capture getNet]] getInst]
-if {[family [$inverter getMaster]] ne "inv"} { error "acknowledge_data\[4\] is not loaded through an inverter" }
-set read_hold_n [[$inverter findITerm A] getNet]
+set capture [[$block findInst registers/acknowledge_data\\\[4\\\]\$_DFFE_PP_] findITerm D]
+set read_bit [$capture getNet]
+if {[source_name $read_bit] ne "registers/read_value\\\[4\\\]"} { error "acknowledge_data\[4\] is not loaded from read_value\[4\]" }
 
 # Each gate: kind, output, inputs by pin. Every gate takes the free spare
 # that adds the least wire, summed over its inputs (to the nearest pin of
@@ -230,20 +227,21 @@ set read_hold_n [[$inverter findITerm A] getNet]
 # status flop. A buffer's input wire counts four times in its cost, so
 # that it stands by the weak gate that drives it.
 set gates {
-    sdfrtp status        {D status_next_b RESET_B core_reset}
-    inv    write_data_n  {A write_data}
-    o21ai  status_keep_n {A1 status_clear_n A2 write_data_n B1 status}
-    buf    status_keep_b {A status_keep_n}
-    o21ai  status_next   {A1 tile_inactive A2 brick_held B1 status_keep_b}
-    buf    status_next_b {A status_next}
-    nand2  status_read_n {A status_address B status}
-    o21ai  capture_next  {A1 read_idle A2 status_read_n B1 read_hold_n}
+    sdfrtp status         {D status_next_b RESET_B core_reset}
+    inv    write_data_n   {A write_data}
+    o21ai  status_keep_n  {A1 status_clear_n A2 write_data_n B1 status}
+    buf    status_keep_b  {A status_keep_n}
+    or2    brick_held     {A held_first B held_second}
+    o21ai  status_next    {A1 tile_inactive A2 brick_held B1 status_keep_b}
+    buf    status_next_b  {A status_next}
+    a21oi  capture_next_n {A1 status_address A2 status B1 read_bit}
+    inv    capture_next   {A capture_next_n}
 }
 set gate_kind [dict create]
 foreach {kind output inputs} $gates { dict set gate_kind $output $kind }
 set nets [dict create write_data $write_data status_clear_n $status_clear_n \
-    tile_inactive $tile_inactive brick_held $brick_held status_address $status_address \
-    read_idle $read_idle read_hold_n $read_hold_n core_reset $core_reset]
+    tile_inactive $tile_inactive held_first $held_first held_second $held_second \
+    status_address $status_address read_bit $read_bit core_reset $core_reset]
 set tap_points [dict create]
 dict for {name net} $nets {
     set points {}

@@ -22,7 +22,7 @@ diff -ru a/rtl/ray_stepper.sv b/rtl/ray_stepper.sv
 diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -20,6 +20,7 @@
+@@ -19,6 +19,7 @@
    input  logic        tile_done,
    input  logic        stream_error,
    input  logic        busy,
@@ -30,7 +30,7 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
    input  logic [1:0]  issue_count,
    output logic [19:0] origin_x,
    output logic [19:0] origin_y,
-@@ -89,8 +90,10 @@
+@@ -88,8 +89,10 @@
  
    logic        status_tile_done;
    logic        status_stream_error;
@@ -41,7 +41,7 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
    logic [2:1]  interrupt_enable;
    logic [2:1]  interrupt_enable_next;
    logic        interrupt_enable_write;
-@@ -220,6 +223,7 @@
+@@ -211,6 +214,7 @@
    assign status_clear = perform_write & (request_address == STATUS) & request_strobe[0];
    assign status_tile_done_next = tile_done | (status_tile_done & ~(status_clear & request_data[1]));
    assign status_stream_error_next = stream_error | (status_stream_error & ~(status_clear & request_data[2]));
@@ -49,21 +49,20 @@ diff -ru a/rtl/register_file.sv b/rtl/register_file.sv
  
    assign interrupt_enable_write = perform_write & (request_address == INT_ENABLE) & request_strobe[0];
    assign interrupt_enable_next = interrupt_enable_write ? request_data[2:1] : interrupt_enable;
-@@ -228,11 +232,13 @@
+@@ -219,10 +223,12 @@
      if (!rst_n) begin
        status_tile_done <= 1'b0;
        status_stream_error <= 1'b0;
 +      status_brick_wait <= 1'b0;
        interrupt_enable <= 2'b00;
-       interrupt <= 1'b0;
      end else begin
        status_tile_done <= status_tile_done_next;
        status_stream_error <= status_stream_error_next;
 +      status_brick_wait <= status_brick_wait_next;
        interrupt_enable <= interrupt_enable_next;
-       interrupt <= |({status_stream_error_next, status_tile_done_next} & interrupt_enable_next);
      end
-@@ -269,7 +275,7 @@
+   end
+@@ -262,7 +268,7 @@
      read_value = 32'h0000_0000;
      case (request_address)
        CAPABILITY: read_value = {28'd0, LANE_COUNT};
@@ -107,7 +106,7 @@ diff -ru a/rtl/sample_lane.sv b/rtl/sample_lane.sv
 diff -ru a/rtl/weser_vr.sv b/rtl/weser_vr.sv
 --- a/rtl/weser_vr.sv
 +++ b/rtl/weser_vr.sv
-@@ -82,6 +82,7 @@
+@@ -81,6 +81,7 @@
    logic        tile_done;
    logic        stream_error;
    logic        status_busy;
@@ -115,7 +114,7 @@ diff -ru a/rtl/weser_vr.sv b/rtl/weser_vr.sv
    logic [1:0]  issue_count;
    logic        loader_busy;
    logic        stepper_busy;
-@@ -223,6 +224,7 @@
+@@ -220,6 +221,7 @@
      .tile_done(tile_done),
      .stream_error(stream_error),
      .busy(status_busy),
@@ -123,7 +122,7 @@ diff -ru a/rtl/weser_vr.sv b/rtl/weser_vr.sv
      .issue_count(issue_count),
      .origin_x(origin_x),
      .origin_y(origin_y),
-@@ -310,13 +312,13 @@
+@@ -307,13 +309,13 @@
      .terminate_ray(terminate_ray),
      .lanes_busy(lanes_busy),
      .issue_count(issue_count),
@@ -139,7 +138,7 @@ diff -ru a/rtl/weser_vr.sv b/rtl/weser_vr.sv
      logic            corner_valid;
      logic [7:0]      corner_ray;
      logic [9:0]      corner_depth;
-@@ -325,10 +327,12 @@
+@@ -322,10 +324,12 @@
      logic [23:0]     corner_fraction;
      logic [7:0][7:0] corner_value;
  
@@ -154,7 +153,7 @@ diff -ru a/rtl/weser_vr.sv b/rtl/weser_vr.sv
  
      bank_reader reader (
        .clk(clk),
-@@ -369,7 +373,6 @@
+@@ -366,7 +370,6 @@
        .opacity_slope(opacity_slope),
        .opacity_threshold(opacity_threshold),
        .depth_decay(depth_decay),
