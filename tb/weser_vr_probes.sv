@@ -162,9 +162,10 @@ module request_probe (
     if (core_reset_n && axil_reset_n && issue)
       issued++;
 
-  // nothing is performed while the axil_clk domain is in reset
+  // an axil_rst_n alone leaves a request issued before it to the clk domain, which then
+  // performs it once, so only rst_n clears the count
   always @(posedge clk) begin
-    if (!core_reset_n || !axil_reset_n)
+    if (!core_reset_n)
       issued = 0;
     if (core_reset_n && perform) begin
       if (issued == 0)

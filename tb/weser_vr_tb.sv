@@ -8,9 +8,13 @@ module weser_vr_tb;
   localparam int ERROR_LIMIT = 25;
   localparam int QUIET_LIMIT = 20000;
 
-  // a domain leaves reset at the second clock edge after its reset pin rises, its
-  // ready signals rise at that edge, and the first transfer moves at the next one
+  // a domain leaves reset at the second clock edge after its reset pin rises, and
+  // s_axis_voxel_tready rises at the next clk edge
   localparam int RELEASE_EDGES = 2;
+
+  // the AXI-Lite readies fall at the third axil_clk edge after rst_n falls, and rise at
+  // the third after the clk domain's release or after axil_rst_n rises
+  localparam int READY_EDGES = 3;
 
   localparam logic [7:0] CAPABILITY = 8'h00;
   localparam logic [7:0] STATUS = 8'h04;
@@ -18,6 +22,7 @@ module weser_vr_tb;
   localparam logic [7:0] PERF_CLEAR = 8'h0C;
   localparam logic [7:0] PERF_SAMPLES = 8'h10;
   localparam logic [7:0] PERF_CYCLES = 8'h14;
+  localparam logic [7:0] ORIGIN_X = 8'h20;
   localparam logic [7:0] ORIGIN_Y = 8'h24;
   localparam logic [7:0] RAY_LENGTH = 8'h60;
   localparam logic [7:0] OPACITY_RAMP = 8'h64;
@@ -194,6 +199,15 @@ module weser_vr_tb;
   bit          started = 1'b0;
   int          axil_parity = 1;
 
+  // AXI-Lite readies: the coming axil_clk edge is the nth since rst_n fell, since the
+  // clk domain's release, or since axil_rst_n rose
+  int          fall_edges = 1000;
+  int          reopen_edges = 0;
+  int          axil_open_edges = 0;
+  bit          readies_closed = 1'b1;
+  bit          core_window = 1'b0;
+  realtime     axil_rise_time = 0.0;
+
   // snapshot in the last quarter of every clk cycle
   bit          snapshot_valid = 1'b0;
   logic        snap_rst_n, snap_axil_rst_n, snap_axil_edge;
@@ -206,9 +220,6 @@ module weser_vr_tb;
   logic [31:0] snap_rdata;
   logic        snap_irq;
   logic        last_rst_n = 1'b0;
-  logic        last_axil_rst_n = 1'b0;
-  int          core_fall_cycle = 0;
-  int          axil_fall_cycle = 0;
   logic        stalled_pixel_valid = 1'b0;
   logic [64:0] stalled_pixel = '0;
   logic        stalled_b = 1'b0;
@@ -226,6 +237,7 @@ module weser_vr_tb;
     logic [2:0]  address_delay;
     logic [2:0]  data_delay;
     logic        slverr_allowed;
+    logic        slverr_required;
     logic        accepted_after_reset;
     logic [2:0]  expectation;
     logic [31:0] expected;
@@ -260,6 +272,8 @@ module weser_vr_tb;
   bit          skew_enabled = 1'b0;
   bit          background_reads = 1'b0;
   bit          background_writes = 1'b0;
+  bit          hold_bready = 1'b0;
+  bit          hold_rready = 1'b0;
   int          axil_transfers = 0;
 
   // register model, by word address
@@ -631,9 +645,11 @@ module weser_vr_tb;
       axil_first_accept_cycle = cycle;
     axil_transfers++;
     request.accepted_after_reset = 1'b1;
-    if (core_in_reset || axil_in_reset) begin
-      protocol_error($sformatf("write to %s accepted while in reset", register_name(request.address)));
+    if (readies_closed)
+      protocol_error($sformatf("write to %s accepted while the readies must be low", register_name(request.address)));
+    if (core_window) begin
       request.slverr_allowed = 1'b1;
+      request.slverr_required = 1'b1;
     end
     if (modelled(request.address)) begin
       request.alternative = model_value[index];
@@ -669,6 +685,9 @@ module weser_vr_tb;
     result_response[request.id] = response;
     if (response == OKAY)
       request_parity = !request_parity;
+    if (request.slverr_required && response != SLVERR)
+      fail($sformatf("write to %s held or accepted under rst_n: response %b, expected SLVERR",
+                     register_name(request.address), response));
     if (response == SLVERR && request.slverr_allowed) begin
       if (request.accepted_after_reset && modelled(request.address))
         model_value[index] = request.alternative;
@@ -710,9 +729,11 @@ module weser_vr_tb;
       axil_first_accept_cycle = cycle;
     axil_transfers++;
     request.accepted_after_reset = 1'b1;
-    if (core_in_reset || axil_in_reset) begin
-      protocol_error($sformatf("read of %s accepted while in reset", register_name(request.address)));
+    if (readies_closed)
+      protocol_error($sformatf("read of %s accepted while the readies must be low", register_name(request.address)));
+    if (core_window) begin
       request.slverr_allowed = 1'b1;
+      request.slverr_required = 1'b1;
     end
     request.writes_seen = model_writes[index];
     case (kind_of(request.address))
@@ -755,6 +776,11 @@ module weser_vr_tb;
     result_data[request.id] = data;
     if (response == OKAY)
       request_parity = !request_parity;
+    if (request.slverr_required && response != SLVERR) begin
+      fail($sformatf("read of %s held or accepted under rst_n: response %b data %08x, expected SLVERR with data 0",
+                     name, response, data));
+      return;
+    end
     if (response == SLVERR && request.slverr_allowed) begin
       if (data !== 32'h0)
         fail($sformatf("read of %s: SLVERR with data %08x, expected 0", name, data));
@@ -845,16 +871,26 @@ module weser_vr_tb;
     irq_settle = 0;
   endfunction
 
-  // an rst_n makes every accepted request that has no response yet eligible for SLVERR
+  // an rst_n makes every accepted request that has no response yet eligible for SLVERR.
+  // One that the clk domain cannot have performed before the assertion must get SLVERR:
+  // it waits behind a response not yet taken, it was accepted at the last axil_clk edge,
+  // so it has not been issued, or it is a write with only one half accepted.
   function automatic void core_reset_requests();
     for (int i = 0; i < write_outstanding.size(); i++) begin
       write_outstanding[i].slverr_allowed = 1'b1;
       write_outstanding[i].accepted_after_reset = 1'b0;
+      if ((i > 0 && snap_bvalid) || accept_cycle[write_outstanding[i].id] >= cycle - 1)
+        write_outstanding[i].slverr_required = 1'b1;
     end
-    for (int i = 0; i < read_outstanding.size(); i++)
+    for (int i = 0; i < read_outstanding.size(); i++) begin
       read_outstanding[i].slverr_allowed = 1'b1;
-    if (write_active && (address_done || data_done))
+      if ((i > 0 && snap_rvalid) || accept_cycle[read_outstanding[i].id] >= cycle - 1)
+        read_outstanding[i].slverr_required = 1'b1;
+    end
+    if (write_active && (address_done || data_done)) begin
       write_current.slverr_allowed = 1'b1;
+      write_current.slverr_required = 1'b1;
+    end
   endfunction
 
   function automatic void background_request();
@@ -957,8 +993,8 @@ module weser_vr_tb;
     s_axil_wstrb = s_axil_wvalid ? write_current.strobe : 4'(draw(RANDOM_AXIL));
     s_axil_arvalid = read_active;
     s_axil_araddr = read_active ? read_current.address : 8'(draw(RANDOM_AXIL));
-    s_axil_bready = chance(RANDOM_AXIL, response_ready_percent);
-    s_axil_rready = chance(RANDOM_AXIL, response_ready_percent);
+    s_axil_bready = chance(RANDOM_AXIL, response_ready_percent) && !hold_bready;
+    s_axil_rready = chance(RANDOM_AXIL, response_ready_percent) && !hold_rready;
   endfunction
 
   // voxel source
@@ -1047,6 +1083,51 @@ module weser_vr_tb;
   endfunction
 
   // monitors at the snapshot
+  function automatic string ready_edge();
+    if (!snap_axil_rst_n)
+      return "while axil_rst_n is asserted";
+    if (axil_open_edges <= READY_EDGES)
+      return $sformatf("at axil_clk edge %0d after axil_rst_n rose", axil_open_edges);
+    if (reopen_edges > 0)
+      return $sformatf("at axil_clk edge %0d after the clk domain's release", reopen_edges);
+    return $sformatf("at axil_clk edge %0d after rst_n fell", fall_edges);
+  endfunction
+
+  // AXI-Lite readies at the coming axil_clk edge: low from the fourth edge after rst_n
+  // falls to the third after the clk domain's release, and while axil_rst_n is asserted
+  // and up to the third edge after it rises. At the edges just before they fall and at
+  // the first at which they are high again, a channel that holds no request must show
+  // its ready high.
+  function automatic void check_readies();
+    bit was_closed, due, write_held, address_held, data_held, read_held;
+    was_closed = readies_closed;
+    fall_edges = fall_edges < 1000 ? fall_edges + 1 : fall_edges;
+    if (!snap_rst_n || core_edges < RELEASE_EDGES)
+      reopen_edges = 0;
+    else if (reopen_edges < 1000)
+      reopen_edges++;
+    if (!snap_axil_rst_n)
+      axil_open_edges = 0;
+    else if (axil_open_edges < 1000)
+      axil_open_edges++;
+    readies_closed = (fall_edges > READY_EDGES && reopen_edges <= READY_EDGES) || axil_open_edges <= READY_EDGES;
+    if (reopen_edges > READY_EDGES)
+      core_window = 1'b0;
+
+    if (readies_closed && (snap_awready || snap_wready || snap_arready))
+      protocol_error($sformatf("AXI-Lite ready high %s (awready %0d wready %0d arready %0d)",
+                               ready_edge(), snap_awready, snap_wready, snap_arready));
+
+    due = !readies_closed && (was_closed || fall_edges <= READY_EDGES);
+    write_held = write_outstanding.size() > int'(snap_bvalid);
+    address_held = write_held || (write_active && address_done && !data_done);
+    data_held = write_held || (write_active && data_done && !address_done);
+    read_held = read_outstanding.size() > int'(snap_rvalid);
+    if (due && ((!address_held && !snap_awready) || (!data_held && !snap_wready) || (!read_held && !snap_arready)))
+      protocol_error($sformatf("AXI-Lite ready low %s on a channel that holds no request (awready %0d wready %0d arready %0d)",
+                               ready_edge(), snap_awready, snap_wready, snap_arready));
+  endfunction
+
   function automatic void monitor();
     bit axil_blocked;
     bit expected_irq;
@@ -1057,11 +1138,9 @@ module weser_vr_tb;
       axil_in_reset = !snap_axil_rst_n || axil_edges < RELEASE_EDGES;
     axil_blocked = core_in_reset || axil_in_reset;
 
-    if (last_axil_rst_n && !snap_axil_rst_n)
-      axil_fall_cycle = cycle;
-    last_axil_rst_n = snap_axil_rst_n;
     if (last_rst_n && !snap_rst_n) begin
-      core_fall_cycle = cycle;
+      fall_edges = 0;
+      core_window = 1'b1;
       reset_model();
       core_reset_requests();
       pixel_armed = 1'b0;
@@ -1080,12 +1159,8 @@ module weser_vr_tb;
       protocol_error("s_axis_voxel_tready high while the clk domain is in reset");
     if (core_in_reset && snap_pixel_valid)
       protocol_error("m_axis_pixel_tvalid high while the clk domain is in reset");
-    if (snap_axil_edge && axil_blocked && (snap_awready || snap_wready || snap_arready))
-      protocol_error($sformatf("AXI-Lite ready high at the coming axil_clk edge while %s is in reset (awready %0d wready %0d arready %0d, %0d cycles after %s fell)",
-                               core_in_reset ? "the clk domain" : "the axil_clk domain",
-                               snap_awready, snap_wready, snap_arready,
-                               core_in_reset ? cycle - core_fall_cycle : cycle - axil_fall_cycle,
-                               core_in_reset ? "rst_n" : "axil_rst_n"));
+    if (snap_axil_edge)
+      check_readies();
     if (snap_axil_edge && !snap_axil_rst_n && (snap_bvalid || snap_rvalid))
       protocol_error("AXI-Lite response valid while axil_rst_n is asserted");
 
@@ -1170,6 +1245,18 @@ module weser_vr_tb;
       clk = 1'b0;
     end
   end
+
+  // readies change only at axil_clk rising edges while axil_rst_n is high. A gate-level
+  // run puts cell delays between the edge and the change, so a change up to half a clk
+  // period after the edge counts as at the edge. Every pin that the bench drives changes
+  // half a period after a clk edge, so a ready that follows one of them is caught.
+  always @(posedge axil_clk)
+    axil_rise_time = $realtime;
+
+  always @(s_axil_awready or s_axil_wready or s_axil_arready)
+    if (powered && axil_rst_n === 1'b1 && $realtime - axil_rise_time >= period_ns / 2.0)
+      protocol_error($sformatf("AXI-Lite ready changed %.3f ns after an axil_clk edge (awready %0d wready %0d arready %0d)",
+                               $realtime - axil_rise_time, s_axil_awready, s_axil_wready, s_axil_arready));
 
   // bench cycle: act on the rising edge that has passed, drive, then sample before the next one
   always begin
@@ -1354,6 +1441,17 @@ module weser_vr_tb;
 
   function automatic int next_axil_cycle(int earliest);
     return earliest % 2 == axil_parity ? earliest : earliest + 1;
+  endfunction
+
+  // cycle of the axil_clk edge that accepts a request offered through a reset whose pins
+  // rise at the negedge of cycle release_cycle: the edge after the readies rise
+  function automatic int reopen_cycle(bit core, bit axil, int release_cycle);
+    int core_cycle, axil_cycle;
+    core_cycle = next_axil_cycle(release_cycle + RELEASE_EDGES + 1) + 2 * READY_EDGES;
+    axil_cycle = next_axil_cycle(release_cycle + 1) + 2 * READY_EDGES;
+    if (core && axil)
+      return core_cycle > axil_cycle ? core_cycle : axil_cycle;
+    return core ? core_cycle : axil_cycle;
   endfunction
 
   function automatic request_t make_request(bit write, logic [7:0] address, logic [31:0] data);
@@ -1847,10 +1945,8 @@ module weser_vr_tb;
     while (cycle < release_cycle + 12)
       @(posedge clk);
     wait_request(int'(request.id));
-    // the release is just after an axil_clk edge, so axil_clk edges are at even offsets
-    // each ready is a register, so it rises one edge of its clock after the domain leaves reset
     expected_voxel = release_cycle + RELEASE_EDGES + 2;
-    expected_axil = release_cycle + (axil ? 2 * RELEASE_EDGES + 4 : 2 * ((RELEASE_EDGES + 1) / 2) + 4);
+    expected_axil = reopen_cycle(core, axil, release_cycle);
     if (core && voxel_first_accept_cycle != expected_voxel)
       fail($sformatf("%s: first voxel beat after the release accepted at cycle %0d, expected %0d (rst_n rose at the negedge of cycle %0d)",
                      what, voxel_first_accept_cycle, expected_voxel, release_cycle));
@@ -1880,47 +1976,170 @@ module weser_vr_tb;
   task automatic reset_at_offset(int kind, bit write, int offset, output int outcome);
     request_t request;
     logic [31:0] value, data;
-    int present, id, assert_cycle;
-    bit accepted_before, accepted_during;
+    int present, id, assert_cycle, accepted, edge_after, reopen;
+    string what;
     value = draw(RANDOM_TEST) & 32'hFFFFF;
     wait_idle_master();
-    present = next_axil_cycle(cycle + 3);
+    present = next_axil_cycle(cycle + 8);
     assert_cycle = present + offset;
+    reopen = reopen_cycle(kind != 1, kind != 0, assert_cycle + 8);
     request = make_request(write, ORIGIN_Y, value);
     id = int'(request.id);
     schedule_request(request, present);
     pulse_reset(kind != 1, kind != 0, assert_cycle, 8);
     while (result_state[id] == PENDING && cycle < assert_cycle + 60)
       @(posedge clk);
-    accepted_before = accept_cycle[id] >= 0 && accept_cycle[id] <= assert_cycle;
-    accepted_during = accept_cycle[id] > assert_cycle && accept_cycle[id] <= assert_cycle + 8 + 2 * RELEASE_EDGES;
+    accepted = accept_cycle[id];
+    edge_after = accepted > assert_cycle ? (accepted - next_axil_cycle(assert_cycle + 1)) / 2 + 1 : 0;
+    what = $sformatf("%s at offset %0d of a %s", kind == 0 ? "rst_n" : kind == 1 ? "axil_rst_n" : "both resets",
+                     offset, write ? "write" : "read");
     outcome = -1;
     if (result_state[id] == PENDING)
-      fail($sformatf("reset %0d at offset %0d: request still pending", kind, offset));
-    else if (kind == 0 && !accepted_during) begin
+      fail($sformatf("%s: request still pending", what));
+    else if (edge_after > READY_EDGES || (edge_after > 0 && kind != 0)) begin
+      // offered through the reset: accepted at the edge after the readies rise, and performed
+      if (accepted != reopen)
+        fail($sformatf("%s: request accepted at cycle %0d, expected %0d (reset asserted at the negedge of cycle %0d)",
+                       what, accepted, reopen, assert_cycle));
+      if (result_state[id] != DONE || result_response[id] != OKAY)
+        fail($sformatf("%s: request accepted after the release: state %0d response %b, expected OKAY", what,
+                       result_state[id], result_response[id]));
+    end else if (kind == 0) begin
       if (result_state[id] != DONE)
-        fail($sformatf("rst_n at offset %0d: the request was dropped", offset));
-      else if (!accepted_before && result_response[id] != OKAY)
-        fail($sformatf("rst_n at offset %0d: request accepted after the reset got %b", offset, result_response[id]));
-      else if (accepted_before && accept_cycle[id] == assert_cycle && result_response[id] != SLVERR)
-        fail($sformatf("rst_n right after the acceptance of a request: response %b, expected SLVERR",
-                       result_response[id]));
-      if (accepted_before)
+        fail($sformatf("%s: the request was dropped", what));
+      else if (edge_after > 0 && result_response[id] != SLVERR)
+        fail($sformatf("%s: request accepted at axil_clk edge %0d after rst_n fell got %b, expected SLVERR",
+                       what, edge_after, result_response[id]));
+      else if (accepted >= assert_cycle - 1 && result_response[id] != SLVERR)
+        fail($sformatf("%s: request accepted at the last axil_clk edge before rst_n got %b, expected SLVERR",
+                       what, result_response[id]));
+      if (edge_after == 0)
         outcome = result_response[id] == OKAY;
     end
     wait_cycles(4);
     read_register(ORIGIN_Y, data);
     read_register(ORIGIN_Y, data);
-    $display("%s at offset %0d of a %s: accepted at %0d, %s %b, ORIGIN_Y %05x",
-             kind == 0 ? "rst_n" : kind == 1 ? "axil_rst_n" : "both resets", offset, write ? "write" : "read",
-             accept_cycle[id] < 0 ? -1 : accept_cycle[id] - present,
+    $display("%s: accepted at %0d, %s %b, ORIGIN_Y %05x", what, accepted < 0 ? -1 : accepted - present,
              result_state[id] == DONE ? "response" : "dropped", result_response[id], data);
+  endtask
+
+  // A first request whose OKAY response the master does not take, and a second one behind
+  // it on the same channel, accepted 8 clk edges before rst_n alone is asserted
+  // (fall_edge 0), or at axil_clk edge fall_edge after it falls. The response is taken 40
+  // cycles after the release. The second request is answered SLVERR with read data 0, and
+  // a write of it is not performed. A read goes to CAPABILITY, which never reads 0.
+  task automatic held_behind_response(bit write, int fall_edge);
+    request_t request;
+    int first_id, second_id, present, fall, limit;
+    string what;
+    what = fall_edge == 0 ? $sformatf("%s held behind an untaken response through rst_n", write ? "write" : "read")
+                          : $sformatf("%s accepted at axil_clk edge %0d after rst_n fell, behind an untaken response",
+                                      write ? "write" : "read", fall_edge);
+    wait_idle_master();
+    if (!write)
+      write_register(ORIGIN_X, 32'h11111);
+    wait_cycles(4);
+
+    // first request, its response left waiting
+    hold_bready = write;
+    hold_rready = !write;
+    first_id = write ? queue_write(ORIGIN_X, 32'h11111) : queue_read(ORIGIN_X);
+    limit = cycle + 200;
+    while (!(write ? snap_bvalid : snap_rvalid) && cycle < limit)
+      @(posedge clk);
+    if (result_state[first_id] != PENDING || accept_cycle[first_id] < 0 || !(write ? snap_bvalid : snap_rvalid)) begin
+      fail($sformatf("%s: no response to the first request", what));
+      hold_bready = 1'b0;
+      hold_rready = 1'b0;
+      return;
+    end
+
+    // second request
+    present = next_axil_cycle(cycle + 8);
+    request = make_request(write, write ? ORIGIN_X : CAPABILITY, 32'h22222);
+    second_id = int'(request.id);
+    schedule_request(request, present);
+    if (fall_edge == 0) begin
+      while (accept_cycle[second_id] < 0 && cycle < present + 20)
+        @(posedge clk);
+      fall = accept_cycle[second_id] + 8;
+    end else
+      fall = present + 3 - 2 * fall_edge;
+    core_assert_at = fall;
+    core_release_at = fall + 8;
+    while (cycle < core_release_at + 40)
+      @(posedge clk);
+    hold_bready = 1'b0;
+    hold_rready = 1'b0;
+    limit = cycle + 200;
+    while ((result_state[first_id] == PENDING || result_state[second_id] == PENDING) && cycle < limit)
+      @(posedge clk);
+
+    if (accept_cycle[second_id] != present + 2)
+      fail($sformatf("%s: second request accepted at cycle %0d, expected %0d (rst_n fell at the negedge of cycle %0d)",
+                     what, accept_cycle[second_id], present + 2, fall));
+    if (result_state[first_id] != DONE || result_response[first_id] != OKAY)
+      fail($sformatf("%s: first request, answered before rst_n: state %0d response %b, expected OKAY",
+                     what, result_state[first_id], result_response[first_id]));
+    else if (!write && result_data[first_id] !== 32'h11111)
+      fail($sformatf("%s: first read of ORIGIN_X returned %08x, expected 00011111", what, result_data[first_id]));
+    if (result_state[second_id] != DONE || result_response[second_id] != SLVERR)
+      fail($sformatf("%s: second request: state %0d response %b, expected SLVERR",
+                     what, result_state[second_id], result_response[second_id]));
+    else if (!write && result_data[second_id] !== 32'h0)
+      fail($sformatf("%s: second read answered SLVERR with data %08x, expected 0", what, result_data[second_id]));
+    wait_cycles(8);
+    expect_read(ORIGIN_X, 32'h0, what);
+    $display("%s: accepted at cycle %0d, rst_n from cycle %0d to %0d, responses %b then %b",
+             what, accept_cycle[second_id], fall, fall + 8, result_response[first_id], result_response[second_id]);
+  endtask
+
+  // a write whose address is accepted before rst_n alone and whose data is offered while
+  // the readies are low: the data are accepted after the release, and the write is answered
+  // SLVERR and not performed
+  task automatic split_write_across_reset();
+    request_t request;
+    int id, fall, limit;
+    wait_idle_master();
+    wait_cycles(4);
+    request = make_request(1'b1, ORIGIN_X, 32'h33333);
+    request.data_delay = 3'd7;
+    id = int'(request.id);
+    schedule_request(request, next_axil_cycle(cycle + 4));
+    limit = cycle + 100;
+    while (!(write_active && write_current.id == request.id && address_done) && cycle < limit)
+      @(posedge clk);
+    if (!address_done || data_done) begin
+      fail("write split across rst_n: the address was not accepted on its own");
+      return;
+    end
+    fall = cycle + 2;
+    core_assert_at = fall;
+    core_release_at = fall + 8;
+    wait_request(id);
+    if (accept_cycle[id] != reopen_cycle(1'b1, 1'b0, fall + 8))
+      fail($sformatf("write split across rst_n: data accepted at cycle %0d, expected %0d (rst_n from cycle %0d to %0d)",
+                     accept_cycle[id], reopen_cycle(1'b1, 1'b0, fall + 8), fall, fall + 8));
+    if (result_state[id] != DONE || result_response[id] != SLVERR)
+      fail($sformatf("write split across rst_n: state %0d response %b, expected SLVERR", result_state[id],
+                     result_response[id]));
+    wait_cycles(8);
+    expect_read(ORIGIN_X, 32'h0, "write split across rst_n");
+    $display("write split across rst_n: data accepted at cycle %0d, rst_n from cycle %0d to %0d, response %b",
+             accept_cycle[id], fall, fall + 8, result_response[id]);
   endtask
 
   task automatic test_resets();
     int outcome, okay_offset;
     run_case("short");
     check_every_register("after power-up");
+
+    // a second request behind an untaken response, accepted before or as rst_n falls
+    for (int write = 1; write >= 0; write--)
+      for (int fall_edge = 0; fall_edge <= READY_EDGES; fall_edge++)
+        held_behind_response(write[0], fall_edge);
+    split_write_across_reset();
+    wait_not_busy("after the held requests");
 
     // rst_n alone with both streams moving
     background_reads = 1'b1;
@@ -1962,7 +2181,7 @@ module weser_vr_tb;
     for (int kind = 0; kind < 3; kind++) begin
       for (int write = 0; write < 2; write++) begin
         okay_offset = 1000;
-        for (int offset = -1; offset <= 12; offset++) begin
+        for (int offset = -5; offset <= 12; offset++) begin
           reset_at_offset(kind, write[0], offset, outcome);
           if (outcome == 1 && okay_offset == 1000)
             okay_offset = offset;
