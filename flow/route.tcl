@@ -14,14 +14,19 @@ set_dont_use $dont_use_cells
 # 0.35 the global router was still in congestion iterations after 100 on
 # the clock-tree database. The macros' pin edges lie on the gcell grid (see
 # the floorplan), which removed the overflow that these values had left at
-# the SRAM pins. With met2 at 0.20 and met3 and met4 at 0.10, 20 gcells
-# stayed over in the strip east of the south-east ray-state SRAM, where the
-# pixel unit's nets turn to the east pins; met2 at 0.15 and the upper
-# layers at 0.05 route that strip without overflow.
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.15
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+# the SRAM pins. On the netlist of the synchronized AXI-Lite hand-off,
+# met2 at 0.20 and met3 and met4 at 0.10 left 20 gcells over in the strip
+# east of the south-east ray-state SRAM, where the pixel unit's nets turn
+# to the east pins. With met2 at 0.15 and the upper layers at 0.05 the
+# first route passed, but after the repairs below the incremental route
+# stopped with GRT-0232 (61 over in a new route of every net: that strip
+# and bank[2]'s north pins). met1 at 0.20, met2 at 0.10 and no adjustment
+# on met3 and met4 route the repaired netlist without overflow, at 46% of
+# met1 and met2 and under 33% above.
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.00
+set_global_routing_layer_adjustment met4 0.00
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/route_congestion.rpt -verbose
 
