@@ -642,6 +642,33 @@ the record names it, or else the commit that recorded the run.
      - passes
      - 638,340
      - 31929d8
+   * - :doc:`reset_crossings`, from synthesis
+     - route stage: first global route failed (GRT-0116)
+     - +0.206 (clock tree)
+     - 0 (clock tree)
+     - +0.101 (clock tree)
+     - 20
+     - not run
+     - not read
+     - 9e40d72
+   * - :doc:`reset_crossings`, met2 0.15, met3 and met4 0.05
+     - route stage: global route after the repair failed (GRT-0232)
+     - +0.206 (clock tree)
+     - 0 (clock tree)
+     - +0.101 (clock tree)
+     - 0 before the repair, 61 in a new route after it
+     - not run
+     - not read
+     - 05956be
+   * - :doc:`reset_crossings`, met1 0.20, met2 0.10, met3 and met4 0
+     - route stage: detailed routing (running at this record)
+     - -0.842 (global route, bound; lane B 0.258 against ``clk``)
+     - -6.207 (global route, bound)
+     - +0.082 (global route)
+     - 0
+     - not read
+     - not read
+     - 77653d0
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

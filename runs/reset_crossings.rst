@@ -1,0 +1,189 @@
+Reset crossings of the AXI-Lite hand-off
+========================================
+
+A reset of one domain alone reached registers of the other domain
+without a synchronizer. ``rst_n`` cleared ``core_active``, the
+acknowledge toggle and data and ``interrupt`` at once, and each
+``axil_clk`` register that read them saw the fall at a time of its own;
+the readies were cleared through ``core_active`` between ``axil_clk``
+edges. ``axil_rst_n`` cleared the request toggle, the request fields and
+``axil_active``, which the ``clk`` domain reads. A zero-delay simulation
+hides both, because there every register sees the clear at the same
+instant. A third fault showed at the ports: a request held behind a
+response not yet taken was neither answered nor marked by a ``clk`` reset,
+and was performed after the release.
+
+Change
+------
+
+The RTL change (commit 9e40d72) keeps every register that the other
+domain reads free of an asynchronous reset, so it changes only at edges of
+its own clock:
+
+- ``axil_interface`` takes ``core_reset_n`` through a two-stage
+  synchronizer on ``axil_clk``, whose output ``core_active`` now drives
+  the readies (through their D inputs), the issue, the abandon, the
+  response code and the request toggle's return to 0.
+- The acknowledge toggle passes two ``axil_clk`` registers before it is
+  compared, so an acknowledge given after ``rst_n`` falls is seen no
+  earlier than the reset and is answered ``SLVERR``.
+- The request toggle and fields are loaded only at an acceptance or an
+  issue; ``axil_active`` is gone. The ``clk`` domain performs a request
+  only while ``core_active`` is high.
+- Each channel keeps a flag set while ``core_active`` is low and the
+  channel holds a request; a flagged request is answered ``SLVERR`` and
+  never issued.
+
+The readies now fall at the third ``axil_clk`` edge after ``rst_n``
+falls and rise at the third after the ``clk`` domain's release (two
+``axil_clk`` cycles later than before), and every request takes two more
+``axil_clk`` cycles. ``rst_n``'s minimum of 8 ``clk`` cycles still covers
+the handshake (specification, section Clocks, modes and resets).
+
+Checks
+------
+
+``make reset-crossing`` (``tb/reset_crossing_tb.sv``, Icarus) runs the
+three cases with each reset's effect skewed by 0.2 to 0.3 ns on the
+crossing nets and terms. On the RTL of 60285cc::
+
+    FAIL  write under rst_n: expected one B response, SLVERR; seen 2 B response(s), 0 OKAY and 2 SLVERR
+    FAIL  read under rst_n: expected one R response, OKAY with 0x00000100 or SLVERR with 0; seen 1 R response(s), the last OKAY with 0x00000000
+    FAIL  status under axil_rst_n: expected STATUS bit 2 reads 1 and irq high; seen STATUS 0x00000001 (OKAY), stream_error 0, irq 0
+    RESET CROSSING FAIL: 3 of 3 cases
+
+On the current RTL::
+
+    pass  write under rst_n: expected one B response, SLVERR; seen 1 B response(s), 0 OKAY and 1 SLVERR
+    pass  read under rst_n: expected one R response, OKAY with 0x00000100 or SLVERR with 0; seen 1 R response(s), the last OKAY with 0x00000100
+    pass  status under axil_rst_n: expected STATUS bit 2 reads 1 and irq high; seen STATUS 0x00000005 (OKAY), stream_error 1, irq 1
+    RESET CROSSING PASS: 3 cases
+
+With the skews taken out, the old RTL passes all three, so the skews are
+what the cases test. The lanes are idle stand-ins there, because Icarus
+reads neither ``bank_reader`` nor ``sample_lane``.
+
+The testbench (commit ab8b07c) models the readies edge by edge around
+each reset, checks at the ports that they change only at ``axil_clk``
+edges while ``axil_rst_n`` is high, and demands ``SLVERR`` with read data
+0 for the requests that the interface gives it. The held-request case
+(``bready`` or ``rready`` low, the second request accepted 8 ``clk`` edges
+before ``rst_n`` or at the first, second or third ``axil_clk`` edge after
+it) is in the ``resets`` test. On the RTL of 60285cc every changed check
+and all eight directed cases fail (the second write is answered ``OKAY``
+and ``ORIGIN_X`` reads 0x22222).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run --only bench,coverage,mutants``
+     - bench 14 of 14, coverage and mutants pass
+   * - ``make internal-checks``
+     - 11 runs pass
+   * - ``make four-state`` on the new synthesis
+     - passes
+   * - ``make reset-crossing``
+     - passes (fails on 60285cc)
+
+Six mutants survive, as in earlier runs: five are explained in
+:doc:`bench_and_mutants`, and the sixth (``carry_select``'s ``held[6]``
+stuck at 1) has no written reason yet.
+
+Weaknesses found: the bench accepts either response for a request issued
+before the ``rst_n`` fall and performed after it, since it cannot see when
+the ``clk`` domain performs; the fourth-edge case of a fall within a setup
+time is never simulated, because the bench moves resets at ``clk``
+negedges; the bench's read model still takes a write presented in the same
+cycle as a read to be performed first, which the interface no longer
+promises when the read is accepted before the write's second half (no run
+reaches that case); and the request probe no longer flags a request
+performed after ``axil_rst_n`` alone, which the interface allows.
+
+Layout from synthesis
+---------------------
+
+The changed RTL was laid out with ``make gds NUM_CORES=12`` (stages up
+to the clock tree) and ``NUM_CORES=13`` (route stage) in the working
+checkout, from an empty build folder. Synthesis gave 59,567 cells
+(2.65 mm2 with the macros; 59,733 at the RTL freeze), and a second
+synthesis at 8 threads wrote the same netlist byte for byte. The
+floorplan kept the frozen outline (starting utilization 45.94%, aspect
+2.138, standard cells 521,759 um2 with scan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Lane A / lane B recurrence against ``clk`` (ns), carry-in 0
+     - Carry-in 1
+   * - place
+     - -0.267 (TNS -0.716)
+     - +0.114
+     - 1.205 / 0.833
+     - 0.835 / 0.427
+   * - cts
+     - +0.206
+     - +0.101
+     - 1.326 / 1.306
+     - 1.196 / 1.147
+
+The route stage's first global route then ended with 20 overflow
+(GRT-0116) in the strip east of the south-east ray-state SRAM, where the
+pixel unit's nets turn to the east pins::
+
+    met2            294647        148533           50.41%             0 /  1 /  2
+    met3            248640         97902           39.38%             2 /  1 / 14
+    met4            156752         33090           21.11%             1 /  1 /  4
+    Total           998201        417071           41.78%             3 /  3 / 20
+
+Global routes of the clock-tree database with ``-allow_congestion`` and
+three sets of layer adjustments (met1 to met4) read the cause as met2's
+vertical capacity in that strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments
+     - Iterations
+     - Overflow
+   * - 0.25, 0.20, 0.10, 0.10 (the flow's)
+     - 50
+     - 20
+   * - 0.25, 0.20, 0.05, 0.05
+     - 50
+     - 42
+   * - 0.25, 0.15, 0.05, 0.05
+     - 50
+     - 0
+
+With the last (commit 05956be) the first global route passed, but after
+the route stage's repairs (476 buffers in 716 nets, 645 cells resized)
+the incremental global route turned off the non-default rules of
+``clk``, ``clknet_0_axil_clk`` and ``delaynet_3_clk`` and stopped with
+GRT-0232 after 35 minutes. New global routes of every net of that failed
+database (30 to 50 iterations) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments
+     - Overflow
+     - Where
+   * - 0.25, 0.15, 0.05, 0.05
+     - 61
+     - the same strip (capacity 13 to 18, one over), and single nets at
+       bank[2]'s north pins (``bank_read1_data[19]``, ``[21]``), where
+       the gcells next to the macro have no vertical capacity
+   * - 0.25, 0.10, 0.05, 0.05
+     - 40
+     -
+   * - 0.20, 0.10, 0, 0
+     - 0
+     - 46% of met1 and met2, 33% of met3, 15% of met4
+
+The route stage now sets the last (commit 77653d0) and was started again
+from the clock-tree database.

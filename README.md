@@ -14,8 +14,19 @@ database (the rounding of the opacity product and a status bit).
 
 ## State
 
-Neither revision is signed off. The machine's `signoff` command is the
-sign-off tool that the project needs, and only a run that ends in
+Neither revision is signed off. The RTL changed after every layout below:
+each domain's reset now reaches the other's AXI-Lite hand-off registers
+only through a synchronizer, and a request held behind an untaken
+response across `rst_n` is answered `SLVERR` (commit 9e40d72, run record
+"Reset crossings of the AXI-Lite hand-off"). Its bench, coverage,
+mutants, four-state, reset-crossing and internal checks pass, but no
+layout of it has reached sign-off yet, so the figures below and the
+targets table are of the earlier RTL. The run of the whole flow from
+synthesis on this RTL stands in the route stage (same record). The B0
+patch and ECO script follow the new netlist (commit ba9f8b1); the
+ECO script of the earlier layout runs at 60285cc.
+
+The machine's `signoff` command is the sign-off tool that the project needs, and only a run that ends in
 SIGNOFF PASS signs a revision off. At commit 170b7a5 one `make signoff`
 of both revisions ended SIGNOFF OPEN for A0 and for B0, with 28 groups
 passing in each (run records "Antennas beyond a diode, and slew by sizing,
@@ -134,6 +145,12 @@ layout of the flow call the repair stages the first to fourth timing ECO
 passes, and commit 972eadb still holds the experiments since taken out
 (run record "Release 1.0 and the flows that did not repeat").
 
+The route stage's global routes take met1 at 0.20, met2 at 0.10 and no
+adjustment on met3 and met4, since the netlist of the synchronized
+hand-off overflowed the strip east of the south-east ray-state SRAM with
+the earlier values (run record "Reset crossings of the AXI-Lite
+hand-off"); no routed database of these values has been judged yet.
+
 Changes since 170b7a5 that no sign-off has judged yet: a buffer beside
 every voxel-bank signal pin without a capture register there, the slow
 corner's wire values in the route stage's slew repair, the recurrence
@@ -154,7 +171,8 @@ routed again, port registers, and B0's tie nets").
 The test command is `make ci` (what `.ci/run` calls). It runs the model's
 self-checks, `signoff run signoff/weser_vr.toml --only lock,design,bench,coverage,mutants`,
 the flow through placement with the floorplan check and `signoff run --early`,
-a four-state gate-level simulation and the internal checks. It needs the
+a four-state gate-level simulation, the reset-crossing simulation and the
+internal checks. It needs the
 machine's `signoff` command together with OpenROAD, OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys, Verilator, Icarus Verilog, KLayout, and the
 sky130A PDK in `$PDK_ROOT`.
@@ -180,6 +198,7 @@ rest.
 | `b0-carry-trial` | B0's carry swap on A0's placed database meets setup at ss on placement estimates |
 | `check-floorplan` | utilization, aspect, macro places and orientations, keep-outs, pin edges, routing layers, scan flops, capture registers at the SRAM `dout` pins |
 | `four-state` | no control output is unknown after reset, gate level in Icarus |
+| `reset-crossing` | the hand-off between `clk` and `axil_clk` with each reset's effect on the crossing nets skewed by 0.2 to 0.3 ns: one response a request, read data not cleared under it, status kept under `axil_rst_n` (RTL in Icarus, the lanes idle stand-ins) |
 | `scan-flush` | a 0011 flush through all 8 chains, gate level in Icarus |
 | `sram-skew` | each SRAM clock pin leads its capture registers by at most 0.5 ns |
 | `recurrence` | each lane's opacity recurrence has at least 1.0 ns of setup slack at ss on extracted routes, and its rounded half (the carry-in at 1, as B0 turns it on) meets setup |
