@@ -284,7 +284,11 @@ input in a scratch copy, and so were the port checks of cases 1, 3 and 5.
      - Passes. The ``resets`` runs covered the first two by sweep, but
        not with the toggle known to be 1. A false read after
        ``axil_rst_n`` changes nothing at the ports, so only the probe can
-       see it.
+       see it. A zero-delay simulation cannot show a reset that reaches
+       the other domain's registers at different times: ``make
+       reset-crossing`` skews each reset's effect on the crossing nets by
+       0.2 to 0.3 ns, and failed on the hand-off as first built (run
+       record "Reset crossings of the AXI-Lite hand-off").
    * - 6
      - A rate taken from the first issue of the first brick counts a brick
        whose fill came before the window, so a design that loses 146
