@@ -661,7 +661,8 @@ the record names it, or else the commit that recorded the run.
      - not read
      - 05956be
    * - :doc:`reset_crossings`, met1 0.20, met2 0.10, met3 and met4 0
-     - route stage: detailed routing (running at this record)
+     - route stage: detailed routing, 4,057 router violations after pass
+       8 (running at this record)
      - -0.842 (global route, bound; lane B 0.258 against ``clk``)
      - -6.207 (global route, bound)
      - +0.082 (global route)

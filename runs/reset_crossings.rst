@@ -186,4 +186,42 @@ database (30 to 50 iterations) gave:
      - 46% of met1 and met2, 33% of met3, 15% of met4
 
 The route stage now sets the last (commit 77653d0) and was started again
-from the clock-tree database.
+from the clock-tree database at 13 threads. Its first global route ended
+without overflow (35.5% usage), and so did the incremental route after
+the repairs, which turned off no non-default rule. On the global routes
+after the repairs, setup is -0.842 ns against the recurrence bound of
+11.4 ns, lane B's recurrence 0.258 ns against ``clk`` (lane A 0.747 ns;
+with the carry-in at 1, 0.057 and 0.615 ns), hold +0.082 ns, and
+``route_electrical_grt.rpt`` lists slew violations with the worst at
+``axil/wire12823/A`` (2.06 ns), a wire of the north strip. Detailed
+routing ran with these router violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations
+     - 69,724
+     - 50,051
+     - 47,671
+     - 17,702
+     - 9,403
+     - 6,631
+     - 5,640
+     - 4,636
+     - 4,057
+
+The third routed run had 62,686 after its first pass and none after 36
+(:doc:`third_routed_run`). The route stage was still in pass 9 when this
+record was written. The rehang, repair, final and GDS stages, the B0 ECO
+on the new A0 and both sign-offs have not run on this RTL. Nothing in
+this record has been judged by ``signoff`` beyond the function groups.
