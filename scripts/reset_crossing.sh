@@ -66,9 +66,14 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= "${version[@]}" -s reset_crossing_tb 
 
 status=0
 timeout 120 vvp -n "$work/sim.vvp" > "$work/run.log" 2>&1 || status=$?
-grep -e '^pass ' -e '^FAIL ' -e '^setup: ' -e '^RESET CROSSING ' "$work/run.log" || true
+grep -e '^pass ' -e '^FAIL ' -e '^setup: ' -e '^error: ' -e '^RESET CROSSING ' "$work/run.log" || true
 [ $status -eq 0 ] || fail "vvp exit $status, see $work/run.log"
-last=$(grep -v '\$finish called' "$work/run.log" | tail -1)
-if [ "$last" != "RESET CROSSING PASS: 3 cases" ] || grep -q -e '^FAIL ' -e '^setup: ' "$work/run.log"; then
+
+# every case reports a pass line, and nothing else may fail
+cases=5
+passed=$(grep -c '^pass ' "$work/run.log" || true)
+last=$(grep -v '\$finish called' "$work/run.log" | tail -1 || true)
+if [ "$last" != "RESET CROSSING PASS: $cases cases" ] || [ "$passed" != "$cases" ] \
+    || grep -q -e '^FAIL ' -e '^setup: ' -e '^error: ' "$work/run.log"; then
   fail "see $work/run.log"
 fi

@@ -309,6 +309,357 @@ module reset_crossing_tb;
   logic        irq_after;
   string       seen;
 
+  // requests around a rst_n fall within a setup time of an axil_clk edge
+  localparam int FALL_OFFSETS = 12;
+  localparam logic [31:0] PIXEL_U_X_VALUE = 32'h0000_1234;
+
+  int          axil_edge = 0;
+  realtime     axil_edge_time = 0.0;
+  bit          watching = 1'b0;
+  bit          streaming = 1'b0;
+  bit          fallen = 1'b0;
+  bit          risen = 1'b0;
+  int          fall_edge;
+  int          close_edge;
+  int          rise_edge;
+  string       run_name;
+  int          fall_errors;
+
+  int          write_addresses_taken;
+  int          write_data_taken;
+  int          reads_taken;
+  int          write_edges[$];
+  logic [31:0] write_values[$];
+  int          read_edges[$];
+  int          writes_answered;
+  int          reads_answered;
+  int          writes_performed_before;
+  int          reads_performed_before;
+  int          writes_performed_after;
+  int          reads_performed_after;
+  logic [31:0] origin_expected;
+
+  int          case_writes;
+  int          case_reads;
+  int          okay_responses;
+  int          error_responses;
+  bit [3:0]    write_cover;
+  bit [3:0]    read_cover;
+
+  logic [31:0] held_acknowledge;
+  bit          writer_done;
+  bit          reader_done;
+
+  always @(posedge axil_clk) begin
+    axil_edge++;
+    axil_edge_time = $realtime;
+    if (watching) watch_edge();
+  end
+
+  always @(posedge clk)
+    if (watching && rst_n === 1'b1 && dut.registers.perform === 1'b1) begin
+      if (!fallen && dut.registers.request_write) writes_performed_before++;
+      if (!fallen && !dut.registers.request_write) reads_performed_before++;
+      if (fallen && dut.registers.request_write) writes_performed_after++;
+      if (fallen && !dut.registers.request_write) reads_performed_after++;
+    end
+
+  // every handshake output changes at an axil_clk edge
+  always @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bvalid or s_axil_bresp
+           or s_axil_rvalid or s_axil_rresp or s_axil_rdata)
+    if (watching && axil_rst_n === 1'b1 && $realtime != axil_edge_time)
+      run_error($sformatf("a handshake output changed %.3f ns after an axil_clk edge (awready %b wready %b arready %b bvalid %b rvalid %b)",
+                          $realtime - axil_edge_time, s_axil_awready, s_axil_wready, s_axil_arready,
+                          s_axil_bvalid, s_axil_rvalid));
+
+  function automatic void run_error(input string message);
+    fall_errors++;
+    if (fall_errors <= 10) $display("error: %s: %s", run_name, message);
+  endfunction
+
+  function automatic string edge_name(input int edge_number);
+    if (edge_number >= fall_edge) return $sformatf("edge %0d after the fall", edge_number - fall_edge + 1);
+    return $sformatf("edge %0d before the fall", fall_edge - edge_number);
+  endfunction
+
+  // A response given before the fall, or to a request taken after the
+  // release, is OKAY. After the fall only a request that the clk domain
+  // performed before it may still be OKAY.
+  function automatic void check_response(input bit write, input int index, input logic [1:0] response,
+                                         input logic [31:0] data);
+    int taken;
+    bit performed;
+    bit okay_allowed;
+    bit error_allowed;
+    logic [31:0] value;
+    string kind;
+
+    taken = write ? write_edges[index] : read_edges[index];
+    performed = index < (write ? writes_performed_before : reads_performed_before);
+    value = write ? 32'h0 : PIXEL_U_X_VALUE;
+    if (risen && taken >= rise_edge) begin
+      okay_allowed = 1'b1;
+      error_allowed = 1'b0;
+      value = write ? 32'h0 : 32'h0000_0100;
+    end else if (axil_edge - 1 < fall_edge) begin
+      okay_allowed = 1'b1;
+      error_allowed = 1'b0;
+    end else begin
+      okay_allowed = performed;
+      error_allowed = 1'b1;
+    end
+
+    kind = write ? "write" : "read";
+    if (response == OKAY) okay_responses++;
+    else error_responses++;
+    if (response == OKAY && !(okay_allowed && (write || data === value)))
+      run_error($sformatf("%s %0d taken at %s, %sperformed before the fall, answered at %s with OKAY and 0x%08h",
+                          kind, index, edge_name(taken), performed ? "" : "not ", edge_name(axil_edge - 1), data));
+    if (response != OKAY && !(error_allowed && (write || data === 32'h0)))
+      run_error($sformatf("%s %0d taken at %s, %sperformed before the fall, answered at %s with response %b and 0x%08h",
+                          kind, index, edge_name(taken), performed ? "" : "not ", edge_name(axil_edge - 1),
+                          response, data));
+  endfunction
+
+  // Sampled at an axil_clk edge, the ports hold what the edge before left.
+  // A channel's ready is high exactly when it holds no request, and every
+  // ready is low from the closing edge until rst_n rises.
+  function automatic void watch_edge();
+    bit address_free;
+    bit data_free;
+    bit read_free;
+    bit closed;
+    int writes;
+    int relative;
+
+    address_free = write_addresses_taken == writes_answered + int'(s_axil_bvalid);
+    data_free = write_data_taken == writes_answered + int'(s_axil_bvalid);
+    read_free = reads_taken == reads_answered + int'(s_axil_rvalid);
+    closed = fallen && !risen && axil_edge - 1 >= close_edge;
+    if (closed && (s_axil_awready || s_axil_wready || s_axil_arready))
+      run_error($sformatf("ready high as set at %s, all should be low from edge %0d (awready %b wready %b arready %b)",
+                          edge_name(axil_edge - 1), close_edge - fall_edge + 1,
+                          s_axil_awready, s_axil_wready, s_axil_arready));
+    else if (!risen && !closed
+             && (s_axil_awready !== address_free || s_axil_wready !== data_free || s_axil_arready !== read_free))
+      run_error($sformatf("readies set at %s are awready %b wready %b arready %b, expected %b %b %b",
+                          edge_name(axil_edge - 1), s_axil_awready, s_axil_wready, s_axil_arready,
+                          address_free, data_free, read_free));
+
+    // acceptances
+    relative = axil_edge - fall_edge;
+    if (s_axil_awvalid && s_axil_awready) write_addresses_taken++;
+    if (s_axil_wvalid && s_axil_wready) begin
+      write_data_taken++;
+      write_values.push_back(s_axil_wdata);
+    end
+    writes = write_addresses_taken < write_data_taken ? write_addresses_taken : write_data_taken;
+    while (write_edges.size() < writes) begin
+      write_edges.push_back(axil_edge);
+      if (relative >= 0 && relative < 4) write_cover[relative] = 1'b1;
+    end
+    if (s_axil_arvalid && s_axil_arready) begin
+      reads_taken++;
+      read_edges.push_back(axil_edge);
+      if (relative >= 0 && relative < 4) read_cover[relative] = 1'b1;
+    end
+
+    // responses, in order on each channel
+    if (s_axil_bvalid && s_axil_bready) begin
+      if (writes_answered >= write_edges.size()) run_error($sformatf("B response at %s with no write held", edge_name(axil_edge - 1)));
+      else check_response(1'b1, writes_answered, s_axil_bresp, 32'h0);
+      writes_answered++;
+    end
+    if (s_axil_rvalid && s_axil_rready) begin
+      if (reads_answered >= read_edges.size()) run_error($sformatf("R response at %s with no read held", edge_name(axil_edge - 1)));
+      else check_response(1'b0, reads_answered, s_axil_rresp, s_axil_rdata);
+      reads_answered++;
+    end
+  endfunction
+
+  // back-to-back requests while streaming; one that is presented stays so until taken
+  task stream_writes(input logic [31:0] first_value);
+    bit address_done;
+    bit data_done;
+
+    s_axil_awaddr = ORIGIN_X;
+    s_axil_wdata = first_value;
+    s_axil_wstrb = 4'hf;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    while (s_axil_awvalid || s_axil_wvalid) begin
+      @(posedge axil_clk);
+      if (s_axil_awvalid && s_axil_awready) address_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready) data_done = 1'b1;
+      #1;
+      if (address_done && data_done && streaming) begin
+        s_axil_wdata = s_axil_wdata + 1;
+        address_done = 1'b0;
+        data_done = 1'b0;
+      end
+      s_axil_awvalid = !address_done;
+      s_axil_wvalid = !data_done;
+    end
+    writer_done = 1'b1;
+  endtask
+
+  task stream_reads;
+    s_axil_araddr = PIXEL_U_X;
+    s_axil_arvalid = 1'b1;
+    while (s_axil_arvalid) begin
+      @(posedge axil_clk);
+      if (s_axil_arready) begin
+        #1 s_axil_arvalid = streaming;
+      end
+    end
+    reader_done = 1'b1;
+  endtask
+
+  // One run: the stream starts, rst_n falls LEAD before the edge offset + 1
+  // edges later, and the first synchronizer stage misses the fall at that
+  // edge (core_reset_n held past it) or catches it.
+  task fall_run(input bit missed, input int offset, input int run);
+    realtime fall_time;
+    int      wait_edges;
+    int      taken_after;
+
+    run_name = $sformatf("%s, offset %0d", missed ? "missed" : "caught", offset);
+    write_okay_checked(PIXEL_U_X, PIXEL_U_X_VALUE);
+
+    write_addresses_taken = 0;
+    write_data_taken = 0;
+    reads_taken = 0;
+    write_edges.delete();
+    write_values.delete();
+    read_edges.delete();
+    writes_answered = 0;
+    reads_answered = 0;
+    writes_performed_before = 0;
+    reads_performed_before = 0;
+    writes_performed_after = 0;
+    reads_performed_after = 0;
+    fallen = 1'b0;
+    risen = 1'b0;
+
+    @(posedge axil_clk);
+    #1;
+    fall_edge = axil_edge + offset + 1;
+    close_edge = fall_edge + (missed ? 3 : 2);
+    rise_edge = fall_edge + 6;
+    watching = 1'b1;
+    streaming = 1'b1;
+    writer_done = 1'b0;
+    reader_done = 1'b0;
+    fork
+      stream_writes(32'h000a_0000 + (run << 8));
+      stream_reads();
+    join_none
+
+    // fall
+    // acknowledge_toggle and acknowledge_data reach axil_interface 0.2 ns
+    // after rst_n. The clk domain's reset reaches the first stage 0.3 ns
+    // after it when the stage misses the fall, and at once when it catches it.
+    #((offset + 1) * AXIL_PERIOD - LEAD - 1);
+    fall_time = $realtime;
+    held_toggle = dut.axil.acknowledge_toggle;
+    held_acknowledge = dut.axil.acknowledge_data;
+    held_core = `CORE_RESET_CROSSING;
+    force dut.axil.acknowledge_toggle = held_toggle;
+    force dut.axil.acknowledge_data = held_acknowledge;
+    if (missed) force `CORE_RESET_CROSSING = held_core;
+    rst_n = 1'b0;
+    fallen = 1'b1;
+    #0.2;
+    release dut.axil.acknowledge_toggle;
+    release dut.axil.acknowledge_data;
+    #0.1;
+    if (missed) release `CORE_RESET_CROSSING;
+
+    repeat (close_edge - fall_edge + 1) @(posedge axil_clk);
+    streaming = 1'b0;
+
+    // release, held requests taken after it
+    #(fall_time + 6 * AXIL_PERIOD - $realtime);
+    rst_n = 1'b1;
+    risen = 1'b1;
+    wait (writer_done && reader_done);
+    for (wait_edges = 0; wait_edges < 40 && (writes_answered < write_edges.size() || reads_answered < read_edges.size());
+         wait_edges++)
+      @(posedge axil_clk);
+    repeat (4) @(posedge axil_clk);
+    #1;
+    watching = 1'b0;
+
+    if (write_addresses_taken != write_data_taken || writes_answered != write_edges.size())
+      run_error($sformatf("%0d write addresses and %0d write data taken, %0d B responses",
+                          write_addresses_taken, write_data_taken, writes_answered));
+    if (reads_answered != read_edges.size())
+      run_error($sformatf("%0d reads taken, %0d R responses", read_edges.size(), reads_answered));
+
+    // after the release only requests taken then are performed
+    origin_expected = 32'h0;
+    taken_after = 0;
+    foreach (write_edges[index]) if (write_edges[index] >= rise_edge) taken_after++;
+    if (writes_performed_after != taken_after)
+      run_error($sformatf("%0d writes performed after the release, %0d taken after it",
+                          writes_performed_after, taken_after));
+    if (taken_after > 0)
+      origin_expected = write_values[write_values.size() - 1] & 32'h000f_ffff;
+    taken_after = 0;
+    foreach (read_edges[index]) if (read_edges[index] >= rise_edge) taken_after++;
+    if (reads_performed_after != taken_after)
+      run_error($sformatf("%0d reads performed after the release, %0d taken after it",
+                          reads_performed_after, taken_after));
+
+    read_register(ORIGIN_X);
+    wait_responses(0, read_okay + read_errors + 1);
+    if (read_data !== origin_expected)
+      run_error($sformatf("ORIGIN_X reads 0x%08h after the release, expected 0x%08h", read_data, origin_expected));
+
+    case_writes += write_edges.size();
+    case_reads += read_edges.size();
+  endtask
+
+  function automatic string edge_list(input bit [3:0] edges);
+    string text;
+    text = "";
+    for (int index = 0; index < 4; index++)
+      if (edges[index]) text = {text, $sformatf(" %0d", index + 1)};
+    if (text == "") return "none";
+    return text.substr(1, text.len() - 1);
+  endfunction
+
+  task fall_case(input bit missed);
+    string expected;
+    bit [3:0] needed;
+
+    fall_errors = 0;
+    case_writes = 0;
+    case_reads = 0;
+    okay_responses = 0;
+    error_responses = 0;
+    write_cover = '0;
+    read_cover = '0;
+    for (int offset = 0; offset < FALL_OFFSETS; offset++) fall_run(missed, offset, offset + (missed ? 0 : FALL_OFFSETS));
+
+    // the sweep must take a write and a read at every edge up to the closing one
+    needed = missed ? 4'b1111 : 4'b0111;
+    if ((write_cover & needed) != needed || (read_cover & needed) != needed) begin
+      $display("setup: writes taken at edges %s and reads at %s after the fall", edge_list(write_cover),
+               edge_list(read_cover));
+      setup_errors++;
+    end
+    expected = $sformatf("readies low from edge %0d, one response a request, SLVERR with 0 unless performed before the fall",
+                         missed ? 4 : 3);
+    $sformat(seen, "%0d runs, %0d writes and %0d reads (writes taken at edges %s and reads at %s after the fall), %0d OKAY and %0d SLVERR, %0d error(s)",
+             FALL_OFFSETS, case_writes, case_reads, edge_list(write_cover), edge_list(read_cover),
+             okay_responses, error_responses, fall_errors);
+    report(missed ? "rst_n fall missed at the first edge" : "rst_n fall caught at the first edge",
+           fall_errors == 0, expected, seen);
+  endtask
+
   initial begin
     // Each reset is asserted LEAD before a clock edge. A force holds a net at
     // its value from then until its skew has passed. Icarus joins a port to
@@ -440,8 +791,15 @@ module reset_crossing_tb;
            read_okay == okay_before + 1 && status_value[2] === 1'b1 && irq_after === 1'b1,
            "STATUS bit 2 reads 1 and irq high", seen);
 
-    if (failures == 0) $display("RESET CROSSING PASS: 3 cases");
-    else $display("RESET CROSSING FAIL: %0d of 3 cases", failures);
+    // a rst_n fall within a setup time of an axil_clk edge
+    phase = "fall missed";
+    wait_readies();
+    fall_case(1'b1);
+    phase = "fall caught";
+    fall_case(1'b0);
+
+    if (failures == 0) $display("RESET CROSSING PASS: 5 cases");
+    else $display("RESET CROSSING FAIL: %0d of 5 cases", failures);
     $finish;
   end
 
