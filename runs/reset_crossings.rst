@@ -43,16 +43,18 @@ the handshake (specification, section Clocks, modes and resets).
 Checks
 ------
 
-``make reset-crossing`` (``tb/reset_crossing_tb.sv``, Icarus) runs the
-three cases with each reset's effect skewed by 0.2 to 0.3 ns on the
-crossing nets and terms. On the RTL of 60285cc::
+``make reset-crossing`` (``tb/reset_crossing_tb.sv``, Icarus) runs five
+cases. The first three skew each reset's effect by 0.2 to 0.3 ns on the
+crossing nets and terms, and the last two are described under Fall within
+a setup time below. With only the first three (commit ab06fd9), the RTL of
+60285cc gave::
 
     FAIL  write under rst_n: expected one B response, SLVERR; seen 2 B response(s), 0 OKAY and 2 SLVERR
     FAIL  read under rst_n: expected one R response, OKAY with 0x00000100 or SLVERR with 0; seen 1 R response(s), the last OKAY with 0x00000000
     FAIL  status under axil_rst_n: expected STATUS bit 2 reads 1 and irq high; seen STATUS 0x00000001 (OKAY), stream_error 0, irq 0
     RESET CROSSING FAIL: 3 of 3 cases
 
-On the current RTL::
+and the current RTL::
 
     pass  write under rst_n: expected one B response, SLVERR; seen 1 B response(s), 0 OKAY and 1 SLVERR
     pass  read under rst_n: expected one R response, OKAY with 0x00000100 or SLVERR with 0; seen 1 R response(s), the last OKAY with 0x00000100
@@ -85,21 +87,123 @@ and ``ORIGIN_X`` reads 0x22222).
    * - ``make four-state`` on the new synthesis
      - passes
    * - ``make reset-crossing``
-     - passes (fails on 60285cc)
+     - passes, 5 cases (fails 5 of 5 on 60285cc)
 
 Six mutants survive, as in earlier runs: five are explained in
 :doc:`bench_and_mutants`, and the sixth (``carry_select``'s ``held[6]``
 stuck at 1) has no written reason yet.
 
-Weaknesses found: the bench accepts either response for a request issued
-before the ``rst_n`` fall and performed after it, since it cannot see when
-the ``clk`` domain performs; the fourth-edge case of a fall within a setup
-time is never simulated, because the bench moves resets at ``clk``
-negedges; the bench's read model still takes a write presented in the same
-cycle as a read to be performed first, which the interface no longer
-promises when the read is accepted before the write's second half (no run
-reaches that case); and the request probe no longer flags a request
-performed after ``axil_rst_n`` alone, which the interface allows.
+Weaknesses found:
+
+- The bench accepts either response for a request issued before the
+  ``rst_n`` fall and performed after it, since it cannot see when the
+  ``clk`` domain performs.
+- The bench moves resets at ``clk`` negedges, so it never gives a fall
+  within a setup time of an ``axil_clk`` edge. Only ``make
+  reset-crossing`` runs that case, at RTL and with the limits given under
+  Fall within a setup time.
+- The bench's read model still takes a write presented in the same cycle
+  as a read to be performed first, which the interface no longer promises
+  when the read is accepted before the write's second half. No run
+  reaches that case.
+- The request probe no longer flags a request performed after
+  ``axil_rst_n`` alone, which the interface allows.
+
+Fall within a setup time
+------------------------
+
+When ``rst_n`` falls within a setup time of an ``axil_clk`` edge,
+``core_seen_stage1`` can miss the fall at that edge, and the readies then
+fall at the fourth edge instead of the third (Weser-VR interface, section
+Resets). Two cases of ``make reset-crossing`` (commit b41c5d7) assert
+``rst_n`` 0.1 ns before an ``axil_clk`` edge while the port is given
+back-to-back writes of ``ORIGIN_X`` and reads of ``PIXEL_U_X``, which is
+set to 0x1234 first. In the first case the ``clk`` domain's reset reaches
+the first stage 0.3 ns after the fall, so the stage misses it. In the
+second it arrives at once and is caught. ``acknowledge_toggle`` and
+``acknowledge_data`` reach ``axil_interface`` 0.2 ns after the fall in
+both. Each case runs 12 times with the fall 0 to 11 edges after the
+stream starts, so that a write and a read are accepted at every edge from
+the first after the fall up to the one at which the readies fall. A
+request still presented at that edge is accepted after the release. The
+testbench fails a case when:
+
+- a ready is high from the fourth edge after the fall (missed) or the
+  third (caught) until ``rst_n`` rises, or before that edge differs from
+  whether its channel holds a request,
+- a handshake output changes between ``axil_clk`` edges,
+- a request gets no response or two, or a response comes with no request,
+- a response given after the fall is other than ``SLVERR`` with read
+  data 0, unless the ``clk`` domain performed the request before the fall
+  (then ``OKAY`` with 0x1234 is allowed too),
+- after the release the ``clk`` domain performs a request accepted before
+  it, or ``ORIGIN_X`` reads other than the last write accepted after the
+  release (0 if none).
+
+A probe on ``perform`` in ``register_file`` counts the requests performed
+while ``rst_n`` is high. The check runs in about 3 s. On the current RTL
+both cases pass::
+
+    pass  rst_n fall missed at the first edge: expected readies low from edge 4, one response a request, SLVERR with 0 unless performed before the fall; seen 12 runs, 36 writes and 30 reads (writes taken at edges 1 2 3 4 and reads at 1 2 3 4 after the fall), 42 OKAY and 24 SLVERR, 0 error(s)
+    pass  rst_n fall caught at the first edge: expected readies low from edge 3, one response a request, SLVERR with 0 unless performed before the fall; seen 12 runs, 34 writes and 29 reads (writes taken at edges 1 2 3 and reads at 1 2 3 after the fall), 39 OKAY and 24 SLVERR, 0 error(s)
+    RESET CROSSING PASS: 5 cases
+
+On bad inputs (the RTL of 60285cc, and copies of the current RTL with one
+change each, kept in the build folder) the two cases give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Missed
+     - Caught
+     - First errors
+   * - 60285cc
+     - FAIL, 34 errors
+     - FAIL, 36 errors
+     - readies cleared between edges (0.2 ns after the edge when
+       missed, with the fall when caught)
+   * - one-stage synchronizer (``core_active`` samples ``core_reset_n``)
+     - FAIL, 12 errors
+     - FAIL, 12 errors
+     - readies low from the third edge (missed) and the second (caught)
+   * - readies' D inputs from ``core_reset_n`` instead of ``core_active``
+     - FAIL, 9 errors
+     - FAIL, 7 errors
+     - readies low from the second or third edge (missed) and the first
+       or second (caught)
+   * - three-stage synchronizer
+     - FAIL, 6 errors
+     - FAIL, 3 errors
+     - a ready high at the fourth edge (missed) or third (caught), and
+       requests not performed before the fall answered ``OKAY``
+   * - acknowledge compared after one register (``acknowledge_seen[0]``)
+     - FAIL, 4 errors
+     - passes
+     - requests not performed before the fall answered ``OKAY`` at the
+       third edge
+
+The first three cases pass on all four copies, and the last copy passes
+the caught case too, so only a missed fall shows it. Two lines from the
+runs::
+
+    error: missed, offset 2: a handshake output changed 0.200 ns after an axil_clk edge (awready 0 wready 0 arready 0 bvalid 1 rvalid 0)
+    error: missed, offset 1: write 0 taken at edge 1 before the fall, not performed before the fall, answered at edge 3 after the fall with OKAY and 0x00000000
+
+The script was also seen to fail without ``iverilog``, without
+``PDK_ROOT``, with a missing RTL folder or file, and with a stand-in
+``vvp`` that printed nothing, the old three-case summary, four pass lines,
+an ``error:`` line or exited with status 3.
+
+These cases leave some things unchecked. The first stage's outcome is set
+by holding ``core_reset_n`` past the edge or not, and no unknown or late
+resolution of the stage is simulated. The fall is placed 0.1 ns before
+the edge only. ``bready`` and ``rready`` stay high, so a fall within a
+setup time with a response not yet taken is not run. The readies' rise
+after the release is not checked here. On the current RTL the hold of
+``acknowledge_toggle`` and ``acknowledge_data`` changes nothing, because
+they change only at ``clk`` edges between ``axil_clk`` edges. The RTL was
+not changed, so the bench, coverage and mutants were not run again.
 
 Layout from synthesis
 ---------------------
