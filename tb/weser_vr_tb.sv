@@ -260,8 +260,6 @@ module weser_vr_tb;
   bit          data_done = 1'b0;
   int          address_wait = 0;
   int          data_wait = 0;
-  int          write_present_cycle = -1;
-  int          read_present_cycle = -2;
   int          axil_first_accept_cycle = -1;
   int          next_id = 1;
   int          result_state [65536];
@@ -610,6 +608,20 @@ module weser_vr_tb;
     return queue_request(1'b1, address, data, strobe);
   endfunction
 
+  // a write whose address (late_address) or data is offered delay axil_clk cycles after the other half
+  function automatic int queue_split_write(logic [7:0] address, logic [31:0] data, bit late_address, int delay);
+    request_t request;
+    int id;
+    id = queue_write(address, data);
+    request = write_pending.pop_back();
+    if (late_address)
+      request.address_delay = 3'(delay);
+    else
+      request.data_delay = 3'(delay);
+    write_pending.push_back(request);
+    return id;
+  endfunction
+
   function automatic int queue_read(logic [7:0] address);
     return queue_request(1'b0, address, 32'h0, 4'h0);
   endfunction
@@ -722,7 +734,6 @@ module weser_vr_tb;
 
   function automatic void accept_read(ref request_t request);
     int index;
-    logic [31:0] value;
     index = request.address[7:2];
     accept_cycle[request.id] = cycle;
     if (axil_first_accept_cycle < 0)
@@ -738,11 +749,9 @@ module weser_vr_tb;
     request.writes_seen = model_writes[index];
     case (kind_of(request.address))
       KIND_PARAMETER, KIND_INT_ENABLE: begin
-        value = model_value[index];
-        // a write first presented in the same cycle is performed first, even if accepted later
-        if (write_active && write_present_cycle == read_present_cycle && write_current.address[7:2] == index)
-          value = merge(value, write_current.data, write_current.strobe, request.address);
-        request.expected = value;
+        // A write enters the model when its second half is accepted, and axil_step takes it
+        // ahead of a read accepted at the same edge, so a read accepted earlier sees the old value.
+        request.expected = model_value[index];
         request.alternative = model_other[index];
         request.expectation = model_ambiguous[index] ? 3'(EXPECT_EITHER) : 3'(EXPECT_EXACT);
       end
@@ -974,12 +983,10 @@ module weser_vr_tb;
       data_done = 1'b0;
       address_wait = int'(write_current.address_delay);
       data_wait = int'(write_current.data_delay);
-      write_present_cycle = address_wait == 0 && data_wait == 0 ? cycle : -1;
     end
     if (!read_active && read_pending.size() > 0) begin
       read_current = read_pending.pop_front();
       read_active = 1'b1;
-      read_present_cycle = cycle;
     end
 
     s_axil_awvalid = write_active && !address_done && address_wait == 0;
@@ -1753,10 +1760,114 @@ module weser_vr_tb;
       $display("tile_done: sets from %0d cycles after the acceptance of a clear survive it", clear_edge);
   endtask
 
+  // a read against a write whose halves are accepted apart or behind an untaken response
+  function automatic void check_read_order(string what, int read_id, int write_id, int order, logic [31:0] expected);
+    int gap;
+    gap = accept_cycle[read_id] - accept_cycle[write_id];
+    $display("%s: read accepted at cycle %0d, write at %0d, read data %08x", what, accept_cycle[read_id],
+             accept_cycle[write_id], result_data[read_id]);
+    if (result_state[read_id] != DONE || result_state[write_id] != DONE)
+      fail($sformatf("%s: read state %0d, write state %0d", what, result_state[read_id], result_state[write_id]));
+    else if (order < 0 ? gap >= 0 : order > 0 ? gap <= 0 : gap != 0)
+      fail($sformatf("%s: read accepted at cycle %0d and write at %0d, so the case was not reached", what,
+                     accept_cycle[read_id], accept_cycle[write_id]));
+    else if (result_data[read_id] !== expected)
+      fail($sformatf("%s: ORIGIN_Y reads %08x, expected %08x", what, result_data[read_id], expected));
+  endfunction
+
+  task automatic wait_first_half(int id, bit late_address);
+    int limit;
+    limit = cycle + 40;
+    while (!(write_active && write_current.id == 16'(id) && (late_address ? data_done : address_done)) && cycle < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(int id);
+    int limit;
+    limit = cycle + 200;
+    while (accept_cycle[id] < 0 && cycle < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_write_response();
+    int limit;
+    limit = cycle + 200;
+    while (!snap_bvalid && cycle < limit)
+      @(posedge clk);
+  endtask
+
+  task automatic test_read_order();
+    logic [31:0] old_value, new_value;
+    int first_id, write_id, read_id;
+    string what;
+
+    // one half held back 7 axil_clk cycles and a read accepted in between, which goes first
+    for (int late_address = 0; late_address < 2; late_address++) begin
+      what = late_address ? "read before a write's late address" : "read before a write's late data";
+      old_value = merge(32'h0, draw(RANDOM_TEST), 4'hF, ORIGIN_Y);
+      new_value = merge(32'h0, ~old_value, 4'hF, ORIGIN_Y);
+      wait_idle_master();
+      write_register(ORIGIN_Y, old_value);
+      write_id = queue_split_write(ORIGIN_Y, new_value, late_address[0], 7);
+      wait_first_half(write_id, late_address[0]);
+      read_id = queue_read(ORIGIN_Y);
+      wait_request(write_id);
+      wait_request(read_id);
+      check_read_order(what, read_id, write_id, -1, old_value);
+      expect_read(ORIGIN_Y, new_value, what);
+    end
+
+    // A write offered with a read while an earlier write still holds the write channels.
+    // The read is accepted first and sees the earlier write only.
+    what = "read offered with a write behind an earlier one";
+    old_value = merge(32'h0, draw(RANDOM_TEST), 4'hF, ORIGIN_Y);
+    new_value = merge(32'h0, ~old_value, 4'hF, ORIGIN_Y);
+    wait_idle_master();
+    first_id = queue_write(ORIGIN_Y, old_value);
+    wait_accepted(first_id);
+    write_id = queue_write(ORIGIN_Y, new_value);
+    read_id = queue_read(ORIGIN_Y);
+    wait_request(write_id);
+    wait_request(read_id);
+    check_read_order(what, read_id, write_id, -1, old_value);
+    expect_read(ORIGIN_Y, new_value, what);
+
+    // With bready low after a first write, a second write waits behind the response and a
+    // read follows it. The read goes after a whole write and before one whose data are late.
+    for (int late_data = 0; late_data < 2; late_data++) begin
+      what = late_data ? "read before a late half, behind an untaken write response"
+                       : "read after a whole write, behind an untaken write response";
+      old_value = merge(32'h0, draw(RANDOM_TEST), 4'hF, ORIGIN_Y);
+      new_value = merge(32'h0, ~old_value, 4'hF, ORIGIN_Y);
+      wait_idle_master();
+      hold_bready = 1'b1;
+      first_id = queue_write(ORIGIN_Y, old_value);
+      wait_write_response();
+      if (late_data) begin
+        write_id = queue_split_write(ORIGIN_Y, new_value, 1'b0, 7);
+        wait_first_half(write_id, 1'b0);
+        read_id = queue_read(ORIGIN_Y);
+        wait_accepted(write_id);
+      end else begin
+        write_id = queue_write(ORIGIN_Y, new_value);
+        wait_accepted(write_id);
+        read_id = queue_read(ORIGIN_Y);
+        wait_accepted(read_id);
+      end
+      wait_cycles(8);
+      hold_bready = 1'b0;
+      wait_request(first_id);
+      wait_request(write_id);
+      wait_request(read_id);
+      check_read_order(what, read_id, write_id, late_data ? -1 : 1, late_data ? old_value : new_value);
+      expect_read(ORIGIN_Y, new_value, what);
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] data, previous, value;
     logic [7:0] address;
-    int id;
+    int id, write_id;
 
     // reset values, readable while ray-state memory initialises
     check_every_register("after reset");
@@ -1811,14 +1922,19 @@ module weser_vr_tb;
         default: address = 8'(8'h20 + 4 * between(RANDOM_TEST, 0, 19));
       endcase
       wait_idle_master();
-      void'(queue_write(address, value));
+      write_id = queue_write(address, value);
       id = queue_read(address);
       wait_request(id);
+      if (accept_cycle[write_id] != accept_cycle[id])
+        fail($sformatf("write and read of %s in the same cycle: accepted at cycles %0d and %0d",
+                       register_name(address), accept_cycle[write_id], accept_cycle[id]));
       if (modelled(address) && result_data[id] !== merge(32'h0, value, 4'hF, address))
         fail($sformatf("write and read of %s in the same cycle: read %08x, expected the written %08x",
                        register_name(address), result_data[id], merge(32'h0, value, 4'hF, address)));
     end
     wait_idle_master();
+
+    test_read_order();
 
     // back-to-back writes and reads, each performed once and in order
     for (int round = 0; round < 8; round++) begin
