@@ -23,7 +23,7 @@ b0-synth: b0-rtl
 
 b0-function: b0-rtl
 	@mkdir -p build/signoff
-	signoff run signoff/$(DESIGN)_b0.toml --only lock,design,bench,coverage,mutants -j 3 \
+	signoff run signoff/$(DESIGN)_b0.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out build/signoff/$(DESIGN)_b0.function 2>&1 | tee build/signoff/$(DESIGN)_b0.function.log
 	! grep -q "^FAIL" build/signoff/$(DESIGN)_b0.function.log
 
