@@ -683,6 +683,8 @@ Other records
 - :doc:`bench_and_mutants`: the testbench, its throughput window and the
   surviving mutants
 - :doc:`own_checks`: each own check on a passing and a failing input
+- :doc:`read_order`: the order of a read against a write on the AXI-Lite
+  port, in the testbench's read model and its directed cases
 - :doc:`b0_trial`: the trial of both B0 changes on the second routed
   run's database
 - :doc:`placement_repeat`: the flow's own mirroring pass, and whether the

@@ -102,12 +102,19 @@ Weaknesses found:
   within a setup time of an ``axil_clk`` edge. Only ``make
   reset-crossing`` runs that case, at RTL and with the limits given under
   Fall within a setup time.
-- The bench's read model still takes a write presented in the same cycle
-  as a read to be performed first, which the interface no longer promises
-  when the read is accepted before the write's second half. No run
-  reaches that case.
 - The request probe no longer flags a request performed after
   ``axil_rst_n`` alone, which the interface allows.
+
+The bench's read model also took a write presented in the same cycle as a
+read to be performed first, which the interface does not promise when the
+read is accepted before the write's second half, and no run reached that
+case. The model now orders a read and a write by their acceptance. The
+``registers`` test reads a register between the two halves of a write,
+while a write offered with the read waits behind an earlier one, and
+while a write response is left untaken. It also checks that a write and a
+read offered together from idle are accepted at one edge and that the
+read returns the written value. The record "Read order on the AXI-Lite
+port" gives the cases and the scratch RTL on which they fail.
 
 Fall within a setup time
 ------------------------
