@@ -109,6 +109,8 @@ Results
    * - ``make b0-function NUM_CORES=2`` (B0)
      - bench 15 of 15 items (11 runs), coverage 99.76% of lines and
        99.40% of branches, mutants 28 of 30 and 18 of 20 in control logic
+   * - ``scripts/internal_checks.sh`` (probes bound inside the design)
+     - 11 runs pass
 
 A0 keeps the six survivors of the record "Reset crossings of the AXI-Lite
 hand-off", and B0 four of them. No mutant of ``read_first`` was drawn.
