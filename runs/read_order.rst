@@ -23,7 +23,7 @@ Change
 ------
 
 The read model now follows the order of acceptance alone (commit
-54772f9). The ``registers`` test gained five directed cases on
+c5edd63). The ``registers`` test gained five directed cases on
 ``ORIGIN_Y``. Each case also checks that the acceptance order it needs
 was reached, so a case that misses its timing fails instead of passing
 unseen. The twelve write and read pairs offered from idle now check that
