@@ -360,6 +360,26 @@ def rounding():
     return case
 
 
+def low_threshold():
+    case = Case("low_threshold", "Terminations below an opacity of 192, where bit 6 of the opacity is 0 "
+                "(every other case terminates at 194 or more in A0, where bits 6 and 7 are 1). One brick of "
+                "smooth random data is viewed along z with a unit step and rendered in two tiles. Tile 0 "
+                "has ``OPACITY_THRESHOLD`` 150 and a gentle ``OPACITY_RAMP``, so rays stop at 150 to 166 "
+                "after 5 to 14 samples. Tile 1 renders the same brick with threshold 40, so rays stop "
+                "below 128 after one to four samples. Every termination has a sample behind it in its "
+                "segment, which reaches the lane after the termination and must leave the opacity as it is.")
+    rng = random.Random(13013)
+    volume = Volume((1, 1, 1))
+    base = smooth_noise(rng, volume.size, 4, 60, 250)
+    volume.fill(lambda x, y, z: base(x, y, z) + rng.randint(-10, 10))
+    brick = volume.brick((0, 0, 0), True, True)
+    case.bricks = [brick, brick]
+    case.writes = (view_writes(0, (q8(0.5), q8(0.5), 0), (q8(0.875), 0, 0), (0, q8(0.875), 0), (0, 0, q8(1.0)))
+                   + shading_writes(0, 0, 40, 4, 150, 64)
+                   + parameter_writes(1, OPACITY_THRESHOLD=40))
+    return case
+
+
 def view_change():
     case = Case("view_change", "Two tiles of two bricks over the same volume of 1x1x2 bricks, with a new "
                 "view, opacity ramp and depth decay for the second tile. Tile 0 looks along +z with a unit "
@@ -517,6 +537,15 @@ def assess(case, rendering, summary):
         case.require(sum(state.opacity == 256 and state.count == 15 for state in b0[1]) >= 100,
                      "rays stay at 256 under threshold 511")
         case.require(max(state.opacity for state in rendering.states[1]) == 255, "A0 stays below 256")
+    elif case.name == "low_threshold":
+        for tile, (low, high) in enumerate(((128, 192), (0, 64))):
+            final = rendering.states[tile]
+            stopped = [segment for segment in terminations.values()
+                       if segment.tile == tile and not segment.ends_at_exit and not segment.ends_at_length
+                       and low <= final[segment.ray].opacity < high]
+            case.require(len(stopped) >= 200, f"tile {tile}: 200 rays stop at {low} to {high - 1} "
+                         "with a sample behind them")
+        case.require(all(state.opacity < 128 for state in rendering.states[1]), "tile 1 stays below 128")
     elif case.name == "view_change":
         early = [RegisterWrite(0, 0, write.address, write.data) if write.when == 1 else write
                  for write in case.writes]
@@ -688,7 +717,7 @@ def main():
     rows = []
     failed = False
     for build in (workload, terminate, oblique, late_rays, random_views, tiles, short, early_exit, rounding,
-                  view_change, crossing, crossing_groups):
+                  low_threshold, view_change, crossing, crossing_groups):
         case = build()
         rendering = render(case.bricks, case.writes)
         summary = summarize(rendering)

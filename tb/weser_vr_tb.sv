@@ -1583,7 +1583,8 @@ module weser_vr_tb;
   endtask
 
   // termination, rays that end early or miss the last brick, rays crossing into the next
-  // brick with both lanes busy, and opacities that B0 rounding would carry to 256
+  // brick with both lanes busy, opacities that B0 rounding would carry to 256, and
+  // terminations at thresholds below 192
   task automatic test_terminate();
     run_case("terminate");
     run_case("crossing");
@@ -1591,6 +1592,7 @@ module weser_vr_tb;
     run_case("late_rays");
     run_case("early_exit");
     run_case("rounding");
+    run_case("low_threshold");
     pixel_ready_percent = 40;
     voxel_gap_percent = 20;
     run_case("early_exit");
