@@ -99,10 +99,11 @@ include flow/backend.mk
 include flow/b0.mk flow/handoff.mk
 
 # the project's own checks
-CASES := $(notdir $(wildcard tests/cases/*/))
+CASES := $(notdir $(patsubst %/,%,$(wildcard tests/cases/*/)))
 .PHONY: ci ci-model ci-function ci-four-state four-state reset-crossing scan-flush sram-skew recurrence targets internal-checks signoff
 ci-model:
 	python3 model/test_model.py
+	test -n "$(CASES)"
 	for case in $(CASES); do python3 model/weser_vr_model.py --case tests/cases/$$case || exit 1; done
 
 ci-function:
