@@ -91,7 +91,9 @@ and ``ORIGIN_X`` reads 0x22222).
 
 Six mutants survive, as in earlier runs: five are explained in
 :doc:`bench_and_mutants`, and the sixth (``carry_select``'s ``held[6]``
-stuck at 1) has no written reason yet.
+stuck at 1) was a gap in the cases, which case ``low_threshold`` has since
+closed (:doc:`bench_and_mutants`, section Opacity held behind a
+termination).
 
 Weaknesses found:
 
