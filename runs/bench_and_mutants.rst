@@ -99,7 +99,7 @@ first pixel::
 
    * - ``signoff run --only lock,design,bench,coverage,mutants``
      - 7efd411
-     - 41f9430 (``low_threshold``)
+     - 42f6093 (``low_threshold``)
    * - bench
      - 14 of 14
      - 14 of 14
@@ -119,8 +119,9 @@ first pixel::
      - not run
      - passes: bench 15 of 15, 28 of 30 and 18 of 20 mutants
 
-The five survivors left are those explained under Mutants. The lock check
-had nothing to compare in this checkout, which has no ``../shared/lock``.
+The five survivors left are those explained under Mutants. The lock
+check of those two runs was not applicable in the scratch checkout that
+ran them.
 B0 runs the case against its own expected pixels. Its opacity can reach
 256, where bit 6 is 0, and its mutant 16 was caught in a ``mix`` run.
 
@@ -135,3 +136,9 @@ lane B, in tile 0 for bit 6 and tile 1 for bit 7::
     error: cycle 47332: case low_threshold pixel 256 (tile 1 ray 0): expected 639000021b7e6790 got 6b9000021b7e6790, expected/got: opacity 57/185
 
 The bench with the probes (``make internal-checks``) passes all 11 runs.
+
+Still not covered: thresholds 0 to 39, and 257 to 510 apart from 300 and
+511 (threshold 0 terminates every counted sample, even at opacity 0);
+``held[8]`` stuck at 0 in A0, whose opacity never reaches 256, so only
+B0's runs can show it; and ``make ci-model`` checks each case's A0 pixels
+against the model but not its B0 pixels, which only the generator writes.
