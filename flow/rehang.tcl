@@ -203,9 +203,9 @@ if {![dict size $touched]} { error "no clock pin to move" }
 # 27.56 fF limit, ran 440 um for pins 17 um apart, and a diode put on its
 # detour left it at 49 fF on the final database; runs/detours.rst).
 # Three global routes of every net (as route_alone's full_global), with
-# layer adjustments of 0.25, 0.20, 0.10 and 0.10 on met1 to met4 and with
-# those less by 0.05 and by 0.10, give each candidate guides, and it takes the shortest (with them
-# more by 0.05 the global router was still removing overflow after 40
+# the route stage's layer adjustments and with those less by 0.05 and by
+# 0.10 (not below 0), give each candidate guides, and it takes the shortest (with
+# adjustments more by 0.05 the global router was still removing overflow after 40
 # minutes, one clock rule after another turned off); a candidate whose guides are under
 # 0.8 times its wire and over 300 um shorter is routed again with exactly
 # those guides (route_alone's "given"), the others keep their wires. The
@@ -215,6 +215,8 @@ if {![dict size $touched]} { error "no clock pin to move" }
 # and kept clknet_6_13__leaf_clk_regs at 4,966 um, where an earlier run
 # had given it 2,172 (runs/detours.rst). The moved pins' leaves take the
 # first global route's guides.
+# the route stage's layer adjustments
+set route_adjustments {met1 0.20 met2 0.10 met3 0.00 met4 0.00}
 set candidates {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -227,8 +229,8 @@ set ::route_alone_given [dict create]
 set best [dict create]
 foreach variant {0 1 2} {
     set step [lindex {0.0 -0.05 -0.10} $variant]
-    foreach {layer value} {met1 0.25 met2 0.20 met3 0.10 met4 0.10} {
-        set_global_routing_layer_adjustment $layer [expr {$value + $step}]
+    foreach {layer value} $route_adjustments {
+        set_global_routing_layer_adjustment $layer [expr {max(0.0, $value + $step)}]
     }
     set routes [global_route_guides [concat $candidates [dict values $touched]]]
     if {$variant == 0} {
@@ -242,7 +244,7 @@ foreach variant {0 1 2} {
         }
     }
 }
-foreach {layer value} {met1 0.25 met2 0.20 met3 0.10 met4 0.10} {
+foreach {layer value} $route_adjustments {
     set_global_routing_layer_adjustment $layer $value
 }
 set detoured {}

@@ -18,10 +18,10 @@ read_sdc $base.sdc
 parasitics_setup
 routing_layers
 # the route stage's layer adjustments
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.20
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.10
+set_global_routing_layer_adjustment met3 0.00
+set_global_routing_layer_adjustment met4 0.00
 set ::route_alone_passes $::env(RETRY_PASSES)
 set named [report_signal_nets $base.rpt]
 puts "try [expr {$try + 1}] of $stage: [dict size $named] nets named in the violations routed again"
