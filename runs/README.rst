@@ -662,7 +662,7 @@ the record names it, or else the commit that recorded the run.
      - 05956be
    * - :doc:`reset_crossings`, met1 0.20, met2 0.10, met3 and met4 0
      - route stage: detailed routing, 4,057 router violations after pass
-       8 (running at this record)
+       8, stopped in pass 10
      - -0.842 (global route, bound; lane B 0.258 against ``clk``)
      - -6.207 (global route, bound)
      - +0.082 (global route)
@@ -670,6 +670,34 @@ the record names it, or else the commit that recorded the run.
      - not read
      - not read
      - 77653d0
+   * - :doc:`reset_crossings`, second start of the route stage
+     - route stage: detailed routing, 1,177 router violations after pass
+       13, stopped in pass 14
+     - -0.842 (global route, bound)
+     - -6.207 (global route, bound)
+     - +0.082 (global route)
+     - 0
+     - 1,177 (router, pass 13)
+     - not read
+     - 7efd411
+   * - :doc:`reset_crossings`, scratch: met1 at 0.30
+     - route stage: first detailed pass (stopped after it)
+     - -0.684 (global route, bound)
+     - -4.813 (global route, bound)
+     - +0.079 (global route)
+     - 0
+     - 64,497 (router, pass 0)
+     - not read
+     - 7efd411 with met1 0.30
+   * - :doc:`reset_crossings`, scratch: routability-driven placement
+     - placement: detailed placement failed (DPL-0036)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - 7efd411 with ``-routability_driven``
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

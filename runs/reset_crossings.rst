@@ -334,7 +334,99 @@ routing ran with these router violations after each pass:
      - 4,057
 
 The third routed run had 62,686 after its first pass and none after 36
-(:doc:`third_routed_run`). The route stage was still in pass 9 when this
-record was written. The rehang, repair, final and GDS stages, the B0 ECO
-on the new A0 and both sign-offs have not run on this RTL. Nothing in
-this record has been judged by ``signoff`` beyond the function groups.
+(:doc:`third_routed_run`). That run of the route stage was stopped in
+pass 10.
+
+Second start of the route stage
+-------------------------------
+
+``make gds NUM_CORES=13`` at commit 7efd411 ran the route stage again
+from the clock-tree database. Its global routes, repairs and the first ten
+passes gave exactly the figures above. The later passes were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - Violations
+     - 3,154
+     - 1,910
+     - 1,535
+     - 1,325
+     - 1,177
+   * - Elapsed (min)
+     - 29
+     - 33
+     - 33
+     - 24
+     - not read
+
+Each late pass kept one to two cores busy (pass 11: 44 min of CPU time in
+33 min), so a few slow router workers set its length. After pass 12, 684
+of the 1,325 violations were met1 shorts and 321 met1 spacings. The run
+was stopped in pass 14, so no route database exists yet.
+
+A scratch copy of the same stage at 8 threads wrote the router's
+violations after every pass (``-drc_report_iter_step 1``). Its passes 0 to
+3 gave the same counts as the 13-thread run. Of the markers in its last
+report (the copy was stopped in pass 4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report (the router's number)
+     - Markers
+     - On met1
+     - y 450 to 800 um (central channel)
+     - Naming a stepper net or cell
+     - x 1,400 to 1,600 um, y 500 to 800 um
+   * - 1
+     - 20,120
+     - 16,023
+     - 18,608
+     - 6,412
+     - 2,578
+   * - 2
+     - 20,103
+     - 16,015
+     - 19,586
+     - 7,481
+     - 3,152
+   * - 3
+     - 15,523
+     - 12,349
+     - 14,605
+     - 7,615
+     - 5,765
+
+The router clears the channel elsewhere, but not the stepper's window
+(``ray_stepper``, 17,095 cells of the synthesized 59,567), where the
+markers gather pass by pass. This is the window that earlier records call
+dense (:doc:`clock_detours`), now with the stepper's placement of this
+synthesis.
+
+Two changes were judged on scratch copies before the next start:
+
+- met1's adjustment at 0.30 in place of 0.20 (the rest as the route stage
+  sets them): the first global route passed with 37.9% usage and no
+  overflow, the incremental route after the repairs too, setup on the
+  global routes -0.684 ns against the bound (TNS -4.813 ns), hold
+  +0.079 ns, and the first detailed pass left 64,497 violations against
+  69,724. Later passes were not reached.
+- routability-driven global placement at density 0.65: it stopped at a
+  weighted congestion of 1.143 with 22% of artificial inflation, not
+  reaching its target, and detailed placement then failed (DPL-0036) on
+  registers of the pixel unit and the ray-state unit, as density 0.55 did
+  in :doc:`third_routed_run`.
+
+The next start of the route stage needs cells spread in the stepper's
+window, for example padding of the stepper's cells at detailed placement,
+judged by the markers in that window after the first passes. The rehang,
+repair, final and GDS stages, the B0 ECO on the new A0 and both sign-offs
+have not run on this RTL. Nothing in this record has been judged by
+``signoff`` beyond the function groups.

@@ -21,8 +21,15 @@ response across `rst_n` is answered `SLVERR` (commit 9e40d72, run record
 "Reset crossings of the AXI-Lite hand-off"). Its bench, coverage,
 mutants, four-state, reset-crossing and internal checks pass, but no
 layout of it has reached sign-off yet, so the figures below and the
-targets table are of the earlier RTL. The run of the whole flow from
-synthesis on this RTL stands in the route stage (same record). The B0
+targets table are of the earlier RTL. The flow from synthesis on this
+RTL has reached the route stage's detailed routing twice, and the second
+start was stopped with 1,177 router violations after pass 13, most of
+them met1 shorts in the stepper's window of the central channel (same
+record, section Second start of the route stage). The bench's read
+model follows the interface's order table (run record "Read order on
+the AXI-Lite port"), and case `low_threshold` catches the one mutant
+that had survived without a written reason (run record "Testbench,
+throughput window and mutants"). The B0
 patch and ECO script follow the new netlist (commit ba9f8b1); the
 ECO script of the earlier layout runs at 60285cc.
 
