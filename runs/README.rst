@@ -681,12 +681,13 @@ the record names it, or else the commit that recorded the run.
      - not read
      - 7efd411
    * - :doc:`reset_crossings`, scratch: met1 at 0.30
-     - route stage: first detailed pass (stopped after it)
+     - route stage: detailed routing, 44,575 router violations after
+       pass 1 (stopped in pass 2)
      - -0.684 (global route, bound)
      - -4.813 (global route, bound)
      - +0.079 (global route)
      - 0
-     - 64,497 (router, pass 0)
+     - 44,575 (router, pass 1)
      - not read
      - 7efd411 with met1 0.30
    * - :doc:`reset_crossings`, scratch: routability-driven placement
@@ -698,6 +699,16 @@ the record names it, or else the commit that recorded the run.
      - not run
      - not read
      - 7efd411 with ``-routability_driven``
+   * - :doc:`reset_crossings`, scratch: stepper cells padded at
+       detailed placement
+     - placement
+     - -0.267
+     - -0.716
+     - +0.114
+     - not run
+     - not run
+     - not read
+     - 7efd411 with one site of padding
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

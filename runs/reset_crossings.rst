@@ -372,43 +372,38 @@ of the 1,325 violations were met1 shorts and 321 met1 spacings. The run
 was stopped in pass 14, so no route database exists yet.
 
 A scratch copy of the same stage at 8 threads wrote the router's
-violations after every pass (``-drc_report_iter_step 1``). Its passes 0 to
-3 gave the same counts as the 13-thread run. Of the markers in its last
-report (the copy was stopped in pass 4):
+violations after every pass from the first (``-drc_report_iter_step 1``).
+Its passes 0 to 3 gave the same counts as the 13-thread run, and it was
+stopped in pass 4. The reports after passes 1 and 2 end at about 20,100
+markers, fewer than the passes counted, so only the report after pass 3
+is whole. Of its 15,523 markers:
 
 .. list-table::
    :header-rows: 1
 
-   * - Report (the router's number)
-     - Markers
-     - On met1
-     - y 450 to 800 um (central channel)
-     - Naming a stepper net or cell
-     - x 1,400 to 1,600 um, y 500 to 800 um
-   * - 1
-     - 20,120
-     - 16,023
-     - 18,608
-     - 6,412
-     - 2,578
-   * - 2
-     - 20,103
-     - 16,015
-     - 19,586
-     - 7,481
-     - 3,152
-   * - 3
-     - 15,523
+   * - Markers
+     - Count
+   * - on met1 (shorts 8,186, spacings 4,157)
      - 12,349
+   * - with y from 450 to 800 um (the central channel)
      - 14,605
+   * - naming a stepper net or cell
      - 7,615
+   * - in x 1,400 to 1,600 um, y 500 to 800 um
      - 5,765
 
-The router clears the channel elsewhere, but not the stepper's window
+In the cut reports after passes 1 and 2, 2,578 and 3,152 markers lay in
+that window.
+
+The router clears the channel elsewhere faster than the stepper's window
 (``ray_stepper``, 17,095 cells of the synthesized 59,567), where the
-markers gather pass by pass. This is the window that earlier records call
+markers gather. This is the window that earlier records call
 dense (:doc:`clock_detours`), now with the stepper's placement of this
-synthesis.
+synthesis. Cell area alone does not single it out: in 20 um bins of the
+clock-tree database the window holds a mean of 0.638 of its area in
+standard cells (max 0.995), the stepper's other window at x 900 to
+1,100 um 0.656 (max 1.135), and windows of the lanes at x 400 to 600 um
+and 1,900 to 2,100 um 0.545 and 0.608.
 
 Two changes were judged on scratch copies before the next start:
 
@@ -416,17 +411,24 @@ Two changes were judged on scratch copies before the next start:
   sets them): the first global route passed with 37.9% usage and no
   overflow, the incremental route after the repairs too, setup on the
   global routes -0.684 ns against the bound (TNS -4.813 ns), hold
-  +0.079 ns, and the first detailed pass left 64,497 violations against
-  69,724. Later passes were not reached.
+  +0.079 ns, and the first two detailed passes left 64,497 and 44,575
+  violations against 69,724 and 50,051. Later passes were not reached.
 - routability-driven global placement at density 0.65: it stopped at a
   weighted congestion of 1.143 with 22% of artificial inflation, not
   reaching its target, and detailed placement then failed (DPL-0036) on
   registers of the pixel unit and the ray-state unit, as density 0.55 did
   in :doc:`third_routed_run`.
+- one site of padding on the right of every stepper cell at the
+  placement stage's detailed placement only: the cells moved by about
+  one site (total displacement 206,129 to 214,447 um), and the window's
+  cell density (mean 0.585, max 0.863 to 0.873 at placement) and the
+  placement timing stayed as they were, so padding there alone does not
+  spread the window.
 
-The next start of the route stage needs cells spread in the stepper's
-window, for example padding of the stepper's cells at detailed placement,
-judged by the markers in that window after the first passes. The rehang,
+The next start of the route stage needs the stepper's window spread at
+global placement (padding that the global placer sees, or a lower
+density in that window alone), judged by the markers in that window
+after the first passes. The rehang,
 repair, final and GDS stages, the B0 ECO on the new A0 and both sign-offs
 have not run on this RTL. Nothing in this record has been judged by
 ``signoff`` beyond the function groups.
