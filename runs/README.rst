@@ -671,13 +671,13 @@ the record names it, or else the commit that recorded the run.
      - not read
      - 77653d0
    * - :doc:`reset_crossings`, second start of the route stage
-     - route stage: detailed routing, 1,177 router violations after pass
-       13, stopped in pass 14
+     - route stage: detailed routing, 1,169 router violations after pass
+       14, stopped in pass 15
      - -0.842 (global route, bound)
      - -6.207 (global route, bound)
      - +0.082 (global route)
      - 0
-     - 1,177 (router, pass 13)
+     - 1,169 (router, pass 14)
      - not read
      - 7efd411
    * - :doc:`reset_crossings`, scratch: met1 at 0.30

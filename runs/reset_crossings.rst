@@ -353,23 +353,27 @@ passes gave exactly the figures above. The later passes were:
      - 11
      - 12
      - 13
+     - 14
    * - Violations
      - 3,154
      - 1,910
      - 1,535
      - 1,325
      - 1,177
+     - 1,169
    * - Elapsed (min)
      - 29
      - 33
      - 33
      - 24
-     - not read
+     - 22
+     - 14
 
 Each late pass kept one to two cores busy (pass 11: 44 min of CPU time in
 33 min), so a few slow router workers set its length. After pass 12, 684
-of the 1,325 violations were met1 shorts and 321 met1 spacings. The run
-was stopped in pass 14, so no route database exists yet.
+of the 1,325 violations were met1 shorts and 321 met1 spacings. Pass 14
+removed 8 violations. The run was stopped in pass 15, so no route
+database exists yet.
 
 A scratch copy of the same stage at 8 threads wrote the router's
 violations after every pass from the first (``-drc_report_iter_step 1``).

@@ -23,7 +23,7 @@ mutants, four-state, reset-crossing and internal checks pass, but no
 layout of it has reached sign-off yet, so the figures below and the
 targets table are of the earlier RTL. The flow from synthesis on this
 RTL has reached the route stage's detailed routing twice, and the second
-start was stopped with 1,177 router violations after pass 13, most of
+start was stopped with 1,169 router violations after pass 14, most of
 them met1 shorts in the stepper's window of the central channel (same
 record, section Second start of the route stage). The bench's read
 model follows the interface's order table (run record "Read order on
