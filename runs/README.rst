@@ -709,6 +709,16 @@ the record names it, or else the commit that recorded the run.
      - not run
      - not read
      - 7efd411 with one site of padding
+   * - :doc:`reset_crossings`, scratch: the same padding set before
+       global placement
+     - placement
+     - -0.268
+     - -0.718
+     - +0.114
+     - not run
+     - not run
+     - not read
+     - 7efd411 with one site of padding
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

@@ -427,12 +427,16 @@ Two changes were judged on scratch copies before the next start:
   one site (total displacement 206,129 to 214,447 um), and the window's
   cell density (mean 0.585, max 0.863 to 0.873 at placement) and the
   placement timing stayed as they were, so padding there alone does not
-  spread the window.
+  spread the window. Set before global placement as well, the same
+  padding left the global placer's iterations exactly as before (HPWL
+  and overflow at each iteration), and the window's density again at
+  mean 0.585 and max 0.873, so the global placer does not see padding
+  given per instance.
 
 The next start of the route stage needs the stepper's window spread at
-global placement (padding that the global placer sees, or a lower
-density in that window alone), judged by the markers in that window
-after the first passes. The rehang,
+global placement (the global placer's own padding, which applies to every
+cell, or a lower density in that window alone), judged by the markers in
+that window after the first passes. The rehang,
 repair, final and GDS stages, the B0 ECO on the new A0 and both sign-offs
 have not run on this RTL. Nothing in this record has been judged by
 ``signoff`` beyond the function groups.
