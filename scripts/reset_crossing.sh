@@ -70,7 +70,7 @@ grep -e '^pass ' -e '^FAIL ' -e '^setup: ' -e '^error: ' -e '^RESET CROSSING ' "
 [ $status -eq 0 ] || fail "vvp exit $status, see $work/run.log"
 
 # every case reports a pass line, and nothing else may fail
-cases=5
+cases=6
 passed=$(grep -c '^pass ' "$work/run.log" || true)
 last=$(grep -v '\$finish called' "$work/run.log" | tail -1 || true)
 if [ "$last" != "RESET CROSSING PASS: $cases cases" ] || [ "$passed" != "$cases" ] \

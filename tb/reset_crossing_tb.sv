@@ -84,6 +84,8 @@ module reset_crossing_tb;
   localparam logic [7:0] INT_ENABLE = 8'h08;
   localparam logic [7:0] ORIGIN_X = 8'h20;
   localparam logic [7:0] PIXEL_U_X = 8'h30;
+  localparam logic [7:0] OPACITY_THRESHOLD = 8'h68;
+  localparam logic [7:0] DEPTH_DECAY = 8'h6c;
 
   localparam logic [1:0] OKAY = 2'b00;
 
@@ -278,6 +280,15 @@ module reset_crossing_tb;
   logic [5:0]  held_address;
   logic [31:0] held_data;
   logic [3:0]  held_strobe;
+  logic        held_address_flag;
+  logic        held_data_flag;
+  logic [5:0]  held_write_address;
+  logic        cleared_address_flag;
+  logic        cleared_data_flag;
+  logic [5:0]  cleared_write_address;
+  bit          address_flag_skewed;
+  bit          data_flag_skewed;
+  bit          write_address_skewed;
 
   int failures = 0;
 
@@ -308,6 +319,12 @@ module reset_crossing_tb;
   logic [31:0] status_value;
   logic        irq_after;
   string       seen;
+  realtime     axil_fall_time;
+  string       skewed;
+  bit          threshold_okay;
+  logic [31:0] threshold_value;
+  bit          decay_okay;
+  logic [31:0] decay_value;
 
   // requests around a rst_n fall within a setup time of an axil_clk edge
   localparam int FALL_OFFSETS = 12;
@@ -791,6 +808,90 @@ module reset_crossing_tb;
            read_okay == okay_before + 1 && status_value[2] === 1'b1 && irq_after === 1'b1,
            "STATUS bit 2 reads 1 and irq high", seen);
 
+    // write issued at the edge that follows an axil_rst_n assertion
+    // The clears of the held write flags and of write_address[5:1] reach the
+    // issue and select terms 0.3 ns late, the clear of write_address[0] at once.
+    // Only the variables that the reset changes are forced. A released variable
+    // keeps its forced value, so each is set back to its cleared value.
+    phase = "issue setup";
+    write_okay_checked(DEPTH_DECAY, 32'h0000_0011);
+    read_okay_checked(DEPTH_DECAY, 32'h0000_0011);
+    read_okay_checked(OPACITY_THRESHOLD, 32'h0000_0100);
+
+    phase = "issue under axil_rst_n";
+    write_register(DEPTH_DECAY, 32'h0000_005a);
+    if (address_taken != data_taken) begin
+      $display("setup: write address and data were taken at %0t and %0t", address_taken, data_taken);
+      setup_errors++;
+    end
+    #(address_taken + AXIL_PERIOD - LEAD - $realtime);
+    held_address_flag = dut.axil.write_address_held;
+    held_data_flag = dut.axil.write_data_held;
+    held_write_address = dut.axil.write_address;
+    if (held_address_flag !== 1'b1 || held_data_flag !== 1'b1 || held_write_address !== DEPTH_DECAY[7:2]) begin
+      $display("setup: write held as address flag %b, data flag %b, address 0x%02h before the assertion",
+               held_address_flag, held_data_flag, held_write_address);
+      setup_errors++;
+    end
+    axil_fall_time = $realtime;
+    axil_rst_n = 1'b0;
+    #0.001;
+    cleared_address_flag = dut.axil.write_address_held;
+    cleared_data_flag = dut.axil.write_data_held;
+    cleared_write_address = dut.axil.write_address;
+    address_flag_skewed = cleared_address_flag !== held_address_flag;
+    data_flag_skewed = cleared_data_flag !== held_data_flag;
+    write_address_skewed = cleared_write_address !== held_write_address;
+    skewed = "";
+    if (address_flag_skewed) begin
+      force dut.axil.write_address_held = held_address_flag;
+      skewed = {skewed, ", write_address_held"};
+    end
+    if (data_flag_skewed) begin
+      force dut.axil.write_data_held = held_data_flag;
+      skewed = {skewed, ", write_data_held"};
+    end
+    if (write_address_skewed) begin
+      held_write_address = {held_write_address[5:1], cleared_write_address[0]};
+      force dut.axil.write_address = held_write_address;
+      skewed = {skewed, ", write_address[5:1]"};
+    end
+    #(axil_fall_time + 0.3 - $realtime);
+    if (address_flag_skewed) begin
+      release dut.axil.write_address_held;
+      dut.axil.write_address_held = cleared_address_flag;
+    end
+    if (data_flag_skewed) begin
+      release dut.axil.write_data_held;
+      dut.axil.write_data_held = cleared_data_flag;
+    end
+    if (write_address_skewed) begin
+      release dut.axil.write_address;
+      dut.axil.write_address = cleared_write_address;
+    end
+    #(axil_fall_time + 4 * AXIL_PERIOD - $realtime);
+    axil_rst_n = 1'b1;
+    wait_readies();
+
+    okay_before = read_okay;
+    read_register(OPACITY_THRESHOLD);
+    wait_responses(0, read_okay + read_errors + 1);
+    threshold_okay = read_okay == okay_before + 1;
+    threshold_value = read_data;
+    okay_before = read_okay;
+    read_register(DEPTH_DECAY);
+    wait_responses(0, read_okay + read_errors + 1);
+    decay_okay = read_okay == okay_before + 1;
+    decay_value = read_data;
+    if (skewed == "") skewed = "no net skewed";
+    else skewed = {"skewed ", skewed.substr(2, skewed.len() - 1)};
+    $sformat(seen, "OPACITY_THRESHOLD 0x%08h (%s), DEPTH_DECAY 0x%08h (%s), %s",
+             threshold_value, response_name(threshold_okay), decay_value, response_name(decay_okay), skewed);
+    report("issue under axil_rst_n",
+           threshold_okay && threshold_value === 32'h0000_0100
+             && decay_okay && (decay_value === 32'h0000_0011 || decay_value === 32'h0000_005a),
+           "OPACITY_THRESHOLD reads 0x00000100 and DEPTH_DECAY 0x00000011 or 0x0000005a, both OKAY", seen);
+
     // a rst_n fall within a setup time of an axil_clk edge
     phase = "fall missed";
     wait_readies();
@@ -798,8 +899,8 @@ module reset_crossing_tb;
     phase = "fall caught";
     fall_case(1'b0);
 
-    if (failures == 0) $display("RESET CROSSING PASS: 5 cases");
-    else $display("RESET CROSSING FAIL: %0d of 5 cases", failures);
+    if (failures == 0) $display("RESET CROSSING PASS: 6 cases");
+    else $display("RESET CROSSING FAIL: %0d of 6 cases", failures);
     $finish;
   end
 
