@@ -494,7 +494,7 @@ readies fall and rise at these ``axil_clk`` edges:
    * - ``axil_rst_n`` asserted
      - low at once
    * - ``axil_rst_n`` released alone
-     - high from the third ``axil_clk`` edge after ``axil_rst_n`` rises
+     - high from the fifth ``axil_clk`` edge after ``axil_rst_n`` rises
    * - both released
      - high from the later of the two edges above
 

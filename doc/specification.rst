@@ -769,6 +769,18 @@ synchronizer on ``axil_clk`` (``core_active``). ``axil_rst_n`` reaches no
 ``clk`` register, so a reset of the ``axil_clk`` domain alone leaves a
 request in flight to be performed once or not at all.
 
+The request registers load from registers of ``axil_interface`` alone:
+the held flags and addresses, the pending flag, a twin of each ready and
+a copy of each response valid. These see ``axil_rst_n`` only through a
+second two-stage synchronizer on ``axil_clk`` (``axil_active``) and are
+cleared at the edge after it falls, so a request issued at any edge is
+one that was held whole. The readies and responses at the port clear as
+soon as ``axil_rst_n`` is asserted. In the ``clk`` domain a read
+performed at the edge where ``rst_n`` is asserted can leave
+``acknowledge_data`` with some bits cleared. That read is answered
+``SLVERR`` (read data 0), and every read answered ``OKAY`` loads the
+register again first.
+
 While ``core_active`` is low, ``axil_interface`` answers every held
 request with ``SLVERR`` (read data 0) as soon as its response channel is
 free, the readies fall at the next ``axil_clk`` edge, and the request
@@ -846,8 +858,10 @@ never resets the chains.
        the ``clk`` domain copies the toggle one ``clk`` edge later
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles (100 ns)
-     - the ``clk`` domain performs a request issued before the reset
-       within one ``clk`` cycle, and the channel registers clear at once
+     - the port's channel registers clear at once, the hand-off registers
+       clear through ``axil_active`` within four ``axil_clk`` edges of
+       the assertion, and the ``clk`` domain performs a request issued
+       before then within one ``clk`` cycle
 
 What each reset does alone is specified in the interface document.
 

@@ -49,6 +49,13 @@ module axil_interface (
   logic       write_data_open;
   logic       read_address_open;
   logic       core_seen_stage1;
+  logic       axil_seen_stage1;
+  logic       axil_active;
+  logic       write_address_free;
+  logic       write_data_free;
+  logic       read_address_free;
+  logic       write_response_busy;
+  logic       read_response_busy;
   logic [1:0] acknowledge_seen;
   logic       write_reset_met;
   logic       read_reset_met;
@@ -96,10 +103,25 @@ module axil_interface (
     acknowledge_seen <= {acknowledge_seen[0], acknowledge_toggle};
   end
 
+  // The hand-off registers see the assertion of axil_rst_n only through a
+  // two-stage synchronizer, so that each of them takes it at the same
+  // axil_clk edge. Cleared at once, they would reach the request registers
+  // at times of their own, and an issue at the edge of the assertion could
+  // load a request that was never held. The port's readies and responses
+  // still clear at once.
+  always_ff @(posedge axil_clk) begin
+    axil_seen_stage1 <= axil_rst_n;
+    axil_active <= axil_seen_stage1;
+  end
+
   // channel acceptance
   // The readies fall at the axil_clk edge after core_active falls, and change
   // only at axil_clk edges under rst_n alone. A request taken until then is
   // answered SLVERR.
+  // Each ready has a twin that axil_rst_n reaches through axil_active, and
+  // the hand-off accepts by the twin. The two differ only from the
+  // assertion of axil_rst_n until axil_active falls, when the channels are
+  // in reset and nothing accepted then is answered.
   assign s_axil_awready = write_address_open;
   assign s_axil_wready = write_data_open;
   assign s_axil_arready = read_address_open;
@@ -110,27 +132,29 @@ module axil_interface (
       write_data_open <= 1'b0;
       read_address_open <= 1'b0;
     end else begin
-      write_address_open <= ~write_address_held_next & core_active;
-      write_data_open <= ~write_data_held_next & core_active;
-      read_address_open <= ~read_address_held_next & core_active;
+      write_address_open <= ~write_address_held_next & core_active & axil_active;
+      write_data_open <= ~write_data_held_next & core_active & axil_active;
+      read_address_open <= ~read_address_held_next & core_active & axil_active;
     end
   end
 
-  assign write_address_accept = s_axil_awvalid & s_axil_awready;
-  assign write_data_accept = s_axil_wvalid & s_axil_wready;
-  assign read_address_accept = s_axil_arvalid & s_axil_arready;
+  always_ff @(posedge axil_clk) begin
+    write_address_free <= ~write_address_held_next & core_active & axil_active;
+    write_data_free <= ~write_data_held_next & core_active & axil_active;
+    read_address_free <= ~read_address_held_next & core_active & axil_active;
+  end
 
-  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
-    if (!axil_rst_n) begin
-      write_address <= 6'd0;
-      read_address <= 6'd0;
-    end else begin
-      if (write_address_accept) begin
-        write_address <= s_axil_awaddr[7:2];
-      end
-      if (read_address_accept) begin
-        read_address <= s_axil_araddr[7:2];
-      end
+  assign write_address_accept = s_axil_awvalid & write_address_free;
+  assign write_data_accept = s_axil_wvalid & write_data_free;
+  assign read_address_accept = s_axil_arvalid & read_address_free;
+
+  // the held addresses are read only while their flags are set
+  always_ff @(posedge axil_clk) begin
+    if (write_address_accept) begin
+      write_address <= s_axil_awaddr[7:2];
+    end
+    if (read_address_accept) begin
+      read_address <= s_axil_araddr[7:2];
     end
   end
 
@@ -151,9 +175,9 @@ module axil_interface (
   assign write_complete = write_address_held & write_data_held;
   assign select_read = read_address_held & (read_first | ~write_complete);
   assign select_write = write_complete & ~select_read;
-  assign start = ~pending & ((select_read & ~s_axil_rvalid) | (select_write & ~s_axil_bvalid));
+  assign start = ~pending & ((select_read & ~read_response_busy) | (select_write & ~write_response_busy));
   assign selected_reset_met = select_write ? write_reset_met : read_reset_met;
-  assign issue = start & core_active & ~selected_reset_met;
+  assign issue = start & core_active & axil_active & ~selected_reset_met;
 
   // A request is answered with SLVERR when the clk domain is in reset, whether
   // or not it had been handed over, and so is a held request that a reset of
@@ -170,8 +194,8 @@ module axil_interface (
   assign read_address_held_next = (read_address_held & ~finish_read) | read_address_accept;
   assign write_complete_next = write_address_held_next & write_data_held_next;
 
-  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
-    if (!axil_rst_n) begin
+  always_ff @(posedge axil_clk) begin
+    if (!axil_active) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       read_address_held <= 1'b0;
@@ -208,14 +232,31 @@ module axil_interface (
     end
   end
 
-  always_ff @(posedge axil_clk or negedge axil_rst_n) begin
-    if (!axil_rst_n) begin
+  always_ff @(posedge axil_clk) begin
+    if (!axil_active) begin
       pending <= 1'b0;
+    end else if (issue) begin
+      pending <= 1'b1;
+    end else if (finish) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // the response valids as the hand-off sees them
+  always_ff @(posedge axil_clk) begin
+    if (!axil_active) begin
+      write_response_busy <= 1'b0;
+      read_response_busy <= 1'b0;
     end else begin
-      if (issue) begin
-        pending <= 1'b1;
-      end else if (finish) begin
-        pending <= 1'b0;
+      if (finish_write) begin
+        write_response_busy <= 1'b1;
+      end else if (s_axil_bready) begin
+        write_response_busy <= 1'b0;
+      end
+      if (finish_read) begin
+        read_response_busy <= 1'b1;
+      end else if (s_axil_rready) begin
+        read_response_busy <= 1'b0;
       end
     end
   end

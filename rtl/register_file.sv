@@ -109,7 +109,9 @@ module register_file #(
   // The axil_clk domain reads the acknowledge registers and the interrupt,
   // so rst_n does not clear them and they change only at clk edges. In reset
   // the toggle follows the request toggle, which is then 0, and the
-  // interrupt follows the cleared status.
+  // interrupt follows the cleared status. A read performed at the edge
+  // where rst_n is asserted can load some cleared bits, and axil_interface
+  // answers that read SLVERR.
   assign perform = core_active & (request_toggle ^ acknowledge_toggle);
   assign perform_write = perform & request_write;
   assign perform_read = perform & ~request_write;
