@@ -761,21 +761,25 @@ ordinary synchronous paths between the two clocks, 12.5 ns long at least.
      - enabled status bits, registered into ``irq`` on ``axil_clk``
 
 The registers that the other domain reads change only at edges of their
-own clock. Neither reset clears them: the request registers are loaded
-only at an acceptance or an issue, and the acknowledge registers and
+own clock. Neither reset clears them: the request data and strobes
+follow the port while no write data are held, the other request registers
+are loaded only at an issue, and the acknowledge registers and
 ``interrupt`` follow their inputs at every ``clk`` edge. The ``clk``
 domain's reset reaches ``axil_interface`` only through a two-stage
 synchronizer on ``axil_clk`` (``core_active``). ``axil_rst_n`` reaches no
 ``clk`` register, so a reset of the ``axil_clk`` domain alone leaves a
 request in flight to be performed once or not at all.
 
-The request registers load from registers of ``axil_interface`` alone:
-the held flags and addresses, the pending flag, a twin of each ready and
-a copy of each response valid. These see ``axil_rst_n`` only through a
-second two-stage synchronizer on ``axil_clk`` (``axil_active``) and are
-cleared at the edge after it falls, so a request issued at any edge is
-one that was held whole. The readies and responses at the port clear as
-soon as ``axil_rst_n`` is asserted. In the ``clk`` domain a read
+The issue and the request registers depend on the held flags and
+addresses, the pending flag and a copy of each response valid. These see
+``axil_rst_n`` only through a second two-stage synchronizer on
+``axil_clk`` (``axil_active``) and are cleared at the edge after it
+falls. The readies and responses at the port clear as soon as
+``axil_rst_n`` is asserted, so an acceptance at the edge of the assertion
+races that clear. The held addresses and data follow the port while their
+channel holds nothing, and only the channel's held flag sees the
+acceptance, so a request issued at any edge is one that was held whole.
+In the ``clk`` domain a read
 performed at the edge where ``rst_n`` is asserted can leave
 ``acknowledge_data`` with some bits cleared. That read is answered
 ``SLVERR`` (read data 0), and every read answered ``OKAY`` loads the

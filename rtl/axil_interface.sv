@@ -51,9 +51,6 @@ module axil_interface (
   logic       core_seen_stage1;
   logic       axil_seen_stage1;
   logic       axil_active;
-  logic       write_address_free;
-  logic       write_data_free;
-  logic       read_address_free;
   logic       write_response_busy;
   logic       read_response_busy;
   logic [1:0] acknowledge_seen;
@@ -118,10 +115,6 @@ module axil_interface (
   // The readies fall at the axil_clk edge after core_active falls, and change
   // only at axil_clk edges under rst_n alone. A request taken until then is
   // answered SLVERR.
-  // Each ready has a twin that axil_rst_n reaches through axil_active, and
-  // the hand-off accepts by the twin. The two differ only from the
-  // assertion of axil_rst_n until axil_active falls, when the channels are
-  // in reset and nothing accepted then is answered.
   assign s_axil_awready = write_address_open;
   assign s_axil_wready = write_data_open;
   assign s_axil_arready = read_address_open;
@@ -138,32 +131,25 @@ module axil_interface (
     end
   end
 
-  always_ff @(posedge axil_clk) begin
-    write_address_free <= ~write_address_held_next & core_active & axil_active;
-    write_data_free <= ~write_data_held_next & core_active & axil_active;
-    read_address_free <= ~read_address_held_next & core_active & axil_active;
-  end
+  assign write_address_accept = s_axil_awvalid & s_axil_awready;
+  assign write_data_accept = s_axil_wvalid & s_axil_wready;
+  assign read_address_accept = s_axil_arvalid & s_axil_arready;
 
-  assign write_address_accept = s_axil_awvalid & write_address_free;
-  assign write_data_accept = s_axil_wvalid & write_data_free;
-  assign read_address_accept = s_axil_arvalid & read_address_free;
-
-  // the held addresses are read only while their flags are set
-  always_ff @(posedge axil_clk) begin
-    if (write_address_accept) begin
-      write_address <= s_axil_awaddr[7:2];
-    end
-    if (read_address_accept) begin
-      read_address <= s_axil_araddr[7:2];
-    end
-  end
-
+  // A channel's address or data registers follow the port while the channel
+  // holds nothing, so that only its held flag sees the acceptance. When
+  // axil_rst_n is asserted just before an edge, the readies' clear races
+  // that edge, and a load gated by the acceptance could take some bits and
+  // not others.
   // The held write data are the request data, and wready stays low until the
   // request is answered, so they cannot change under an outstanding write.
-  // The clk domain reads them, so axil_rst_n does not clear them, and they
-  // change only at an acceptance.
   always_ff @(posedge axil_clk) begin
-    if (write_data_accept) begin
+    if (!write_address_held) begin
+      write_address <= s_axil_awaddr[7:2];
+    end
+    if (!read_address_held) begin
+      read_address <= s_axil_araddr[7:2];
+    end
+    if (!write_data_held) begin
       request_data <= s_axil_wdata;
       request_strobe <= s_axil_wstrb;
     end

@@ -13,8 +13,9 @@ module weser_vr_tb;
   localparam int RELEASE_EDGES = 2;
 
   // the AXI-Lite readies fall at the third axil_clk edge after rst_n falls, and rise at
-  // the third after the clk domain's release or after axil_rst_n rises
+  // the third after the clk domain's release or the fifth after axil_rst_n rises
   localparam int READY_EDGES = 3;
+  localparam int AXIL_READY_EDGES = 5;
 
   localparam logic [7:0] CAPABILITY = 8'h00;
   localparam logic [7:0] STATUS = 8'h04;
@@ -1093,7 +1094,7 @@ module weser_vr_tb;
   function automatic string ready_edge();
     if (!snap_axil_rst_n)
       return "while axil_rst_n is asserted";
-    if (axil_open_edges <= READY_EDGES)
+    if (axil_open_edges <= AXIL_READY_EDGES)
       return $sformatf("at axil_clk edge %0d after axil_rst_n rose", axil_open_edges);
     if (reopen_edges > 0)
       return $sformatf("at axil_clk edge %0d after the clk domain's release", reopen_edges);
@@ -1102,7 +1103,7 @@ module weser_vr_tb;
 
   // AXI-Lite readies at the coming axil_clk edge: low from the fourth edge after rst_n
   // falls to the third after the clk domain's release, and while axil_rst_n is asserted
-  // and up to the third edge after it rises. At the edges just before they fall and at
+  // and up to the fifth edge after it rises. At the edges just before they fall and at
   // the first at which they are high again, a channel that holds no request must show
   // its ready high.
   function automatic void check_readies();
@@ -1117,7 +1118,7 @@ module weser_vr_tb;
       axil_open_edges = 0;
     else if (axil_open_edges < 1000)
       axil_open_edges++;
-    readies_closed = (fall_edges > READY_EDGES && reopen_edges <= READY_EDGES) || axil_open_edges <= READY_EDGES;
+    readies_closed = (fall_edges > READY_EDGES && reopen_edges <= READY_EDGES) || axil_open_edges <= AXIL_READY_EDGES;
     if (reopen_edges > READY_EDGES)
       core_window = 1'b0;
 
@@ -1455,7 +1456,7 @@ module weser_vr_tb;
   function automatic int reopen_cycle(bit core, bit axil, int release_cycle);
     int core_cycle, axil_cycle;
     core_cycle = next_axil_cycle(release_cycle + RELEASE_EDGES + 1) + 2 * READY_EDGES;
-    axil_cycle = next_axil_cycle(release_cycle + 1) + 2 * READY_EDGES;
+    axil_cycle = next_axil_cycle(release_cycle + 1) + 2 * AXIL_READY_EDGES;
     if (core && axil)
       return core_cycle > axil_cycle ? core_cycle : axil_cycle;
     return core ? core_cycle : axil_cycle;
