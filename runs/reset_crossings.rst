@@ -440,3 +440,75 @@ that window after the first passes. The rehang,
 repair, final and GDS stages, the B0 ECO on the new A0 and both sign-offs
 have not run on this RTL. Nothing in this record has been judged by
 ``signoff`` beyond the function groups.
+
+Issue at the edge where axil_rst_n is asserted
+----------------------------------------------
+
+Once ``axil_rst_n`` no longer cleared the request registers, they still
+loaded at an issue from registers that it did clear at once: the held
+flags, the held addresses, ``pending`` and the response valids that
+``start`` read. When ``axil_rst_n`` fell just before an ``axil_clk`` edge,
+each of those clears reached the request registers at a time of its own,
+so the edge could load a request that was never held. Case ``issue under
+axil_rst_n`` of ``make reset-crossing`` (commit ea3848d) shows it: a
+write of ``DEPTH_DECAY`` (word 0x1b) is accepted with its data at one
+edge, ``axil_rst_n`` falls 0.1 ns before the next, and the clears of the
+two held flags and of ``write_address`` bits 5 to 1 are held back
+0.3 ns while bit 0 clears at once. The case looks 1 ps after the
+assertion for the nets that the reset changed and skews only those. On
+the RTL of ac70aba::
+
+    FAIL  issue under axil_rst_n: expected OPACITY_THRESHOLD reads 0x00000100 and DEPTH_DECAY 0x00000011 or 0x0000005a, both OKAY; seen OPACITY_THRESHOLD 0x0000005a (OKAY), DEPTH_DECAY 0x00000011 (OKAY), skewed write_address_held, write_data_held, write_address[5:1]
+    RESET CROSSING FAIL: 1 of 6 cases
+
+With zero skew (the forces left out of a scratch copy of the testbench)
+all six cases pass on that RTL and ``DEPTH_DECAY`` keeps 0x11.
+
+The mend (commits 0e49269 and 9dc2699) gives the hand-off registers a
+second two-stage synchronizer on ``axil_clk``, ``axil_active``, fed by
+the domain's own reset. The held flags, ``pending``, the channel flags
+and ``read_first`` are cleared at the edge after ``axil_active`` falls,
+the issue needs ``axil_active``, and ``start`` reads copies of the
+response valids that are cleared the same way. The readies, the response
+valids and the response registers at the port still clear at once. An
+acceptance at the edge of the assertion races the readies' clear, so the
+held addresses and write data now follow the port while their channel
+holds nothing, and only the channel's held flag (one register) decides
+whether the request was taken. The first form of the mend accepted by
+twins of the readies that ``axil_active`` cleared. The bench's test
+``resets`` failed it: a write offered at the edge where ``axil_rst_n``
+was asserted was performed although the port never accepted it (offsets
+0 and 1 of its sweep, ``ORIGIN_Y`` read 0x114de and 0xa8063 where
+0x19f71 was kept). The twins were taken out again.
+
+On the RTL of 9dc2699 all six cases pass, the new one without a force
+(``no net skewed``, ``DEPTH_DECAY`` 0x5A and ``OPACITY_THRESHOLD``
+0x100). The readies now rise at the fifth ``axil_clk`` edge after
+``axil_rst_n`` rises, two edges later than before, and the bench takes
+that edge from the interface (section Resets). ``axil_rst_n``'s minimum
+of 4 ``axil_clk`` cycles still covers the hand-off, which clears within
+four edges of the assertion (specification, section Clocks, modes and
+resets).
+
+The same pattern was looked for in the ``clk`` domain. A read performed
+at the ``clk`` edge where ``rst_n`` is asserted can load
+``acknowledge_data`` with some bits cleared. The acknowledge reaches
+``acknowledge_seen[1]`` no earlier than the reset reaches
+``core_active``, so that read is answered ``SLVERR`` with data 0, and the
+register is loaded again before any ``OKAY`` read. ``interrupt`` is one
+bit formed by AND and OR of cleared registers, so it takes either its old
+value or 0. The pixel unit's data registers have no reset and can load a
+mix, but ``m_axis_pixel_tvalid`` is cleared with them. None of these was
+changed, and none has a test of its own.
+
+Weaknesses of the case and the mend:
+
+- The hand-off takes the port's inputs as meeting setup and hold at every
+  ``axil_clk`` edge. A master whose own reset changes ``awaddr`` or
+  ``wdata`` within a setup time of the edge of the assertion could still
+  leave a held request with mixed bits.
+- A channel's held flag that goes metastable at that edge has one
+  ``axil_clk`` cycle to settle before an issue can read it.
+- The case writes the cleared value back into registers that
+  ``always_ff`` blocks own, which Icarus accepts and a stricter
+  simulator may refuse.

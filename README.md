@@ -205,7 +205,7 @@ rest.
 | `b0-carry-trial` | B0's carry swap on A0's placed database meets setup at ss on placement estimates |
 | `check-floorplan` | utilization, aspect, macro places and orientations, keep-outs, pin edges, routing layers, scan flops, capture registers at the SRAM `dout` pins |
 | `four-state` | no control output is unknown after reset, gate level in Icarus |
-| `reset-crossing` | the hand-off between `clk` and `axil_clk` with each reset's effect on the crossing nets skewed by 0.2 to 0.3 ns: one response a request, read data not cleared under it, status kept under `axil_rst_n`, and a `rst_n` fall within a setup time of an `axil_clk` edge with the first synchronizer stage missing or catching it (readies low from the fourth or third edge, `SLVERR` for every request not performed before the fall) (RTL in Icarus, the lanes idle stand-ins) |
+| `reset-crossing` | the hand-off between `clk` and `axil_clk` with each reset's effect on the crossing nets skewed by 0.2 to 0.3 ns: one response a request, read data not cleared under it, status kept under `axil_rst_n`, an issue at the edge where `axil_rst_n` is asserted loading only a request that was held, and a `rst_n` fall within a setup time of an `axil_clk` edge with the first synchronizer stage missing or catching it (readies low from the fourth or third edge, `SLVERR` for every request not performed before the fall) (RTL in Icarus, the lanes idle stand-ins) |
 | `scan-flush` | a 0011 flush through all 8 chains, gate level in Icarus |
 | `sram-skew` | each SRAM clock pin leads its capture registers by at most 0.5 ns |
 | `recurrence` | each lane's opacity recurrence has at least 1.0 ns of setup slack at ss on extracted routes, and its rounded half (the carry-in at 1, as B0 turns it on) meets setup |
