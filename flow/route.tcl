@@ -22,8 +22,12 @@ set_dont_use $dont_use_cells
 # stopped with GRT-0232 (61 over in a new route of every net: that strip
 # and bank[2]'s north pins). met1 at 0.20, met2 at 0.10 and no adjustment
 # on met3 and met4 route the repaired netlist without overflow, at 46% of
-# met1 and met2 and under 33% above.
-set_global_routing_layer_adjustment met1 0.20
+# met1 and met2 and under 33% above. met1 at 0.30 leaves the detailed
+# router fewer met1 shorts in the stepper's window (about a tenth fewer
+# violations after its first two passes). At 0.40 the incremental route
+# turned off the clock nets' non-default rules, and at 0.50 the first
+# route overflowed.
+set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.00
