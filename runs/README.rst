@@ -719,6 +719,25 @@ the record names it, or else the commit that recorded the run.
      - not run
      - not read
      - 7efd411 with one site of padding
+   * - :doc:`reset_crossings`, scratch: met1 at 0.40 and 0.50
+     - route stage, global route
+     - not read
+     - not read
+     - not read
+     - 0 at 0.40 (40.1% usage); 46 at 0.50
+     - not run
+     - not read
+     - 7efd411 with met1 at 0.40 or 0.50
+   * - :doc:`reset_crossings`, scratch: one site of global-placement
+       padding on every cell
+     - detailed placement failed (DPL-0036)
+     - -1.748 (global placement)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - 0df00c1 with ``-pad_left 1 -pad_right 1``
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

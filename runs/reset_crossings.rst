@@ -512,3 +512,31 @@ Weaknesses of the case and the mend:
 - The case writes the cleared value back into registers that
   ``always_ff`` blocks own, which Icarus accepts and a stricter
   simulator may refuse.
+
+Third start of the route stage
+------------------------------
+
+Two more changes were judged before the flow was started again on the
+synthesis of 9dc2699:
+
+- met1's adjustment at 0.40 and 0.50 (met2 0.10, none above) on the
+  clock-tree database of 7efd411 (scratch copies at 6 threads). At 0.40
+  the first global route ended without overflow at 40.1% usage, but the
+  incremental route after the repairs turned off the non-default rules of
+  ``clk`` and ``clknet_0_axil_clk``, as the route that stopped with
+  GRT-0232 had done, and the copy was stopped there. At 0.50 the first
+  route ended with 46 gcells over (23 on met3, 19 on met4). The route
+  stage now sets met1 at 0.30 (commit 0df00c1), the value whose first
+  detailed passes had left about a tenth fewer violations.
+- one site of padding on each side of every cell at global placement
+  (``-pad_left 1 -pad_right 1``, scratch worktree on the new synthesis).
+  The global placer's wire length rose by 11% (HPWL 2.184e9 against
+  1.966e9) and its worst slack fell to -1.748 ns (against +0.063 ns), and
+  detailed placement then failed (DPL-0036) on 88 registers of the pixel
+  unit and the ray-state unit. All of them lay in x 2,591 to 2,740 um and
+  y 1,196 to 1,289 um, the strip between the north-east ray-state macro
+  (top edge at 1,258 um) and the core's north edge, next to the east
+  pins. Routability-driven placement and a density of 0.55 had failed on
+  the same kind of registers, so any spreading at global placement first
+  needs room for the pixel unit's registers in that corner. The padding
+  did not go into the flow.
