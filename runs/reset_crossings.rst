@@ -501,7 +501,18 @@ value or 0. The pixel unit's data registers have no reset and can load a
 mix, but ``m_axis_pixel_tvalid`` is cleared with them. None of these was
 changed, and none has a test of its own.
 
+The request probe of ``make internal-checks`` counted an issue only while
+``axil_reset_n`` was high. With the mend a held request can be issued at
+the edges after the assertion, before ``axil_active`` falls, so runs
+``resets`` seeds 1 and 2 failed (``the clk domain performs a read of word
+9 that was never issued``) in a CI run of 537a07d. The probe now counts
+every issue while ``core_reset_n`` is high, and all 11 runs pass.
+
 Weaknesses of the case and the mend:
+
+- The request probe no longer tells an issue before the assertion of
+  ``axil_rst_n`` from one after it, so it would not flag an issue after
+  ``axil_active`` has fallen.
 
 - The hand-off takes the port's inputs as meeting setup and hold at every
   ``axil_clk`` edge. A master whose own reset changes ``awaddr`` or

@@ -158,12 +158,13 @@ module request_probe (
   int issued = 0;
   int performed = 0;
 
+  // The hand-off sees axil_rst_n through its own synchronizer, so a held request can
+  // still be issued at the edges after axil_rst_n is asserted, and the clk domain then
+  // performs it once. Only rst_n clears the count.
   always @(posedge axil_clk)
-    if (core_reset_n && axil_reset_n && issue)
+    if (core_reset_n && issue)
       issued++;
 
-  // an axil_rst_n alone leaves a request issued before it to the clk domain, which then
-  // performs it once, so only rst_n clears the count
   always @(posedge clk) begin
     if (!core_reset_n)
       issued = 0;
