@@ -216,7 +216,7 @@ if {![dict size $touched]} { error "no clock pin to move" }
 # had given it 2,172 (runs/detours.rst). The moved pins' leaves take the
 # first global route's guides.
 # the route stage's layer adjustments
-set route_adjustments {met1 0.20 met2 0.10 met3 0.00 met4 0.00}
+set route_adjustments {met1 0.30 met2 0.10 met3 0.00 met4 0.00}
 set candidates {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue

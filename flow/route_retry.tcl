@@ -18,7 +18,7 @@ read_sdc $base.sdc
 parasitics_setup
 routing_layers
 # the route stage's layer adjustments
-set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met1 0.30
 set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.00
