@@ -665,7 +665,7 @@ assertion has no hold relation to either clock.
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles (100 ns)
      - at the second ``axil_clk`` edge after ``axil_rst_n`` rises, with
-       the AXI4-Lite readies rising at the third
+       the AXI4-Lite readies rising at the fifth
    * - both
      - the longer of the two
      - as each alone, the readies at the later of the two edges

@@ -738,6 +738,26 @@ the record names it, or else the commit that recorded the run.
      - not run
      - not read
      - 0df00c1 with ``-pad_left 1 -pad_right 1``
+   * - :doc:`reset_crossings`, third start of the route stage (RTL of
+       9dc2699, met1 0.30)
+     - route stage, detailed routing pass 27 (no database)
+     - -0.547 (global route, bound)
+     - -2.299 (global route)
+     - +0.102 (global route)
+     - 0
+     - 133 router violations after pass 26
+     - not read
+     - 0df00c1
+   * - :doc:`reset_crossings`, scratch: the route stage stopped after
+       pass 12, violating nets routed again in three sessions
+     - route stage failed (87 violations after three tries)
+     - -0.547 (global route, bound)
+     - -2.299 (global route)
+     - +0.102 (global route)
+     - 0
+     - 87 router violations, 84 in the stepper's window
+     - not read
+     - 048a356 with ``-droute_end_iter 12`` and retries
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

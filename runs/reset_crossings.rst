@@ -551,3 +551,107 @@ synthesis of 9dc2699:
   the same kind of registers, so any spreading at global placement first
   needs room for the pixel unit's registers in that corner. The padding
   did not go into the flow.
+
+``make gds NUM_CORES=13`` then ran from synthesis on the RTL of 9dc2699
+with the flow of 0df00c1 (met1 at 0.30). The first global route ended
+without overflow at 37.1% usage. The repairs inserted 630 buffers in 903
+nets, resized 806 cells for slew and 954 for setup and put in 2 hold
+buffers, and the incremental route passed. On the global routes setup is
+-0.547 ns against the recurrence bound (TNS -2.299 ns) and hold
++0.102 ns. The detailed router's violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Violations
+   * - 0 to 5
+     - 62,987, 42,858, 39,985, 14,487, 6,825, 4,663
+   * - 6 to 11
+     - 3,189, 2,205, 1,715, 1,195, 439, 424
+   * - 12 to 17
+     - 378, 344, 317, 282, 211, 211
+   * - 18 to 23
+     - 173, 160, 153, 145, 142, 142
+   * - 24 to 26
+     - 140, 140, 133
+
+Every pass up to 11 left fewer violations than the second start's same
+pass (1,715 against 4,057 after pass 8). From pass 12 each pass took about
+ten minutes on one or two cores and removed a few violations, as in the
+second start. The run was still in pass 27 when this record was written,
+so no route database exists yet.
+
+A copy of the same stage in a worktree (same synthesis, same thread
+count, so its passes matched the first run's exactly) stopped the router
+after pass 12 and routed the nets named in the violations again in new
+sessions (``route_alone_retry``, each net with the guides of a new global
+route and of its wire, every other net held):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Nets routed
+     - Violations after
+   * - route stage, 13 passes
+     - all
+     - 378
+   * - try 1
+     - 145
+     - 119
+   * - try 2
+     - 98
+     - 104
+   * - try 3
+     - 74
+     - 87
+
+It failed after the third try, 2 h after its start. 84 of the 87
+violations lie in x 1,400 to 1,550 um and y 550 to 800 um. The change did
+not go into the flow.
+
+The router's violations after pass 12 (378: 231 met1 shorts, 99 met1
+spacings, 47 on met2) lie in the same window, and 615 of the about 700
+net names in them are the stepper's. A count of the clock-tree database's
+cells in 150 x 200 um and 200 x 200 um boxes sets the window apart by its
+registers and pins, not by its cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box (um)
+     - Cells
+     - Cell area
+     - Signal pins a cell
+     - Most frequent cells
+   * - x 1,400 to 1,550, y 550 to 750 (stepper)
+     - 2,135
+     - 0.665
+     - 3.63
+     - buf 349, nand2 327, inv 271, sdfrbp 265, nor2 261
+   * - x 900 to 1,100, y 550 to 750 (stepper)
+     - 3,287
+     - 0.676
+     - 3.30
+     - nand2 1,180, inv 344, buf 285, nor2 270, sdfrbp 196
+   * - x 400 to 600, y 550 to 750 (lane)
+     - 3,904
+     - 0.572
+     - 3.26
+     - nand2 1,684, nand3 975, inv 426, nor2 238, buf 143
+   * - x 1,900 to 2,100, y 550 to 750 (lane)
+     - 3,678
+     - 0.628
+     - 3.11
+     - nand2 1,207, buf 534, inv 473, nor2 368, nand3 318
+
+The window holds 265 scan flops with reset (``sdfrbp``, seven signal pins
+each, with clock, reset and scan nets) in a third of the others' area, and
+its violations name clock nets with the tree's non-default rule. The next
+start needs those registers spread at global placement without crowding
+the pixel unit's registers in the north-east corner, for example a
+partial placement blockage over the stepper's register cluster, judged by
+the markers in that window after the first passes. No layout of this RTL
+has reached the rehang stage, so the B0 ECO and both sign-offs have not
+run on it.

@@ -14,24 +14,31 @@ database (the rounding of the opacity product and a status bit).
 
 ## State
 
-Neither revision is signed off. The RTL changed after every layout below:
-each domain's reset now reaches the other's AXI-Lite hand-off registers
-only through a synchronizer, and a request held behind an untaken
-response across `rst_n` is answered `SLVERR` (commit 9e40d72, run record
-"Reset crossings of the AXI-Lite hand-off"). Its bench, coverage,
-mutants, four-state, reset-crossing and internal checks pass, but no
-layout of it has reached sign-off yet, so the figures below and the
-targets table are of the earlier RTL. The flow from synthesis on this
-RTL has reached the route stage's detailed routing twice, and the second
-start was stopped with 1,169 router violations after pass 14, most of
-them met1 shorts in the stepper's window of the central channel (same
-record, section Second start of the route stage). The bench's read
+Neither revision is signed off. The RTL changed after every layout below.
+Each domain's reset reaches the other's AXI-Lite hand-off registers only
+through a synchronizer, a request held behind an untaken response across
+`rst_n` is answered `SLVERR` (commit 9e40d72), and the registers that
+feed the request registers see `axil_rst_n` only through a synchronizer
+of their own, so an issue at the edge of its assertion loads a whole held
+request (commits 0e49269 and 9dc2699; run record "Reset crossings of the
+AXI-Lite hand-off", section Issue at the edge where axil_rst_n is
+asserted). On 9dc2699 and later the bench (14 of 14), coverage
+(99.77% of lines, 99.41% of branches), mutants (27 of 30, 19 of 20 in
+control), B0's bench (15 of 15), four-state, reset-crossing (6 cases)
+and internal checks (11 runs) pass, but no layout of this RTL has reached
+sign-off, so the figures below and the targets table are of the earlier
+RTL. The flow from synthesis on 9dc2699 (met1 adjustment 0.30) reached
+the route stage's detailed routing with 133 router violations after pass
+26, nearly all of them met1 shorts and spacings among the stepper's scan
+flops in one window of the central channel, and the run was not finished
+(same record, section Third start of the route stage). The bench's read
 model follows the interface's order table (run record "Read order on
 the AXI-Lite port"), and case `low_threshold` catches the one mutant
 that had survived without a written reason (run record "Testbench,
-throughput window and mutants"). The B0
-patch and ECO script follow the new netlist (commit ba9f8b1); the
-ECO script of the earlier layout runs at 60285cc.
+throughput window and mutants"). The B0 patch and ECO script follow the
+new netlist (the ECO's taps resolve on the floorplan database of
+9dc2699's synthesis); the ECO script of the earlier layout runs at
+60285cc.
 
 The machine's `signoff` command is the sign-off tool that the project needs, and only a run that ends in
 SIGNOFF PASS signs a revision off. At commit 170b7a5 one `make signoff`
