@@ -758,6 +758,16 @@ the record names it, or else the commit that recorded the run.
      - 87 router violations, 84 in the stepper's window
      - not read
      - 048a356 with ``-droute_end_iter 12`` and retries
+   * - :doc:`reset_crossings`, scratch: partial placement blockage at
+       50% over the stepper's window
+     - detailed placement failed (DPL-0036)
+     - +0.056 (global placement)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - bdd0368 with ``create_blockage``
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

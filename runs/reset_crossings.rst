@@ -650,8 +650,16 @@ The window holds 265 scan flops with reset (``sdfrbp``, seven signal pins
 each, with clock, reset and scan nets) in a third of the others' area, and
 its violations name clock nets with the tree's non-default rule. The next
 start needs those registers spread at global placement without crowding
-the pixel unit's registers in the north-east corner, for example a
-partial placement blockage over the stepper's register cluster, judged by
-the markers in that window after the first passes. No layout of this RTL
+the pixel unit's registers in the north-east corner, judged by the
+markers in that window after the first passes. A partial placement
+blockage (``create_blockage -region {1350 500 1600 800} -max_density
+50``, scratch copy of the place stage on the synthesis of 9dc2699) was
+seen by the global placer (32,106 dummy instances against 3,599), whose
+worst slack stayed at +0.056 ns (against +0.063 ns), but detailed
+placement then failed (DPL-0036) on 40 registers of the pixel and
+ray-state units. Every change that spread cells at global placement so
+far (padding, routability, density 0.55 and this blockage) has failed the
+same way, so the corner strip above the north-east ray-state macro comes
+first. No layout of this RTL
 has reached the rehang stage, so the B0 ECO and both sign-offs have not
 run on it.
