@@ -768,6 +768,36 @@ the record names it, or else the commit that recorded the run.
      - not run
      - not read
      - bdd0368 with ``create_blockage``
+   * - :doc:`reset_crossings`, fourth start: every reset flop padded at
+       legalisation (RTL of bdbf3ff)
+     - route stage, first global route failed (GRT-0116)
+     - +0.050 (clock tree, bound)
+     - 0.000 (clock tree)
+     - +0.120 (clock tree)
+     - 50 gcells
+     - not run
+     - not read
+     - 70625a9
+   * - :doc:`reset_crossings`, scratch: the stepper's reset flops padded
+       at legalisation
+     - route stage, detailed routing read up to pass 41; its end not read
+     - -0.226 (global route, bound)
+     - -0.655 (global route)
+     - +0.086 (global route)
+     - 0
+     - 4 router violations after pass 41 (from pass 32)
+     - not read
+     - 4c18c83
+   * - :doc:`reset_crossings`, scratch: soft blockages east of both
+       ray-state macros and a partial blockage over the stepper's window
+     - placement stage failed (RSZ-3006 after port buffering)
+     - -0.362 (global placement)
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - 4c18c83 with ``create_blockage``
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

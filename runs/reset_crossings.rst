@@ -663,3 +663,219 @@ same way, so the corner strip above the north-east ray-state macro comes
 first. No layout of this RTL
 has reached the rehang stage, so the B0 ECO and both sign-offs have not
 run on it.
+
+Synchronizer wrapper
+--------------------
+
+The two synchronizers of the hand-off (``core_active`` and
+``axil_active``) were ``always_ff`` pairs written inline in
+``axil_interface``. Commit bdbf3ff puts each behind an instance of
+``synchronizer``, a two-stage module without reset in its own file, and
+adds it to the specification's unit table. Its first stage keeps the name
+``stage1``, so the chain stitching still finds both: in the scan chains of
+the next layout ``axil/core_reset_seen/stage1`` and
+``axil/axil_reset_seen/stage1`` lie inside chain 7 and no chain ends on a
+first stage. The acknowledge toggle's two ``axil_clk`` registers stay
+inline, because ``clk`` and ``axil_clk`` are timed together and those
+registers are a timed delay matched to ``core_active``, not a
+synchronizer.
+
+The behaviour does not change, so no simulation could fail before the
+change. After it, on bdbf3ff: bench 14 of 14, coverage 99.765% of lines
+and 99.41% of branches, mutants 27 of 30 (19 of 20 in control, the same
+survivors as in :doc:`bench_and_mutants`), B0's bench 15 of 15 with
+coverage and mutants passing, ``make reset-crossing`` 6 of 6,
+``make four-state`` and ``make internal-checks`` (11 runs) pass.
+Synthesis gives 59,541 cells. The scan flush needs a final database and
+has not run on this RTL.
+
+Fourth start of the route stage
+-------------------------------
+
+The stepper's window was spread at legalisation only, by padding, since
+every spreading at global placement had broken the legalisation of the
+pixel unit's registers at the north-east corner.
+
+``make gds NUM_CORES=12`` from synthesis at commit 70625a9 padded every
+reset flop (``dfrtp`` before scan, ``sdfrbp`` after) by one site on each
+side. Legalisation moved HPWL by 12% (8.6% on 9dc2699's run), and after
+the clock-tree stage setup was +0.050 ns against the recurrence bound
+and hold +0.120 ns. The first global route then failed (GRT-0116) with 50
+overflowing gcells at 40.81% usage. 47 of them lay at x 2,690 to
+2,754 um, in the strips east of the two ray-state macros, where the
+pixel and ray-state units' padded registers had been pushed, and three
+in the north strip at x 1,200 to 1,300 um.
+
+Commit 4c18c83 pads only the stepper's 913 reset flops. A scratch run of
+place to route with that flow on the synthesis of bdbf3ff (6 threads to
+the clock tree, the route stage at 8) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Hold (ns)
+     - Other
+   * - placement
+     - -0.555 (bound, lane B), TNS -0.996
+     - +0.119
+     - legalisation HPWL +9%
+   * - clock tree
+     - -0.091 (bound, lane B), TNS -0.091
+     - +0.120
+     - lane B 1.009 ns against ``clk``
+   * - global route, after repairs
+     - -0.226 (bound), TNS -0.655
+     - +0.086
+     - no overflow, 36.80% usage
+
+A second copy of the route stage at 6 threads gave the same counts pass
+for pass up to pass 9, when it was stopped. The detailed router's
+violations after each pass, against the third start (same flow without
+the padding, RTL of 9dc2699):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Fourth start (4c18c83, bdbf3ff)
+     - Third start (0df00c1, 9dc2699)
+   * - 0
+     - 63,383
+     - 62,987
+   * - 1
+     - 42,239
+     - 42,858
+   * - 2
+     - 40,208
+     - 39,985
+   * - 3
+     - 16,107
+     - 14,487
+   * - 4
+     - 6,182
+     - 6,825
+   * - 5
+     - 3,812
+     - 4,663
+   * - 6
+     - 2,674
+     - 3,189
+   * - 7
+     - 2,230
+     - 2,205
+   * - 8
+     - 1,908
+     - 1,715
+   * - 9
+     - 1,366
+     - 1,195
+   * - 10
+     - 856
+     - 439
+   * - 11
+     - 509
+     - 424
+   * - 12
+     - 399
+     - 378
+   * - 13
+     - 286
+     - 344
+   * - 14
+     - 267
+     - 317
+   * - 15
+     - 165
+     - 282
+   * - 16
+     - 158
+     - 211
+   * - 17
+     - 158
+     - 211
+   * - 18
+     - 102
+     - 173
+   * - 19
+     - 74
+     - 160
+   * - 20
+     - 64
+     - 153
+   * - 21
+     - 64
+     - 145
+   * - 22
+     - 33
+     - 142
+   * - 23
+     - 32
+     - 142
+   * - 24
+     - 28
+     - 140
+   * - 25
+     - 28
+     - 140
+   * - 26
+     - 28
+     - 133
+   * - 27
+     - 14
+     - 121
+   * - 28
+     - 14
+     - not reached
+   * - 29
+     - 11
+     - not reached
+   * - 30
+     - 11
+     - not reached
+   * - 31
+     - 11
+     - not reached
+   * - 32
+     - 4
+     - not reached
+   * - 33
+     - 4
+     - not reached
+   * - 34
+     - 4
+     - not reached
+   * - 35
+     - 4
+     - not reached
+   * - 36
+     - 4
+     - not reached
+   * - 37
+     - 4
+     - not reached
+   * - 38
+     - 4
+     - not reached
+   * - 39
+     - 4
+     - not reached
+   * - 40
+     - 4
+     - not reached
+   * - 41
+     - 4
+     - not reached
+
+Up to pass 12 the counts ran close to the third start's; from pass 13 on
+they fell below them. The count reached 4 at pass 32 and was still 4
+after pass 41, the last count read. How the run ended was not read: its
+scratch folder did not survive the session, so neither its route database
+nor its violation report exists now.
+
+A scratch placement with soft blockages over both east strips (x 2,722
+to 2,754 um beside each ray-state macro) and the partial blockage at 50%
+over the stepper's window stopped in the placement stage's
+``repair_design`` with RSZ-3006 (no buffer can go before the kept port
+buffer ``output12358``), so it was not judged further.

@@ -22,23 +22,27 @@ feed the request registers see `axil_rst_n` only through a synchronizer
 of their own, so an issue at the edge of its assertion loads a whole held
 request (commits 0e49269 and 9dc2699; run record "Reset crossings of the
 AXI-Lite hand-off", section Issue at the edge where axil_rst_n is
-asserted). On 9dc2699 and later the bench (14 of 14), coverage
-(99.77% of lines, 99.41% of branches), mutants (27 of 30, 19 of 20 in
+asserted). Both synchronizers are instances of the `synchronizer`
+module (commit bdbf3ff). On bdbf3ff the bench (14 of 14), coverage
+(99.765% of lines, 99.41% of branches), mutants (27 of 30, 19 of 20 in
 control), B0's bench (15 of 15), four-state, reset-crossing (6 cases)
-and internal checks (11 runs) pass, but no layout of this RTL has reached
-sign-off, so the figures below and the targets table are of the earlier
-RTL. The flow from synthesis on 9dc2699 (met1 adjustment 0.30) reached
-the route stage's detailed routing with 133 router violations after pass
-26, nearly all of them met1 shorts and spacings among the stepper's scan
-flops in one window of the central channel, and the run was not finished
-(same record, section Third start of the route stage). The bench's read
+and internal checks (11 runs) pass. No layout of this RTL has reached
+the rehang stage, so the figures below and the targets table are of the
+earlier RTL, and the scan flush, the B0 ECO and both sign-offs have not
+run on it. The flow of 4c18c83, which pads the stepper's reset flops at
+every legalisation, took the synthesis of bdbf3ff through the route
+stage's global routes without overflow (36.80% usage, setup -0.226 ns
+against the recurrence bound, hold +0.086 ns) in a scratch run, and its
+detailed router had 4 violations left from pass 32 to pass 41, the last
+count read (same record, section Fourth start of
+the route stage). The bench's read
 model follows the interface's order table (run record "Read order on
 the AXI-Lite port"), and case `low_threshold` catches the one mutant
 that had survived without a written reason (run record "Testbench,
 throughput window and mutants"). The B0 patch and ECO script follow the
 new netlist (the ECO's taps resolve on the floorplan database of
-9dc2699's synthesis); the ECO script of the earlier layout runs at
-60285cc.
+9dc2699's synthesis and have not been tried on that of bdbf3ff); the ECO
+script of the earlier layout runs at 60285cc.
 
 The machine's `signoff` command is the sign-off tool that the project needs, and only a run that ends in
 SIGNOFF PASS signs a revision off. At commit 170b7a5 one `make signoff`
@@ -159,11 +163,16 @@ layout of the flow call the repair stages the first to fourth timing ECO
 passes, and commit 972eadb still holds the experiments since taken out
 (run record "Release 1.0 and the flows that did not repeat").
 
-The route stage's global routes take met1 at 0.20, met2 at 0.10 and no
+The route stage's global routes take met1 at 0.30, met2 at 0.10 and no
 adjustment on met3 and met4, since the netlist of the synchronized
 hand-off overflowed the strip east of the south-east ray-state SRAM with
 the earlier values (run record "Reset crossings of the AXI-Lite
-hand-off"); no routed database of these values has been judged yet.
+hand-off"). Every legalisation keeps one free site on each side of the
+stepper's reset flops, whose abutted pins had left met1 shorts that the
+detailed router did not clear; padding every reset flop overflowed the
+strips east of the ray-state SRAMs (same record, section Fourth start of
+the route stage). No routed database of these settings has been judged
+by the later stages yet.
 
 Changes since 170b7a5 that no sign-off has judged yet: a buffer beside
 every voxel-bank signal pin without a capture register there, the slow
