@@ -207,7 +207,7 @@ proc tap {name kind {inputs {}}} {
 }
 set status_address [tap registers/_0878_ nor2]
 set status_clear_n [tap registers/_0987_ nand3 [list [$status_address getName]]]
-set tile_inactive [tap stepper/_05325_ inv [list stepper/tile_active]]
+set tile_inactive [tap stepper/_05283_ inv [list stepper/tile_active]]
 set held_first [tap stepper/held\\\[0\\\] sdfrbp]
 set held_second [tap stepper/held\\\[1\\\] sdfrbp]
 set write_data [tap request_data\\\[4\\\] sedfxbp]
