@@ -29,9 +29,13 @@ $(BUILD)/%.parasitics: $(BUILD)/%.odb flow/extract.tcl flow/names.tcl
 	for corner in $(EXTRACT_CORNERS); do test -s $(BUILD)/$*.$$corner.spef; done
 	cat $(foreach corner,$(EXTRACT_CORNERS),$(BUILD)/$*.$(corner).spef) | sha256sum > $@
 
+# the route stage's router violations, written with its database
+$(BUILD)/route_drc.rpt: $(BUILD)/route.odb
+	test -f $@
+
 # clock pins moved to other leaves on the routed database, metal only
 rehang: $(BUILD)/rehang.odb
-$(BUILD)/rehang.hash: $(BUILD)/route.odb $(BUILD)/route.parasitics flow/rehang.tcl flow/route_alone.tcl flow/route_retry.tcl flow/cell_record.tcl \
+$(BUILD)/rehang.hash: $(BUILD)/route.odb $(BUILD)/route_drc.rpt $(BUILD)/route.parasitics flow/rehang.tcl flow/route_alone.tcl flow/route_retry.tcl flow/cell_record.tcl \
 		flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
 $(BUILD)/rehang.odb: $(BUILD)/rehang.hash

@@ -190,6 +190,22 @@ foreach move $moves {
 }
 if {![dict size $touched]} { error "no clock pin to move" }
 
+# Nets named in the violations that the route stage's detailed routing left
+# (route_drc.rpt) are routed again here with the moved leaves, with guides
+# from the first global route below: on the RTL with the synchronizer
+# wrapper a scratch run of the route stage still had 4 violations from its
+# pass 32 to pass 41 (runs/reset_crossings.rst). A net named there that no
+# longer exists stops the stage.
+set left 0
+foreach name [route_alone_report_nets $build/route_drc.rpt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net $name of the route stage's violations not found" }
+    if {[$net isSpecial] || [dict exists $touched $name]} continue
+    dict set touched $name $net
+    incr left
+}
+puts "$left nets named in the route stage's violations routed again"
+
 # Nets that the route stage's incremental global route sent round the
 # SRAMs: on the whole run of the carry select, clknet_6_13__leaf_clk_regs
 # (from below bank[2] to its two clock buffers and four leaf buffers in the
