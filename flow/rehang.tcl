@@ -190,21 +190,42 @@ foreach move $moves {
 }
 if {![dict size $touched]} { error "no clock pin to move" }
 
-# Nets named in the violations that the route stage's detailed routing left
-# (route_drc.rpt) are routed again here with the moved leaves, with guides
-# from the first global route below: on the RTL with the synchronizer
-# wrapper a scratch run of the route stage still had 4 violations from its
-# pass 32 to pass 41 (runs/reset_crossings.rst). A net named there that no
+# Violations that the route stage's detailed routing left (route_drc.rpt)
+# are routed again here with the moved leaves, with guides from the first
+# global route below: on the RTL with the synchronizer wrapper a scratch
+# run of the route stage still had 4 violations from its pass 32 to pass
+# 41 (runs/reset_crossings.rst). The nets named in them are taken, and
+# with them every signal net of the cells within 1 um of each violation
+# and every net whose li1, mcon or met1 wire crosses those cells, since
+# retries of the named nets alone, among held neighbours, had taken 378
+# such violations in the stepper's register cluster only to 87 in three
+# tries (same record, section Third start of the route stage). A net named there that no
 # longer exists stops the stage.
-set left 0
+set left [dict create]
 foreach name [route_alone_report_nets $build/route_drc.rpt] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "net $name of the route stage's violations not found" }
-    if {[$net isSpecial] || [dict exists $touched $name]} continue
-    dict set touched $name $net
-    incr left
+    dict set left $name $net
 }
-puts "$left nets named in the route stage's violations routed again"
+set near [route_alone_report_cells $build/route_drc.rpt 1.0]
+foreach inst $near {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+        dict set left [$net getName] $net
+    }
+}
+if {[llength $near]} {
+    foreach net [nets_over $near] { dict set left [$net getName] $net }
+}
+set added 0
+dict for {name net} $left {
+    if {[$net isSpecial] || [dict exists $touched $name]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set touched $name $net
+    incr added
+}
+puts "route stage's violations: [llength $near] cells near them, $added nets routed again"
 
 # Nets that the route stage's incremental global route sent round the
 # SRAMs: on the whole run of the carry select, clknet_6_13__leaf_clk_regs

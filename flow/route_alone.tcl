@@ -575,6 +575,37 @@ proc route_alone_report_nets {report} {
     return $names
 }
 
+# Standard cells within margin um of a violation's box in a router DRC
+# report (bbox = ( x0, y0 ) - ( x1, y1 ) on Layer L). A report whose box
+# count differs from its violation count stops the caller.
+proc route_alone_report_cells {report margin} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set boxes [regexp -all -inline {bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \)} $text]
+    set count [llength [regexp -all -inline {violation type:} $text]]
+    if {[llength $boxes] / 5 != $count} { error "$report: [expr {[llength $boxes] / 5}] boxes for $count violations" }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set windows {}
+    foreach {match x0 y0 x1 y1} $boxes {
+        lappend windows [lmap v [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {expr {round($v * $dbu)}}]
+    }
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach window $windows {
+            lassign $window wx0 wy0 wx1 wy1
+            if {[$box xMax] > $wx0 && [$box xMin] < $wx1 && [$box yMax] > $wy0 && [$box yMin] < $wy1} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
 # Nets whose wires on the given layers (met2 or below unless given) cross
 # a window {x0 y0 x1 y1} in um
 proc nets_in_window {window {layers {li1 mcon met1 via met2}}} {
