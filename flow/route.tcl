@@ -90,8 +90,15 @@ report_checks -path_delay min -corner fast -group_path_count 3 -digits 3 >> $rep
 report_clock_skew -digits 3 >> $report
 report_recurrence $report
 
-# detailed routing
-detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -verbose 1
+# Detailed routing stops after pass 32. On the RTL with the synchronizer
+# wrapper the router's count fell to 4 at pass 32 and stayed there through
+# pass 41; from pass 42 on it alternated guide-tile passes with
+# stubborn-tile passes of 15 to 45 minutes on one or two threads (pass 43:
+# 4 to 1 in 33 minutes), and pass 41 already ended 2 h 35 min after pass 0
+# began (runs/reset_crossings.rst, section Fifth start). The violations
+# left are routed again in the rehang stage with the nets of the cells
+# around them.
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -droute_end_iter 33 -verbose 1
 check_antennas -report_file $build/route_antenna.rpt
 
 # Fill follows in the eco stage, so that a failure there keeps these routes.
