@@ -95,7 +95,7 @@ report_recurrence $report
 # pass 41; from pass 42 on it alternated guide-tile passes with
 # stubborn-tile passes of 15 to 45 minutes on one or two threads (pass 43:
 # 4 to 1 in 33 minutes), and pass 41 already ended 2 h 35 min after pass 0
-# began (runs/reset_crossings.rst, section Fifth start). The violations
+# began (runs/reset_crossings.rst, section Fifth start of the route stage). The violations
 # left are routed again in the rehang stage with the nets of the cells
 # around them.
 detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log -droute_end_iter 33 -verbose 1

@@ -798,6 +798,16 @@ the record names it, or else the commit that recorded the run.
      - not run
      - not read
      - 4c18c83 with ``create_blockage``
+   * - :doc:`reset_crossings`, fifth start: the flow of the padding
+       from synthesis (RTL of bdbf3ff)
+     - route stage, detailed routing stopped in pass 53
+     - -0.226 (global route, bound)
+     - -0.655 (global route)
+     - +0.086 (global route)
+     - 0
+     - 4 router violations after pass 32, 1 after pass 43
+     - not read
+     - 4c18c83
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

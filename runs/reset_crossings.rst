@@ -879,3 +879,41 @@ to 2,754 um beside each ray-state macro) and the partial blockage at 50%
 over the stepper's window stopped in the placement stage's
 ``repair_design`` with RSZ-3006 (no buffer can go before the kept port
 buffer ``output12358``), so it was not judged further.
+
+Fifth start of the route stage
+------------------------------
+
+``make cts NUM_CORES=6`` and then ``make route NUM_CORES=8`` from
+synthesis, on the RTL of bdbf3ff with the flow of 4c18c83 (the route
+stage unchanged since), in a build folder that started empty. Synthesis
+gave 59,541 cells, and every figure up to the first detailed-routing
+passes equalled the scratch run's of the section before: placement
+setup -0.555 ns against the recurrence bound (TNS -0.996 ns), hold
++0.119 ns, legalisation HPWL +9% with 913 stepper reset flops padded;
+clock tree -0.091 ns and +0.120 ns; first global route without overflow
+at 36.80%, and after the repairs -0.226 ns (TNS -0.655 ns) and hold
++0.086 ns on global-route parasitics.
+
+The detailed router's violations after each pass equalled the scratch
+run's up to pass 41, the last one that run had shown (4 from pass 32 on).
+Passes 0 to 19 took 2.5 to 12 minutes each (from pass 5 on with one or
+two of the 8 threads busy most of the time, pass 11 for example 11 min of
+processor time in 7 min 53 s) and passes 20 to 41 mostly under 4 minutes, so
+pass 41 ended 2 h 35 min after pass 0 began. From pass
+42 the router alternates its guide-tile passes (seconds) with
+stubborn-tile passes of 15 minutes and more on the one region left: pass
+43 took the count from 4 to 1 in 33 minutes, and pass 46 kept it at 1 in
+15 minutes. Pass 53, a stubborn-tile pass, was still at 90% with 1 violation after
+42 minutes when the run was stopped (1 h 39 min after pass 41 ended), so
+that the work could be recorded in the time left: with passes 54 to 63
+still to run it could not have ended in that time. No route database was
+written, and the last violation was not located (the router writes its
+report at the end).
+
+Commit e099a17 ends the route stage's detailed routing after pass 32
+(``-droute_end_iter 33``), where both runs had 4 violations, and the
+rehang stage routes again the nets named in the violations left together
+with every signal net of the cells within 1 um of each violation and the
+nets whose li1, mcon or met1 wires cross those cells. Neither has run on
+a routed database yet.
+

@@ -14,35 +14,43 @@ database (the rounding of the opacity product and a status bit).
 
 ## State
 
-Neither revision is signed off. The RTL changed after every layout below.
-Each domain's reset reaches the other's AXI-Lite hand-off registers only
-through a synchronizer, a request held behind an untaken response across
-`rst_n` is answered `SLVERR` (commit 9e40d72), and the registers that
-feed the request registers see `axil_rst_n` only through a synchronizer
-of their own, so an issue at the edge of its assertion loads a whole held
-request (commits 0e49269 and 9dc2699; run record "Reset crossings of the
-AXI-Lite hand-off", section Issue at the edge where axil_rst_n is
-asserted). Both synchronizers are instances of the `synchronizer`
-module (commit bdbf3ff). On bdbf3ff the bench (14 of 14), coverage
-(99.765% of lines, 99.41% of branches), mutants (27 of 30, 19 of 20 in
-control), B0's bench (15 of 15), four-state, reset-crossing (6 cases)
-and internal checks (11 runs) pass. No layout of this RTL has reached
-the rehang stage, so the figures below and the targets table are of the
-earlier RTL, and the scan flush, the B0 ECO and both sign-offs have not
-run on it. The flow of 4c18c83, which pads the stepper's reset flops at
-every legalisation, took the synthesis of bdbf3ff through the route
-stage's global routes without overflow (36.80% usage, setup -0.226 ns
-against the recurrence bound, hold +0.086 ns) in a scratch run, and its
-detailed router had 4 violations left from pass 32 to pass 41, the last
-count read (same record, section Fourth start of
-the route stage). The bench's read
-model follows the interface's order table (run record "Read order on
-the AXI-Lite port"), and case `low_threshold` catches the one mutant
-that had survived without a written reason (run record "Testbench,
-throughput window and mutants"). The B0 patch and ECO script follow the
-new netlist (the ECO's taps resolve on the floorplan database of
-9dc2699's synthesis and have not been tried on that of bdbf3ff); the ECO
-script of the earlier layout runs at 60285cc.
+Neither revision is signed off. The databases and figures handed over
+are of the layout of 31929d8 (A0's final database e683b1c068adb984, B0's
+ECO at a9c1ab8 on it), whose RTL lacks the mends of the AXI-Lite
+hand-off's reset crossings below, so that layout carries those defects:
+a request answered twice or a read lost when `rst_n` alone is asserted,
+status or parameters lost or miswritten when `axil_rst_n` alone is
+asserted, and a request held across `rst_n` performed after its release.
+They stay open until a layout of the current RTL is signed off.
+
+The current RTL (bdbf3ff and later) mends them: each domain's reset
+reaches the other's hand-off registers only through an instance of the
+two-stage `synchronizer` module, a request held behind an untaken
+response across `rst_n` is answered `SLVERR`, and the registers that feed
+the request registers are cleared synchronously, so an issue at the edge
+where `axil_rst_n` is asserted loads a whole held request (run record
+"Reset crossings of the AXI-Lite hand-off"). On bdbf3ff the bench (14 of
+14), coverage (99.765% of lines, 99.41% of branches), mutants (27 of 30,
+19 of 20 in control), B0's bench (15 of 15), four-state, reset-crossing
+(6 cases) and internal checks (11 runs) pass. Its layout has not reached
+the rehang stage. A build from synthesis with the flow of 4c18c83
+(the stepper's reset flops padded at every legalisation) reached the
+route stage's detailed routing without overflow at the first global
+route (36.80%), with setup -0.226 ns against the recurrence bound and
+hold +0.086 ns after the repairs; the detailed router had 4 violations
+from pass 32 on and 1 after pass 43, and was stopped in pass 53, whose
+stubborn-tile search had run 42 minutes (run record "Reset crossings of
+the AXI-Lite hand-off", section Fifth start of the route stage). The route stage now stops
+the router after pass 32 and the rehang stage routes the nets at the
+violations left again (commits e099a17 and ccdc662); neither has run on
+a routed database. The scan flush, the B0 ECO and both
+sign-offs have therefore not run on this RTL; B0's patch follows its
+netlist, and the ECO's taps resolve on its floorplan database. The
+bench's read model follows the interface's order table (run record "Read
+order on the AXI-Lite port"), and case `low_threshold` catches the one
+mutant that had survived without a written reason (run record
+"Testbench, throughput window and mutants"). The ECO script of the
+layout of 31929d8 runs at 60285cc.
 
 The machine's `signoff` command is the sign-off tool that the project needs, and only a run that ends in
 SIGNOFF PASS signs a revision off. At commit 170b7a5 one `make signoff`
@@ -153,7 +161,8 @@ script of `flow/` in OpenROAD that writes its database under
 The stages, in order (`make <stage>`): `synth`, `floorplan`, `place`,
 `dft` (scan and spares), `cts`, `route`, `rehang` (clock pin moves of
 port registers and recurrence starts, and nets detoured round the SRAMs
-routed again with the shortest guides of three global routes), the
+routed again with the shortest guides of three global routes, and the
+nets at any router violation that the route stage left routed again), the
 repairs on the routed database `diodes`, `antenna-buffers`, `sizing` and
 `met1-diodes` (each on the extracted routes of the one before, its changed
 cells' nets routed alone, and the nets of violations left routed again
@@ -171,8 +180,13 @@ hand-off"). Every legalisation keeps one free site on each side of the
 stepper's reset flops, whose abutted pins had left met1 shorts that the
 detailed router did not clear; padding every reset flop overflowed the
 strips east of the ray-state SRAMs (same record, section Fourth start of
-the route stage). No routed database of these settings has been judged
-by the later stages yet.
+the route stage). The detailed router stops after pass 32: on the
+current RTL its count stayed at 4 from there through pass 41, and its
+later stubborn-tile passes took 15 to 45 minutes each (same record,
+section Fifth start of the route stage). No routed database of these
+settings has been judged by the later stages yet, and the rehang stage's
+reroute of the route stage's leftover violations has not run on a routed
+database.
 
 Changes since 170b7a5 that no sign-off has judged yet: a buffer beside
 every voxel-bank signal pin without a capture register there, the slow
