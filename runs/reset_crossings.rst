@@ -894,6 +894,11 @@ clock tree -0.091 ns and +0.120 ns; first global route without overflow
 at 36.80%, and after the repairs -0.226 ns (TNS -0.655 ns) and hold
 +0.086 ns on global-route parasitics.
 
+.. figure:: place_stepper_padding.png
+
+   Placement database of this run (``make picture``): cell density in
+   black around the ten SRAMs.
+
 The detailed router's violations after each pass equalled the scratch
 run's up to pass 41, the last one that run had shown (4 from pass 32 on).
 Passes 0 to 19 took 2.5 to 12 minutes each (from pass 5 on with one or
