@@ -576,13 +576,14 @@ proc route_alone_report_nets {report} {
 }
 
 # Standard cells within margin um of a violation's box in a router DRC
-# report (bbox = ( x0, y0 ) - ( x1, y1 ) on Layer L). A report whose box
+# report (bbox = (x0, y0) - (x1, y1) on Layer L, with or without spaces
+# inside the brackets). A report whose box
 # count differs from its violation count stops the caller.
 proc route_alone_report_cells {report margin} {
     set file [open $report]
     set text [read $file]
     close $file
-    set boxes [regexp -all -inline {bbox = \( ([-0-9.]+), ([-0-9.]+) \) - \( ([-0-9.]+), ([-0-9.]+) \)} $text]
+    set boxes [regexp -all -inline {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text]
     set count [llength [regexp -all -inline {violation type:} $text]]
     if {[llength $boxes] / 5 != $count} { error "$report: [expr {[llength $boxes] / 5}] boxes for $count violations" }
     set block [ord::get_db_block]
