@@ -808,6 +808,17 @@ the record names it, or else the commit that recorded the run.
      - 4 router violations after pass 32, 1 after pass 43
      - not read
      - 4c18c83
+   * - :doc:`reset_crossings`, sixth start: the route stage ending
+       after pass 32, then the rehang stage (RTL of bdbf3ff)
+     - rehang stage failed (14 router violations after six tries)
+     - -0.226 (global route, bound)
+     - -0.655 (global route)
+     - +0.086 (global route)
+     - 0
+     - route stage 4 after pass 32; rehang stage 28, 23, 13, 21, 21, 14
+       after its six tries, all in the stepper's window
+     - not read
+     - 7030f16 and 3de69da; 3de69da with six tries
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

@@ -922,3 +922,75 @@ with every signal net of the cells within 1 um of each violation and the
 nets whose li1, mcon or met1 wires cross those cells. Neither has run on
 a routed database yet.
 
+Sixth start of the route stage
+------------------------------
+
+``make cts NUM_CORES=6`` and then ``make gds NUM_CORES=8`` from
+synthesis at commit 7030f16 (RTL of bdbf3ff), in a build folder that
+started empty. Every figure up to pass 32 of the detailed router equalled
+the fifth start's: clock tree -0.091 ns against the recurrence bound and
+hold +0.120 ns, first global route without overflow (36.80%), after the
+repairs -0.226 ns (TNS -0.655 ns) and hold +0.086 ns on global-route
+parasitics, and the same counts of violations after each pass. The
+router stopped after pass 32 with 4 violations, 2 h 42 min after it
+began, and the route stage wrote its database (cts database at 08:42,
+route database at 11:41): 2,838,446 um of wire and 529,750 vias, and 465
+nets (605 pins) over the antenna ratio in ``check_antennas``. The four
+violations are met1 shorts in the stepper's window:
+
+- ``stepper/open_rays[53]`` with ``clknet_leaf_393_clk_regs`` at
+  (1537.05, 672.62) um,
+- ``stepper/_05412_`` with ``stepper/net7287`` at (1535.18, 689.29) um,
+- ``stepper/_05602_`` with ``stepper/_05612_``, twice at (1499.2 to
+  1499.5, 697.44) um.
+
+The first of them lies in a gap of two sites between the o221ai_1
+``stepper/_26686_`` (its C1 on ``open_rays[53]``) and the scan flop
+``stepper/open_rays[51]`` (its CLK on that leaf), in a row of four
+o221ai_1 cells that share ``stepper/net7518`` and ``stepper/net8355``
+(a query of the route database's cells around that point).
+
+The rehang stage stopped before it routed anything: the router's report writes its boxes
+as ``(x0, y0) - (x1, y1)``, without the spaces inside the brackets that
+``route_alone_report_cells`` expected, and it stopped on "0 boxes for 4
+violations" rather than go on without the cells near them. Commit
+3de69da reads both forms (a scratch Tcl run on the report found the four
+boxes). The rehang stage then moved the clock pins of two port registers
+(``ray_states/read_capture[43]`` from a leaf at 4.796 ns to one at
+4.071 ns, ``registers/acknowledge_data[2]`` from 4.657 to 4.274 ns,
+against a mean of 4.191 ns over 315 port registers at ss), kept lane B's
+``load_start`` on its leaf (1.125 ns on the route stage's extracted
+routes, 1.116 ns on the other leaf), found 8 cells within 1 um of the
+four violations and 38 nets at them, and took 7 of 18 detour candidates
+(the longest ``net10990``, 2,549 um of wire for 322 um of guides). The
+49 nets routed with all others held had 726 violations after the first
+pass and 28 after 20 passes, and the three tries in sessions of their
+own left 23 and then 13, so the stage failed after its third try, 25
+minutes after it began.
+
+With six tries (a scratch change of ``route_alone_tries``, not kept) the
+same first three tries gave 28, 23 and 13, and tries four to six 21, 21
+and 14, all of them met1 and met2 shorts and spacings in the stepper's
+window (x from 1,522 to 1,543 um, y from 667 to 707 um), so the stage
+failed again after 42 minutes. The count does not converge by more
+tries: each try routes only the nets named in the last one's violations
+among their held neighbours, and those neighbours' wires in that window
+leave it no room.
+
+A scratch run on the route database that routed again the seven nets
+named in the route stage's four violations alone, with guides from their
+own wires and the same 20 passes, still had 4 violations (5 at one pass).
+A plain ``detailed_route`` on the route database in a scratch session
+stopped in its first pass with DRT-1231 (no access point on the
+``RESET_B`` pins of ``stepper/issue_position[11]`` and
+``registers/parameter_register[11].shadow_value[1]``), on the route
+stage's database as written, where no net had been changed since.
+
+So no layout of this RTL has got past the rehang stage. The cells at
+the shorts stand in a window where the route stage's router left 4
+violations after pass 32 and each reroute among held neighbours leaves
+more; the next step is there, not in the router's settings: room at the
+four points (a site more between the cells named above, set before the
+route stage's legalisation, or the window's nets routed again together
+with every net that has wire within it).
+

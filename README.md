@@ -32,18 +32,17 @@ where `axil_rst_n` is asserted loads a whole held request (run record
 "Reset crossings of the AXI-Lite hand-off"). On bdbf3ff the bench (14 of
 14), coverage (99.765% of lines, 99.41% of branches), mutants (27 of 30,
 19 of 20 in control), B0's bench (15 of 15), four-state, reset-crossing
-(6 cases) and internal checks (11 runs) pass. Its layout has not reached
-the rehang stage. A build from synthesis with the flow of 4c18c83
-(the stepper's reset flops padded at every legalisation) reached the
-route stage's detailed routing without overflow at the first global
-route (36.80%), with setup -0.226 ns against the recurrence bound and
-hold +0.086 ns after the repairs; the detailed router had 4 violations
-from pass 32 on and 1 after pass 43, and was stopped in pass 53, whose
-stubborn-tile search had run 42 minutes (run record "Reset crossings of
-the AXI-Lite hand-off", section Fifth start of the route stage). The route stage now stops
-the router after pass 32 and the rehang stage routes the nets at the
-violations left again (commits e099a17 and ccdc662); neither has run on
-a routed database. The scan flush, the B0 ECO and both
+(6 cases) and internal checks (11 runs) pass. Its layout stopped at the
+rehang stage, with the flow of 3de69da: from synthesis, the route stage
+(detailed routing ended after pass 32) wrote its database with 4 router
+violations, met1 shorts in the stepper's window, after no global-route
+overflow (36.80%) and setup -0.226 ns against the recurrence bound and
+hold +0.086 ns after its repairs; the rehang stage, which routes the
+nets at those violations and at the cells within 1 um of them again
+among held neighbours, left 13 violations after its three tries, and
+14 after six in a trial, all in that window (run record "Reset crossings
+of the AXI-Lite hand-off", section Sixth start of the route stage).
+The scan flush, the B0 ECO and both
 sign-offs have therefore not run on this RTL; B0's patch follows its
 netlist, and the ECO's taps resolve on its floorplan database. The
 bench's read model follows the interface's order table (run record "Read
@@ -183,10 +182,10 @@ strips east of the ray-state SRAMs (same record, section Fourth start of
 the route stage). The detailed router stops after pass 32: on the
 current RTL its count stayed at 4 from there through pass 41, and its
 later stubborn-tile passes took 15 to 45 minutes each (same record,
-section Fifth start of the route stage). No routed database of these
-settings has been judged by the later stages yet, and the rehang stage's
-reroute of the route stage's leftover violations has not run on a routed
-database.
+section Fifth start of the route stage). On the current RTL the rehang
+stage does not clear those 4 violations: its reroutes left 13 (section
+Sixth start of the route stage), so no database of these settings has
+reached the repair stages.
 
 Changes since 170b7a5 that no sign-off has judged yet: a buffer beside
 every voxel-bank signal pin without a capture register there, the slow
