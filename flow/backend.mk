@@ -35,7 +35,7 @@ $(BUILD)/route_drc.rpt: $(BUILD)/route.odb
 
 # clock pins moved to other leaves on the routed database, metal only
 rehang: $(BUILD)/rehang.odb
-$(BUILD)/rehang.hash: $(BUILD)/route.odb $(BUILD)/route_drc.rpt $(BUILD)/route.parasitics flow/rehang.tcl flow/route_alone.tcl flow/route_retry.tcl flow/cell_record.tcl \
+$(BUILD)/rehang.hash: $(BUILD)/route.odb $(BUILD)/route_drc.rpt $(BUILD)/route.parasitics flow/rehang.tcl flow/route_alone.tcl flow/route_retry.tcl flow/room.tcl flow/cell_record.tcl \
 		flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl constraints/func.sdc FORCE
 	$(call stamp,)
 $(BUILD)/rehang.odb: $(BUILD)/rehang.hash
@@ -47,7 +47,7 @@ $(BUILD)/rehang.odb: $(BUILD)/rehang.hash
 # the sizing stage left 95 nets over the antenna ratio (from 529) and the
 # met1 diode stage 66, with lane A's recurrence at 1.032 ns
 # (runs/eco_antennas.rst).
-REPAIR_SCRIPTS = flow/routed_repair.tcl flow/route_alone.tcl flow/route_retry.tcl flow/cell_record.tcl flow/kept_cells.tcl \
+REPAIR_SCRIPTS = flow/routed_repair.tcl flow/route_alone.tcl flow/route_retry.tcl flow/room.tcl flow/cell_record.tcl flow/kept_cells.tcl \
 	flow/setup.tcl flow/routed.tcl flow/names.tcl flow/run_stage.tcl constraints/func.sdc
 
 # antenna diodes beside the gates over the ratio, sizing and hold

@@ -3,15 +3,20 @@ source flow/names.tcl
 source flow/routed.tcl
 source flow/route_alone.tcl
 source flow/cell_record.tcl
+source flow/room.tcl
 
 # Clock pins moved to other leaves of the built tree on the routed database,
-# metal only: no cell is added, moved or resized, and only the leaf nets that
-# lose or gain a pin are routed again (route_alone). Moving each lane's
+# and the route stage's violations routed again: no cell is added or
+# resized, and the only cells moved are those pushed apart along their row
+# at a violation (flow/room.tcl); only the leaf nets that lose or gain a
+# pin, the nets at the violations and the moved cells' nets are routed
+# again (route_alone). Moving each lane's
 # load_start to the leaf of most of its accumulators was tried here and
 # made the recurrence worse (lane A 0.622 to 0.518 ns, lane B 1.101 to
 # 0.783 ns on extracted routes); the cause was not analysed. The move below
 # takes the leaf of the lane's worst recurrence endpoint instead, and only
 # where the timing of the moved pin says it gains.
+file delete -force $build/rehang_violations_left.rpt
 read_db $build/route.odb
 puts "[plain_clock_names] names without backslashes"
 set ::clock_tree_built 1
@@ -201,7 +206,14 @@ if {![dict size $touched]} { error "no clock pin to move" }
 # such violations in the stepper's register cluster only to 87 in three
 # tries (same record, section Third start of the route stage). A net named there that no
 # longer exists stops the stage.
+# The cells on either side of each violation are first pushed apart in
+# their row (room_at_violations), and their nets, with those whose wires
+# cross them, are routed again with pin access computed afresh.
+set moved [room_at_violations $build/route_drc.rpt]
 set left [dict create]
+if {[llength $moved]} {
+    dict for {name net} [eco_nets $moved] { dict set left $name $net }
+}
 foreach name [route_alone_report_nets $build/route_drc.rpt] {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "net $name of the route stage's violations not found" }
@@ -225,7 +237,7 @@ dict for {name net} $left {
     dict set touched $name $net
     incr added
 }
-puts "route stage's violations: [llength $near] cells near them, $added nets routed again"
+puts "route stage's violations: [llength $moved] cells moved, [llength $near] cells near them, $added nets routed again"
 
 # Nets that the route stage's incremental global route sent round the
 # SRAMs: on the whole run of the carry select, clknet_6_13__leaf_clk_regs
@@ -301,7 +313,7 @@ foreach net $candidates {
 }
 
 set ::route_alone_passes 20
-set violations [route_alone $touched $build/rehang_drc.rpt 0 given]
+set violations [route_alone $touched $build/rehang_drc.rpt [expr {[llength $moved] > 0}] given]
 foreach net $detoured {
     puts [format "net %s: %.0f um of wire after routing" [$net getName] [wire_length $net]]
 }

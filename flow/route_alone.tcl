@@ -731,10 +731,19 @@ proc repair_finish {stage} {
 # global route) or DRT-0053 (the first call's pin access kept), while the
 # same calls passed as a session's first (runs/clock_detours.rst). The
 # database goes to the new session as ${stage}_retry$try.odb and .sdc.
+# After the last try the stage ends with the violations left: it writes its
+# database, and the violation report stays as ${stage}_drc.rpt with a copy
+# as ${stage}_violations_left.rpt, so that the later stages and sign-off
+# run. Sign-off's routing check fails on every short or open left, and the
+# release lists it as a miss with its count.
 set route_alone_tries 3
 proc route_alone_retry {stage drc_report try {fresh_access 0} {full_global 1}} {
     if {$try >= $::route_alone_tries} {
-        error "[drt::detailed_route_num_drvs] routing violations left after $try tries (see $drc_report)"
+        set left [drt::detailed_route_num_drvs]
+        file copy -force $drc_report $::build/${stage}_violations_left.rpt
+        puts "Warning: $left routing violations left after $try tries ($drc_report); the $stage stage writes its database with them, and sign-off's routing check counts them"
+        if {$stage eq "rehang"} { rehang_finish } else { repair_finish $stage }
+        return
     }
     set base $::build/${stage}_retry$try
     file copy -force $drc_report $base.rpt

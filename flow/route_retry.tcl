@@ -8,6 +8,7 @@ source flow/names.tcl
 source flow/routed.tcl
 source flow/route_alone.tcl
 source flow/cell_record.tcl
+source flow/room.tcl
 
 set stage $::env(RETRY_STAGE)
 set try $::env(RETRY_TRY)
@@ -23,9 +24,17 @@ set_global_routing_layer_adjustment met2 0.10
 set_global_routing_layer_adjustment met3 0.00
 set_global_routing_layer_adjustment met4 0.00
 set ::route_alone_passes $::env(RETRY_PASSES)
+# Each try first pushes apart the cells at the violations left
+# (flow/room.tcl); their nets and those whose wires cross them are routed
+# too, with pin access computed afresh.
+set moved [room_at_violations $base.rpt]
 set named [report_signal_nets $base.rpt]
-puts "try [expr {$try + 1}] of $stage: [dict size $named] nets named in the violations routed again"
-set fresh_access $::env(RETRY_FRESH_ACCESS)
+set named_count [dict size $named]
+if {[llength $moved]} {
+    dict for {name net} [eco_nets $moved] { dict set named $name $net }
+}
+puts "try [expr {$try + 1}] of $stage: $named_count nets named in the violations, [llength $moved] cells moved, [dict size $named] nets routed again"
+set fresh_access [expr {$::env(RETRY_FRESH_ACCESS) || [llength $moved] > 0}]
 set guides $::env(RETRY_GUIDES)
 set violations [route_alone $named $build/${stage}_drc.rpt $fresh_access $guides]
 if {$violations > 0} {

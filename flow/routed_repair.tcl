@@ -17,6 +17,7 @@ source flow/kept_cells.tcl
 # cells small: a repair with 2,035 new and 1,135 resized cells left the
 # router hundreds of violations among the held wires (runs/repair_stage.rst).
 if {![info exists eco_antenna_buffers]} { set eco_antenna_buffers 0 }
+file delete -force $build/${eco_stage}_violations_left.rpt
 read_db $build/$eco_from.odb
 # fill of a finished pass is taken out, and put in again at the end
 remove_fillers
