@@ -183,6 +183,10 @@ proc room_at_violations {report} {
             dict set moved [$inst getName] $inst
         }
         set opened [expr {$gap + $dl + $dr}]
+        if {$dl + $dr == 0} {
+            puts "room: violation at $where in a gap of $gap sites, no free site within reach on either side"
+            continue
+        }
         puts [format "room: violation at %s: gap of %d sites opened to %d (%d and %d sites pushed on the left and right), %d cells moved" \
             $where $gap $opened $dl $dr [llength $pushes]]
         dict lappend kept $key [list [expr {$gap_x0 - $dl * $site}] [expr {$gap_x1 + $dr * $site}]]

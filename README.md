@@ -160,13 +160,18 @@ script of `flow/` in OpenROAD that writes its database under
 The stages, in order (`make <stage>`): `synth`, `floorplan`, `place`,
 `dft` (scan and spares), `cts`, `route`, `rehang` (clock pin moves of
 port registers and recurrence starts, and nets detoured round the SRAMs
-routed again with the shortest guides of three global routes, and the
-nets at any router violation that the route stage left routed again), the
-repairs on the routed database `diodes`, `antenna-buffers`, `sizing` and
-`met1-diodes` (each on the extracted routes of the one before, its changed
-cells' nets routed alone, and the nets of violations left routed again
-in a session of their own), then `final` and `gds`, and for B0 `b0-eco` and
-`b0-gds`. Each script says what it changes. The run records before this
+routed again with the shortest guides of three global routes, and at
+each router violation that the route stage left the cells pushed apart
+along their row and the nets there routed again), the repairs on the
+routed database `diodes`, `antenna-buffers`, `sizing` and `met1-diodes`
+(each on the extracted routes of the one before, its changed cells' nets
+routed alone), then `final` and `gds`, and for B0 `b0-eco` and `b0-gds`.
+In the rehang and repair stages the nets of violations left are routed
+again in sessions of their own, up to three tries, each of which first
+pushes the cells at those violations apart; a stage whose last try still
+leaves violations writes its database with them and the report
+`<stage>_violations_left.rpt`, so that the later stages and sign-off run,
+and sign-off's routing check fails on every short or open left. Each script says what it changes. The run records before this
 layout of the flow call the repair stages the first to fourth timing ECO
 passes, and commit 972eadb still holds the experiments since taken out
 (run record "Release 1.0 and the flows that did not repeat").
@@ -182,10 +187,15 @@ strips east of the ray-state SRAMs (same record, section Fourth start of
 the route stage). The detailed router stops after pass 32: on the
 current RTL its count stayed at 4 from there through pass 41, and its
 later stubborn-tile passes took 15 to 45 minutes each (same record,
-section Fifth start of the route stage). On the current RTL the rehang
-stage does not clear those 4 violations: its reroutes left 13 (section
-Sixth start of the route stage), so no database of these settings has
-reached the repair stages.
+section Fifth start of the route stage). Those 4 are met1 shorts in the
+stepper's register window, where routing the nets again among held
+neighbours, without moving a cell, left 13 violations after three tries
+(section Sixth start of the route stage). So at each violation left the
+rehang stage opens a gap of six sites in the violation's row, pushing the
+cells on either side into free sites within 10 um (fixed, dont_touch,
+clock-tree and tie cells stay), and routes the moved cells' nets and the
+nets whose wires cross them again with pin access computed afresh
+(`flow/room.tcl`).
 
 Changes since 170b7a5 that no sign-off has judged yet: a buffer beside
 every voxel-bank signal pin without a capture register there, the slow
