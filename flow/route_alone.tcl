@@ -291,6 +291,18 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
         # full_global "wire": every touched net takes its guides from its
         # own wire (route_alone_wire_guides), and no global route is run
         set own_guides [dict create]
+        # full_global "given": a net without given guides (one added after
+        # DRT-1231, whose pin access is computed afresh) takes guides from
+        # its own wire, taken before the wires are destroyed below
+        if {$full_global eq "given"} {
+            set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+            dict for {name net} $touched {
+                if {[dict exists $::route_alone_given $name]} continue
+                set guides [route_alone_wire_guides $net [expr {round($::route_alone_guide_margin * $dbu)}]]
+                if {![llength $guides]} { error "net $name to route has neither given guides nor a wire or cell pins to take guides from" }
+                dict set own_guides $name $guides
+            }
+        }
         if {$full_global in {wire both}} {
             set dbu [[ord::get_db_block] getDbUnitsPerMicron]
             dict for {name net} $touched {
@@ -315,10 +327,13 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
             # full_global "given": guides that the caller chose, by net name
             # in ::route_alone_given (global_route_guides), and no global route
             dict for {name net} $touched {
-                if {![dict exists $::route_alone_given $name]} { error "net $name to route has no given guides" }
-                route_alone_set_guides $net [dict get $::route_alone_given $name]
+                if {[dict exists $::route_alone_given $name]} {
+                    route_alone_set_guides $net [dict get $::route_alone_given $name]
+                } else {
+                    route_alone_set_guides $net [dict get $own_guides $name]
+                }
             }
-            puts "attempt $attempt: given guides of [dict size $touched] nets"
+            puts "attempt $attempt: given guides of [expr {[dict size $touched] - [dict size $own_guides]}] nets, [dict size $own_guides] from their own wires"
         } elseif {$full_global in {1 both}} {
             # Every wire leaves its net for this global route, which
             # otherwise takes the routed nets' wires as obstructions: on the
@@ -454,7 +469,8 @@ proc route_alone {touched drc_report {fresh_access 0} {full_global 0} {keep_wire
         # are routed again too
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $::route_alone_log]
         if {![string match *DRT-1231* $message] || ![llength $pins] || $attempt == $::route_alone_attempts} { error $message }
-        global_route -start_incremental
+        # given guides need no incremental global route
+        if {$full_global ne "given"} { global_route -start_incremental }
         foreach {match pin} $pins {
             set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
             if {$inst eq "NULL"} { error "$message on $pin, whose cell was not found" }
