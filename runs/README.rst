@@ -819,6 +819,17 @@ the record names it, or else the commit that recorded the run.
        after its six tries, all in the stepper's window
      - not read
      - 7030f16 and 3de69da; 3de69da with six tries
+   * - :doc:`reset_crossings`, seventh start: the route stage from
+       synthesis on a slower machine, stopped in detailed routing
+     - route stage, detailed routing after pass 14 (stopped; no database)
+     - -0.226 (global route, bound)
+     - -0.655 (global route)
+     - +0.086 (global route)
+     - 0
+     - 267 after pass 14, each pass's count equal to the fourth to
+       sixth starts'
+     - not read
+     - c8e8a4c
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

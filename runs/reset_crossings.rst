@@ -994,3 +994,86 @@ four points (a site more between the cells named above, set before the
 route stage's legalisation, or the window's nets routed again together
 with every net that has wire within it).
 
+
+Room at the violations, and stages that end with violations left
+-----------------------------------------------------------------
+
+``make signoff`` from a clean checkout of 39a9eee stopped at the rehang
+stage ("13 routing violations left after 3 tries"), so neither revision
+got a sign-off. Three flow changes answer that (commits c8e8a4c,
+3bb956a and b52e489):
+
+- Room at each violation (``flow/room.tcl``). The rehang stage, and each
+  retry of the rehang and repair stages, first opens a gap of six sites
+  in the row of every violation in its report: the cells on either side
+  are pushed along the row into free sites, a chain of cells moving
+  together, only cells within 10 um of the violation, and fixed,
+  dont_touch, clock-tree, clock-gate and tie cells (with the site kept
+  free beside a tie cell) and macros stay; a gap opened is kept for the
+  violations after it. The moved cells' nets and the nets whose li1,
+  mcon or met1 wires cross them are routed again with the others, with
+  pin access computed afresh. The rehang stage thus moves cells, which
+  it did not before; B0's metal-only ECO does not use these stages.
+- A stage whose third try still leaves violations writes its database
+  with them and copies its violation report to
+  ``<stage>_violations_left.rpt``, so that the later stages, the GDS and
+  both sign-offs run; sign-off's routing check fails on every short or
+  open left, and the count goes to the pending list. Before, the stage
+  stopped with an error and no database.
+- With pin access computed afresh, the router can stop with DRT-1231 on
+  a pin that no net touched (a plain ``detailed_route`` on the sixth
+  start's route database did, on two ``RESET_B`` pins); ``route_alone``
+  then routes the nets of that cell too. In the rehang stage, whose nets
+  take the guides that it chose from its global routes, such a net now
+  takes guides from its own wire; before, the stage stopped on a net
+  without given guides.
+
+What was run of them:
+
+- On this start's placement database (a scratch Tcl session, not the
+  route database, whose legalisation places the cells differently), with
+  a report holding the four boxes of the sixth start's violations: gaps
+  of 3, 0 and 0 sites opened to 6 (2 and 1, 2 and 4, 3 and 3 sites
+  pushed on the left and right; 8 cells moved in all, 22 nets of theirs),
+  the fourth box lying in the third's gap; ``check_placement`` passed,
+  and a second call on the moved placement moved nothing.
+- On a small routed block, OpenROAD-flow-scripts' ``gcd`` example on
+  sky130hd routed in a scratch folder (not this design): the push moved
+  3 cells by one site (no more room within reach in that dense block),
+  the 13 nets were routed among 491 held ones with fresh pin access and
+  ended with 0 violations after 8 passes; the retry session (push, then
+  the named nets routed again) ended with 0 and wrote the stage's
+  database, fill and antenna report; and a call of the last try wrote
+  the database and the violations-left report. With given guides for 6
+  of 11 nets and the other 5 taking guides from their own wires, the
+  route with fresh pin access ended with 0 violations. DRT-1231 did not
+  occur in these probes, so the path that adds a cell's nets after it
+  has not run.
+
+Neither has run on this design's routes. So it is not known yet whether
+the pushes clear the stepper window's shorts, nor whether the repair
+stages and the B0 ECO run through on a database that still holds
+violations (B0's last routing step, ``eco/b0_clean.tcl``, already writes
+its database with any violations left and prints their count).
+
+Seventh start of the route stage
+--------------------------------
+
+``make cts NUM_CORES=6`` and then ``make route NUM_CORES=8`` from
+synthesis at commit c8e8a4c (RTL of bdbf3ff, route stage unchanged since
+e099a17), in a build folder that started empty, on a machine slower than
+the earlier starts'. Every figure read equalled the sixth start's: clock
+tree -0.091 ns against the recurrence bound (TNS -0.091 ns) and hold
++0.120 ns; first global route without overflow at 36.80%; after the
+repairs -0.226 ns against the bound and hold +0.086 ns on global-route
+parasitics; and the detailed router's violations after each pass, as in
+the fourth start's table above, through pass 14.
+
+Passes 0 to 3 took 19.6, 18.6, 18.0 and 22.1 minutes and passes 4 to
+14 from 5.0 to 17.9 minutes each (passes 8 to 14 with 1.2 to 3.1
+threads' worth of processor time on average), so pass 14 ended 3 h 18
+min after pass 0 began, where the fifth start had ended pass 41 in 2 h
+35 min. With 18 passes still to run at that pace the route database
+could not be written in the time left, so the run was stopped after pass
+14 (267 violations, as in the table). The rehang stage's pushes, the
+repair stages, the GDS and both sign-offs have not run on this RTL.

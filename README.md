@@ -32,16 +32,25 @@ where `axil_rst_n` is asserted loads a whole held request (run record
 "Reset crossings of the AXI-Lite hand-off"). On bdbf3ff the bench (14 of
 14), coverage (99.765% of lines, 99.41% of branches), mutants (27 of 30,
 19 of 20 in control), B0's bench (15 of 15), four-state, reset-crossing
-(6 cases) and internal checks (11 runs) pass. Its layout stopped at the
-rehang stage, with the flow of 3de69da: from synthesis, the route stage
-(detailed routing ended after pass 32) wrote its database with 4 router
-violations, met1 shorts in the stepper's window, after no global-route
-overflow (36.80%) and setup -0.226 ns against the recurrence bound and
-hold +0.086 ns after its repairs; the rehang stage, which routes the
-nets at those violations and at the cells within 1 um of them again
-among held neighbours, left 13 violations after its three tries, and
-14 after six in a trial, all in that window (run record "Reset crossings
-of the AXI-Lite hand-off", section Sixth start of the route stage).
+(6 cases) and internal checks (11 runs) pass. No layout of it has got
+past the route stage. From synthesis the route stage (detailed routing
+ends after pass 32) writes its database with 4 router violations, met1
+shorts in the stepper's register window, after no global-route overflow
+(36.80%), setup -0.226 ns against the recurrence bound and hold
++0.086 ns (run record "Reset crossings of the AXI-Lite hand-off",
+section Sixth start of the route stage). The rehang stage of the flow
+at 3de69da, which routed the nets there again without moving a cell,
+left 13 violations there and stopped `make signoff` with no sign-off. The rehang
+stage now pushes the cells at each violation apart along their row
+before it routes them again, and a stage whose last try leaves
+violations writes its database with them, so that the later stages and
+sign-off run and sign-off's routing check counts them (section Room at
+the violations). Neither change has run on this design's routes: the
+last start from synthesis (section Seventh start of the route stage)
+repeated every figure of the earlier ones through pass 14 of the
+detailed router and was stopped there, before the route database: on
+that machine pass 14 ended 3 h 18 min after pass 0 began, where the
+fifth start had ended pass 41.
 The scan flush, the B0 ECO and both
 sign-offs have therefore not run on this RTL; B0's patch follows its
 netlist, and the ECO's taps resolve on its floorplan database. The
@@ -230,6 +239,11 @@ sky130A PDK in `$PDK_ROOT`.
 | `make b0-rtl`, `b0-synth`, `b0-function` | B0's patched copy of the RTL, its synthesis, and its bench, coverage and mutants in `signoff` |
 | `make handoff`, `handoff-b0` | the views for the SoC integrator (GDS, abstract LEF, netlists, Liberty and SPEF at ss, tt and ff, SDCs, spare-cell map) of A0 or B0 |
 | `make handoff-figures` | the rows of the integration notes' tables for the current database |
+
+`make signoff` builds every stage first. Its route stage's detailed
+routing alone took 2 h 42 min at `NUM_CORES=8` in the sixth start of the
+route stage and reached only pass 14 of its 33 passes in 3 h 18 min on a
+slower machine (run record "Reset crossings of the AXI-Lite hand-off").
 
 The hand-off views were last built from the databases of 170b7a5, and
 every view's check passed when it was written. None is committed.
