@@ -830,6 +830,20 @@ the record names it, or else the commit that recorded the run.
        sixth starts'
      - not read
      - c8e8a4c
+   * - :doc:`reset_crossings`, eighth start: the route stage from the
+       seventh start's clock-tree database, then the rehang stage with
+       its pushes (RTL of bdbf3ff)
+     - rehang stage, first route of the pushed cells' nets after pass
+       16 when recorded (no rehang database yet)
+     - -0.226 (global route, bound)
+     - -0.655 (global route)
+     - +0.086 (global route)
+     - 0
+     - route stage 4 after pass 32 (each pass's count equal to the
+       sixth start's); rehang stage's first route 829 after pass 0, 41
+       after passes 14 and 15, 21 after pass 16
+     - not read
+     - 310863c
 
 ``runs/signoff.csv`` is written by ``signoff run signoff/weser_vr.toml
 --record`` (``signoff/weser_vr_b0.toml`` for B0). It holds release 1.0's

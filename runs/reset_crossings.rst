@@ -1077,3 +1077,46 @@ min after pass 0 began, where the fifth start had ended pass 41 in 2 h
 could not be written in the time left, so the run was stopped after pass
 14 (267 violations, as in the table). The rehang stage's pushes, the
 repair stages, the GDS and both sign-offs have not run on this RTL.
+
+
+Eighth start of the route stage
+-------------------------------
+
+``make signoff NUM_CORES=8`` at commit 310863c (RTL of bdbf3ff), in the
+build folder of the seventh start, whose stages up to the clock-tree
+database had the same input hashes and were not run again; B0's
+synthesis ran beside it (``make b0-synth``, 3 threads). It is not a run
+from a clean checkout. The machine was of the seventh start's kind.
+
+Route stage (05:03 to 11:10). Global route without overflow, the
+repairs, and the detailed router's violations after each pass equal to
+the sixth start's (63,383 after pass 0, 267 after pass 14, 4 after
+passes 32 and 33). Detailed routing took 5 h 35 min (22 h 05 min of
+processor time at 8 threads): 19 min for pass 0, and 12 to 23 min a pass
+from pass 8 to 14, at 1.7 to 3 threads' worth of processor time. The
+route stage wrote its database with 2,838,446 um of wire, 529,750 vias,
+465 nets over the antenna ratio in ``check_antennas`` and the same four
+met1 shorts as the sixth start, at (1537.05, 672.62), (1535.18,
+689.29) and twice at (1499.2 to 1499.5, 697.44) um.
+
+Rehang stage (from 11:11). It moved the same two port registers' clock
+pins as the sixth start and kept lane B's ``load_start`` on its leaf.
+``room_at_violations`` then opened a gap of 6 sites at each violation:
+
+- (1537.12, 672.69): a gap of 2 sites opened to 6 (3 sites pushed on the
+  left, 1 on the right), 3 cells moved;
+- (1535.25, 689.36): a gap of 0 sites opened to 6 (2 and 4), 4 cells
+  moved;
+- (1499.37, 697.51): a gap of 0 sites opened to 6 (3 and 3), 2 cells
+  moved; the fourth violation lies in that gap.
+
+So 9 cells moved and 2 more stood near the violations; 42 nets of the
+changed cells and crossing them, 48 nets in all with the detour
+candidates, went to the route with fresh pin access. That route had 829
+violations after its first pass, 71 after pass 10, 41 after passes 14
+and 15 and 21 after pass 16 (where the sixth start's route without
+pushes had 726 after the first pass and 28 after 20). This record was
+written at about 11:40, during that route: the rehang stage had written no
+database, and the repair stages, ``final``, ``gds``, B0's ECO and both
+sign-offs had not run on this RTL. ``make signoff`` goes on from the
+rehang stage in a build folder that keeps this start's route database.

@@ -33,25 +33,21 @@ where `axil_rst_n` is asserted loads a whole held request (run record
 14), coverage (99.765% of lines, 99.41% of branches), mutants (27 of 30,
 19 of 20 in control), B0's bench (15 of 15), four-state, reset-crossing
 (6 cases) and internal checks (11 runs) pass. No layout of it has got
-past the route stage. From synthesis the route stage (detailed routing
-ends after pass 32) writes its database with 4 router violations, met1
-shorts in the stepper's register window, after no global-route overflow
-(36.80%), setup -0.226 ns against the recurrence bound and hold
-+0.086 ns (run record "Reset crossings of the AXI-Lite hand-off",
-section Sixth start of the route stage). The rehang stage of the flow
-at 3de69da, which routed the nets there again without moving a cell,
-left 13 violations there and stopped `make signoff` with no sign-off. The rehang
-stage now pushes the cells at each violation apart along their row
-before it routes them again, and a stage whose last try leaves
+past the rehang stage, the first stage after routing. From synthesis
+the route stage (detailed routing ends after pass 32) writes its
+database with 4 router violations, met1 shorts in the stepper's register
+window, after no global-route overflow (36.80%), setup -0.226 ns against
+the recurrence bound and hold +0.086 ns; on the machine of the last
+start its detailed routing alone took 5 h 35 min at 8 threads (run
+record "Reset crossings of the AXI-Lite hand-off", section Eighth start
+of the route stage). The rehang stage pushes the cells at each violation
+apart along their row (three gaps opened to 6 sites, 9 cells moved on
+that start) and routes their nets again; a stage whose last try leaves
 violations writes its database with them, so that the later stages and
 sign-off run and sign-off's routing check counts them (section Room at
-the violations). Neither change has run on this design's routes: the
-last start from synthesis (section Seventh start of the route stage)
-repeated every figure of the earlier ones through pass 14 of the
-detailed router and was stopped there, before the route database: on
-that machine pass 14 ended 3 h 18 min after pass 0 began, where the
-fifth start had ended pass 41.
-The scan flush, the B0 ECO and both
+the violations). The last start, at 310863c, had reached the rehang stage's first route
+(21 violations after its pass 16) when this was written, and had written
+no rehang database. The scan flush, the B0 ECO and both
 sign-offs have therefore not run on this RTL; B0's patch follows its
 netlist, and the ECO's taps resolve on its floorplan database. The
 bench's read model follows the interface's order table (run record "Read
